@@ -1,0 +1,630 @@
+Interface
+=========
+
+The book is one SystemVerilog module, ``book``, that contains eight copies of
+the hardened partition ``expiry`` (``u_expiry0`` to ``u_expiry7``, one per
+expiry). This document gives what is seen at the ports of both levels, the
+register map of the control ring and the result format. The behaviour that it
+states is the reference for the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``core_clk``
+     - datapath clock, 940 ps period (1.064 GHz)
+   * - ``ring_clk``
+     - control ring clock, 4.0 ns period, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - asynchronous, active low, for everything on ``core_clk``
+   * - ``ring_rst_n``
+     - asynchronous, active low, for everything on ``ring_clk``
+
+Each reset enters its own two-stage synchronizer and then a fixed pipeline,
+so that the top and all eight partitions leave reset in the same cycle. All
+registers reset synchronously. The book's logic leaves core reset at most
+8 ``core_clk`` cycles after ``core_rst_n`` is sampled high, and ring reset at
+most 4 ``ring_clk`` cycles after ``ring_rst_n`` is sampled high. Either reset
+must be held low for at least 4 cycles of its own clock.
+
+The SRAMs are not reset. They power up with random contents, so the book must
+be cleared (``CLEAR`` in every partition) before records are loaded.
+
+Top ports
+---------
+
+All ports other than the clocks and resets are synchronous to ``core_clk``,
+except the ring ports, which are synchronous to ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``tick_valid``
+     - in
+     - 1
+     - a tick is offered
+   * - ``tick_data``
+     - in
+     - 64
+     - price in ticks (23:0, unsigned), sequence (55:24), flags (63:56)
+   * - ``tick_ready``
+     - out
+     - 1
+     - the book accepts a tick in this cycle
+   * - ``quote_valid``
+     - in
+     - 1
+     - a quote update is offered
+   * - ``quote_data``
+     - in
+     - 64
+     - see `Quote format`_
+   * - ``quote_ready``
+     - out
+     - 1
+     - the book accepts a quote in this cycle
+   * - ``result_valid``
+     - out
+     - 1
+     - a result beat is offered
+   * - ``result_data``
+     - out
+     - 128
+     - see `Result format`_
+   * - ``result_ready``
+     - in
+     - 1
+     - order entry accepts the beat
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - a ring frame is offered (``ring_clk``)
+   * - ``ring_in_data``
+     - in
+     - 32
+     - see `Ring frames`_
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - a ring frame returns (``ring_clk``)
+   * - ``ring_out_data``
+     - out
+     - 32
+     - the returned frame
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode; clock gates are transparent
+   * - ``scan_in``
+     - in
+     - 9
+     - chains 0 to 7 on ``core_clk``, chain 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - chain outputs; held low in the RTL, driven once the chains are stitched
+
+A transfer on the tick, quote and result ports takes place on a rising edge of
+``core_clk`` at which both valid and ready are high. Once ``result_valid`` is
+high, it and ``result_data`` hold until the beat is transferred. The ready
+outputs do not depend on the valid inputs in the same cycle. The book ignores
+the tick flags and all sequence bits above those that the result carries.
+
+``tick_ready`` is high only when all of these hold: the book is out of core
+reset, the configured bit is set, every partition can start the tick's sweep
+without waiting, fewer than four accepted ticks still await their result, and
+no tick was transferred in the last 8 cycles. When nothing stalls, ticks are
+accepted every 256 cycles.
+
+``quote_ready`` is high when the book is out of core reset and its quote input
+register is empty. A quote waits in that register until its partition has a
+credit, so quotes to a partition whose buffer is full hold up the port.
+
+Sizes and the lane parameter
+----------------------------
+
+``LANES`` (1 to 3) is the number of pricing lanes and SRAM banks in each
+partition. Each bank holds 256 series records, so the book holds
+256 x ``LANES`` x 8 series. ``LANE_BITS`` is 1 for one or two lanes and 2 for
+three.
+
+A series is numbered ``{expiry[2:0], lane[LANE_BITS-1:0], address[7:0]}``,
+12 bits with one or two lanes and 13 with three. A lower number is a lower
+series.
+
+Records
+-------
+
+Each record is one 128-bit SRAM word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - type
+   * - 127:104
+     - reference theo
+     - unsigned, ticks
+   * - 103:88
+     - delta
+     - signed, 2^-15 per tick
+   * - 87:72
+     - gamma
+     - signed, 2^-25 per tick squared
+   * - 71:57
+     - vega
+     - signed, 2^-8 ticks per node-shift unit
+   * - 56
+     - loaded
+     - set only by a ring record write
+   * - 55:32
+     - best bid
+     - unsigned, ticks; 0 means no bid
+   * - 31:8
+     - best ask
+     - unsigned, ticks; 0 means no ask
+   * - 7:4
+     - strike node
+     - 0 to 15
+   * - 3:0
+     - fraction
+     - sixteenths of a node
+
+Pricing
+-------
+
+The top holds the reference spot (24 bits, unsigned), the node spacing
+exponent ``e`` (4 bits, spacing 2^(e+4) ticks) and, for each expiry ``x``,
+sixteen node shifts ``s[x][0..15]`` (12 bits, signed). On each tick with
+price ``p``:
+
+#. ``move = p - spot``, saturated to -32,767 ... 32,767, and
+   ``square = move * move`` (30 bits, unsigned).
+#. ``k = floor(move / 2^(e+4))`` and ``f = floor(move / 2^e) mod 16``.
+#. For each expiry ``x`` and node ``i``: ``a = clamp(i + k)`` and
+   ``b = clamp(i + k + 1)``, where ``clamp`` limits to 0 ... 15, and
+   ``v[x][i] = s[x][a] + floor(f * (s[x][b] - s[x][a]) / 16)``.
+
+For each record of expiry ``x`` with strike node ``n`` and fraction ``g``:
+
+#. ``n1 = min(n + 1, 15)`` and ``w = 16 * v[n] + g * (v[n1] - v[n])``.
+#. ``theo = ref_theo + floor(delta * move / 2^15)
+   + floor(gamma * square / 2^26) + floor(vega * w / 2^12)``.
+#. ``buy_edge = theo - ask`` and ``sell_edge = bid - theo``, each saturated
+   to -65,535 ... 65,535.
+#. A loaded record with a non-zero ask gives a buy candidate, and a loaded
+   record with a non-zero bid gives a sell candidate. An unloaded record gives
+   none.
+
+``floor`` rounds toward minus infinity, which is an arithmetic right shift in
+hardware. Every intermediate result is exact.
+
+Each side keeps the four candidates with the highest edges. Equal edges rank
+by the lower series number. The book-wide result for a tick is the top four
+buy and top four sell candidates over all 4,096 (or 256 x ``LANES`` x 8)
+records, ranked the same way. Where a side has fewer than four candidates,
+the remaining entries are empty: edge -65,536 and series 0. A real edge is
+never -65,536, so an empty entry is always last and cannot be mistaken for a
+series.
+
+Quote format
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:61
+     - expiry
+   * - 60:59
+     - lane
+   * - 58:51
+     - bank address
+   * - 50:48
+     - reserved, write 0
+   * - 47:24
+     - new best bid
+   * - 23:0
+     - new best ask
+
+A quote rewrites the bid and ask of one record and leaves its other fields,
+the loaded bit included, as they are. A quote to an unloaded record updates
+its prices, and the record still gives no candidate. A quote whose lane is
+``LANES`` or more is accepted and discarded.
+
+Result format
+-------------
+
+Each tick gives one result of two beats: the buy side first, then the sell
+side. Both beats carry the low bits of the tick's sequence number. Results
+leave in the order in which their ticks were accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits (one or two lanes)
+     - bits (three lanes)
+     - field
+   * - 127:116
+     - 127:120
+     - tick sequence, low 12 (or 8) bits
+   * - 115:87
+     - 119:90
+     - entry 3 (fourth best)
+   * - 86:58
+     - 89:60
+     - entry 2
+   * - 57:29
+     - 59:30
+     - entry 1
+   * - 28:0
+     - 29:0
+     - entry 0 (best)
+
+An entry is ``{series, edge[16:0]}``, with the edge signed in its low 17 bits.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the cycle of a tick's transfer to the cycle of the
+transfer of its sell beat, with ``result_ready`` high. It is exactly
+279 + n cycles, where n is the largest number of record writes (merged quotes
+and ring record writes) that one partition performs from the tick's transfer
+until its sweep ends. The limit is 281 cycles for ticks without writes.
+
+With ``tick_valid`` and ``result_ready`` held high and no record writes, ticks
+are accepted every 256 cycles.
+
+Ring frames
+-----------
+
+The ring is 32 bits wide with a valid, on ``ring_clk``. It enters at the top's
+node and then passes the eight partitions in order, ``u_expiry0`` first, and
+leaves on ``ring_out``. Each node has one register stage, and the top adds one
+more before ``ring_out``, so every frame leaves exactly 10 ``ring_clk`` cycles
+after it enters. Frames keep their order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - acknowledge; sent as 0
+   * - 30:27
+     - hop count
+   * - 26
+     - read (1) or write (0)
+   * - 25:16
+     - register address
+   * - 15:0
+     - data
+
+Every node decrements the hop count by one (modulo 16). A node acts on a frame
+that reaches it with a hop count of 0, so the top's node is hop 0 and partition
+``u_expiryN`` is hop N+1. A frame with a hop count above 8 returns untouched.
+
+Addresses below 0x200 are core registers, which are reached through a
+request and acknowledge crossing into ``core_clk``. Addresses from 0x200 up
+are ring registers, in the node itself.
+
+A node is busy from the moment it takes a core operation until the core has
+completed it and the handshake has returned to idle. This is a few ring cycles
+for most operations and about 70 for ``CLEAR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame reaching its node
+     - node idle, core out of reset
+     - node busy, or core in reset
+   * - core write
+     - taken: acknowledge set, the core performs the write
+     - passed on with acknowledge 0
+   * - core read
+     - taken: acknowledge set, the core's value is later held in ``RDATA``
+     - passed on with acknowledge 0
+   * - ring register write
+     - performed, acknowledge set
+     - passed on with acknowledge 0
+   * - ring register read
+     - data replaced by the register, acknowledge set
+     - passed on with acknowledge 0
+
+A frame that returns with acknowledge 0 was not taken, and the ring master
+sends it again. A taken write is complete in the core at the latest
+20 ``core_clk`` cycles after its frame leaves ``ring_out``; a ``CLEAR`` runs
+for 256 cycles after that. A core read is complete when a read of ``RDATA``
+(or of the ``STAGE`` registers after ``RECORD_READ``) is acknowledged, because
+the node stays busy until the value has arrived.
+
+Top registers (hop 0)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x000 to 0x07F
+     - ``SURFACE``
+     - core, R/W
+     - node shift of expiry ``x`` and node ``i`` at ``16x + i``, data 11:0, signed
+   * - 0x080
+     - ``SPOT``
+     - core, R/W
+     - write: spot = ``{STAGE[7:0], data}``; read: spot 15:0
+   * - 0x081
+     - ``SPOT_HIGH``
+     - core, R
+     - spot 23:16 in data 7:0; writes have no effect
+   * - 0x082
+     - ``SPACING``
+     - core, R/W
+     - node spacing exponent ``e``, data 3:0
+   * - 0x083
+     - ``CONFIG``
+     - core, R/W
+     - data 0 is the configured bit
+   * - 0x200
+     - ``STAGE``
+     - ring, R/W
+     - 16-bit staging register for ``SPOT``
+   * - 0x201
+     - ``RDATA``
+     - ring, R
+     - the value of the last core read
+
+Other core addresses of the top read as 0 and ignore writes. Read data is
+zero-extended to 16 bits. All core registers reset to 0.
+
+Partition registers (hop 1 to 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x000
+     - ``RECORD_WRITE``
+     - core, W
+     - writes ``STAGE7`` ... ``STAGE0`` as a record to lane data 9:8,
+       address data 7:0, with the loaded bit set
+   * - 0x001
+     - ``RECORD_READ``
+     - core, W
+     - reads the record at lane data 9:8, address data 7:0 into
+       ``STAGE7`` ... ``STAGE0``
+   * - 0x002
+     - ``CLEAR``
+     - core, W
+     - writes zero to every word of every bank
+   * - 0x200 to 0x207
+     - ``STAGE0`` to ``STAGE7``
+     - ring, R/W
+     - record staging, ``STAGE7`` holds bits 127:112 and ``STAGE0`` bits 15:0
+
+A core read of a partition, a write to another core address, and a record
+operation whose lane is ``LANES`` or more are taken and have no effect.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a quote and the sweep on one series
+     - A quote transferred at least 8 cycles before a tick's transfer is used
+       by that tick, provided that its partition had fewer than four quotes
+       waiting when it arrived. A quote transferred after a tick's transfer
+       is used by that tick if it reaches the partition before the sweep
+       reads the record. Otherwise the order is free, and every later tick
+       uses the quote.
+   * - two quotes to one series
+     - The later one wins. A newer quote replaces an older one that is still
+       buffered, and the older one's credit is returned.
+   * - a quote and a ring record write on one record
+     - The later one wins. The record write removes any buffered quote for
+       its record. A quote transferred before the record write's frame enters
+       ``ring_in`` is lost; one transferred more than 20 cycles after the
+       acknowledged frame leaves ``ring_out`` is applied to the new record.
+       In between the order is free.
+   * - a quote and a ``CLEAR`` of its partition
+     - The clear discards every quote that its partition holds when it starts
+       or receives while it runs, and returns their credits. A quote
+       transferred more than 300 cycles after the acknowledged ``CLEAR``
+       frame leaves ``ring_out`` is applied.
+   * - a tick and a ``CLEAR``
+     - The clear waits for running sweeps to end, and no sweep starts while
+       it runs (``tick_ready`` is low). Each tick sees every record of a
+       partition either before or after the clear.
+   * - a tick and a ring record write
+     - The write stalls both banks of its partition for one cycle. The tick
+       sees either the old or the new record.
+   * - a ``SURFACE``, ``SPOT`` or ``SPACING`` write and a tick
+     - Each tick uses, for all eight expiries, the values in force at its
+       transfer. A write that the core performs during a tick's interpolation
+       is held until the interpolation ends. A write whose acknowledged frame
+       left ``ring_out`` at least 20 cycles before a tick's transfer is used
+       by that tick.
+   * - a tick while the parameter copies are full
+     - ``tick_ready`` stays low until every partition can start the tick's
+       sweep without waiting.
+   * - a result while ``result_ready`` is low
+     - The result waits. Lists wait in the merge and in the partitions, and
+       ``tick_ready`` falls once four accepted ticks await their results.
+       No result is lost or mixed with another tick.
+   * - two ring operations to one node
+     - The node is busy with the first until the core has completed it, and
+       passes the second on with acknowledge 0.
+   * - ``CONFIG`` cleared
+     - ``tick_ready`` falls. Ticks already accepted give their results.
+
+Resets of one domain
+--------------------
+
+A core reset alone clears the surface, spot, spacing and configured bit, the
+quote buffers and credits, running sweeps, sorter lists, the merge and any
+result in flight. Ticks and quotes that were accepted and results that were
+not delivered are lost. SRAM contents are kept, and a record write is either
+done in full or not at all. After the reset ``tick_ready`` stays low until a
+ring write sets the configured bit, so the ring master repeats the setup,
+``SURFACE``, ``SPOT`` and ``SPACING``, and the records if it cleared them,
+before it sets ``CONFIG``. On the ring side, frames for core registers pass
+with acknowledge 0 while the core is in reset. A core operation that was taken
+but not completed when the core reset began is discarded (a discarded read
+returns 0), and is not performed when the core leaves reset. Ring registers
+keep their values.
+
+A ring reset alone clears every ring register, ``STAGE`` and ``RDATA``
+included, and every frame in the ring. ``ring_out_valid`` is low during the
+reset. The core completes an operation that it had already taken. A taken
+operation is never half done, and an operation whose acknowledged frame left
+``ring_out`` before the reset began is always completed. After the reset a
+node takes no core operation until the core has finished the previous
+handshake. Ticks, quotes and results continue.
+
+No port accepts a transfer while the logic behind it is in reset:
+``tick_ready`` and ``quote_ready`` are low and ``result_valid`` is low during
+core reset, and no frame is taken or returned during ring reset.
+
+Partition ports
+---------------
+
+Every partition pin lies on one edge. Every input is registered next to its
+pin and every output is driven from a register. Cycles below are those in
+which a signal is at the partition's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``, ``ring_clk``
+     - in
+     - 1
+     - clocks
+   * - ``core_reset``, ``ring_reset``
+     - in
+     - 1
+     - synchronous, active high, from the top's reset pipeline
+   * - ``sweep_start``
+     - in
+     - 1
+     - starts a sweep with the move and square below
+   * - ``sweep_move``
+     - in
+     - 16
+     - saturated move, signed
+   * - ``sweep_square``
+     - in
+     - 30
+     - square of the move
+   * - ``sweep_ready``
+     - out
+     - 1
+     - a sweep started 6 or more cycles from now starts without waiting
+   * - ``node_load``
+     - in
+     - 1
+     - ``node_vector`` holds this partition's slid node shifts
+   * - ``node_vector``
+     - in
+     - 192
+     - node ``i`` in bits ``12i+11 : 12i``, signed
+   * - ``quote_valid``
+     - in
+     - 1
+     - a quote for this partition
+   * - ``quote_data``
+     - in
+     - 58
+     - lane (57:56), address (55:48), bid (47:24), ask (23:0)
+   * - ``quote_credit``
+     - out
+     - 1
+     - one credit returned
+   * - ``best_valid``
+     - out
+     - 1
+     - ``best_buy`` and ``best_sell`` hold the list of the last sweep
+   * - ``best_taken``
+     - in
+     - 1
+     - the top has taken the list
+   * - ``best_buy``, ``best_sell``
+     - out
+     - 4 x (``LANE_BITS`` + 25)
+     - entry 0 (best) in the low bits; entry ``{lane, address, edge[16:0]}``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring frame from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring frame to the next node
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 1, 1, 9
+     - as at the top
+   * - ``scan_out``
+     - out
+     - 9
+     - as at the top
+
+Sweep schedule
+~~~~~~~~~~~~~~
+
+The top sends ``sweep_start`` to all partitions in the same cycle ``s``, only
+when it has seen ``sweep_ready`` high from each of them in cycle ``s - 6`` or
+later, and never twice within 8 cycles. ``node_load`` for the sweep arrives in
+one of the cycles ``s + 1`` to ``s + 4``. The move and square are held in one
+of two parameter copies, and the node vector in one of two vector copies, so
+that the last records of a sweep use the old set while the next one loads.
+
+With no record writes, ``best_valid`` rises in cycle ``s + 268``. Each record
+write in the partition during the sweep delays it by one cycle. ``best_valid``
+stays high, with the lists unchanged, until the cycle after ``best_taken`` is
+seen, and is then low for at least one cycle. The top raises ``best_taken``
+for one cycle and only while ``best_valid`` is high.
+
+``sweep_ready`` is low while the partition's list is waiting to be taken,
+while a ``CLEAR`` is pending or running, and during core reset. It is low from
+the second cycle after a ``sweep_start`` until the sweep has so few reads left
+that a sweep started 6 cycles later follows it without a gap.
+
+Quotes and credits
+~~~~~~~~~~~~~~~~~~
+
+The top holds four credits for each partition and sends a quote only with a
+credit. The partition raises ``quote_credit`` for one cycle each time a quote
+leaves its buffer: merged into its record, replaced by a newer quote to the
+same record, removed by a record write or a ``CLEAR``, or discarded for its
+lane. During a sweep a buffered quote is merged when the sweep reads its
+record: the lane prices the record with the new bid and ask, and the merged
+word is written in the next cycle, which stalls both banks. With no sweep
+running, a bank reads the word in one idle cycle and writes it in the next.
