@@ -28,8 +28,11 @@ Each reset enters its own two-stage synchronizer and then a fixed pipeline,
 so that the top and all eight partitions leave reset in the same cycle. All
 registers reset synchronously. The book's logic leaves core reset at most
 8 ``core_clk`` cycles after ``core_rst_n`` is sampled high, and ring reset at
-most 4 ``ring_clk`` cycles after ``ring_rst_n`` is sampled high. Either reset
-must be held low for at least 4 cycles of its own clock.
+most 4 ``ring_clk`` cycles after ``ring_rst_n`` is sampled high.
+``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles and
+``core_rst_n`` for at least 24 ``core_clk`` cycles. The longer core reset
+covers the ring nodes' view of it, which arrives up to three ring cycles late
+(see `Resets of one domain`_).
 
 The SRAMs are not reset. They power up with random contents, so the book must
 be cleared (``CLEAR`` in every partition) before records are loaded.
@@ -282,9 +285,12 @@ Latency and throughput
 
 Latency is counted from the cycle of a tick's transfer to the cycle of the
 transfer of its sell beat, with ``result_ready`` high. It is exactly
-279 + n cycles, where n is the largest number of record writes (merged quotes
-and ring record writes) that one partition performs from the tick's transfer
-until its sweep ends. The limit is 281 cycles for ticks without writes.
+279 + n cycles, where n is the largest number of write cycles that one
+partition spends during the tick's sweep, between its first and its last
+record read. A write cycle writes merged quotes or a ring record. Quotes of
+different banks merged at one address share one write cycle, so n is at most
+the number of record writes. The limit is 281 cycles for ticks without
+writes.
 
 With ``tick_valid`` and ``result_ready`` held high and no record writes, ticks
 are accepted every 256 cycles.
@@ -347,8 +353,9 @@ for most operations and about 70 for ``CLEAR``.
 
 A frame that returns with acknowledge 0 was not taken, and the ring master
 sends it again. A taken write is complete in the core at the latest
-20 ``core_clk`` cycles after its frame leaves ``ring_out``; a ``CLEAR`` runs
-for 256 cycles after that. A core read is complete when a read of ``RDATA``
+20 ``core_clk`` cycles after its frame leaves ``ring_out``. A ``CLEAR`` first
+waits for a running sweep to end, which can take up to 270 cycles, and then
+runs for 256 cycles. A core read is complete when a read of ``RDATA``
 (or of the ``STAGE`` registers after ``RECORD_READ``) is acknowledged, because
 the node stays busy until the value has arrived.
 
@@ -453,7 +460,7 @@ Requests that meet
    * - a quote and a ``CLEAR`` of its partition
      - The clear discards every quote that its partition holds when it starts
        or receives while it runs, and returns their credits. A quote
-       transferred more than 300 cycles after the acknowledged ``CLEAR``
+       transferred more than 600 cycles after the acknowledged ``CLEAR``
        frame leaves ``ring_out`` is applied.
    * - a tick and a ``CLEAR``
      - The clear waits for running sweeps to end, and no sweep starts while
@@ -475,6 +482,9 @@ Requests that meet
      - The result waits. Lists wait in the merge and in the partitions, and
        ``tick_ready`` falls once four accepted ticks await their results.
        No result is lost or mixed with another tick.
+   * - a ``RECORD_READ`` and a buffered quote to its record
+     - The order is free. The read returns the record either with or without
+       the buffered quote's prices.
    * - two ring operations to one node
      - The node is busy with the first until the core has completed it, and
        passes the second on with acknowledge 0.
@@ -494,8 +504,11 @@ ring write sets the configured bit, so the ring master repeats the setup,
 before it sets ``CONFIG``. On the ring side, frames for core registers pass
 with acknowledge 0 while the core is in reset. A core operation that was taken
 but not completed when the core reset began is discarded (a discarded read
-returns 0), and is not performed when the core leaves reset. Ring registers
-keep their values.
+returns 0), and is not performed when the core leaves reset. A ring node
+learns of a core reset up to three ring cycles after it begins, and an
+operation that it takes in that time is discarded in the same way, provided
+that the reset lasts its minimum of 24 cycles. Ring registers keep their
+values.
 
 A ring reset alone clears every ring register, ``STAGE`` and ``RDATA``
 included, and every frame in the ring. ``ring_out_valid`` is low during the

@@ -1,0 +1,199 @@
+Design Review
+=============
+
+The specification was reviewed before design work by reviewers who took no
+part in it and had only the requirements and the specification. They worked
+concrete cases through it and reported only faults that they could show. Each
+row gives the failing case, its severity, the fix now in the specification and
+the test or run that covers it. Tests named ``+test=...`` are runs of the
+top-level testbench (``book_tb``), which also runs with random seeds. Flow and
+sign-off runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A move of -32,768 squares to 2^30, which needs 31 bits. The 30-bit
+       square reads 0 and the gamma term vanishes on the largest down-moves.
+     - serious
+     - The move saturates symmetrically to plus or minus 32,767.
+     - ``+test=extremes``
+   * - R2
+     - The kit's simulation model of ``fakeram_256x128`` ORs the write data
+       into the old word. A bid lowered from 1,000 to 999 reads back 1,007,
+       and ``CLEAR`` leaves random contents.
+     - serious
+     - The project's own model of the macro overwrites the whole word, and
+       simulation and sign-off use it.
+     - ``+test=quotes``, ``+test=ring_writes``, netlist runs of the testbench
+   * - R3
+     - A quote stalls bank 0 of one partition at record 100, so lane 0 ends
+       the sweep a cycle after lane 1. A back-to-back tick then mixes two
+       ticks in one sorter list, the merge takes the list late, and the top
+       keeps accepting ticks while the lag grows.
+     - serious
+     - Both banks of a partition stall together. The merge waits for
+       ``best_valid`` from both partitions of a column, and ``tick_ready``
+       follows the registered ``sweep_ready`` of all eight.
+     - ``+test=quotes``, ``+test=ring_writes``, both with back-to-back ticks
+       checked tick by tick
+   * - R4
+     - A record write waits for its bank while its data sits in ring
+       registers. A ring reset during the wait makes the core write zeros, a
+       second write during the wait is lost, and frames sent during the reset
+       vanish.
+     - serious
+     - A frame's acknowledge bit is set only by the node that took it. A busy
+       node, or one whose core is in reset, passes frames on unacknowledged
+       and the ring master resends them. The core copies the address and data
+       when it sees the request.
+     - ``+test=ring_reset``, ``+test=ring_writes``
+   * - R5
+     - A quote buffered for address 200 is merged after a ``CLEAR``. The
+       record then holds theo 0 and bid 1,000 and gives a sell edge of 1,000
+       ticks on each tick. Quotes during a reload do the same.
+     - serious
+     - A loaded bit in the record, set only by a ring record write.
+       ``CLEAR`` discards the buffered quotes and returns their credits, and a
+       newer quote replaces a buffered one to the same record.
+     - ``+test=quotes``
+   * - R6
+     - With the spot at 1,000,000 ticks, a core reset alone clears spot,
+       spacing and surface. The first tick after the reset saturates the move
+       and sends wide false edges to order entry.
+     - serious
+     - ``tick_ready`` stays low after a core reset until a ring write sets
+       the configured bit.
+     - ``+test=core_reset``, ``+test=config``
+   * - R7
+     - A one-tick move at a 16-tick spacing needs ``v[16]`` for node 15. A
+       4-bit index wraps to ``v[0]``, and the put wing's shift lands on the
+       call wing.
+     - serious
+     - Node indices clamp to 0 to 15 in the interpolator and in the lanes.
+     - ``+test=extremes``
+   * - R8
+     - About 790 wires cross the cut between columns 0 and 1, and M4 and M6
+       give only about 660 usable tracks in a 24 um spine.
+     - serious
+     - The spine is 34 um and the die about 585 um by 234 um. With the chain
+       merge (S6) the worst cut carries 851 wires against about 930 usable
+       tracks.
+     - global route of the top with no overflow in the spine
+   * - R9
+     - The latency table left out the candidate-order stage and the list
+       output register. Ring record writes stall sweeps as quotes do, which
+       the limit did not allow for.
+     - serious
+     - The table counts all registers and now totals 279 (chain merge). The
+       281-cycle limit applies to ticks without record writes, and a tick
+       that meets ``n`` writes in one partition takes 279 + ``n``.
+     - ``+test=workload`` (latency and interval), ``+test=quotes`` and
+       ``+test=ring_writes`` (279 + ``n``)
+   * - R10
+     - A one-cycle rank merge of three sorted lists needs about 240
+       comparators of 30 bits, about 19,000 cells, more than the top's whole
+       estimate.
+     - serious
+     - Two-list merge nodes keyed on the 17-bit edge alone, because the first
+       list always holds the lower series. The top's estimate is rebuilt from
+       the datapath before ``LANES`` is chosen.
+     - first synthesis, cells per top unit
+   * - R11
+     - A surface write that the core performs during the four interpolation
+       cycles reaches only some expiries of the current tick.
+     - minor
+     - Surface, spot and spacing writes are held from a tick's transfer
+       until the last pair has been read.
+     - ``+test=config``
+   * - R12
+     - Four entries of a 12-bit series and a 25-bit edge need 148 bits, more
+       than a 128-bit beat.
+     - minor
+     - Edges saturate to 17 bits signed in the lanes, the sorter and the
+       merge.
+     - ``+test=extremes``
+   * - R13
+     - The middle of the south edge lies over expiry 2, where the top may use
+       only M7, and rows in the 12 um channels get no taps.
+     - minor
+     - ``core_clk`` enters at the middle channel with an unbuffered M5 trunk
+       to the spine, and the channels are covered by placement blockages.
+     - floorplan check of pin sides and keep-outs, tap rule of the early
+       sign-off
+
+Second review
+-------------
+
+The revised specification was reviewed again in the same way. Six more
+faults were found and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The partitions' lists had no flow control. With ``result_ready`` low
+       for 5,000 cycles, or a ``CLEAR`` that holds up one partition during
+       back-to-back ticks, a list is overwritten by the next sweep and one
+       result mixes two ticks.
+     - serious
+     - ``best_taken``. A partition keeps its list until the top takes it,
+       and ``sweep_ready`` is low while a list waits. ``tick_ready`` also
+       limits accepted ticks without a delivered result to four.
+     - ``+test=backpressure``, ``+test=ring_writes`` (``CLEAR`` during
+       back-to-back ticks)
+   * - S2
+     - A core reset alone during the handshake of the ``CONFIG`` write
+       replays the write after the reset, and ``tick_ready`` opens on a
+       cleared surface.
+     - serious
+     - After a core reset the core side of each crossing is unarmed. It
+       acknowledges a pending request without performing it and arms once it
+       has seen the request low.
+     - ``+test=core_reset``
+   * - S3
+     - An empty result entry cannot be told from a real one.
+     - serious
+     - Real edges saturate to plus or minus 65,535. An empty entry has edge
+       -65,536 and series 0.
+     - ``+test=extremes``
+   * - S4
+     - A quote buffered before a ring record write to the same record is
+       merged after it and puts older prices over the new record.
+     - serious
+     - A ring record write removes any buffered quote for its record and
+       returns the credit. The later of the two wins.
+     - ``+test=ring_writes``
+   * - S5
+     - ``sweep_ready`` admitted ticks whose sweep then had to wait for the
+       running one. Latency reached 434 cycles against the limit of 281, or
+       338 after 60 quote writes in the previous tick.
+     - serious
+     - ``sweep_ready`` rises only when the running sweep will end before the
+       new sweep's first read, and ``tick_ready`` is held low for 8 cycles
+       after each transfer.
+     - ``+test=workload``, ``+test=ring_writes`` (a tick behind 60 quote
+       writes)
+   * - S6
+     - The spine was sized at the cut between columns 0 and 1. With the merge
+       tree about 1,025 wires cross between columns 2 and 3, more than the
+       roughly 930 usable tracks of a 34 um spine.
+     - serious
+     - The merge is a chain from west to east, and one list crosses each
+       cut. Latency becomes 279 cycles.
+     - global route of the top, ``+test=workload`` (latency)

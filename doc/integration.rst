@@ -1,0 +1,252 @@
+Integration Notes
+=================
+
+The book is delivered as one hard block, ``book``, with the eight partitions
+inside it. The chip places it between the market-data decoder to the west
+and order entry to the east. These notes give what the chip team needs to
+connect, time, power and configure it. The ports and the register map are
+given in Interface, and the design in Specification.
+
+Clocks and resets
+-----------------
+
+``core_clk`` and ``ring_clk`` are asynchronous to each other, and the book
+needs no phase relation between them. The insertion delay from the
+``core_clk`` port to the book's flops and SRAM clock pins, and the skew across
+them, are within the limits in Specification, section "Targets". The chip's
+tree balances the neighbours to that insertion delay. ``ring_clk`` has no
+insertion limit.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Either may
+be asserted and released at any time, and each acts on its domain only. The
+book synchronizes the release inside, so the chip needs no reset synchronizer
+in front of it. The shortest assertion and the release latency are given in
+Interface, section "Clocks and resets". While a reset is active, the ports
+behind it accept nothing.
+
+In shift mode both clocks run at 10 ns, with ``test_mode`` and ``scan_en``
+high. The chip holds both low in functional mode.
+
+Port timing budgets
+-------------------
+
+Each budget is the share of the 940 ps cycle (or the 4.0 ns ring cycle) that
+the chip side uses outside the book. It counts from the mean clock arrival at
+the book's registers. Minimum delays are 0, and the book meets hold with
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+     - left to the book
+   * - ``tick_valid``, ``tick_data`` in, ``tick_ready`` out
+     - ``core_clk``
+     - 420 ps
+     - 420 ps
+     - 520 ps
+   * - ``quote_valid``, ``quote_data`` in, ``quote_ready`` out
+     - ``core_clk``
+     - 380 ps
+     - 380 ps
+     - 560 ps
+   * - ``result_ready`` in, ``result_valid``, ``result_data`` out
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+     - 470 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 2.0 ns
+     -
+     - 2.0 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     -
+     - 2.0 ns
+     - 2.0 ns
+
+The ready outputs and ``result_ready`` take the budget of their interface, so
+each neighbour works to one figure. There is no combinational path from an
+input port to an output port.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - ports
+     - edge
+     - position
+   * - tick and quote ports
+     - west
+     - along the west column, tick ports nearest the spine
+   * - result ports
+     - east
+     - along the east column, centred on the spine
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``core_rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - in front of the west column
+   * - ``core_clk``
+     - south
+     - middle of the channel between columns 1 and 2 (x = 302 um)
+
+The north edge has no pins. Pins on the west and east edges are on M4, and
+pins on the south edge are on M5. The book routes signals up to M7 and keeps
+M8 and M9 for its power grid.
+
+Ring master
+-----------
+
+The ring master on the chip drives ``ring_in`` and reads ``ring_out``. It
+owns the following duties.
+
+Resending
+~~~~~~~~~
+
+Frames are sent with the acknowledge bit at 0 and return after the delay
+given in Interface, section "Ring frames". A frame that returns with
+acknowledge 0 was not taken, and the master sends it again unchanged. The
+master may send frames to other nodes meanwhile, because frames keep their
+order and the nodes work independently. A node is busy from taking a core
+operation until the core has completed it, so frames to a busy node come back
+unacknowledged until it is done.
+
+Setup after power-up
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs power up with random contents, and all core registers are 0. The
+master sets the book up in this order.
+
+#. ``CLEAR`` in each partition (hops 1 to 8).
+#. Records. For each record, ``STAGE0`` to ``STAGE7`` of its partition, then
+   ``RECORD_WRITE`` with the lane and address. The master can work on
+   several partitions in turn while one is busy.
+#. ``SURFACE`` (128 writes at hop 0), then ``SPOT`` (``STAGE`` with the high
+   bits, then ``SPOT`` with the low 16 bits), then ``SPACING``.
+#. ``CONFIG`` with data bit 0 set. ``tick_ready`` can rise from then on.
+
+``CONFIG`` comes last so that no tick is priced from an incomplete setup.
+
+Reads
+~~~~~
+
+A top register is read by a core read frame followed by a read of ``RDATA``,
+which is acknowledged once the value has arrived. A record is read by a
+``RECORD_READ`` write followed by reads of ``STAGE0`` to ``STAGE7``. Reads of
+the staging registers are acknowledged once the record has arrived.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the surface, spot, spacing and configured bit,
+keeps the SRAM contents and keeps the ring registers. The chip's reset
+control must tell the master of it. The master then does the following.
+
+#. It repeats each core write whose acknowledged frame returned less than
+   20 ``core_clk`` cycles before ``core_rst_n`` fell, or later, because the
+   core may have discarded it.
+#. It repeats a ``CLEAR`` whose frame returned less than 276 cycles
+   (20 + 256) before ``core_rst_n`` fell, and reloads that partition's
+   records.
+#. It writes ``SURFACE``, ``SPOT`` and ``SPACING`` again, and then sets
+   ``CONFIG``.
+
+Ticks, quotes and results that were in the book are lost, and a core read in
+progress returns 0.
+
+After a ring reset
+~~~~~~~~~~~~~~~~~~
+
+A ring reset alone clears ``STAGE``, ``STAGE0`` to ``STAGE7`` and ``RDATA``
+and drops every frame in the ring. An operation whose acknowledged frame left
+``ring_out`` before the reset is completed by the core. The master resends
+every frame that had not returned when the reset began, and writes the
+staging registers again before a ``RECORD_WRITE`` or ``SPOT`` write that
+needs them. Ticks, quotes and results go on meanwhile.
+
+Ticks and quotes
+----------------
+
+The decoder offers ticks and quotes on valid and ready. ``tick_ready`` is low
+during setup, for a short time after each accepted tick, and whenever the
+book cannot start a sweep at once or already has four ticks waiting for
+their results (Interface, section "Top ports"). The decoder must be able to
+hold or drop ticks for that time. ``quote_ready`` falls when the quote
+buffer of the addressed partition is full, and quotes to any partition then
+wait behind it.
+
+Results
+-------
+
+Each accepted tick gives one result of two beats, buy first and sell second,
+on valid and ready. Results leave in the order in which their ticks were
+accepted, and each beat carries the low bits of the tick's sequence number
+for the receiver to match. Within a beat the best entry is in the low bits.
+An entry with edge -65,536 and series 0 is empty, and order entry must ignore
+it. A real edge is saturated at plus or minus 65,535, so an edge at either
+value may stand for a larger one. The format is given in Interface, section
+"Result format".
+
+Order entry may hold ``result_ready`` low for any time. No result is lost,
+and the book stops taking ticks while results wait. The latency of a result
+is given in Interface, section "Latency and throughput".
+
+Power
+-----
+
+The book has one supply (VDD and VSS), with no power domains. Its grid ends
+in vertical M9 straps, which the chip feeds from its bumps. The book assumes
+VDD and VSS bumps 50 um apart for each rail, and the chip team must confirm
+this or supply the bump map. The book's share of the static drop is 3 % of
+the supply, measured from the bumps. The chip's drop above the bumps is not
+included. The power of the book comes from the workload run of the testbench
+and is recorded in ``runs/``. Each SRAM is counted at 3 mW, which is an
+estimate.
+
+Test
+----
+
+The book has nine scan chains. Chains 0 to 7 shift on ``core_clk`` and chain
+8 on ``ring_clk``, each from ``scan_in[j]`` to ``scan_out[j]``. Each scan
+flop inverts the data that it passes on. The chain lengths come from the
+stitched netlist.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from a clean checkout, for the partition
+(``expiry``) and the top (``book``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - the partition, and the top with the eight partitions merged in
+   * - LEF
+     - abstracts of both levels, with pins and obstructions
+   * - Liberty
+     - timing models of both levels at the slow and fast corners
+   * - netlist
+     - routed Verilog netlists of both levels, with scan stitched
+   * - SPEF
+     - parasitics of both levels at each corner
+   * - SDC
+     - the top's constraints for ``func`` and ``shift``, and the partition's
+       port budgets
+   * - reports
+     - the pin plan, flat timing across both levels at both corners, and
+       insertion delay and skew at each ``core_clk`` flop and SRAM clock pin
+
+Timing that involves the SRAMs rests on their typical-only view and is an
+estimate.
