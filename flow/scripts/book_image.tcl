@@ -1,0 +1,30 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/3_7_global_route.def
+
+# partitions and top cells, without supplies, routing or physical cells
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# an offscreen window has no size of its own, so the area is given
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+save_image -area $area -width 1000 $::env(BOOK_IMAGE)
+if { ![file exists $::env(BOOK_IMAGE)] } {
+  utl::error FLW 951 "no image written to $::env(BOOK_IMAGE)"
+}

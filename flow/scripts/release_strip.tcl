@@ -1,0 +1,12 @@
+# the pin strip guides global placement alone, because the legalizer would push every
+# cell that is no port register out of it, the logic next to those registers too
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
