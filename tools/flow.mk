@@ -1,0 +1,70 @@
+EXPIRY_NETLIST ?= $(BUILD)/expiry/synth/expiry.v
+EXPIRY_SDC ?= $(BUILD)/expiry/synth/expiry.sdc
+EXPIRY_FLOW := $(abspath $(BUILD)/expiry/flow)
+EXPIRY_RESULTS := $(EXPIRY_FLOW)/results/asap7/expiry/base
+
+# the netlist enters as the flow's synthesis result; a new netlist or new settings
+# start the layout afresh
+EXPIRY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/expiry/config.mk) \
+	WORK_HOME=$(EXPIRY_FLOW) \
+	OPENROAD_EXE=$(shell command -v laypnr) \
+	SYNTH_NETLIST_FILES=$(abspath $(EXPIRY_NETLIST)) \
+	SDC_FILE=$(abspath $(EXPIRY_SDC)) \
+	NUM_CORES=$(THREADS) \
+	-o $(EXPIRY_RESULTS)/1_2_yosys.v -o $(EXPIRY_RESULTS)/1_2_yosys.sdc
+
+# synthesis writes the constraints beside the netlist
+$(EXPIRY_SDC): $(EXPIRY_NETLIST) ;
+
+EXPIRY_HOOKS = $(filter-out flow/scripts/book_%,$(wildcard flow/scripts/*.tcl))
+
+$(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) flow/expiry/config.mk $(EXPIRY_HOOKS)
+	mkdir -p $(@D)
+	rm -f $(@D)/[1-9]_*
+	cp $< $@
+
+$(EXPIRY_RESULTS)/1_2_yosys.sdc: $(EXPIRY_SDC) $(EXPIRY_RESULTS)/1_2_yosys.v
+	cp $< $@
+
+.PHONY: expiry-floorplan expiry-place
+expiry-floorplan: $(EXPIRY_RESULTS)/1_2_yosys.v $(EXPIRY_RESULTS)/1_2_yosys.sdc
+	$(EXPIRY_ORFS) floorplan
+
+expiry-place: $(EXPIRY_RESULTS)/1_2_yosys.v $(EXPIRY_RESULTS)/1_2_yosys.sdc
+	$(EXPIRY_ORFS) place
+
+# floorplan and scan check on the placed partition
+EXPIRY_PLACED_DEF := $(EXPIRY_RESULTS)/3_5_place_dp.def
+EXPIRY_LEFS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/expiry/config.mk) WORK_HOME=$(EXPIRY_FLOW) \
+	print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
+EXPIRY_CHECK = CHECK_OUTLINE=$(EXPIRY_FLOW)/reports/asap7/expiry/base/outline.rpt \
+	CHECK_LEFS="$(EXPIRY_LEFS)" openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+
+.PHONY: expiry-check-floorplan expiry-check-floorplan-cases
+expiry-check-floorplan: expiry-place
+	CHECK_DEF=$(EXPIRY_PLACED_DEF) CHECK_CONFIG=flow/expiry/config.mk $(EXPIRY_CHECK)
+
+# each case edits the placed DEF (.def.sed) or the settings (.mk.sed) and must be refused
+# with the fault named on its first line
+expiry-check-floorplan-cases: expiry-place
+	@mkdir -p $(BUILD)/expiry/cases; passed=0; failed=0; \
+	for case in tests/cases/check_floorplan_*.sed; do \
+	  name=$$(basename $$case .sed); expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  def=$(EXPIRY_PLACED_DEF); config=flow/expiry/config.mk; \
+	  case $$name in \
+	    *.def) def=$(BUILD)/expiry/cases/$$name; sed -f $$case $(EXPIRY_PLACED_DEF) > $$def; \
+	      cmp -s $$def $(EXPIRY_PLACED_DEF) && expect="the case changed nothing";; \
+	    *.mk) config=$(BUILD)/expiry/cases/$$name; sed -f $$case flow/expiry/config.mk > $$config; \
+	      cmp -s $$config flow/expiry/config.mk && expect="the case changed nothing";; \
+	  esac; \
+	  if CHECK_DEF=$$def CHECK_CONFIG=$$config $(EXPIRY_CHECK) > $(BUILD)/expiry/cases/$$name.log 2>&1; then \
+	    echo "$$name: accepted, should fail"; failed=$$((failed + 1)); \
+	  elif [ -n "$$expect" ] && grep -qF "FAULT $$expect" $(BUILD)/expiry/cases/$$name.log; then \
+	    echo "$$name: refused ($$expect)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: refused, but not for '$$expect'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0

@@ -1,0 +1,65 @@
+BOOK_WORK ?= $(CURDIR)/$(BUILD)/book/flow
+BOOK_RESULTS = $(BOOK_WORK)/results/asap7/book/base
+BOOK_NETLIST ?= $(CURDIR)/$(BUILD)/book/synth/book.v
+BOOK_SDC ?= $(CURDIR)/constraints/book.sdc
+BOOK_ABSTRACT ?= $(CURDIR)/$(BUILD)/book/abstract
+BOOK_CORES ?= 4
+LAYPNR ?= $(shell command -v laypnr)
+
+# the partition's own views once its flow writes them, else those that book-abstract makes
+EXPIRY_VIEWS ?= $(if $(wildcard $(BUILD)/expiry/views/expiry.lef),$(CURDIR)/$(BUILD)/expiry/views,$(BOOK_ABSTRACT))
+
+BOOK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/book/config.mk \
+	WORK_HOME=$(BOOK_WORK) \
+	SYNTH_NETLIST_FILES=$(BOOK_NETLIST) \
+	SDC_FILE=$(BOOK_SDC) \
+	EXPIRY_VIEWS=$(EXPIRY_VIEWS) \
+	NUM_CORES=$(BOOK_CORES) \
+	-o $(BOOK_RESULTS)/1_2_yosys.v -o $(BOOK_RESULTS)/1_2_yosys.sdc
+
+.PHONY: book-netlist book-floorplan book-place book-grt book-image book-abstract book-clean
+
+# the flow would otherwise run its own synthesis over the finished netlist on every call, so the
+# netlist is copied in by hand and a changed one clears the stages built from the old
+book-netlist:
+	@test -f $(BOOK_NETLIST) || { echo "missing netlist $(BOOK_NETLIST)"; exit 1; }
+	@test -f $(BOOK_SDC) || { echo "missing constraints $(BOOK_SDC)"; exit 1; }
+	@test -f $(EXPIRY_VIEWS)/expiry.lef || { echo "missing abstract $(EXPIRY_VIEWS)/expiry.lef"; exit 1; }
+	@test -f $(EXPIRY_VIEWS)/expiry_slow.lib || { echo "missing timing view $(EXPIRY_VIEWS)/expiry_slow.lib"; exit 1; }
+	@echo "partition views from $(EXPIRY_VIEWS)"
+	mkdir -p $(BOOK_RESULTS)
+	cmp -s $(BOOK_NETLIST) $(BOOK_RESULTS)/1_2_yosys.v && cmp -s $(BOOK_SDC) $(BOOK_RESULTS)/1_2_yosys.sdc || { \
+		cp -p $(BOOK_NETLIST) $(BOOK_RESULTS)/1_2_yosys.v; \
+		cp -p $(BOOK_SDC) $(BOOK_RESULTS)/1_2_yosys.sdc; \
+		rm -f $(BOOK_RESULTS)/1_synth.odb; }
+
+book-floorplan: book-netlist
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) floorplan
+
+book-place: book-netlist
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) place
+
+book-grt: book-place
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_global_route.tcl RUN_LOG_NAME_STEM=3_7_global_route
+
+# laypnr draws no pictures and openroad cannot read its database, so the image is made from the DEF
+BOOK_IMAGE ?= $(CURDIR)/doc/images/book_placed.png
+book-image:
+	mkdir -p $(dir $(BOOK_IMAGE))
+	BOOK_IMAGE=$(BOOK_IMAGE) QT_QPA_PLATFORM=offscreen $(BOOK_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_image.tcl RUN_LOG_NAME_STEM=book_image
+
+# the partition's abstract and slow timing view from its placed database, while its own flow writes none
+EXPIRY_PLACED ?= $(CURDIR)/$(BUILD)/expiry/flow/results/asap7/expiry/base
+book-abstract:
+	@test -f $(EXPIRY_PLACED)/3_place.odb || { echo "missing placed partition $(EXPIRY_PLACED)/3_place.odb"; exit 1; }
+	mkdir -p $(BOOK_ABSTRACT)
+	EXPIRY_ODB=$(EXPIRY_PLACED)/3_place.odb EXPIRY_SDC=$(EXPIRY_PLACED)/3_place.sdc ABSTRACT_DIR=$(BOOK_ABSTRACT) \
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_abstract.tcl RUN_LOG_NAME_STEM=book_abstract
+
+# hooks are not prerequisites of the flow's stages, so a changed hook needs a clean start
+book-clean:
+	rm -rf $(BOOK_WORK)/results $(BOOK_WORK)/logs $(BOOK_WORK)/reports $(BOOK_WORK)/objects
