@@ -1,6 +1,7 @@
 {
   "top": "expiry",
   "files": [
+    "rtl/common/book_config.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x128.sv",
@@ -67,7 +68,9 @@
       "+test=settings",
       "+test=clear",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,8 +25,7 @@ module book (
   output logic [8:0]   scan_out
 );
 
-  // the partitions are built with their default LANES, which this must match
-  localparam int LANES = 2;
+  localparam int LANES = book_config::LANES;
   localparam int LANE_BITS = (LANES == 3) ? 2 : 1;
   localparam int PARTITION_BITS = LANE_BITS + 25;
   localparam int ENTRY_BITS = PARTITION_BITS + 3;

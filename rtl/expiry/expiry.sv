@@ -1,5 +1,5 @@
 module expiry #(
-  parameter int LANES = 2,
+  parameter int LANES = book_config::LANES,
   localparam int LANE_BITS = (LANES > 2) ? 2 : 1,
   localparam int ENTRY_BITS = LANE_BITS + 25
 ) (
