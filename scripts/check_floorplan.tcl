@@ -2,6 +2,7 @@ set target_utilization 53.0
 # past this the legalizer moves cells far and costs slack
 set utilization_ceiling 65.0
 set shortest_row 14.0
+set bank_count 3
 set pin_layer M5
 set supply_pin_layer M6
 set top_routing_layer M6
@@ -157,38 +158,60 @@ if { $placed > $utilization_ceiling } {
   fault [format "placed utilization %.2f%% is over %.1f%%" $placed $utilization_ceiling]
 }
 
-# macros flush with the south and side edges of the core, pin edges facing each other
+# banks on the south edge, pins toward the lanes
+proc pin_side { inst } {
+  set box [$inst getBBox]
+  set pin_x 0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+      set pin [$iterm getBBox]
+      incr pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+      incr pin_count
+    }
+  }
+  if { $pin_count == 0 } {
+    return none
+  }
+  return [expr { $pin_x / $pin_count > ([$box xMin] + [$box xMax]) / 2 ? "east" : "west" }]
+}
+
 figure macros [llength $macros]
-if { [llength $macros] != 2 } {
-  fault "[llength $macros] macros, the floorplan holds two"
+if { [llength $macros] != $bank_count } {
+  fault "[llength $macros] macros, the floorplan holds $bank_count"
 } else {
   set macros [lsort -command { apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}} } $macros]
-  foreach inst $macros side {west east} orient {MY R0} edge {xMin xMax} {
-    set box [$inst getBBox]
-    set name [$inst getName]
+  set west [lindex $macros 0]
+  set middle [lindex $macros 1]
+  set east [lindex $macros 2]
+  foreach inst $macros {
     if { ![$inst isFixed] } {
-      fault "$side macro is not fixed ($name)"
+      fault "macro [$inst getName] is not fixed"
     }
+  }
+  foreach inst [list $west $east] side {west east} orient {MY R0} edge {xMin xMax} {
+    set name [$inst getName]
     if { [$inst getOrient] != $orient } {
       fault "$side macro is [$inst getOrient], not $orient ($name)"
     }
-    if { [$box yMin] != [$core yMin] || [$box $edge] != [$core $edge] } {
+    if { [[$inst getBBox] yMin] != [$core yMin] || [[$inst getBBox] $edge] != [$core $edge] } {
       fault "$side macro is not flush with the south and $side edges ($name)"
     }
-    set pin_x 0
-    set pin_count 0
-    foreach iterm [$inst getITerms] {
-      if { [[$iterm getMTerm] getSigType] == "SIGNAL" } {
-        set pin [$iterm getBBox]
-        incr pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-        incr pin_count
-      }
-    }
-    set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set facing [expr { $pin_count > 0 && $pin_x / $pin_count > $centre ? "east" : "west" }]
-    if { $facing == $side } {
+    if { [pin_side $inst] == $side } {
       fault "$side macro has its pins toward the $side edge, away from the lanes ($name)"
     }
+  }
+
+  # the middle bank faces the wider of the two lane regions beside it
+  if { [[$middle getBBox] yMin] != [$core yMin] } {
+    fault "middle macro is not flush with the south edge ([$middle getName])"
+  }
+  set west_gap [um [expr { [[$middle getBBox] xMin] - [[$west getBBox] xMax] }]]
+  set east_gap [um [expr { [[$east getBBox] xMin] - [[$middle getBBox] xMax] }]]
+  figure lane_regions_um [format "%.3f %.3f" $west_gap $east_gap]
+  set wider [expr { $west_gap > $east_gap ? "west" : "east" }]
+  if { [pin_side $middle] != $wider } {
+    fault "middle macro has its pins away from the wider lane region, to the $wider ([$middle getName])"
   }
 }
 

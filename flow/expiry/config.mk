@@ -14,8 +14,9 @@ export POST_SYNTH_TCL = $(hooks)/constraints.tcl
 
 # floorplan
 export CORE_UTILIZATION = 53
-# height over width of the 117 x 100 um outline that the top's floorplan plans for
-export CORE_ASPECT_RATIO = 0.855
+# height over width that keeps the top at 2.5:1 for the three-lane area (Specification,
+# section "Partition outline")
+export CORE_ASPECT_RATIO = 0.85
 export PRE_FLOORPLAN_TCL = $(hooks)/floorplan.tcl
 export FOOTPRINT_TCL = $(hooks)/pins.tcl
 export POST_FLOORPLAN_TCL = $(hooks)/scan_swap.tcl
