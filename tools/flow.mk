@@ -17,7 +17,7 @@ EXPIRY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # synthesis writes the constraints beside the netlist
 $(EXPIRY_SDC): $(EXPIRY_NETLIST) ;
 
-EXPIRY_HOOKS = $(filter-out flow/scripts/book_%,$(wildcard flow/scripts/*.tcl))
+EXPIRY_HOOKS = $(filter-out flow/scripts/book_% flow/scripts/views.tcl,$(wildcard flow/scripts/*.tcl))
 
 $(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) flow/expiry/config.mk $(EXPIRY_HOOKS)
 	mkdir -p $(@D)
@@ -68,3 +68,38 @@ expiry-check-floorplan-cases: expiry-place
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
+# the partition's abstract and timing views for the top, from the placed database, each corner
+# in a session of its own
+EXPIRY_VIEWS_DIR := $(BUILD)/expiry/views
+EXPIRY_VIEWS_WORK := $(BUILD)/expiry/views-work
+expiry_libs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/expiry/config.mk) WORK_HOME=$(EXPIRY_FLOW) CORNER=$(1) \
+	print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+
+define expiry_view
+	LIB_FILES="$(call expiry_libs,$(2))" \
+	VIEWS_CORNER=$(1) \
+	VIEWS_ODB=$(EXPIRY_RESULTS)/3_place.odb \
+	VIEWS_SDC=$(EXPIRY_RESULTS)/3_place.sdc \
+	VIEWS_RC=$(ASAP7)/setRC.tcl \
+	VIEWS_DIR=$(EXPIRY_VIEWS_DIR) \
+	VIEWS_WORK=$(EXPIRY_VIEWS_WORK) \
+	laypnr -exit -no_init -threads $(THREADS) flow/scripts/views.tcl > $(EXPIRY_VIEWS_WORK)/$(1).log 2>&1 \
+		|| { tail -n 20 $(EXPIRY_VIEWS_WORK)/$(1).log; exit 1; }
+endef
+
+.PHONY: expiry-views
+expiry-views: expiry-place
+	mkdir -p $(EXPIRY_VIEWS_DIR) $(EXPIRY_VIEWS_WORK)
+	rm -f $(EXPIRY_VIEWS_DIR)/expiry.lef $(EXPIRY_VIEWS_DIR)/expiry_slow.lib $(EXPIRY_VIEWS_DIR)/expiry_fast.lib
+	$(call expiry_view,slow,WC)
+	$(call expiry_view,fast,BC)
+	@for view in expiry.lef expiry_slow.lib expiry_fast.lib; do \
+		test -s $(EXPIRY_VIEWS_DIR)/$$view || { echo "$(EXPIRY_VIEWS_DIR)/$$view was not written"; exit 1; }; \
+	done
+
+# sign-off's constraint and tap checks on the placed partition
+.PHONY: expiry-early
+expiry-early: expiry-place
+	signoff run signoff/expiry.toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
