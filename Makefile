@@ -1,8 +1,31 @@
-LANES ?= 2
+LANES ?= 3
 BUILD := build
 THREADS ?= 8
+EXPIRY_PLACED_NETLIST := $(BUILD)/expiry/placed/expiry.v
 
 .PHONY: all
-all:
+all: synth expiry-place book-grt
 
 include $(sort $(wildcard tools/*.mk))
+
+# sign-off of the sources at both levels: lock, design, testbench and mutants
+.PHONY: function
+function:
+	signoff run signoff/book.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-book
+	signoff run signoff/expiry.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-expiry
+
+# constraints and taps of both levels before routing
+.PHONY: early
+early: expiry-place synth-book
+	signoff run signoff/expiry.toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
+	signoff run signoff/book.toml --early $(BUILD)/book/synth/book.v -j $(THREADS) --out $(BUILD)/signoff/book.early
+
+# what every landing must pass
+.PHONY: ci
+ci: function sim expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed early
+
+# netlist of the placed and stitched partition, for the equivalence proof
+$(EXPIRY_PLACED_NETLIST): $(EXPIRY_PLACED_DEF)
+	mkdir -p $(@D)
+	NETLIST_LEFS="$(EXPIRY_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+		openroad -exit -no_splash -threads 1 flow/scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
