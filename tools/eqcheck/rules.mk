@@ -42,3 +42,8 @@ eqcheck-expiry: $(EXPIRY_EQCHECK_NETLIST)
 
 eqcheck-book: $(BOOK_EQCHECK_NETLIST)
 	$(call eqcheck_run,book,$(BOOK_EQCHECK_NETLIST),$(BOOK_EQCHECK_HINTS),$(BOOK_RTL),--blackbox expiry)
+
+# the placed and stitched partition against the RTL
+.PHONY: equivalence-placed
+equivalence-placed: $(EXPIRY_PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck-expiry EXPIRY_EQCHECK_NETLIST=$(EXPIRY_PLACED_NETLIST)
