@@ -33,7 +33,9 @@ module book (
 
   logic test_enable;
 
-  logic       core_reset;
+  logic       west_reset;
+  logic [3:0] column_reset;
+  logic       east_reset;
   logic       ring_reset;
   logic [7:0] partition_core_reset;
   logic [7:0] partition_ring_reset;
@@ -41,12 +43,18 @@ module book (
   logic                     parameter_hold;
   logic                     sequence_valid;
   logic [SEQUENCE_BITS-1:0] sequence_number;
+  logic                     move_valid;
   logic signed [15:0]       move;
   logic                     square_valid;
   logic [29:0]              square;
-  logic signed [4:0]        node_shift;
-  logic [3:0]               fraction;
   logic                     result_delivered;
+
+  logic [3:0]                    sequence_feed_valid;
+  logic [3:0][SEQUENCE_BITS-1:0] sequence_feed;
+  logic [3:0]                    sequence_spine_valid;
+  logic [3:0][SEQUENCE_BITS-1:0] sequence_spine;
+  logic [3:0]                    delivered_feed;
+  logic [3:0]                    delivered_spine;
 
   logic        request;
   logic        request_read;
@@ -68,7 +76,6 @@ module book (
   logic [15:0] op_return_data;
 
   logic [23:0]  spot;
-  logic [3:0]   spacing;
   logic         configured;
   logic [383:0] interp_vector;
   logic [7:0]   interp_load;
@@ -85,6 +92,10 @@ module book (
   logic [7:0]  partition_quote_valid;
   logic [57:0] partition_quote_data;
   logic [7:0]  quote_credit;
+  logic [7:6]  credit_spine3;
+  logic [7:4]  credit_spine2;
+  logic [7:2]  credit_spine1;
+  logic [7:0]  credit_spine0;
 
   logic [7:0]                       sweep_ready;
   logic [7:0]                       best_valid;
@@ -112,7 +123,9 @@ module book (
     .ring_clk             (ring_clk),
     .core_rst_n           (core_rst_n),
     .ring_rst_n           (ring_rst_n),
-    .core_reset           (core_reset),
+    .west_reset           (west_reset),
+    .column_reset         (column_reset),
+    .east_reset           (east_reset),
     .ring_reset           (ring_reset),
     .partition_core_reset (partition_core_reset),
     .partition_ring_reset (partition_ring_reset)
@@ -123,24 +136,22 @@ module book (
     .SEQUENCE_BITS (SEQUENCE_BITS)
   ) u_tick_ingress (
     .core_clk         (core_clk),
-    .core_reset       (core_reset),
+    .core_reset       (west_reset),
     .tick_valid       (tick_valid),
     .tick_price       (tick_data[23:0]),
     .tick_sequence    (tick_data[24 +: SEQUENCE_BITS]),
     .tick_ready       (tick_ready),
     .spot             (spot),
-    .spacing          (spacing),
     .configured       (configured),
     .sweep_ready_all  (sweep_ready_all),
-    .result_delivered (result_delivered),
+    .result_delivered (delivered_spine[0]),
     .parameter_hold   (parameter_hold),
     .sequence_valid   (sequence_valid),
     .sequence_number  (sequence_number),
+    .move_valid       (move_valid),
     .move             (move),
     .square_valid     (square_valid),
-    .square           (square),
-    .node_shift       (node_shift),
-    .fraction         (fraction)
+    .square           (square)
   );
 
   // top ring node, hop 0
@@ -150,7 +161,7 @@ module book (
   ) u_ring_node (
     .ring_clk        (ring_clk),
     .ring_reset      (ring_reset),
-    .core_reset      (core_reset),
+    .core_reset      (west_reset),
     .in_valid        (ring_in_valid),
     .in_data         (ring_in_data),
     .out_valid       (ring_valid[0]),
@@ -169,7 +180,7 @@ module book (
     .STAGE_WORDS (1)
   ) u_ring_core_port (
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (west_reset),
     .request         (request),
     .request_read    (request_read),
     .request_address (request_address),
@@ -191,7 +202,7 @@ module book (
   // surface and interpolation
   surface_interp u_surface_interp (
     .core_clk       (core_clk),
-    .core_reset     (core_reset),
+    .core_reset     (west_reset),
     .test_enable    (test_enable),
     .op_valid       (op_valid),
     .op_read        (op_read),
@@ -201,11 +212,9 @@ module book (
     .op_done        (op_done),
     .op_return_data (op_return_data),
     .parameter_hold (parameter_hold),
-    .interp_start   (square_valid),
-    .node_shift     (node_shift),
-    .fraction       (fraction),
+    .tick_start     (move_valid),
+    .move           (move),
     .spot           (spot),
-    .spacing        (spacing),
     .configured     (configured),
     .node_vector    (interp_vector),
     .node_load      (interp_load)
@@ -213,7 +222,7 @@ module book (
 
   // sweep bus spine
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (west_reset) begin
       sweep_ready_all <= 1'b0;
       sweep_start <= 1'b0;
     end else begin
@@ -224,13 +233,13 @@ module book (
 
   clock_gate u_sweep_gate (
     .clk         (core_clk),
-    .enable      (core_reset || square_valid),
+    .enable      (west_reset || square_valid),
     .test_enable (test_enable),
     .gated_clk   (sweep_clock)
   );
 
   always_ff @(posedge sweep_clock) begin
-    if (core_reset) begin
+    if (west_reset) begin
       sweep_move <= 16'd0;
       sweep_square <= 30'd0;
     end else begin
@@ -241,7 +250,7 @@ module book (
 
   // node bus spine
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (west_reset) begin
       node_load <= 8'd0;
     end else begin
       node_load <= interp_load;
@@ -250,13 +259,13 @@ module book (
 
   clock_gate u_node_gate (
     .clk         (core_clk),
-    .enable      (core_reset || interp_load != 8'd0),
+    .enable      (west_reset || interp_load != 8'd0),
     .test_enable (test_enable),
     .gated_clk   (node_clock)
   );
 
   always_ff @(posedge node_clock) begin
-    if (core_reset) begin
+    if (west_reset) begin
       node_vector <= 384'd0;
     end else begin
       node_vector <= interp_vector;
@@ -266,32 +275,89 @@ module book (
   // quotes
   quote_router u_quote_router (
     .core_clk              (core_clk),
-    .core_reset            (core_reset),
+    .core_reset            (west_reset),
     .test_enable           (test_enable),
     .quote_valid           (quote_valid),
     .quote_data            (quote_data),
     .quote_ready           (quote_ready),
-    .quote_credit          (quote_credit),
+    .credit_returned       (credit_spine0),
     .partition_quote_valid (partition_quote_valid),
     .partition_quote_data  (partition_quote_data)
   );
+
+  // credit spine
+  // a returned credit moves one column west per cycle, so the credits of
+  // column c reach the quote router after c + 1 stages
+  always_ff @(posedge core_clk) begin
+    if (column_reset[3]) begin
+      credit_spine3 <= 2'd0;
+    end else begin
+      credit_spine3 <= quote_credit[7:6];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (column_reset[2]) begin
+      credit_spine2 <= 4'd0;
+    end else begin
+      credit_spine2 <= {credit_spine3, quote_credit[5:4]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (column_reset[1]) begin
+      credit_spine1 <= 6'd0;
+    end else begin
+      credit_spine1 <= {credit_spine2, quote_credit[3:2]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (column_reset[0]) begin
+      credit_spine0 <= 8'd0;
+    end else begin
+      credit_spine0 <= {credit_spine1, quote_credit[1:0]};
+    end
+  end
 
   // merge
   merge_chain #(
     .LANE_BITS (LANE_BITS)
   ) u_merge_chain (
-    .core_clk    (core_clk),
-    .core_reset  (core_reset),
-    .test_enable (test_enable),
-    .best_valid  (best_valid),
-    .best_buy    (best_buy),
-    .best_sell   (best_sell),
-    .best_taken  (best_taken),
-    .list_full   (list_full),
-    .list_buy    (list_buy),
-    .list_sell   (list_sell),
-    .list_taken  (list_taken)
+    .core_clk     (core_clk),
+    .column_reset (column_reset),
+    .east_reset   (east_reset),
+    .test_enable  (test_enable),
+    .best_valid   (best_valid),
+    .best_buy     (best_buy),
+    .best_sell    (best_sell),
+    .best_taken   (best_taken),
+    .list_full    (list_full),
+    .list_buy     (list_buy),
+    .list_sell    (list_sell),
+    .list_taken   (list_taken)
   );
+
+  // sequence and delivery spines
+  // the sequence number runs east and the delivery pulse west, one stage per
+  // column, so that neither crosses the die in one cycle
+  assign sequence_feed_valid = {sequence_spine_valid[2:0], sequence_valid};
+  assign sequence_feed = {sequence_spine[2:0], sequence_number};
+  assign delivered_feed = {result_delivered, delivered_spine[3:1]};
+
+  for (genvar c = 0; c < 4; c++) begin : g_spine
+    always_ff @(posedge core_clk) begin
+      if (column_reset[c]) begin
+        sequence_spine_valid[c] <= 1'b0;
+        sequence_spine[c] <= '0;
+        delivered_spine[c] <= 1'b0;
+      end else begin
+        sequence_spine_valid[c] <= sequence_feed_valid[c];
+        sequence_spine[c] <= sequence_feed[c];
+        delivered_spine[c] <= delivered_feed[c];
+      end
+    end
+  end
 
   // results
   result_register #(
@@ -299,10 +365,10 @@ module book (
     .SEQUENCE_BITS (SEQUENCE_BITS)
   ) u_result_register (
     .core_clk         (core_clk),
-    .core_reset       (core_reset),
+    .core_reset       (east_reset),
     .test_enable      (test_enable),
-    .sequence_push    (sequence_valid),
-    .sequence_number  (sequence_number),
+    .sequence_push    (sequence_spine_valid[3]),
+    .sequence_number  (sequence_spine[3]),
     .list_full        (list_full),
     .list_buy         (list_buy),
     .list_sell        (list_sell),

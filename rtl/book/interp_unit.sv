@@ -5,15 +5,13 @@ module interp_unit (
   output logic signed [11:0] value
 );
 
-  logic signed [12:0] difference;
-  logic signed [17:0] product;
-  logic signed [13:0] step;
+  logic signed [16:0] weighted;
 
-  assign difference = high - low;
-  assign product = signed'({1'b0, fraction}) * difference;
-  assign step = 14'(product >>> 4);
+  // low + floor(fraction * (high - low) / 16), taken as one sum of products
+  // so that no subtraction stands in front of the multiply
+  assign weighted = signed'({1'b0, 5'd16 - {1'b0, fraction}}) * low + signed'({1'b0, fraction}) * high;
 
-  // the step never leaves the interval between low and high
-  assign value = 12'(low + step);
+  // the weighted mean never leaves the interval between low and high
+  assign value = 12'(weighted >>> 4);
 
 endmodule

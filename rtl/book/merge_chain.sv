@@ -4,7 +4,8 @@ module merge_chain #(
   localparam int ENTRY_BITS = PARTITION_BITS + 3
 ) (
   input  logic                            core_clk,
-  input  logic                            core_reset,
+  input  logic [3:0]                      column_reset,
+  input  logic                            east_reset,
   input  logic                            test_enable,
   input  logic [7:0]                      best_valid,
   input  logic [7:0][4*PARTITION_BITS-1:0] best_buy,
@@ -53,7 +54,7 @@ module merge_chain #(
     assign offered[e] = best_valid[e] && !waiting[e];
 
     always_ff @(posedge core_clk) begin
-      if (core_reset) begin
+      if (column_reset[e / 2]) begin
         waiting[e] <= 1'b0;
       end else if (column_capture[e / 2]) begin
         waiting[e] <= 1'b1;
@@ -69,7 +70,7 @@ module merge_chain #(
       .ENTRY_BITS (ENTRY_BITS)
     ) u_column (
       .core_clk    (core_clk),
-      .core_reset  (core_reset),
+      .core_reset  (column_reset[c]),
       .test_enable (test_enable),
       .first_full  (offered[2 * c]),
       .first_buy   (series_buy[2 * c]),
@@ -85,11 +86,11 @@ module merge_chain #(
     );
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      best_taken <= 8'd0;
-    end else begin
-      for (int e = 0; e < 8; e++) begin
+  for (genvar e = 0; e < 8; e++) begin : g_taken
+    always_ff @(posedge core_clk) begin
+      if (column_reset[e / 2]) begin
+        best_taken[e] <= 1'b0;
+      end else begin
         best_taken[e] <= column_capture[e / 2];
       end
     end
@@ -99,11 +100,19 @@ module merge_chain #(
   // as late as the chain could take it without stalls. a late partition
   // then delays the result by exactly its own lateness in every column
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      column_age <= 2'd0;
+    if (column_reset[2]) begin
+      column_age[2] <= 1'b0;
+    end else begin
+      column_age[2] <= column_full[2];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (column_reset[3]) begin
+      column_age[3] <= 1'b0;
       column_older <= 1'b0;
     end else begin
-      column_age <= column_full[3:2];
+      column_age[3] <= column_full[3];
       column_older <= column_full[3] && column_age[3];
     end
   end
@@ -122,7 +131,7 @@ module merge_chain #(
       .ENTRY_BITS (ENTRY_BITS)
     ) u_chain (
       .core_clk    (core_clk),
-      .core_reset  (core_reset),
+      .core_reset  (column_reset[c]),
       .test_enable (test_enable),
       .first_full  (chain_full[c - 1]),
       .first_buy   (chain_buy[c - 1]),
@@ -147,7 +156,7 @@ module merge_chain #(
   assign wire_capture = chain_full[3] && !list_full;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (east_reset) begin
       list_full <= 1'b0;
     end else if (wire_capture) begin
       list_full <= 1'b1;
@@ -158,13 +167,13 @@ module merge_chain #(
 
   clock_gate u_wire_gate (
     .clk         (core_clk),
-    .enable      (core_reset || wire_capture),
+    .enable      (east_reset || wire_capture),
     .test_enable (test_enable),
     .gated_clk   (wire_clock)
   );
 
   always_ff @(posedge wire_clock) begin
-    if (core_reset) begin
+    if (east_reset) begin
       list_buy <= '0;
       list_sell <= '0;
     end else begin

@@ -8,7 +8,7 @@ module quote_router (
   input  logic [63:0] quote_data,
   // verilator lint_on UNUSEDSIGNAL
   output logic        quote_ready,
-  input  logic [7:0]  quote_credit,
+  input  logic [7:0]  credit_returned,
   output logic [7:0]  partition_quote_valid,
   output logic [57:0] partition_quote_data
 );
@@ -21,7 +21,6 @@ module quote_router (
   logic        forward;
   logic [2:0]  expiry;
   logic [57:0] held_quote;
-  logic [7:0]  credit_returned;
   logic [2:0]  credit [8];
   logic        held_clock;
   logic        bus_clock;
@@ -68,14 +67,6 @@ module quote_router (
   end
 
   // credits
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      credit_returned <= 8'd0;
-    end else begin
-      credit_returned <= quote_credit;
-    end
-  end
-
   for (genvar p = 0; p < 8; p++) begin : g_credit
     logic sent;
 

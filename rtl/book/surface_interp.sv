@@ -10,11 +10,9 @@ module surface_interp (
   output logic               op_done,
   output logic [15:0]        op_return_data,
   input  logic               parameter_hold,
-  input  logic               interp_start,
-  input  logic signed [4:0]  node_shift,
-  input  logic [3:0]         fraction,
+  input  logic               tick_start,
+  input  logic signed [15:0] move,
   output logic [23:0]        spot,
-  output logic [3:0]         spacing,
   output logic               configured,
   output logic [383:0]       node_vector,
   output logic [7:0]         node_load
@@ -25,25 +23,21 @@ module surface_interp (
   localparam logic [9:0] SPACING_ADDRESS = 10'h082;
   localparam logic [9:0] CONFIG_ADDRESS = 10'h083;
 
+  logic [3:0]  spacing;
+
   logic        op_pending;
   logic        execute;
   logic        write;
   logic        surface_access;
   logic        read_surface;
+  logic        surface_reading;
   logic [127:0] surface_write;
 
   logic [7:0][15:0][11:0] rows;
 
-  logic [3:1]  phase;
-  logic [3:0]  tick_select;
-  logic        tick_active;
-  logic [3:0]  pair_select;
-  logic [4:0]  slide_amount;
-  logic [3:0]  unit_fraction;
-  logic [1:0][15:0][11:0] selected_rows;
-  logic [1:0][16:0][11:0] slid;
-  logic [1:0][15:0][11:0] values;
-  logic        result_clock;
+  logic signed [15:0] scaled_move;
+  logic signed [11:0] coarse_shift;
+  logic signed [4:0]  node_shift;
 
   // extends the row by its end nodes and shifts it down by amount, so that
   // entry i is node clamp(i + amount - 16)
@@ -68,12 +62,16 @@ module surface_interp (
   assign write = execute && !op_read;
   assign read_surface = execute && op_read && surface_access;
 
+  // a surface read takes one more cycle, to load the selects before the
+  // interpolator runs it
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       op_pending <= 1'b0;
       op_done <= 1'b0;
+      surface_reading <= 1'b0;
     end else begin
-      op_done <= execute;
+      op_done <= (execute && !read_surface) || surface_reading;
+      surface_reading <= read_surface;
       if (op_valid) begin
         op_pending <= 1'b1;
       end else if (execute) begin
@@ -141,82 +139,147 @@ module surface_interp (
     assign rows[n / 16][n % 16] = surface;
   end
 
-  // pair sequence
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      phase <= 3'd0;
+  // node shift and fraction
+  assign scaled_move = move >>> spacing;
+  assign coarse_shift = scaled_move[15:4];
+
+  always_comb begin
+    if (coarse_shift > 12'sd15) begin
+      node_shift = 5'sd15;
+    end else if (coarse_shift < -12'sd16) begin
+      node_shift = -5'sd16;
     end else begin
-      phase <= {phase[2:1], interp_start};
+      node_shift = coarse_shift[4:0];
     end
   end
 
-  assign tick_select = {phase, interp_start};
+  // interpolation halves, even expiry low and odd expiry high
+  // a surface read goes through as node 0, with its node as the shift and
+  // fraction 0. reads wait while a tick is interpolated, so the two never
+  // load the selects together
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [3:0]        next_pair;
+    logic [3:0]        pair_select;
+    logic [15:0][11:0] selected_row;
+    logic [15:0][11:0] pair_row;
+    logic              row_clock;
+    logic [1:0][4:0]   slide_amount;
+    logic [3:0][3:0]   unit_fraction;
+    logic [16:0][11:0] slid;
+    logic [15:0][11:0] values;
+    logic [15:0][11:0] pair_values;
+    logic              pair_clock;
 
-  // a surface read runs through the interpolator with node shift set to
-  // the node and fraction 0, and comes back as node 0. reads wait while a
-  // tick is interpolated, so the selects need only the tick's own registers
-  assign tick_active = tick_select != 4'd0;
-
-  always_comb begin
-    if (tick_active) begin
-      pair_select = tick_select;
-      slide_amount = {~node_shift[4], node_shift[3:0]};
-      unit_fraction = fraction;
-    end else begin
-      pair_select = 4'd1 << op_address[6:5];
-      slide_amount = {1'b1, op_address[3:0]};
-      unit_fraction = 4'd0;
-    end
-  end
-
-  // row select
-  always_comb begin
-    selected_rows = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (pair_select[j]) begin
-        selected_rows[0] = selected_rows[0] | rows[2 * j];
-        selected_rows[1] = selected_rows[1] | rows[2 * j + 1];
+    // selects, loaded the cycle before their pair
+    always_comb begin
+      if (tick_start) begin
+        next_pair = 4'b0001;
+      end else if (read_surface) begin
+        next_pair = 4'b0001 << op_address[6:5];
+      end else if (surface_reading) begin
+        next_pair = 4'd0;
+      end else begin
+        next_pair = {pair_select[2:0], 1'b0};
       end
     end
-  end
 
-  // interpolation units
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    assign slid[h] = slide(selected_rows[h], slide_amount);
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        pair_select <= 4'd0;
+      end else begin
+        pair_select <= next_pair;
+      end
+    end
 
+    // the slide amount has a copy for each 6-bit slice of the row and the
+    // fraction one for each group of four units. a single register would
+    // drive some 400 loads spread over the west column
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        slide_amount <= '0;
+        unit_fraction <= '0;
+      end else if (tick_start) begin
+        slide_amount <= {2{~node_shift[4], node_shift[3:0]}};
+        unit_fraction <= {4{scaled_move[3:0]}};
+      end else if (read_surface) begin
+        slide_amount <= {2{1'b1, op_address[3:0]}};
+        unit_fraction <= '0;
+      end
+    end
+
+    // pair row
+    // the surface fills the west column, so its wires to the row select get
+    // a cycle of their own instead of sharing one with the interpolation
+    always_comb begin
+      selected_row = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (next_pair[j]) begin
+          selected_row = selected_row | rows[2 * j + h];
+        end
+      end
+    end
+
+    clock_gate u_row_gate (
+      .clk         (core_clk),
+      .enable      (core_reset || next_pair != 4'd0),
+      .test_enable (test_enable),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      if (core_reset) begin
+        pair_row <= '0;
+      end else begin
+        pair_row <= selected_row;
+      end
+    end
+
+    // slide by slices
+    // the masked bits of each slice are constant and fold away
+    always_comb begin
+      slid = '0;
+      for (int b = 0; b < 2; b++) begin
+        slid = slid | slide(pair_row & {16{12'h03f << (6 * b)}}, slide_amount[b]);
+      end
+    end
+
+    // interpolation units
     for (genvar i = 0; i < 16; i++) begin : g_node
       interp_unit u_unit (
-        .low      (slid[h][i]),
-        .high     (slid[h][i + 1]),
-        .fraction (unit_fraction),
-        .value    (values[h][i])
+        .low      (slid[i]),
+        .high     (slid[i + 1]),
+        .fraction (unit_fraction[i / 4]),
+        .value    (values[i])
       );
     end
-  end
 
-  // pair register
-  clock_gate u_result_gate (
-    .clk         (core_clk),
-    .enable      (core_reset || tick_active || read_surface),
-    .test_enable (test_enable),
-    .gated_clk   (result_clock)
-  );
+    // pair register
+    clock_gate u_pair_gate (
+      .clk         (core_clk),
+      .enable      (core_reset || pair_select != 4'd0),
+      .test_enable (test_enable),
+      .gated_clk   (pair_clock)
+    );
 
-  always_ff @(posedge result_clock) begin
-    if (core_reset) begin
-      node_vector <= '0;
-    end else begin
-      node_vector <= values;
+    always_ff @(posedge pair_clock) begin
+      if (core_reset) begin
+        pair_values <= '0;
+      end else begin
+        pair_values <= values;
+      end
     end
-  end
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      node_load <= 8'd0;
-    end else begin
-      for (int j = 0; j < 4; j++) begin
-        node_load[2 * j] <= tick_select[j];
-        node_load[2 * j + 1] <= tick_select[j];
+    assign node_vector[192 * h +: 192] = pair_values;
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        for (int j = 0; j < 4; j++) begin
+          node_load[2 * j + h] <= 1'b0;
+        end
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          node_load[2 * j + h] <= pair_select[j] && !surface_reading;
+        end
       end
     end
   end

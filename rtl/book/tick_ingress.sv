@@ -8,24 +8,21 @@ module tick_ingress #(
   input  logic [SEQUENCE_BITS-1:0] tick_sequence,
   output logic                     tick_ready,
   input  logic [23:0]              spot,
-  input  logic [3:0]               spacing,
   input  logic                     configured,
   input  logic                     sweep_ready_all,
   input  logic                     result_delivered,
   output logic                     parameter_hold,
   output logic                     sequence_valid,
   output logic [SEQUENCE_BITS-1:0] sequence_number,
+  output logic                     move_valid,
   output logic signed [15:0]       move,
   output logic                     square_valid,
-  output logic [29:0]              square,
-  output logic signed [4:0]        node_shift,
-  output logic [3:0]               fraction
+  output logic [29:0]              square
 );
 
   localparam logic signed [24:0] MOVE_LIMIT = 25'sd32767;
 
   logic               transfer;
-  logic               move_valid;
   logic [2:0]         block_count;
   logic [2:0]         in_flight;
   logic [23:0]        price;
@@ -33,9 +30,6 @@ module tick_ingress #(
   logic signed [15:0] saturated_move;
   logic [14:0]        magnitude;
   logic [14:0]        saturated_magnitude;
-  logic signed [15:0] scaled_move;
-  logic signed [11:0] coarse_shift;
-  logic signed [4:0]  clamped_shift;
 
   assign transfer = tick_valid && tick_ready;
 
@@ -83,32 +77,15 @@ module tick_ingress #(
     end
   end
 
-  // square, node shift and fraction
-  assign scaled_move = move >>> spacing;
-  assign coarse_shift = scaled_move[15:4];
-
-  always_comb begin
-    if (coarse_shift > 12'sd15) begin
-      clamped_shift = 5'sd15;
-    end else if (coarse_shift < -12'sd16) begin
-      clamped_shift = -5'sd16;
-    end else begin
-      clamped_shift = coarse_shift[4:0];
-    end
-  end
-
+  // square
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       square_valid <= 1'b0;
       square <= 30'd0;
-      node_shift <= 5'sd0;
-      fraction <= 4'd0;
     end else begin
       square_valid <= move_valid;
       if (move_valid) begin
         square <= magnitude * magnitude;
-        node_shift <= clamped_shift;
-        fraction <= scaled_move[3:0];
       end
     end
   end
@@ -131,6 +108,8 @@ module tick_ingress #(
   // interpolated, so that all eight expiries of a tick see the same values
   assign parameter_hold = block_count >= 3'd2;
 
+  // result_delivered comes back along the spine from the east column, a few
+  // cycles late, so the count only errs on the side of holding ticks back
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       in_flight <= 3'd0;
