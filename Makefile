@@ -16,7 +16,7 @@ function:
 
 # constraints and taps of both levels before routing
 .PHONY: early
-early: expiry-place synth-book
+early: expiry-views synth-book
 	signoff run signoff/expiry.toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
 	signoff run signoff/book.toml --early $(BUILD)/book/synth/book.v -j $(THREADS) --out $(BUILD)/signoff/book.early
 

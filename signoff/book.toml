@@ -22,7 +22,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "expiry"
 lef = "build/expiry/views/expiry.lef"
 gds = "build/expiry/flow/results/asap7/expiry/base/6_final.gds"
-lib = { slow = "build/expiry/views/expiry_slow.lib", fast = "build/expiry/views/expiry_fast.lib" }
+lib = { slow = "build/expiry/views/expiry_slow.lib", fast = "build/expiry/views/expiry_fast.lib", typical = "build/expiry/views/expiry_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
