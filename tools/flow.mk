@@ -92,10 +92,11 @@ endef
 .PHONY: expiry-views
 expiry-views: expiry-place
 	mkdir -p $(EXPIRY_VIEWS_DIR) $(EXPIRY_VIEWS_WORK)
-	rm -f $(EXPIRY_VIEWS_DIR)/expiry.lef $(EXPIRY_VIEWS_DIR)/expiry_slow.lib $(EXPIRY_VIEWS_DIR)/expiry_fast.lib
+	rm -f $(EXPIRY_VIEWS_DIR)/expiry.lef $(EXPIRY_VIEWS_DIR)/expiry_*.lib
 	$(call expiry_view,slow,WC)
 	$(call expiry_view,fast,BC)
-	@for view in expiry.lef expiry_slow.lib expiry_fast.lib; do \
+	$(call expiry_view,typical,TC)
+	@for view in expiry.lef expiry_slow.lib expiry_fast.lib expiry_typical.lib; do \
 		test -s $(EXPIRY_VIEWS_DIR)/$$view || { echo "$(EXPIRY_VIEWS_DIR)/$$view was not written"; exit 1; }; \
 	done
 
