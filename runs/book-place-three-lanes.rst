@@ -1,0 +1,79 @@
+Top placement with three-lane partitions
+========================================
+
+The top was placed and globally routed again once the partition had moved to
+three banks (130.032 x 111.780 um) and the top's RTL had its long paths
+shortened. The netlist came from ``make synth-book`` (28,822 cells, 5,620
+registers, slack +10 ps by synthesis's estimate) and the partition views from
+``make expiry-views``. The run was ``make book-clean book-grt
+BOOK_CORES=8``.
+
+The floorplan script derived the die from the partition outline and the
+spine's track count:
+
+::
+
+   partition 130.032 x 111.780 um, spine 861 wires over 26.39 tracks/um: 32.63 um needed, 32.67 um used
+   die 641.952 x 256.770 um (2.50:1), west 50.0, channels 12.0, east 35.284 um
+   spine 112.050 - 144.720 um, core_clk at x 328.092 um
+
+Placed timing at the slow corner (estimated wires, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths ending in
+     - two-lane run, earlier RTL
+     - this run
+   * - interpolator
+     - -380.8 ps
+     - -25.7 ps
+   * - tick ingress
+     - -49.4 ps
+     - +30.3 ps
+   * - merge chain
+     - -50.2 ps
+     - -36.4 ps
+   * - result register
+     - -148.9 ps
+     - +260.1 ps
+   * - partition inputs
+     - -27.6 ps
+     - +55.7 ps
+   * - output ports
+     - -84.9 ps
+     - +172.9 ps
+   * - worst slack, total negative slack
+     - -380.8 ps, -106,310 ps
+     - -36.4 ps, -660.7 ps
+
+The worst path now runs from a partition's list output (``u_expiry1/best_buy``)
+through the column's merge compare into its list register. It is within the
+5% that placement may miss by, and it is the first candidate for the clock
+tree's useful skew or for a placement guide that keeps each merge node at its
+column.
+
+Global route of the top, nets crossing each cut between columns in the spine,
+west to east:
+
+::
+
+   cut_um     layer      nets   tracks   usable
+   50.016     all         736
+   186.048    all         804
+   328.080    all         790
+   470.112    all         774
+   606.144    all         126
+   congested gcells: 4 in the spine, 0 elsewhere
+   route guides below M7 over the partitions: 0
+
+The four congested gcells lie at about x = 410 um on the north partitions'
+pin edge, where ``u_expiry5``'s pins meet the merge node of column 2, and each
+is one M4 track over the router's derated capacity (the router calls the area
+102% of what detailed routing can fill). Every cut has spare tracks, so the
+spine width holds, and the overflow is local pin-edge crowding. The spine's
+no-overflow target is not met yet. Spreading the list pins along the
+partition edge, or holding the merge nodes a few micrometres off the pin
+edge, are the next changes to try at global route.
+
+Not run: clock tree, timing repair, detailed route and hold.

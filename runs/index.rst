@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, before the clock
+tree, so hold is not yet measured. Area is the placed standard-cell and macro
+area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - Synthesis: threshold-voltage mix and effort
+     - both
+     - synthesis
+     - +1 (top), 0 (partition)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 30,167 and 15,981 cells
+   * - Synthesis: lane count
+     - both
+     - synthesis
+     - +1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 211,951 cells in all with three lanes
+   * - Placement: scan stitching and port timing
+     - partition, two lanes
+     - detailed placement
+     - -120.9 to +0.5
+     - 0 at the end
+     - not run
+     - not run
+     - not run
+     - 108.0 x 94.0 um
+   * - Placement: pin strip and south margin
+     - partition, two lanes
+     - detailed placement
+     - +11.3
+     - 0
+     - not run
+     - 0 (trial route)
+     - not run
+     - 56.8% placed
+   * - Placement: three banks
+     - partition, three lanes
+     - detailed placement
+     - +22.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 130.0 x 111.8 um, 56.7% placed
+   * - Top placement: floorplan, spine and first global route
+     - top, two-lane partitions
+     - global route
+     - -14.2
+     - -123.6
+     - not run
+     - 3 M4 tracks in the spine
+     - not run
+     - 552.9 x 221.1 um
+   * - Top placement with three-lane partitions
+     - top, three-lane partitions
+     - global route
+     - -36.4
+     - -660.7
+     - not run
+     - 4 gcells, one M4 track each, in the spine
+     - not run
+     - 642.0 x 256.8 um, 74% with macros
