@@ -6,8 +6,9 @@ part in it and had only the requirements and the specification. They worked
 concrete cases through it and reported only faults that they could show. Each
 row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it. Tests named ``+test=...`` are runs of the
-top-level testbench (``book_tb``), which also runs with random seeds. Flow and
-sign-off runs are recorded in ``runs/``.
+top-level testbench (``book_tb``), and all twelve of its runs pass
+(Specification, section "Verification"). Flow runs are named by their record
+in ``runs/`` or by their make target.
 
 First review
 ------------
@@ -34,18 +35,17 @@ First review
      - serious
      - The project's own model of the macro overwrites the whole word, and
        simulation and sign-off use it.
-     - ``+test=quotes``, ``+test=ring_writes``, netlist runs of the testbench
+     - ``+test=quotes``
    * - R3
      - A quote stalls bank 0 of one partition at record 100, so lane 0 ends
        the sweep a cycle after lane 1. A back-to-back tick then mixes two
        ticks in one sorter list, the merge takes the list late, and the top
        keeps accepting ticks while the lag grows.
      - serious
-     - Both banks of a partition stall together. The merge waits for
+     - All banks of a partition stall together. The merge waits for
        ``best_valid`` from both partitions of a column, and ``tick_ready``
        follows the registered ``sweep_ready`` of all eight.
-     - ``+test=quotes``, ``+test=ring_writes``, both with back-to-back ticks
-       checked tick by tick
+     - ``+test=ring_writes``, ``+test=quotes``
    * - R4
      - A record write waits for its bank while its data sits in ring
        registers. A ring reset during the wait makes the core write zeros, a
@@ -73,7 +73,7 @@ First review
      - serious
      - ``tick_ready`` stays low after a core reset until a ring write sets
        the configured bit.
-     - ``+test=core_reset``, ``+test=config``
+     - ``+test=core_reset``
    * - R7
      - A one-tick move at a 16-tick spacing needs ``v[16]`` for node 15. A
        4-bit index wraps to ``v[0]``, and the put wing's shift lands on the
@@ -85,10 +85,11 @@ First review
      - About 790 wires cross the cut between columns 0 and 1, and M4 and M6
        give only about 660 usable tracks in a 24 um spine.
      - serious
-     - The spine is 34 um and the die about 585 um by 234 um. With the chain
-       merge (S6) the worst cut carries 851 wires against about 930 usable
-       tracks.
-     - global route of the top with no overflow in the spine
+     - The spine is sized from the wires at its busiest cut and the usable
+       tracks of M4 and M6 (Specification, section "Spine"), which gives
+       32.67 um.
+     - the top's global route (``make book-grt``). Four spine gcells are one
+       M4 track over, so the aim of no overflow in the spine is not yet met.
    * - R9
      - The latency table left out the candidate-order stage and the list
        output register. Ring record writes stall sweeps as quotes do, which
@@ -97,8 +98,7 @@ First review
      - The table counts all registers and now totals 279 (chain merge). The
        281-cycle limit applies to ticks without record writes, and a tick
        that meets ``n`` writes in one partition takes 279 + ``n``.
-     - ``+test=workload`` (latency and interval), ``+test=quotes`` and
-       ``+test=ring_writes`` (279 + ``n``)
+     - ``+test=workload``, ``+test=ring_writes``
    * - R10
      - A one-cycle rank merge of three sorted lists needs about 240
        comparators of 30 bits, about 19,000 cells, more than the top's whole
@@ -107,20 +107,21 @@ First review
      - Two-list merge nodes keyed on the 17-bit edge alone, because the first
        list always holds the lower series. The top's estimate is rebuilt from
        the datapath before ``LANES`` is chosen.
-     - first synthesis, cells per top unit
+     - the first synthesis's cells per unit ("Synthesis: lane count")
    * - R11
      - A surface write that the core performs during the four interpolation
        cycles reaches only some expiries of the current tick.
      - minor
      - Surface, spot and spacing writes are held from a tick's transfer
-       until the last pair has been read.
-     - ``+test=config``
+       until the last pair's row has been registered.
+     - ``+test=settings``
    * - R12
      - Four entries of a 12-bit series and a 25-bit edge need 148 bits, more
        than a 128-bit beat.
      - minor
      - Edges saturate to 17 bits signed in the lanes, the sorter and the
-       merge.
+       merge. At three lanes four 30-bit entries leave 8 bits of the beat
+       for the sequence number.
      - ``+test=extremes``
    * - R13
      - The middle of the south edge lies over expiry 2, where the top may use
@@ -128,8 +129,8 @@ First review
      - minor
      - ``core_clk`` enters at the middle channel with an unbuffered M5 trunk
        to the spine, and the channels are covered by placement blockages.
-     - floorplan check of pin sides and keep-outs, tap rule of the early
-       sign-off
+     - the partition's floorplan check (``make expiry-check-floorplan``),
+       and the pin and blockage rules of the top's floorplan
 
 Second review
 -------------
@@ -155,8 +156,8 @@ faults were found and fixed.
      - ``best_taken``. A partition keeps its list until the top takes it,
        and ``sweep_ready`` is low while a list waits. ``tick_ready`` also
        limits accepted ticks without a delivered result to four.
-     - ``+test=backpressure``, ``+test=ring_writes`` (``CLEAR`` during
-       back-to-back ticks)
+     - ``+test=quotes`` (``result_ready`` low for 5,000 cycles, four ticks
+       pending), ``+test=clear`` (clears during back-to-back ticks)
    * - S2
      - A core reset alone during the handshake of the ``CONFIG`` write
        replays the write after the reset, and ``tick_ready`` opens on a
@@ -165,7 +166,8 @@ faults were found and fixed.
      - After a core reset the core side of each crossing is unarmed. It
        acknowledges a pending request without performing it and arms once it
        has seen the request low.
-     - ``+test=core_reset``
+     - ``+test=core_reset`` (``CONFIG`` frames cut by core resets at offsets
+       of 0 to 21 cycles)
    * - S3
      - An empty result entry cannot be told from a real one.
      - serious
@@ -178,7 +180,7 @@ faults were found and fixed.
      - serious
      - A ring record write removes any buffered quote for its record and
        returns the credit. The later of the two wins.
-     - ``+test=ring_writes``
+     - ``+test=settings`` (record write after a buffered quote)
    * - S5
      - ``sweep_ready`` admitted ticks whose sweep then had to wait for the
        running one. Latency reached 434 cycles against the limit of 281, or
@@ -187,8 +189,8 @@ faults were found and fixed.
      - ``sweep_ready`` rises only when the running sweep will end before the
        new sweep's first read, and ``tick_ready`` is held low for 8 cycles
        after each transfer.
-     - ``+test=workload``, ``+test=ring_writes`` (a tick behind 60 quote
-       writes)
+     - ``+test=ring_writes`` (the tick after 60 quote writes takes 279
+       cycles)
    * - S6
      - The spine was sized at the cut between columns 0 and 1. With the merge
        tree about 1,025 wires cross between columns 2 and 3, more than the
@@ -196,4 +198,5 @@ faults were found and fixed.
      - serious
      - The merge is a chain from west to east, and one list crosses each
        cut. Latency becomes 279 cycles.
-     - global route of the top, ``+test=workload`` (latency)
+     - ``+test=extremes`` (equal edges across all eight partitions), the
+       top's global route

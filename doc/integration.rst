@@ -69,38 +69,66 @@ them.
      -
      - 2.0 ns
      - 2.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 540 ps
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func``
+     - ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - both
+     - 4.0 ns
+     - 4.0 ns
+     - 6.0 ns
 
-The ready outputs and ``result_ready`` take the budget of their interface, so
+``scan_en`` and ``test_mode`` are held by case analysis in each mode and are
+not timed as data. The ready outputs and ``result_ready`` take the budget of their interface, so
 each neighbour works to one figure. There is no combinational path from an
 input port to an output port.
 
-Pins
-----
+Outline and pins
+----------------
+
+The book is a 2.5:1 rectangle whose outline, spine position and regions are
+given in Specification, section "Top outline".
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 45 12 10 33
 
    * - ports
      - edge
+     - layer
      - position
-   * - tick and quote ports
+   * - tick ports
      - west
-     - along the west column, tick ports nearest the spine
+     - M4
+     - centred on the spine
+   * - quote ports
+     - west
+     - M4
+     - south of the tick ports
    * - result ports
      - east
-     - along the east column, centred on the spine
-   * - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``core_rst_n``,
-       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - centred on the spine
+   * - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``ring_out_*``,
+       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
-     - in front of the west column
+     - M5
+     - centred on the west column, in that order from west to east
    * - ``core_clk``
      - south
-     - middle of the channel between columns 1 and 2 (x = 302 um)
+     - M5
+     - middle of the channel between columns 1 and 2 (Specification,
+       section "Clock tree")
 
-The north edge has no pins. Pins on the west and east edges are on M4, and
-pins on the south edge are on M5. The book routes signals up to M7 and keeps
-M8 and M9 for its power grid.
+The north edge has no pins. The book routes signals up to M7 and keeps M8 and
+M9 for its power grid.
 
 Ring master
 -----------
@@ -153,9 +181,9 @@ control must tell the master of it. The master then does the following.
 #. It repeats each core write whose acknowledged frame returned less than
    20 ``core_clk`` cycles before ``core_rst_n`` fell, or later, because the
    core may have discarded it.
-#. It repeats a ``CLEAR`` whose frame returned less than 276 cycles
-   (20 + 256) before ``core_rst_n`` fell, and reloads that partition's
-   records.
+#. It repeats a ``CLEAR`` whose frame returned less than 546 cycles
+   (20 + 270 + 256, the wait for a running sweep included) before
+   ``core_rst_n`` fell, and reloads that partition's records.
 #. It writes ``SURFACE``, ``SPOT`` and ``SPACING`` again, and then sets
    ``CONFIG``.
 
@@ -188,7 +216,7 @@ Results
 
 Each accepted tick gives one result of two beats, buy first and sell second,
 on valid and ready. Results leave in the order in which their ticks were
-accepted, and each beat carries the low bits of the tick's sequence number
+accepted, and each beat carries the low 8 bits of the tick's sequence number
 for the receiver to match. Within a beat the best entry is in the low bits.
 An entry with edge -65,536 and series 0 is empty, and order entry must ignore
 it. A real edge is saturated at plus or minus 65,535, so an edge at either
@@ -215,9 +243,10 @@ Test
 ----
 
 The book has nine scan chains. Chains 0 to 7 shift on ``core_clk`` and chain
-8 on ``ring_clk``, each from ``scan_in[j]`` to ``scan_out[j]``. Each scan
-flop inverts the data that it passes on. The chain lengths come from the
-stitched netlist.
+8 on ``ring_clk``, each from ``scan_in[j]`` to ``scan_out[j]`` through the
+top's segment and the same chain of each partition in turn. Each scan flop
+inverts the data that it passes on. The chain lengths come from the stitched
+netlist. Until the chains are stitched, the RTL holds ``scan_out`` low.
 
 Hand-off views
 --------------

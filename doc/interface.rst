@@ -217,11 +217,11 @@ hardware. Every intermediate result is exact.
 
 Each side keeps the four candidates with the highest edges. Equal edges rank
 by the lower series number. The book-wide result for a tick is the top four
-buy and top four sell candidates over all 4,096 (or 256 x ``LANES`` x 8)
-records, ranked the same way. Where a side has fewer than four candidates,
-the remaining entries are empty: edge -65,536 and series 0. A real edge is
-never -65,536, so an empty entry is always last and cannot be mistaken for a
-series.
+buy and top four sell candidates over all 256 x ``LANES`` x 8 records (6,144
+with three lanes), ranked the same way. Where a side has fewer than four
+candidates, the remaining entries are empty: edge -65,536 and series 0. A
+real edge is never -65,536, so an empty entry is always last and cannot be
+mistaken for a series.
 
 Quote format
 ------------
@@ -467,7 +467,7 @@ Requests that meet
        it runs (``tick_ready`` is low). Each tick sees every record of a
        partition either before or after the clear.
    * - a tick and a ring record write
-     - The write stalls both banks of its partition for one cycle. The tick
+     - The write stalls every bank of its partition for one cycle. The tick
        sees either the old or the new record.
    * - a ``SURFACE``, ``SPOT`` or ``SPACING`` write and a tick
      - Each tick uses, for all eight expiries, the values in force at its
@@ -639,5 +639,5 @@ leaves its buffer: merged into its record, replaced by a newer quote to the
 same record, removed by a record write or a ``CLEAR``, or discarded for its
 lane. During a sweep a buffered quote is merged when the sweep reads its
 record: the lane prices the record with the new bid and ask, and the merged
-word is written in the next cycle, which stalls both banks. With no sweep
+word is written in the next cycle, which stalls every bank. With no sweep
 running, a bank reads the word in one idle cycle and writes it in the next.

@@ -39,7 +39,7 @@ Targets
    * - throughput
      - one tick per 256 cycles
    * - size
-     - about 224,500 cells and 16 SRAMs as placed
+     - about 224,500 cells as placed
    * - partition utilization
      - 53 % when the partition outline is fixed
    * - SLVT cells
@@ -64,29 +64,57 @@ Levels
      - module
      - instances
      - contents
-     - estimate before synthesis
+     - as synthesized
    * - top
      - ``book``
      - 1
-     - tick ingress, surface interpolator, quote router, merge chain, result
-       port, sequence FIFO, ring node, reset pipeline
-     - 16,500 cells besides the partitions, about 20,000 once rebuilt from
-       the datapath
+     - tick ingress, surface interpolator, spine registers, quote router and
+       credit spine, merge chain, sequence and delivery spines, result
+       register, ring node, reset control
+     - 28,822 cells
    * - partition
      - ``expiry``
      - ``u_expiry0`` to ``u_expiry7``, one layout
-     - input registers with two parameter copies and two node-vector copies,
+     - input registers, two parameter copies and two node-vector copies,
        ``LANES`` banks and lanes, quote buffer, sorter, list output register,
        ring node
-     - 26,000 cells and 2 SRAMs
+     - 22,723 cells and 3 SRAMs
 
-``LANES`` is the one parameter of the partition (1 to 3, default 2). It moves
-the size more than anything else, while the sweep stays at 256 cycles. Its
-value is chosen after the first synthesis as the one that brings the whole
-design nearest 224,500 cells, with the top counted as synthesized. It is then
-written as the partition's default, and the top instantiates the partition
-without an override. The cell counts behind the choice are recorded in
-``runs/``.
+The top's count is from "Top placement with three-lane partitions" and the
+partition's from "Synthesis: lane count".
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is the number of banks and pricing lanes in each partition (1 to
+3). It is one constant of the package ``book_config``, which both levels
+read, and it moves the size more than anything else while the sweep stays at
+256 cycles. It was set from the first synthesis to the value that brings the
+whole design nearest 224,500 cells, with the top counted as synthesized
+("Synthesis: lane count"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - 8 x partition + top (cells)
+     - SRAMs
+   * - 1
+     - 110,159
+     - 8
+   * - 2
+     - 158,015
+     - 16
+   * - 3
+     - 211,951
+     - 24
+
+``LANES`` is 3. Each partition therefore has three banks, three lanes and
+three SRAMs, and the book has 24 SRAMs and 6,144 series. The requirements
+count 16 SRAMs, which assumed two lanes. The larger count follows from the
+cell-count rule above. At three lanes a series number is 13 bits, a partition
+list entry is 27 bits (``{lane, address, edge}``), a result entry is 30 bits
+and a result beat carries the low 8 bits of the tick's sequence number.
 
 Clocks, resets and modes
 ------------------------
@@ -151,20 +179,23 @@ request, which comes at least two receiving cycles after the request itself.
 Resets
 ~~~~~~
 
-``core_rst_n`` and ``ring_rst_n`` each reach a ``sync_2ff`` at the top and
-nothing else. The synchronized reset then passes a fixed pipeline of
-registers to the top's logic and to the ``core_reset`` and ``ring_reset``
-pins of the eight partitions. The pipeline has the same depth to all
-destinations, and the whole book leaves each reset in one cycle. All registers
-other than the synchronizers reset synchronously, because no ASAP7 scan flop
-has an asynchronous reset.
+``core_rst_n`` and ``ring_rst_n`` each reach a ``sync_2ff`` in the top's reset
+control and nothing else. All registers other than the synchronizers reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
-A core reset clears the surface, spot, spacing and configured bit, the quote
-credits and buffers, running sweeps, sorters, lists, the merge chain, the
-result register, the sequence FIFO and the in-flight count. A ring reset
-clears the ring registers and frames. The SRAMs are not reset. Interface,
-section "Resets of one domain", gives what each reset alone does to work in
-flight.
+The synchronized core reset drives one register, whose output is the only
+core reset net that runs along the die. That register feeds one register for
+each partition's ``core_reset`` pin and a first stage for each of six regions
+of the top (the west column, the four columns and the east column). Each
+region's first stage drives a second one, which resets the region's logic.
+Each partition registers its reset pin once more, so the top and all
+partitions leave reset in the same cycle. The synchronized ring reset drives
+the partitions' ``ring_reset`` pins through one register and the top's ring
+node and ring output stage through two, which again matches the partition's
+own register.
+
+The SRAMs are not reset. Interface, section "Resets of one domain", gives
+what each reset clears and what it does to work in flight.
 
 Data path
 ---------
@@ -172,32 +203,47 @@ Data path
 Top
 ~~~
 
-The tick register takes ``tick_data`` on each transfer. The next stage forms
-the move from the reference spot, saturated to the range that Interface gives
-so that its square fits 30 bits. The stage after it forms the square (16 by 16
-bits signed, 30 bits unsigned), the node shift ``k`` and the fraction ``f``.
-Because the node spacing is a power of two, ``k`` and ``f`` are arithmetic
-shifts of the move and need no divider.
+The tick ingress registers the price and the low 8 bits of the sequence
+number of each transferred tick. The next stage forms the move from the
+reference spot, saturated to plus or minus 32,767 so that its square fits 30
+bits, and registers the move and its magnitude. The stage after it registers
+the square of the magnitude (15 by 15 bits, 30 bits unsigned).
 
-The interpolator holds the surface, 8 expiries by 16 nodes of 12 bits (1,536
-flops). It has 32 interpolation units, enough for one pair of expiries, and
-registers pair ``j`` (expiries ``2j`` and ``2j+1``) ``j + 1`` cycles after
-``k`` and ``f``. Node indices are clamped to 0 to 15. Writes to the surface,
-spot and spacing that the core performs from a tick's transfer until pair 3
-has been read are held until then, and the expiries of one tick see the same
-values.
+The surface interpolator holds the surface, 8 expiries by 16 nodes of 12 bits
+(1,536 flops). It has two halves of 16 interpolation units, one for the even
+and one for the odd expiry of a pair, and computes the slide amount ``k`` and
+the fraction ``f`` from the move itself. Because the node spacing is a power
+of two, both are arithmetic shifts of the move and need no divider. ``k`` is
+clamped to -16 to 15, which changes no clamped node index. The pair select,
+``k`` and ``f`` registers are loaded together. ``k`` has a copy for each 6-bit
+slice of a row and ``f`` one for each group of four units, to keep their
+fan-out low. The surface row of each pair is selected and registered one
+cycle before the pair itself, so the wires from the surface to the row select
+have a cycle of their own. The registered row is slid by ``k`` with its end
+nodes repeated, which clamps node indices to 0 to 15. Each unit then forms its
+value as one sum of products, ``floor(((16 - f) a + f b) / 16)``, with no
+subtraction ahead of the multipliers.
 
-Two spine registers drive the partitions. The sweep spine register carries
-``sweep_start``, ``sweep_move`` and ``sweep_square`` (47 bits) to all eight
-partitions at once. The node spine register carries one pair per cycle on the
-384-bit node bus, the even expiry in the low 192 bits and the odd expiry in
-the high 192 bits, with a ``node_load`` strobe for each partition.
+A surface, spot or spacing write that the core would perform in the six
+cycles that follow a tick's transfer is held until the seventh, after the row
+of pair 3 has been registered, so the expiries of one tick see the same
+values. A core read of the surface passes through one half as a slide with
+fraction 0 and waits in the same way.
+
+Two spine registers at the west end of the spine drive the partitions. The
+sweep spine register carries ``sweep_start``, ``sweep_move`` and
+``sweep_square`` (47 bits) to all eight partitions at once. The node spine
+register carries one pair per cycle on the 384-bit node bus, the even expiry
+in the low 192 bits and the odd expiry in the high 192 bits, with a
+``node_load`` strobe for each partition.
 
 The quote router takes a quote into its input register when the register is
 empty and forwards it to partition ``quote_data[63:61]`` only while that
 partition has a credit. It holds four credits for each partition. Quotes
-travel on one 58-bit bus with a separate ``quote_valid`` for each partition,
-and ``quote_credit`` pulses return the credits.
+travel on one 58-bit bus with a separate ``quote_valid`` for each partition.
+A ``quote_credit`` pulse returns west through one register per column, so a
+credit from column ``c`` reaches the router ``c + 1`` cycles after it leaves
+the partition.
 
 The top's ring node (hop 0) holds ``STAGE`` and ``RDATA`` and reaches the
 core registers ``SURFACE``, ``SPOT``, ``SPACING`` and ``CONFIG``.
@@ -218,22 +264,22 @@ addressed together, and lane ``i`` prices the word from bank ``i``. A sweep
 reads address 0 to 255 in 256 consecutive cycles unless a record write stalls
 it.
 
-A record write stalls both banks for one cycle to keep the lanes in step.
-Record writes come from three sources:
+A record write stalls every bank of the partition for one cycle to keep the
+lanes in step. Record writes come from three sources:
 
 * A quote that hits during a sweep. The quote buffer (4 entries of lane,
   address, bid and ask) is looked up with the sweep's read address. On a hit
   the lane prices the record with the new bid and ask, and the merged word is
-  written in the next cycle. If both lanes hit at one address, both banks
-  write in that cycle.
+  written in the next cycle. Lanes that hit at the same address write their
+  banks in the same cycle.
 * A buffered quote with no sweep running, which is merged by a read in one
   idle cycle and a write in the next.
 * A ring record write, which writes the whole word with the loaded bit set
   and removes any buffered quote for its lane and address.
 
-A newer quote to a buffered lane and address replaces the older one. A quote
-whose lane is ``LANES`` or more is dropped. Each quote that leaves the buffer
-for any of these reasons returns its credit.
+A newer quote to a buffered lane and address replaces the older one, and
+every quote that leaves the buffer returns its credit (Interface, section
+"Quotes and credits").
 
 ``RECORD_READ`` does not stall a sweep. During a sweep it takes the word when
 the sweep reads that address, and with no sweep running it uses one idle bank
@@ -264,15 +310,16 @@ The list output register drives ``best_valid``, ``best_buy`` and
 Merge and result
 ~~~~~~~~~~~~~~~~
 
-The merge is a chain from west to east. Column ``c`` holds expiry ``2c`` in
-the south row and expiry ``2c+1`` in the north row.
+The merge is a chain from west to east in which each node passes its list only
+to its neighbour. Column ``c`` holds expiry ``2c`` in the south row and expiry
+``2c+1`` in the north row.
 
 * ``B_c`` merges the list of expiry ``2c`` (first) with that of expiry
-  ``2c+1``. It captures when both partitions of its column show
-  ``best_valid`` and it is empty, and then raises ``best_taken`` to both for
-  one cycle. After a capture it ignores a partition's ``best_valid`` until it
-  has seen it low, because ``best_valid`` stays high at the pins for a few
-  cycles after ``best_taken``.
+  ``2c+1``. It captures when both partitions of its column offer a list and
+  it is empty, and then raises ``best_taken`` to both for one cycle. After a
+  capture it ignores a partition's ``best_valid`` until it has seen it low,
+  because ``best_valid`` stays high at the pins for a few cycles after
+  ``best_taken``.
 * ``A_0`` is ``B_0``. ``A_c`` merges ``A_(c-1)`` (first) with ``B_c`` and
   captures when both are full and it is empty.
 * ``A_3`` passes to the wire stage ``W`` and then to the result register,
@@ -283,16 +330,23 @@ full flags of its inputs when it captures. No ready signal runs back along
 the chain, and a bubble of one cycle costs nothing against one list per 256
 cycles.
 
+Columns 2 and 3 offer ``B_c`` to the chain one and two cycles after capturing
+it, which is when ``A_2`` and ``A_3`` take it in a tick without record writes.
+A partition whose list is ``n`` cycles late then delays the result by exactly
+``n`` cycles in whichever column it stands.
+
 All series in a node's first list are lower than those in its second list.
 The merge therefore takes the first list's entry when its edge is greater
 than or equal to the second's, and compares only the 17-bit signed edges. An
 empty entry has the lowest edge and always loses.
 
-The sequence FIFO holds four entries of the low 12 bits (8 with three lanes)
-of the tick's sequence number. It is written in the west column at each tick
-transfer and read at the result register in the east column. Results leave
-in tick order. The in-flight count rises at each tick transfer and falls when
-a sell beat is transferred.
+The sequence number runs east from the tick register through one register
+per column and is written into the four-entry sequence FIFO of the result
+register, which takes it out with each list. Results leave in tick order. The
+delivery of each sell beat is registered and returns west in the same way to
+the in-flight count in the tick ingress, which it reaches five cycles after
+the sell beat's transfer. The count rises at each tick transfer. Because it
+falls late, it can only hold ticks back.
 
 Schedule
 --------
@@ -315,25 +369,32 @@ one cycle.
    * - tick register
      - ``T``
      - west column
-   * - saturated move
+   * - saturated move and its magnitude
      - ``T+1``
      - west column
-   * - square, ``k`` and ``f``
+   * - square, pair select, ``k`` and ``f``
      - ``T+2``
+     - west column
+   * - surface row of pair ``j``
+     - ``T+2+j``
      - west column
    * - sweep spine register
      - ``T+3``
      - spine, west end
-   * - partition input registers (sweep)
-     - ``s = T+4``
-     - all partitions
    * - interpolated pair ``j``
      - ``T+3+j``
      - west column
+   * - partition input registers (sweep)
+     - ``s = T+4``
+     - all partitions
    * - node spine register, pair ``j``
      - ``T+4+j``
      - spine, west end
-   * - node-vector copy, column ``j``
+   * - sequence FIFO write
+     - ``T+5``
+     - east column
+   * - node-vector copy, column ``j`` (``node_load`` at the pins in
+       ``T+5+j``)
      - ``T+5+j``
      - partitions ``2j`` and ``2j+1``
    * - SRAM, read of record ``k`` (address presented in ``s+1+k``)
@@ -413,7 +474,8 @@ Latency
      - 279
 
 The limit of 281 cycles leaves two cycles of margin. A tick that meets ``n``
-record writes in one partition takes 279 + ``n`` cycles.
+record writes in one partition takes 279 + ``n`` cycles, wherever that
+partition stands.
 
 Admission and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,9 +496,8 @@ transfer. ``sweep_ready`` is also low while the list output register waits
 for ``best_taken``, while a ``CLEAR`` is pending or running, and during core
 reset.
 
-The top also holds ``tick_ready`` low while four accepted ticks await their
-results, while the configured bit is 0, and during core reset. The limit of
-four matches the sequence FIFO. With ``result_ready`` low, the ticks in
+The limit of four accepted ticks without a result (Interface, section "Top
+ports") matches the sequence FIFO. With ``result_ready`` low, the ticks in
 flight wait in the result register, the merge chain, the list output
 registers and the running sweep, and none is overwritten.
 
@@ -483,16 +544,75 @@ was taken before the reset from being replayed after it.
 Floorplan
 ---------
 
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition outline is set by its utilization. With ``A_cells`` the cell
+area of one partition and ``A_sram`` = 16.72 um x 84 um = 1,404.5 um2 for each
+bank, the core area at 53 % is
+
+::
+
+   A_p = (A_cells + LANES x A_sram) / 0.53
+
+The partition height ``H_p`` and width ``W_p`` follow from the top's 2.5:1
+ratio. With the spine ``S`` taken as 34 um, the west and east columns as
+81 um together and three channels of 12 um,
+
+::
+
+   2.5 x (2 H_p + S) = 81 + 3 x 12 + 4 A_p / H_p
+   H_p = (32 + sqrt(1024 + 80 A_p)) / 10
+   W_p = A_p / H_p
+
+The three-lane netlist has 3,382.2 um2 of cells and 4,213.4 um2 of banks, so
+``A_p`` is 14,331 um2 and the formula gives 110.3 um by 129.9 um, a height
+over width of 0.85. The floorplan takes that ratio, rounds the width to
+0.432 um (the common step of sites and M5 tracks) and the core height up to
+pairs of rows, and adds one row below the core and a pin band of three rows
+above it. The spine and the east column of the built top differ from the
+values taken here, and the east column absorbs the difference (section "Top
+outline").
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 130.032 um x 111.780 um
+   * - core height
+     - 110.700 um
+   * - utilization, synthesized and placed
+     - 52.8 % and 56.7 %
+
+The figures are from "Placement: three banks".
+
+The three banks stand on the south edge of the core. The west bank is
+mirrored about the y axis (MY) and lies flush with the west edge, and the
+east bank (R0) lies flush with the east edge. The middle bank is mirrored
+(MY) and stands one third of the way across the free width between the outer
+banks (x = 44.800 um). Its pins face the wider east region (51.8 um, against
+28.1 um to its west), which it shares with the east bank next to the sorter
+and the list pins. Of the five positions tried for it, this one gave the
+shortest wire and the best worst-case slack at global placement.
+
+A strip of 25.6 um between the banks and the pin edge holds the input and
+output registers during global placement and is released before repair and
+legalization. The sorter is left to the placer, which puts it just below the
+strip, and only its list registers are held in the strip. Holding the whole
+sorter there left -20.9 ps after detailed placement.
+
 Top outline
 ~~~~~~~~~~~
 
-The top is a 2.5:1 rectangle between the market-data decoder to the west and
-order entry to the east. Two rows of four partitions face a central spine. The
-north row is mirrored about the x axis (MX), which turns the pin edges of both
-rows toward the spine and keeps the pin order from west to east the same in
-both rows. Partitions lie flush with the north and south die edges. Column
-``c`` holds ``u_expiry(2c)`` in the south row and ``u_expiry(2c+1)`` in the
-north row.
+The top lies between the market-data decoder to the west and order entry to
+the east. Two rows of four partitions face a central spine. The north row is
+mirrored about the x axis (MX), which turns the pin edges of both rows toward
+the spine and keeps the pin order from west to east the same in both rows.
+The partitions stand on the north and south edges of the core, which is one
+row (0.27 um) inside the die. Column ``c`` holds ``u_expiry(2c)`` in the south
+row and ``u_expiry(2c+1)`` in the north row.
 
 ::
 
@@ -509,204 +629,141 @@ north row.
                 ring, ring_clk, resets, scan          ^
                                                   core_clk
 
+The die height is the sum of two partition heights, the spine and two margin
+rows (2 x 111.780 + 32.67 + 2 x 0.27 = 256.770 um), and the die is 2.5 times
+as wide, rounded up to whole sites. The west
+column (50.0 um) and the channels (12.0 um) are fixed, and the east column
+takes the rest of the width (35.284 um). The floorplan of ``make book-grt``
+gives the following ("Top placement with three-lane partitions").
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 18 38
+   :widths: 22 30 22 26
 
    * - region
      - x (um)
      - y (um)
      - contents
+   * - die
+     - 0 to 641.952
+     - 0 to 256.770
+     - a 2.50:1 outline
    * - west column
-     - 0 to 50
-     - 0 to 234
-     - tick ingress, interpolator and surface, quote router and credits, ring
-       node, reset synchronizers, ``tick_ready``, in-flight count, sequence
-       FIFO write
+     - 0 to 50.016
+     - whole height
+     - tick ingress, interpolator and surface, quote router, ring node,
+       reset synchronizers, ``tick_ready`` and in-flight count
    * - column ``c``
-     - 50 + 129 ``c`` to 167 + 129 ``c``
-     - 0 to 100, 134 to 234
-     - partitions ``2c`` (R0) and ``2c+1`` (MX)
+     - 50.016 + 142.032 ``c`` to 180.048 + 142.032 ``c``
+     - 0.270 to 112.050 (R0), 144.720 to 256.500 (MX)
+     - partitions ``2c`` and ``2c+1``
    * - spine
-     - 50 to 554
-     - 100 to 134
-     - spine registers at the west end, ``B_c`` and ``A_c`` at each column,
-       buses and repeaters
+     - 50.016 to 606.144
+     - 112.050 to 144.720
+     - spine registers at the west end, ``B_c``, ``A_c`` and the spine
+       stages at each column, buses and repeaters
    * - channels
-     - 167 + 129 ``c`` to 179 + 129 ``c``, ``c`` = 0 to 2
-     - 0 to 100, 134 to 234
+     - 180.048 + 142.032 ``c`` to 192.048 + 142.032 ``c``, ``c`` = 0 to 2
+     - as the partitions
      - wires only, under a placement blockage
    * - east column
-     - 554 to 585
-     - 0 to 234
-     - wire stage, result register, sequence FIFO read
+     - 606.144 to 641.952
+     - whole height
+     - wire stage, result register, sequence FIFO
 
-The figures follow from the estimated partition outline below. The west and
-east column widths (50 um and 31 um) are estimates until the first synthesis
-of the top. The top's signals route on M2 to M7 in the columns, spine and
-channels, and only on M7 (north and south) above the partitions. All
-east-west buses run in the spine.
-
-Channels are 12 um wide. Because rows as short as a channel get no well taps,
-the channels carry wires only, under placement blockages.
+The top's signals route on M2 to M7 in the columns, spine and channels, and
+only on M7 above the partitions. All east-west buses run in the spine.
+Because rows as short as a channel get no well taps, the channels carry wires
+only. The interpolator is held to the west column during global placement
+and released before repair and legalization.
 
 Spine
 ~~~~~
 
-The spine height is set by the wires that cross the cut between two columns.
-Each bus crosses a cut once. The spine registers stand at the west end of
-the spine and each bus runs east from there. The lists run east along the
-merge chain. ``best_valid``, ``best_taken`` and the partition lists stay
-within their column.
+The spine height is set by the wires that cross the cut between columns 0 and
+1, where the merged list joins the buses from the west column. Each bus
+crosses a cut once. The spine registers stand at the west end and each bus
+runs east from there. ``best_valid``, ``best_taken`` and the partition lists
+stay within their column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12 12 12
+   :widths: 70 30
 
-   * - wires crossing the cut
+   * - wires crossing the cut between columns 0 and 1
+     - wires
+   * - node bus
+     - 384
+   * - ``node_load``, one per partition east of the cut
+     - 6
+   * - sweep bus
+     - 47
+   * - quote bus
+     - 58
+   * - ``quote_valid``, one per partition east of the cut
+     - 6
+   * - ``quote_credit`` from the credit spine
+     - 6
+   * - ``sweep_ready``, one per partition east of the cut
+     - 6
+   * - merged list (8 x 30 bits), full flag and capture
+     - 242
+   * - sequence number (8 bits) and its valid, delivery pulse
+     - 10
+   * - ring, out and back (2 x 33)
+     - 66
+   * - scan chains out and back, ``scan_en``, ``test_mode``
+     - 20
+   * - partition ``core_reset`` and ``ring_reset``
+     - 12
+   * - ``core_clk``, ``ring_clk``
+     - 2
+   * - total
+     - 865
+
+East-west wires use M4 and M6, with 20.8 and 15.6 tracks per um. The top's
+M6 straps (a VDD and a VSS strap of 0.288 um every 8.64 um) cost 8.1 % of M6,
+and the router keeps a quarter of every layer back, which leaves 26.39 usable
+tracks per um. The floorplan counts 861 wires at this cut, because it still
+takes the merged list and the sequence number at their two-lane widths (234
+and 14 wires). It therefore needs 32.63 um and builds a spine of 32.67 um,
+rounded up to whole rows. The 865 wires of the table would need 32.78 um.
+
+Global route also uses M2 in the spine, which the sizing leaves out. It
+counts these nets across the cuts, from west to east ("Top placement with
+three-lane partitions"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
      - west / 0
      - 0 / 1
      - 1 / 2
      - 2 / 3
      - 3 / east
-   * - node bus
-     - 384
-     - 384
-     - 384
-     - 384
-     - 0
-   * - ``node_load``, one per partition
-     - 8
-     - 6
-     - 4
-     - 2
-     - 0
-   * - sweep bus
-     - 47
-     - 47
-     - 47
-     - 47
-     - 0
-   * - quote bus
-     - 58
-     - 58
-     - 58
-     - 58
-     - 0
-   * - ``quote_valid``, one per partition
-     - 8
-     - 6
-     - 4
-     - 2
-     - 0
-   * - ``quote_credit``, one per partition
-     - 8
-     - 6
-     - 4
-     - 2
-     - 0
-   * - ``sweep_ready``, one per partition
-     - 8
-     - 6
-     - 4
-     - 2
-     - 0
-   * - merged list (8 x 29 bits), full and clear
-     - 0
-     - 234
-     - 234
-     - 234
-     - 234
-   * - sequence number, its strobe, sell-beat pulse
-     - 14
-     - 14
-     - 14
-     - 14
-     - 14
-   * - ring, out and back (2 x 33)
-     - 66
-     - 66
-     - 66
-     - 66
-     - 0
-   * - scan chains out and back, ``scan_en``, ``test_mode``
-     - 20
-     - 20
-     - 20
-     - 20
-     - 20
-   * - ``core_reset``, ``ring_reset``
-     - 2
-     - 2
-     - 2
-     - 2
-     - 1
-   * - ``core_clk``, ``ring_clk``
-     - 2
-     - 2
-     - 2
-     - 2
-     - 1
-   * - total
-     - 625
-     - 851
-     - 843
-     - 835
-     - 270
+   * - nets
+     - 736
+     - 804
+     - 790
+     - 774
+     - 126
 
-East-west wires use M4 and M6. The technology LEF gives them pitches of
-0.048 um and 0.064 um, which is 20.8 and 15.6 tracks per um, 36.5 in total. A
-quarter of these tracks is left to the power grid's via stacks, the pin access
-of the spine's cells and detours, which leaves 27.3 usable tracks per um. The
-worst cut, between columns 0 and 1, needs 851 tracks and so 31.1 um. The
-spine is 34 um, which gives about 930 usable tracks and about 80 spare. With
-three lanes a series is 13 bits and the worst cut rises to 859 wires, which
-still fits.
-
-Partition outline
-~~~~~~~~~~~~~~~~~
-
-The partition outline is set by its utilization. With ``A_cells`` the cell
-area of one partition and ``A_sram`` = 16.72 um x 84 um = 1,404 um2 for each
-bank, the core area at 53 % is
-
-::
-
-   A_p = (A_cells + LANES x A_sram) / 0.53
-
-The partition height ``H_p`` and width ``W_p`` follow from the top's 2.5:1
-ratio. With the spine ``S`` = 34 um, the west and east columns adding up to
-81 um and three channels of 12 um,
-
-::
-
-   2.5 x (2 H_p + S) = 81 + 3 x 12 + 4 A_p / H_p
-   H_p = (32 + sqrt(1024 + 80 A_p)) / 10
-   W_p = A_p / H_p
-
-Before synthesis a partition is taken as 26,000 cells of about 0.13 um2 on
-average, so ``A_cells`` is about 3,390 um2, ``A_p`` about 11,700 um2, and the
-outline is 117 um x 100 um. The top is then 4 x 117 + 3 x 12 + 81 = 585 um by
-2 x 100 + 34 = 234 um. The outline is fixed from the cell area that the trial
-synthesis reports, rounded up to whole rows (0.270 um) and sites (0.054 um),
-and ``runs/`` records both figures.
-
-Inside the partition the banks (pins on one long edge) stand flush with the
-south edge, one against the west edge and one against the east edge. The west
-bank is mirrored about the y axis (MY) to turn both pin edges toward the lanes
-between them. This leaves an area of 83.6 um by 84 um for the lanes and bank
-control, and a band of 16 um along the pin edge for the input and output
-registers, the quote buffer, the sorter and the ring node. With one or three
-lanes the banks keep the same rule, flush with the south edge and with their
-pins facing the lane that reads them.
+Every cut has spare tracks. Four gcells in the spine, at about x = 410 um on
+the pin edge of the north partitions where ``u_expiry5``'s pins meet the merge
+node of column 2, exceed the router's derated capacity by one M4 track each.
+No other gcell overflows, and no top wire runs below M7 over a partition. The
+target of no overflow in the spine is not yet met.
 
 Pin plan
 --------
 
-All partition pins lie on the north edge (in the master orientation), on
-M5. The clock pins stand at the middle of the edge. The groups west of them
-and east of them are spread evenly over each half, no closer than three M5
-tracks (0.144 um). The order from west to east is:
+All 609 signal pins of the partition lie on the north edge (in the master
+orientation), on M5, and no pin lies within 1 um of a corner. The clock and
+reset pins stand at the middle of the edge within a span of 16 M5 tracks. The
+groups west and east of them are spread evenly over each half, 344 pins on
+the west half and 261 on the east half, so neighbouring pins are at least
+three M5 tracks (0.144 um) apart. The order from west to east is:
 
 .. list-table::
    :header-rows: 1
@@ -714,44 +771,44 @@ tracks (0.144 um). The order from west to east is:
 
    * - order
      - group
-     - pins (two lanes)
+     - pins
    * - 1
-     - ``ring_in_valid``, ``ring_in_data``
-     - 33
-   * - 2
      - ``scan_en``, ``test_mode``, ``scan_in``
      - 11
+   * - 2
+     - ``ring_in_valid``, ``ring_in_data``
+     - 33
    * - 3
-     - ``sweep_start``, ``sweep_move``, ``sweep_square``, ``sweep_ready``
-     - 48
+     - ``sweep_start``, ``sweep_move``, ``sweep_square``, ``node_load``,
+       ``node_vector``
+     - 240
    * - 4
-     - ``node_load``, ``node_vector``
-     - 193
-   * - 5
-     - ``core_clk``, ``ring_clk``, ``core_reset``, ``ring_reset``
-     - 4
-   * - 6
      - ``quote_valid``, ``quote_data``, ``quote_credit``
      - 60
+   * - 5
+     - ``core_reset``, ``core_clk``, ``ring_clk``, ``ring_reset``
+     - 4
+   * - 6
+     - ``best_valid``, ``best_taken``, ``best_buy``, ``best_sell``,
+       ``sweep_ready``
+     - 219
    * - 7
-     - ``best_valid``, ``best_taken``, ``best_buy``, ``best_sell``
-     - 210
+     - ``ring_out_valid``, ``ring_out_data``
+     - 33
    * - 8
      - ``scan_out``
      - 9
-   * - 9
-     - ``ring_out_valid``, ``ring_out_data``
-     - 33
 
 The ring and scan chains enter at the west end and leave at the east end, in
-the direction in which they run along the spine. Inputs from the west column
-lie west of the clocks, and the lists, which go to the column's merge node and
-then east, lie east of them. Each group keeps to its span, and no two buses
-cross between the spine and the pins, as in bus-driven floorplanning with
-fixed pins on block boundaries (Jiang, Fixed-Outline Bus-Driven
-Floorplanning, sections 2.3.2 and 3.7).
+the direction in which they run along the spine. The sweep, node and quote
+inputs from the west column lie west of the clocks, and the lists, which go
+to the column's merge node and then east, lie east of them. Each group keeps
+to its span, and no two buses cross between the spine and the pins, as in
+bus-driven floorplanning with fixed pins on block boundaries (Jiang,
+Fixed-Outline Bus-Driven Floorplanning, sections 2.3.2 and 3.7).
 
-The top's pin sides are given in Integration Notes, section "Pins".
+The top's pin sides are given in Integration Notes, section "Outline and
+pins".
 
 Partition port budgets
 ----------------------
@@ -759,7 +816,8 @@ Partition port budgets
 Each partition input is registered next to its pin and each output is
 driven by a register, so one budget set holds for all eight placements. The
 budgets count from the mean clock arrival at the partition's registers, and
-all minimums are 0.
+all minimum delays are 0. ``scan_en`` and ``test_mode`` are held by case
+analysis in both modes and have no budget.
 
 .. list-table::
    :header-rows: 1
@@ -773,40 +831,53 @@ all minimums are 0.
        ``node_vector``, ``quote_valid``, ``quote_data``, ``best_taken``,
        ``core_reset``
      - ``core_clk``
-     - 600 ps
+     - 650 ps
      -
    * - ``sweep_ready``, ``quote_credit``, ``best_valid``, ``best_buy``,
        ``best_sell``
      - ``core_clk``
      -
-     - 600 ps
+     - 680 ps
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_reset``
      - ``ring_clk``
-     - 2.0 ns
+     - 2.5 ns
      -
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      -
-     - 2.0 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (shift only)
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
      - both
-     - 5.0 ns
-     - 5.0 ns
+     - 650 ps
+     - 680 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - both
+     - 6 ns
+     - 7 ns
 
-The top's share of 600 ps covers a register's clock-to-output and the longest
-spine run, up to about 500 um from the west end of the spine to column 3. The
-partition keeps 340 ps, less the uncertainty, between its pin and the register
-beside it.
+An input keeps 290 ps, less the 30 ps of uncertainty, for a pin buffer and the
+register's setup. The top's 650 ps cover the spine register's clock-to-output
+and about 450 um of spine to column 3. An output keeps 260 ps for its
+register's clock-to-output and the buffer at the pin. The top's 680 ps cover
+the wire to the spine and the merge node's compare and select ahead of its
+list register, or the run of ``sweep_ready`` from column 3 to the west
+column.
+
+A ring frame or a scan bit passes from one partition's register to the next
+partition's pin with no register in the top, so the output budget of one
+partition and the input budget of the next must leave time for that wire. The
+pairs above leave 1.5 ns of the 4 ns ring cycle, 390 ps of a core cycle on
+the scan chains in ``func`` and 3 ns of the 10 ns shift cycle.
 
 Clock tree
 ----------
 
 The ``core_clk`` port lies on the south edge at the middle of the channel
-between columns 1 and 2 (x = 302 um), which is also the midpoint between the
-centres of columns 0 and 3. An unbuffered trunk on M5 runs up the channel to
-the first buffer at the centre of the spine. From there the tree runs along
-the spine to the clock pin at the middle of each partition's pin edge and to
-the top's registers.
+between columns 1 and 2 (x = 328.092 um), which is also the midpoint between
+the centres of columns 0 and 3. An unbuffered trunk on M5 runs up the channel
+to the first buffer at the centre of the spine. From there the tree runs
+along the spine to the clock pin at the middle of each partition's pin edge
+and to the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -881,7 +952,8 @@ Each level has nine chains, chains 0 to 7 on ``core_clk`` and chain 8 on
 ``ring_clk``. Top chain ``j`` runs from ``scan_in[j]`` through the top's
 segment ``j`` and then through chain ``j`` of ``u_expiry0`` to ``u_expiry7``
 in turn, to ``scan_out[j]``. Within a level the eight ``core_clk`` chains are
-balanced in length.
+balanced in length. In the placed partition each ``core_clk`` chain holds 593
+flops and the ``ring_clk`` chain 191 ("Placement: three banks").
 
 The RTL has the scan ports at both levels, with ``scan_out`` held low. Flops
 are swapped to scan flops after the floorplan and stitched by location after
@@ -890,10 +962,89 @@ is inverted at each flop of a chain, and the shift simulation expects that.
 A synchronizer's first stage may lie inside a chain but not at its end.
 ``scan_en`` is driven through a buffer tree and timed in shift mode.
 
-Measured figures
-----------------
+Verification
+------------
 
-Cell counts, the partition outline, the wires and overflow in the spine,
-insertion delay and skew, SLVT share, power and IR drop come from the
-synthesis, layout and sign-off runs, and ``runs/`` records them. Figures that
-depend on the SRAM timing rest on its typical-only view and are estimates.
+The top-level testbench (``book_tb``) drives the book from its ports and
+checks every result beat against the reference model. It also checks the
+latency of each tick whose record writes it can bound, against 279 cycles
+plus those writes. It has twelve runs, each selected by ``+test=``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - exercises
+   * - ``workload``
+     - twelve back-to-back ticks on a loaded book, with the interval and
+       latency of every tick checked
+   * - ``quotes``
+     - quotes ahead of and behind the read position, replacement of a
+       buffered quote, quotes to unloaded records, a quote before a
+       ``CLEAR``, ``result_ready`` low for 5,000 cycles with four ticks
+       pending, a full quote buffer holding up the port, and quote streams
+       with no sweep running
+   * - ``ring_writes``
+     - 1 to 6 record writes inside one sweep, 60 quote writes during a tick
+       with the next tick right behind it, record reads, and merges in the
+       last reads of a sweep
+   * - ``core_reset``
+     - a core reset with ticks, quotes and ring writes in flight, and
+       ``CONFIG`` frames cut by core resets at offsets of 0 to 21 cycles
+   * - ``ring_reset``
+     - a ring reset with a record write in flight and after an acknowledged
+       write
+   * - ``extremes``
+     - saturated moves, the surface at its limits, moves that run off both
+       ends of the nodes, saturated and empty entries, and equal edges
+       across all eight partitions
+   * - ``settings``
+     - surface, spot and spacing writes around a tick's transfer,
+       ``CONFIG`` cleared during ticks, a record write after a buffered quote
+       and the register map
+   * - ``clear``
+     - clears during back-to-back ticks, a tick at stepped offsets from
+       clears and a clear that waits for a sweep
+   * - ``random``
+     - random ticks, quotes, record writes and reads, surface and spot
+       writes, and ``result_ready`` held low at random, with seeds 1 to 4
+
+All twelve runs pass on the RTL in the sign-off tool's Verilator run and in
+the four-state simulator (``make sim``). The sign-off run records a tick
+interval of 256 cycles (``bench_tick_interval_cycles``) and a latency of 279
+cycles (``bench_tick_latency_cycles``), and the runs together reach 100 % of
+the RTL's lines and branches. Design Review maps each finding to the runs
+that cover it.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - level
+     - stage reached
+     - worst setup slack at the slow corner
+   * - partition
+     - detailed placement
+     - +22.8 ps ("Placement: three banks")
+   * - top
+     - global route
+     - -36.4 ps, on the merge chain's input from a partition's list, and
+       -25.7 ps in the interpolator ("Top placement with three-lane
+       partitions")
+
+The following are open:
+
+* the spine overflow of section "Spine",
+* the top's negative slack above,
+* the floorplan's spine count, which still takes the two-lane list and
+  sequence widths,
+* the mutant check of the sign-off at the top level,
+* the clock tree, timing repair, detailed routing and hold at both levels,
+  and with them insertion delay, skew, power and IR drop.
+
+Figures that depend on the SRAM timing rest on its typical-only view and are
+estimates. The runs are recorded in ``runs/``.
