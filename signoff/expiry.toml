@@ -29,7 +29,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # the register's setup, and the top gets 650 ps for the spine register's clock-to-output and about 450 um
 # of spine to column 3. An output keeps 260 ps for its register's clock-to-output and the buffer at the
 # pin, and the top gets 680 ps for the wire to the spine and the merge node's compare and select ahead of
-# the list register, or for the credit return from column 3 to the quote router in the west column.
+# the list register, or for sweep_ready on its way from column 3 to the tick port in the west column.
 #
 # A ring frame or a scan bit passes from one partition's register to the next partition's pin with no
 # register in the top, so each such pair of budgets leaves time for that wire: 1.5 ns of the 4 ns ring
