@@ -23,6 +23,7 @@ early: expiry-views synth-book
 # what every landing must pass
 .PHONY: ci
 ci: function sim expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed early
+	@echo "ci: $(words $^) passed, 0 failed"
 
 # netlist of the placed and stitched partition, for the equivalence proof
 $(EXPIRY_PLACED_NETLIST): $(EXPIRY_PLACED_DEF)
