@@ -66,10 +66,10 @@
       "+test=extremes",
       "+test=settings",
       "+test=clear",
-      "+test=random +seed=1",
+      "+test=sorter",
+      "+test=lanes",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -284,13 +284,16 @@ Latency and throughput
 ----------------------
 
 Latency is counted from the cycle of a tick's transfer to the cycle of the
-transfer of its sell beat, with ``result_ready`` high. It is exactly
-279 + n cycles, where n is the largest number of write cycles that one
-partition spends during the tick's sweep, between its first and its last
-record read. A write cycle writes merged quotes or a ring record. Quotes of
-different banks merged at one address share one write cycle, so n is at most
-the number of record writes. The limit is 281 cycles for ticks without
-writes.
+transfer of its sell beat, with ``result_ready`` high. A tick during which no
+partition writes a record has a latency of exactly 279 cycles. Otherwise the
+latency lies between 279 and 279 + n cycles, where n is the largest number of
+write cycles that one partition spends from the tick's transfer until the
+last record read of the tick's sweep. A write cycle writes merged quotes or a
+ring record. Quotes of different banks merged at one address share one write
+cycle, and a write that falls before the sweep's first read, with no earlier
+sweep still running, delays nothing. Write cycles in the last reads of the
+previous sweep count for the new tick, because they delay its sweep. The
+limit is 281 cycles for ticks without writes.
 
 With ``tick_valid`` and ``result_ready`` held high and no record writes, ticks
 are accepted every 256 cycles.
@@ -474,7 +477,8 @@ Requests that meet
        transfer. A write that the core performs during a tick's interpolation
        is held until the interpolation ends. A write whose acknowledged frame
        left ``ring_out`` at least 20 cycles before a tick's transfer is used
-       by that tick.
+       by that tick, and a write whose frame entered ``ring_in`` fewer than
+       6 cycles before the transfer is not.
    * - a tick while the parameter copies are full
      - ``tick_ready`` stays low until every partition can start the tick's
        sweep without waiting.
@@ -640,4 +644,11 @@ same record, removed by a record write or a ``CLEAR``, or discarded for its
 lane. During a sweep a buffered quote is merged when the sweep reads its
 record: the lane prices the record with the new bid and ask, and the merged
 word is written in the next cycle, which stalls every bank. With no sweep
-running, a bank reads the word in one idle cycle and writes it in the next.
+running, a bank reads the word in one idle cycle and writes it in the next,
+so with no sweep, ``CLEAR`` or ring operation in its partition a buffered
+quote is merged within two cycles and its credit is back at the top within
+12 cycles. A stream of quotes to one bank is then accepted at one quote every
+three cycles or better.
+
+A ``CLEAR`` that is pending when a sweep ends starts in the next cycle,
+however early its request arrived.

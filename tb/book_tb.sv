@@ -7,6 +7,20 @@ module book_tb;
   localparam int LATENCY = 279;
   localparam int TOP_HOP = 0;
   localparam int RING_HOPS = 9;
+  localparam int SETTING_LEAD = 6;
+
+  // directed runs
+  localparam int QUOTE_STREAM = 24;
+  localparam int CLEAR_TRIALS = 10;
+  localparam int SORTER_SLOTS = 6;
+  localparam int SORTER_ROUNDS = 6;
+  localparam int SORTER_ADDRESSES [2][SORTER_SLOTS] = '{'{3, 4, 77, 78, 200, 254}, '{5, 6, 90, 91, 201, 255}};
+  localparam int LANE_ROUNDS = 3;
+  localparam int LANE_TICKS = 8;
+
+  // the clear requests reach the cores some 41 cycles after the first frame leaves
+  localparam int CLEAR_OFFSET_FIRST = 34;
+  localparam int CLEAR_OFFSET_LAST = 46;
 
   localparam int NOT_APPLIED = 0;
   localparam int APPLIED = 1;
@@ -91,6 +105,8 @@ module book_tb;
   string test_name;
   longint unsigned random_state;
 
+  bit core_settled;
+  bit ring_settled;
   bit core_in_reset;
   longint last_core_fall;
   longint last_core_rise;
@@ -118,6 +134,7 @@ module book_tb;
   longint last_ready_low;
 
   int quotes_sent;
+  longint last_quote_accept;
   int quote_stalls;
   bit verbose;
 
@@ -297,6 +314,11 @@ module book_tb;
       if (e.start < transfer + 4) begin
         return 0;
       end
+
+      // the lead counts quotes transferred at most 300 cycles after the tick, one every two cycles
+      if (e.start > transfer + RECORDS + 150) begin
+        return 0;
+      end
       return e.start <= transfer + e.address - 8 + sweep_lead(e, transfer);
     endfunction
 
@@ -406,8 +428,10 @@ module book_tb;
 
     // settings in force at a tick's transfer
 
+    // a frame needs a ring cycle to reach the top's node and two core cycles to cross, so a write whose frame
+    // entered the ring less than SETTING_LEAD cycles before the transfer was not in force at it
     function int classify_setting(setting_event s, longint transfer);
-      if (s.start >= transfer) begin
+      if (s.start + SETTING_LEAD > transfer) begin
         return NOT_APPLIED;
       end
       if (s.unsure) begin
@@ -738,7 +762,9 @@ module book_tb;
           continue;
         end
         if (e.kind == EVENT_QUOTE) begin
-          if (e.start <= transfer + 330 && !merged_before(e, transfer)) begin
+
+          // a merge in the last reads of the previous sweep, after sweep_ready rose, delays this sweep's start
+          if (e.start <= transfer + 330 && !merged_before(e, transfer - 8)) begin
             partition_high[e.expiry]++;
             if (!e.late && !e.maybe_lost && e.start >= transfer + 4 && reaches_sweep(e, transfer)) begin
               int key;
@@ -1846,6 +1872,72 @@ module book_tb;
       send_ticks(1);
       wait_results();
       read_back(word_index(5, 1 % LANES, 6));
+
+      // four quotes waiting in one bank at once, behind the read position of a running sweep
+      begin
+        int waiting[$];
+        for (int lane = 0; lane < LANES; lane++) begin
+          longint transfer;
+          start_ticks(1);
+          wait_transfers(transfers + 1);
+          transfer = last_transfer;
+          wait_until(transfer + 80);
+          for (int k = 0; k < 4; k++) begin
+            for (int x = 0; x < EXPIRIES; x++) begin
+              int target;
+              target = word_index(x, lane, free_address(x, lane, 8 + 8 * k));
+              plan_quote(quote_for(target, 2000 + 100 * k + x, 2500 + 10 * lane + k));
+              waiting.push_back(target);
+            end
+          end
+          wait_results();
+        end
+        foreach (waiting[i]) begin
+          void'(read_record(waiting[i] / (RECORDS * LANES), (waiting[i] / RECORDS) % LANES, waiting[i] % RECORDS));
+        end
+        wait_ring_idle();
+      end
+
+      quote_streams();
+    endtask
+
+    // with no sweep running a bank merges a quote in two cycles and its credit is back within twelve, so the four
+    // credits carry a stream to one bank at one quote in three cycles or better
+    task automatic quote_streams();
+      record_t blank;
+      int address;
+      blank = make_record(50000, 0, 0, 0, 1'b1, 0, 0, 0, 0);
+      address = 128;
+      for (int x = 0; x < EXPIRIES; x++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          longint first;
+          int elapsed;
+          first = core_cycle;
+          for (int k = 0; k < QUOTE_STREAM; k++) begin
+            address = free_address(x, lane, address + 1);
+            plan_quote(make_quote(x, lane, address, 300 + k, 400 + k));
+          end
+          wait_quotes();
+          elapsed = int'(last_quote_accept - first);
+          if (elapsed > 3 * QUOTE_STREAM) begin
+            fail($sformatf("%0d quotes to expiry %0d lane %0d took %0d cycles with no sweep running, expected %0d at most",
+                           QUOTE_STREAM, x, lane, elapsed, 3 * QUOTE_STREAM));
+          end
+
+          // the STAGE registers already hold the word, so each write is a single frame that meets the stream
+          void'(load_record(x, lane, free_address(x, lane, 40), blank));
+          wait_ring_idle(3000);
+          for (int w = 0; w < 3; w++) begin
+            void'(load_record(x, lane, free_address(x, lane, 48 + 8 * w), blank));
+          end
+          for (int k = 0; k < 2 * QUOTE_STREAM + 12; k++) begin
+            address = free_address(x, lane, address + 1);
+            plan_quote(make_quote(x, lane, address, 500 + k, 600 + k));
+          end
+          wait_quotes();
+          wait_ring_idle(3000);
+        end
+      end
     endtask
 
     task automatic test_ring_writes();
@@ -1883,6 +1975,57 @@ module book_tb;
         plan_quote(make_quote(6, 1, address, 300 + k, 400 + k), transfer + address + k - 10);
       end
       wait_results();
+
+      // a record read returns the word at its address, whatever the STAGE registers held before
+      for (int x = 0; x < EXPIRIES; x++) begin
+        int address;
+        address = free_address(x, 0, 30);
+        void'(load_record(x, 0, address, random_record(60000 + 1000 * x, 100, 5, 40)));
+        void'(load_record(x, LANES - 1, free_address(x, LANES - 1, 31), random_record(61000, -100, 7, 30)));
+        void'(read_record(x, 0, address));
+        void'(read_record(x, 1, free_address(x, 1, 200)));
+      end
+      wait_ring_idle();
+
+      sweep_tails();
+    endtask
+
+    // four merges in the last reads of a sweep, after the next tick has been taken, delay those reads past the next
+    // sweep_start, and the records must still be priced with their own tick's move
+    task automatic sweep_tails();
+      record_t buying;
+      record_t selling;
+      int moves [4];
+      buying = make_record(60000, 30000, 20000, 0, 1'b1, 0, 50000, 0, 0);
+      selling = make_record(60000, -30000, -20000, 0, 1'b1, 70000, 0, 0, 0);
+      for (int x = 0; x < EXPIRIES; x++) begin
+        longint transfer;
+        void'(load_record(x, 0, 253, buying));
+        void'(load_record(x, 1 % LANES, 254, selling));
+        void'(load_record(x, LANES - 1, 255, buying));
+        wait_ring_idle();
+        moves[0] = 3000 - 100 * x;
+        moves[1] = -2000;
+        moves[2] = 1000 + 300 * x;
+        moves[3] = -3500;
+        foreach (moves[k]) begin
+          planned_prices.push_back(24'(int'(spot_value) + moves[k]));
+        end
+        start_ticks(4);
+        for (int k = 0; k < 4; k++) begin
+          wait_transfers(transfers + 1);
+          transfer = last_transfer;
+          wait_until(transfer + 120);
+          for (int address = 249; address < 253; address++) begin
+            plan_quote(make_quote(x, address % LANES, address, 0, 0));
+          end
+        end
+        wait_results();
+        plan_quote(make_quote(x, 0, 253, 0, 0));
+        plan_quote(make_quote(x, 1 % LANES, 254, 0, 0), core_cycle + 30);
+        plan_quote(make_quote(x, LANES - 1, 255, 0, 0), core_cycle + 60);
+        wait_quotes();
+      end
     endtask
 
     task automatic test_core_reset();
@@ -2132,6 +2275,24 @@ module book_tb;
         wait_results();
       end
 
+      // writes that enter the ring just before the transfer reach the core while the pairs are interpolated, and
+      // stay held until the last pair has been read
+      for (int d = 0; d < 21; d++) begin
+        longint sent;
+        op = write_surface((d < 14) ? 7 : 5, 2 + 4 * (d % 3) + (d / 3) % 2, (d % 2 == 0) ? 1900 - 100 * d : -1800 + 100 * d);
+        while (op.key == null || op.key.state != 1) begin
+          @(posedge core_clk);
+        end
+        sent = op.key.start;
+        wait_until(sent + ((d < 14) ? d : d - 11) - 2);
+        planned_prices.push_back(spot_value);
+        send_ticks(1);
+        if (verbose) begin
+          $display("surface write sent %0d cycles before the transfer", last_transfer - sent);
+        end
+        wait_results();
+      end
+
       // clearing CONFIG stops ticks, and accepted ticks still give results
       start_ticks(-1);
       wait_transfers(transfers + 2);
@@ -2202,6 +2363,269 @@ module book_tb;
       stop_ticks();
       wait_results();
       read_back(loaded_series[0]);
+
+      clear_meets_tick();
+      clear_after_sweep();
+    endtask
+
+    // a CLEAR that arrives during a sweep starts when the sweep ends, whenever its request came, so the tick offered
+    // behind it is always taken the same number of cycles after the tick whose sweep it waited for
+    task automatic clear_after_sweep();
+      int interval;
+      ready_mode = 1;
+      interval = 0;
+      start_ticks(CLEAR_TRIALS + 1);
+      wait_transfers(transfers + 1);
+      for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+        longint transfer;
+        transfer = last_transfer;
+        for (int x = 0; x < EXPIRIES; x++) begin
+          wait_until(transfer + 40 + 9 * x + 2 * trial);
+          void'(clear_partition(x));
+        end
+        wait_transfers(transfers + 1);
+        if (verbose) begin
+          $display("tick behind the clears of trial %0d taken %0d cycles after the one before", trial, last_transfer - transfer);
+        end
+        if (trial == 0) begin
+          interval = int'(last_transfer - transfer);
+        end
+        else if (last_transfer - transfer != interval) begin
+          fail($sformatf("the tick behind the clears of trial %0d came %0d cycles after the one before it, %0d in the first",
+                         trial, last_transfer - transfer, interval));
+        end
+      end
+      wait_results();
+      stop_ticks();
+    endtask
+
+    // the CLEAR frames go out from the last partition back, so that all eight requests reach the cores together. a
+    // tick taken just before the partitions drop sweep_ready must not wait for the clear
+    task automatic clear_meets_tick();
+      ready_mode = 1;
+      for (int offset = CLEAR_OFFSET_FIRST; offset <= CLEAR_OFFSET_LAST; offset++) begin
+        ring_operation op;
+        longint sent;
+        for (int x = 0; x < EXPIRIES; x++) begin
+          void'(load_record(x, x % LANES, offset, random_record(70000 + 500 * x, 2000, 10, 100)));
+        end
+        wait_ring_idle();
+        for (int x = EXPIRIES - 1; x >= 0; x--) begin
+          op = clear_partition(x);
+          while (op.key == null || op.key.state == 0) begin
+            @(posedge ring_clk);
+          end
+          if (x == EXPIRIES - 1) begin
+            sent = op.key.start;
+          end
+        end
+        wait_until(sent + offset);
+        start_ticks(1);
+        wait_ring_idle();
+        wait_results();
+        stop_ticks();
+        if (verbose) begin
+          $display("clear sent at %0d, tick taken at %0d", sent, last_transfer);
+        end
+      end
+    endtask
+
+    // only node x of expiry x has a shift, so a tick whose move lands on node x lifts the vega terms of expiry x
+    // alone, by 15,625 ticks. its records with positive vega then lead the buy side and those with negative vega the
+    // sell side, and the result shows that partition's own lists
+    function automatic int spotlight_reference(bit selling, int lane, int slot);
+      return selling ? 300 + 1100 * lane + 37 * slot : 2500 - 1100 * lane + 37 * slot;
+    endfunction
+
+    function automatic logic [63:0] spotlight_quote(int expiry, bit selling, int lane, int slot, bit valid, int edge_ticks);
+      int reference;
+      int price;
+      reference = spotlight_reference(selling, lane, slot);
+      price = 0;
+      if (valid) begin
+        price = selling ? reference + edge_ticks : reference - edge_ticks;
+      end
+      return make_quote(expiry, lane, SORTER_ADDRESSES[selling][slot], selling ? price : 0, selling ? 0 : price);
+    endfunction
+
+    // at most three quotes per partition in any 60 cycles, so that each one is merged before the next ticks
+    function automatic void plan_spread(logic [63:0] quotes[$]);
+      logic [63:0] queues [EXPIRIES][$];
+      longint first;
+      int depth;
+      foreach (quotes[i]) begin
+        queues[quotes[i][63:61]].push_back(quotes[i]);
+      end
+      depth = 0;
+      foreach (queues[x]) begin
+        if (queues[x].size() > depth) begin
+          depth = queues[x].size();
+        end
+      end
+      first = core_cycle + 2;
+      for (int k = 0; k < depth; k++) begin
+        foreach (queues[x]) begin
+          if (k < queues[x].size()) begin
+            plan_quote(queues[x][k], first + 20 * k);
+          end
+        end
+      end
+    endfunction
+
+    task automatic spotlight_ticks();
+      wait_quotes();
+      wait_core(80);
+      for (int x = 0; x < EXPIRIES; x++) begin
+        planned_prices.push_back(24'(int'(spot_value) + 256 * x));
+      end
+      send_ticks(EXPIRIES);
+      wait_results();
+    endtask
+
+    task automatic test_sorter();
+      record_t word;
+      logic [63:0] quotes[$];
+      clear_book();
+      for (int x = 0; x < EXPIRIES; x++) begin
+        void'(write_surface(x, x, 2000));
+      end
+      void'(write_spot(1000000));
+      void'(write_spacing(4));
+      for (int x = 0; x < EXPIRIES; x++) begin
+        for (int selling = 0; selling < 2; selling++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            for (int slot = 0; slot < SORTER_SLOTS; slot++) begin
+              word = make_record(spotlight_reference(selling, lane, slot), 0, 0, selling ? -2000 : 2000, 1'b1, 0, 0, 0, 0);
+              void'(load_record(x, lane, SORTER_ADDRESSES[selling][slot], word));
+            end
+          end
+        end
+      end
+      wait_ring_idle();
+      configure();
+
+      // three entries, then two lanes at one address above all of them while the lane before them has none
+      for (int selling = 0; selling < 2; selling++) begin
+        for (int x = 0; x < EXPIRIES; x++) begin
+          if (selling) begin
+            quotes.push_back(spotlight_quote(x, 1, LANES - 1, 0, 1, -1000));
+            quotes.push_back(spotlight_quote(x, 1, LANES - 1, 1, 1, -1100));
+            quotes.push_back(spotlight_quote(x, 1, LANES - 1, 2, 1, -1200));
+            quotes.push_back(spotlight_quote(x, 1, 1, 3, 1, -900));
+            quotes.push_back(spotlight_quote(x, 1, LANES - 1, 3, 1, -950));
+          end
+          else begin
+            quotes.push_back(spotlight_quote(x, 0, 0, 0, 1, 300));
+            quotes.push_back(spotlight_quote(x, 0, 0, 1, 1, 200));
+            quotes.push_back(spotlight_quote(x, 0, 0, 2, 1, 100));
+            quotes.push_back(spotlight_quote(x, 0, 1, 3, 1, 600));
+            quotes.push_back(spotlight_quote(x, 0, LANES - 1, 3, 1, 400));
+          end
+        end
+      end
+      plan_spread(quotes);
+      spotlight_ticks();
+
+      // the same entries withdrawn, and three lanes at one address, all three in the list
+      quotes.delete();
+      for (int x = 0; x < EXPIRIES; x++) begin
+        for (int selling = 0; selling < 2; selling++) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              quotes.push_back(spotlight_quote(x, selling, lane, slot, slot == 0, 100 + 100 * ((lane + 1) % LANES)));
+            end
+          end
+        end
+      end
+      plan_spread(quotes);
+      spotlight_ticks();
+
+      // then random edges from a narrow set, so that ties across lanes and addresses are common
+      for (int round = 0; round < SORTER_ROUNDS; round++) begin
+        quotes.delete();
+        for (int x = 0; x < EXPIRIES; x++) begin
+          for (int selling = 0; selling < 2; selling++) begin
+            for (int slot = 0; slot < SORTER_SLOTS; slot++) begin
+              for (int lane = 0; lane < LANES; lane++) begin
+                int reference;
+                int edge_ticks;
+                if (random_range(0, 1) == 0) begin
+                  continue;
+                end
+                reference = spotlight_reference(selling, lane, slot);
+                edge_ticks = 100 * random_range(-6, 6);
+                if (!selling && edge_ticks >= reference) begin
+                  edge_ticks = reference - 1;
+                end
+                if (selling && edge_ticks <= -reference) begin
+                  edge_ticks = 1 - reference;
+                end
+                quotes.push_back(spotlight_quote(x, selling, lane, slot, random_range(0, 9) < 7, edge_ticks));
+              end
+            end
+          end
+        end
+        plan_spread(quotes);
+        spotlight_ticks();
+      end
+    endtask
+
+    // half of the values spread evenly over the whole range, half evenly over the bit lengths
+    function automatic int random_magnitude(int bits);
+      int value;
+      if (random_range(0, 1) == 0) begin
+        value = random_range(0, (1 << bits) - 1);
+      end
+      else begin
+        value = random_range(0, (1 << random_range(0, bits)) - 1);
+      end
+      return (random_range(0, 1) == 0) ? value : -value;
+    endfunction
+
+    function automatic record_t lane_record(bit selling);
+      int theo;
+      int price;
+      theo = random_range(50000, 8000000);
+      price = theo + random_range(-2000, 2000);
+      return make_record(theo, random_magnitude(15), random_magnitude(15), random_magnitude(14), 1'b1,
+                         selling ? price : 0, selling ? 0 : price, random_range(0, NODES - 1), random_range(0, 15));
+    endfunction
+
+    // eight records of one partition are the only ones with candidates, four giving only buy candidates and four
+    // only sell, so every edge they give is in the result
+    task automatic test_lanes();
+      logic [63:0] retired[$];
+      clear_book();
+      for (int x = 0; x < EXPIRIES; x++) begin
+        for (int i = 0; i < NODES; i++) begin
+          void'(write_surface(x, i, random_magnitude(11)));
+        end
+      end
+      void'(write_spot(1000000));
+      wait_ring_idle();
+      configure();
+      for (int round = 0; round < EXPIRIES * LANE_ROUNDS; round++) begin
+        int x;
+        x = round / LANE_ROUNDS;
+        for (int r = 0; r < 8; r++) begin
+          int lane;
+          int address;
+          lane = (r + round) % LANES;
+          address = 29 * r + round;
+          void'(load_record(x, lane, address, lane_record(r >= 4)));
+          retired.push_back(make_quote(x, lane, address, 0, 0));
+        end
+        void'(write_spacing(random_range(0, 10)));
+        wait_ring_idle();
+        for (int t = 0; t < LANE_TICKS; t++) begin
+          planned_prices.push_back(24'(int'(spot_value) + random_magnitude((t % 4 == 0) ? 17 : 15)));
+        end
+        send_ticks(LANE_TICKS);
+        wait_results();
+        plan_spread(retired);
+        retired.delete();
+        wait_quotes();
+      end
     endtask
 
     task automatic test_random();
@@ -2274,11 +2698,27 @@ module book_tb;
     end
   end
 
+  // from power-up the outputs are unknown until the first reset has acted, which takes up to
+  // 8 core or 4 ring cycles after the reset input is sampled high
+  initial begin
+    wait (core_rst_n === 1'b1);
+    repeat (9) @(posedge core_clk);
+    core_settled = 1;
+  end
+
+  initial begin
+    wait (ring_rst_n === 1'b1);
+    repeat (5) @(posedge ring_clk);
+    ring_settled = 1;
+  end
+
   // bench defaults
   initial begin
     core_cycle = 0;
     ring_cycle = 0;
     errors = 0;
+    core_settled = 0;
+    ring_settled = 0;
     core_in_reset = 1;
     last_core_fall = 0;
     last_core_rise = -100000;
@@ -2302,6 +2742,7 @@ module book_tb;
     ready_percent = 50;
     last_ready_low = 0;
     quotes_sent = 0;
+    last_quote_accept = 0;
     quote_stalls = 0;
     verbose = $test$plusargs("verbose");
   end
@@ -2321,34 +2762,36 @@ module book_tb;
     f = null;
 
     // returning frames
-    if (ring_out_valid === 1'b1) begin
-      if (in_flight.size() == 0) begin
-        fail($sformatf("ring frame %08h returned with none in flight", ring_out_data));
-      end
-      else begin
-        f = in_flight.pop_front();
-        if (f.due != ring_cycle) begin
-          fail($sformatf("ring frame %08h returned %0d ring cycles after it entered, expected 10",
-                         f.word, ring_cycle - f.due + 10));
+    if (ring_settled) begin
+      if (ring_out_valid === 1'b1) begin
+        if (in_flight.size() == 0) begin
+          fail($sformatf("ring frame %08h returned with none in flight", ring_out_data));
         end
-        f.returned = ring_out_data;
-        actions.check_returned(f, ring_out_data);
-        if (f.state == 1) begin
-          if (ring_out_data[31] === 1'b1) begin
-            f.state = 2;
-            if (verbose && f.word[30:16] == 15'h0083) begin
-              $display("config frame %08h acknowledged at %0d, sent at %0d", f.word, core_cycle, f.start);
+        else begin
+          f = in_flight.pop_front();
+          if (f.due != ring_cycle) begin
+            fail($sformatf("ring frame %08h returned %0d ring cycles after it entered, expected 10",
+                           f.word, ring_cycle - f.due + 10));
+          end
+          f.returned = ring_out_data;
+          actions.check_returned(f, ring_out_data);
+          if (f.state == 1) begin
+            if (ring_out_data[31] === 1'b1) begin
+              f.state = 2;
+              if (verbose && f.word[30:16] == 15'h0083) begin
+                $display("config frame %08h acknowledged at %0d, sent at %0d", f.word, core_cycle, f.start);
+              end
+              f.finish = core_cycle;
             end
-            f.finish = core_cycle;
-          end
-          else begin
-            f.state = f.once ? 3 : 0;
+            else begin
+              f.state = f.once ? 3 : 0;
+            end
           end
         end
       end
-    end
-    else if (ring_out_valid !== 1'b0 && !ring_in_reset && ring_cycle > ring_quiet_until) begin
-      fail("ring_out_valid is unknown");
+      else if (ring_out_valid !== 1'b0 && !ring_in_reset && ring_cycle > ring_quiet_until) begin
+        fail("ring_out_valid is unknown");
+      end
     end
     while (in_flight.size() > 0 && in_flight[0].due <= ring_cycle) begin
       f = in_flight.pop_front();
@@ -2381,7 +2824,7 @@ module book_tb;
       end
     end
 
-    if (ring_in_reset && ring_cycle > ring_reset_fall + 6 && ring_out_valid !== 1'b0) begin
+    if (ring_settled && ring_in_reset && ring_cycle > ring_reset_fall + 6 && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid is not low during ring reset");
     end
   end
@@ -2395,7 +2838,7 @@ module book_tb;
   end
 
   always @(posedge core_clk) begin
-    if (tick_valid === 1'b1 && tick_ready === 1'b1) begin
+    if (core_settled && tick_valid === 1'b1 && tick_ready === 1'b1) begin
       accepted_tick t;
       t = new();
       t.transfer = core_cycle;
@@ -2446,7 +2889,7 @@ module book_tb;
     else if (!tick_offer && tick_valid === 1'b1) begin
       tick_valid <= 1'b0;
     end
-    if (core_in_reset && core_cycle > last_core_fall + 10 && tick_ready !== 1'b0) begin
+    if (core_settled && core_in_reset && core_cycle > last_core_fall + 10 && tick_ready !== 1'b0) begin
       fail("tick_ready is not low during core reset");
     end
     if (!core_in_reset && core_cycle > last_core_rise + 20 && $isunknown(tick_ready)) begin
@@ -2476,49 +2919,51 @@ module book_tb;
   end
 
   always @(posedge core_clk) begin
-    if (result_held && !core_in_reset) begin
-      if (result_valid !== 1'b1) begin
-        fail("result_valid fell before its beat was taken");
-      end
-      else if (result_data !== held_data) begin
-        fail("result_data changed before its beat was taken");
-      end
-    end
-    result_held = 0;
-    if (result_valid === 1'b1 && result_ready === 1'b1) begin
-      if (accepted.size() == 0) begin
-        fail($sformatf("result beat %032h with no tick awaiting it", result_data));
-      end
-      else if (result_data[127 -: SEQUENCE_BITS] !== accepted[0].serial[SEQUENCE_BITS-1:0]) begin
-        fail($sformatf("result beat carries sequence %0h, expected %0h", result_data[127 -: SEQUENCE_BITS],
-                       accepted[0].serial[SEQUENCE_BITS-1:0]));
-      end
-      if (!have_buy) begin
-        buy_beat = result_data;
-        have_buy = 1;
-      end
-      else begin
-        have_buy = 0;
-        if (accepted.size() > 0) begin
-          accepted_tick t;
-          t = accepted.pop_front();
-          t.buy_beat = buy_beat;
-          t.sell_beat = result_data;
-          t.result_cycle = core_cycle;
-          t.latency_clean = (last_ready_low < t.transfer) && (last_core_fall < t.transfer);
-          observed.push_back(t);
+    if (core_settled) begin
+      if (result_held && !core_in_reset) begin
+        if (result_valid !== 1'b1) begin
+          fail("result_valid fell before its beat was taken");
+        end
+        else if (result_data !== held_data) begin
+          fail("result_data changed before its beat was taken");
         end
       end
-    end
-    else if (result_valid === 1'b1) begin
-      result_held = 1;
-      held_data = result_data;
-    end
-    else if (result_valid !== 1'b0 && !core_in_reset && core_cycle > last_core_rise + 20) begin
-      fail("result_valid is unknown");
-    end
-    if (core_in_reset && core_cycle > last_core_fall + 10 && result_valid !== 1'b0) begin
-      fail("result_valid is not low during core reset");
+      result_held = 0;
+      if (result_valid === 1'b1 && result_ready === 1'b1) begin
+        if (accepted.size() == 0) begin
+          fail($sformatf("result beat %032h with no tick awaiting it", result_data));
+        end
+        else if (result_data[127 -: SEQUENCE_BITS] !== accepted[0].serial[SEQUENCE_BITS-1:0]) begin
+          fail($sformatf("result beat carries sequence %0h, expected %0h", result_data[127 -: SEQUENCE_BITS],
+                         accepted[0].serial[SEQUENCE_BITS-1:0]));
+        end
+        if (!have_buy) begin
+          buy_beat = result_data;
+          have_buy = 1;
+        end
+        else begin
+          have_buy = 0;
+          if (accepted.size() > 0) begin
+            accepted_tick t;
+            t = accepted.pop_front();
+            t.buy_beat = buy_beat;
+            t.sell_beat = result_data;
+            t.result_cycle = core_cycle;
+            t.latency_clean = (last_ready_low < t.transfer) && (last_core_fall < t.transfer);
+            observed.push_back(t);
+          end
+        end
+      end
+      else if (result_valid === 1'b1) begin
+        result_held = 1;
+        held_data = result_data;
+      end
+      else if (result_valid !== 1'b0 && !core_in_reset && core_cycle > last_core_rise + 20) begin
+        fail("result_valid is unknown");
+      end
+      if (core_in_reset && core_cycle > last_core_fall + 10 && result_valid !== 1'b0) begin
+        fail("result_valid is not low during core reset");
+      end
     end
 
     if (result_ready !== 1'b1) begin
@@ -2547,7 +2992,7 @@ module book_tb;
   always @(posedge core_clk) begin
     bit load;
     load = quote_valid !== 1'b1;
-    if (quote_valid === 1'b1 && quote_ready === 1'b1) begin
+    if (core_settled && quote_valid === 1'b1 && quote_ready === 1'b1) begin
       record_event e;
       e = new();
       e.kind = EVENT_QUOTE;
@@ -2566,6 +3011,7 @@ module book_tb;
         board.add_event(e);
       end
       quotes_sent++;
+      last_quote_accept = core_cycle;
       quote_valid <= 1'b0;
       load = 1;
     end
@@ -2578,13 +3024,13 @@ module book_tb;
       quote_valid <= 1'b1;
       quote_data <= p.data;
     end
-    if (core_in_reset && core_cycle > last_core_fall + 10 && quote_ready !== 1'b0) begin
+    if (core_settled && core_in_reset && core_cycle > last_core_fall + 10 && quote_ready !== 1'b0) begin
       fail("quote_ready is not low during core reset");
     end
     if (!core_in_reset && core_cycle > last_core_rise + 20 && $isunknown(quote_ready)) begin
       fail("quote_ready is unknown");
     end
-    if (core_cycle > 40 && scan_out !== 9'b0) begin
+    if (core_settled && scan_out !== 9'b0) begin
       fail("scan_out is not held low");
     end
   end
@@ -2613,6 +3059,8 @@ module book_tb;
       "settings": actions.test_settings();
       "clear": actions.test_clear();
       "random": actions.test_random();
+      "sorter": actions.test_sorter();
+      "lanes": actions.test_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     actions.stop_ticks();
@@ -2637,7 +3085,7 @@ module book_tb;
   initial begin
     longint limit;
     if (!$value$plusargs("cycles=%d", limit)) begin
-      limit = 60000;
+      limit = 120000;
     end
     wait (core_cycle > limit);
     $display("ERROR watchdog: the run passed %0d core cycles", limit);
