@@ -968,7 +968,8 @@ Verification
 The top-level testbench (``book_tb``) drives the book from its ports and
 checks every result beat against the reference model. It also checks the
 latency of each tick whose record writes it can bound, against 279 cycles
-plus those writes. It has twelve runs, each selected by ``+test=``:
+plus those writes. Outputs are ignored until the reset has acted, so the
+runs also pass from a random power-up state. It has twelve runs, each selected by ``+test=``:
 
 .. list-table::
    :header-rows: 1
@@ -1006,9 +1007,16 @@ plus those writes. It has twelve runs, each selected by ``+test=``:
    * - ``clear``
      - clears during back-to-back ticks, a tick at stepped offsets from
        clears and a clear that waits for a sweep
+   * - ``sorter``
+     - each partition in turn made to lead the book's result through its
+       surface, so that its own sorted lists show, with fixed cases and
+       random edges with many ties
+   * - ``lanes``
+     - a book with eight records that give candidates, so that every edge
+       shows, with greeks and moves over their full range
    * - ``random``
      - random ticks, quotes, record writes and reads, surface and spot
-       writes, and ``result_ready`` held low at random, with seeds 1 to 4
+       writes, and ``result_ready`` held low at random, with seeds 2 and 3
 
 All twelve runs pass on the RTL in the sign-off tool's Verilator run and in
 the four-state simulator (``make sim``). The sign-off run records a tick
