@@ -1050,7 +1050,6 @@ The following are open:
 * the top's negative slack above,
 * the floorplan's spine count, which still takes the two-lane list and
   sequence widths,
-* the mutant check of the sign-off at the top level,
 * the clock tree, timing repair, detailed routing and hold at both levels,
   and with them insertion delay, skew, power and IR drop.
 
