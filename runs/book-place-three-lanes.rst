@@ -77,3 +77,42 @@ partition edge, or holding the merge nodes a few micrometres off the pin
 edge, are the next changes to try at global route.
 
 Not run: clock tree, timing repair, detailed route and hold.
+
+Spine count for three lanes
+---------------------------
+
+The floorplan script first counted the merged list and the sequence number at
+their two-lane widths (234 and 14 wires). It now takes the list width from the
+partition's ``best_buy`` and ``best_sell`` pins, which gives 242 and 10 wires
+with three lanes, so the spine needs one more row:
+
+::
+
+   partition 130.032 x 111.780 um, spine 865 wires over 26.39 tracks/um: 32.78 um needed, 32.94 um used
+   die 642.654 x 257.040 um (2.50:1), west 50.0, channels 12.0, east 35.986 um
+   worst setup slack into core_clk: -65.1 ps
+   merge_chain      worst setup slack   -65.1 ps from u_expiry1/best_buy[0]
+   interpolator     worst setup slack   -41.4 ps from u_surface_interp.g_half[0].slide_amount[9]
+   congested gcells: 5 in the spine, 0 elsewhere
+
+The run repeats exactly. One row of spine height moved the worst slack from
+-36.4 to -65.1 ps, which is beyond the 5% (47 ps) that placement may miss by.
+The path starts at a partition's list output and runs through the column's
+merge compare and select into its list register. The partition drives its
+outputs straight from the list registers, without port buffers
+(``DONT_BUFFER_PORTS``), and the timing view gives 123 to 329 ps from the
+clock to the pin as the load grows, so the fan-out of each list bit into the
+merge's comparators costs the top most of its share.
+
+A placement guide was tried and failed: each column's merge nodes were held
+to the spine between that column's partitions by an inclusive region, beside
+the west column's region for the interpolator. The global placer places each
+region on its own, so the rest of the top lost sight of the merge nodes, and
+the run ended at -2,204 ps with 12,228 congested gcells. The guide was
+dropped.
+
+The next change is to buffer the partition's list outputs with strong port
+buffers, which moves the fan-out into the top's own repair, or else to
+register the lists at the top before the merge, which costs one cycle of
+latency (280 against the limit of 281). Timing repair after the clock tree
+is expected to recover the rest.

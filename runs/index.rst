@@ -81,3 +81,12 @@ area over the core.
      - 4 gcells, one M4 track each, in the spine
      - not run
      - 642.0 x 256.8 um, 74% with macros
+   * - Top placement with three-lane partitions, spine count for three lanes
+     - top, three-lane partitions
+     - global route
+     - -65.1
+     - not read
+     - not run
+     - 5 gcells, one M4 track each, in the spine
+     - not run
+     - 642.7 x 257.0 um

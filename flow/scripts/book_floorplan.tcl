@@ -17,8 +17,19 @@ if { $partition == "NULL" } {
 set partition_width [expr { double([$partition getWidth]) / $dbu }]
 set partition_height [expr { double([$partition getHeight]) / $dbu }]
 
+# the merged list carries both sides of four entries, each a partition entry with its expiry
+# number, and a beat carries what is left of 128 bits as sequence number
+set list_pins 0
+foreach term [$partition getMTerms] {
+  if { [string match best_buy* [$term getName]] || [string match best_sell* [$term getName]] } {
+    incr list_pins
+  }
+}
+set merged_list [expr { $list_pins + 8 * 3 + 2 }]
+set sequence [expr { 128 - 4 * ($list_pins / 8 + 3) + 2 }]
+
 # wires crossing the busiest spine cut, between columns 0 and 1
-set spine_buses {
+set spine_buses [subst {
   node_vector 384
   node_load 6
   sweep 47
@@ -26,13 +37,13 @@ set spine_buses {
   quote_valid 6
   quote_credit 6
   sweep_ready 6
-  merged_list 234
-  sequence 14
+  merged_list $merged_list
+  sequence $sequence
   ring 66
   scan 20
   partition_resets 12
   clocks 2
-}
+}]
 set spine_wires 0
 foreach {bus width} $spine_buses {
   incr spine_wires $width
