@@ -85,7 +85,7 @@ area over the core.
      - top, three-lane partitions
      - global route
      - -65.1
-     - not read
+     - -1,116.9
      - not run
      - 5 gcells, one M4 track each, in the spine
      - not run
