@@ -111,8 +111,40 @@ region on its own, so the rest of the top lost sight of the merge nodes, and
 the run ended at -2,204 ps with 12,228 congested gcells. The guide was
 dropped.
 
-The next change is to buffer the partition's list outputs with strong port
-buffers, which moves the fan-out into the top's own repair, or else to
-register the lists at the top before the merge, which costs one cycle of
-latency (280 against the limit of 281). Timing repair after the clock tree
-is expected to recover the rest.
+Port buffers in the partition were then tried in a scratch build, with the
+partition placed again and its views written afresh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - partition, after detailed placement
+     - top, merge chain
+     - top, partition inputs
+     - top, worst
+   * - no buffers (as committed)
+     - +22.8 ps
+     - -65.1 ps
+     - +51.1 ps
+     - -65.1 ps
+   * - inputs and outputs buffered
+     - -2.4 ps
+     - -14.7 ps
+     - -105.4 ps
+     - -105.4 ps
+   * - outputs buffered
+     - -49.9 ps
+     - -35.9 ps
+     - -16.9 ps
+     - -35.9 ps
+
+Buffering moves the slack across the boundary rather than creating it: the
+path from a list register through the pin and the column's merge into its
+list register needs about 1,000 ps at placement, whichever side holds the
+buffer. Input buffers cost the top's long quote and node buses more than
+they save. The committed flow keeps the ports unbuffered until the clock
+tree, where the partition's real clock-to-output and the top's timing repair
+are known. The choices left are to buffer the outputs and accept -50 ps in
+the partition before repair, or to register the lists at the top before the
+merge, which costs one cycle of latency (280 against the limit of 281). The
+sign-off's electrical check will also want a buffer at every port.
