@@ -87,8 +87,8 @@ First review
      - serious
      - The spine is sized from the wires at its busiest cut and the usable
        tracks of M4 and M6 (Specification, section "Spine"), which gives
-       32.67 um.
-     - the top's global route (``make book-grt``). Four spine gcells are one
+       32.94 um.
+     - the top's global route (``make book-grt``). Five spine gcells are one
        M4 track over, so the aim of no overflow in the spine is not yet met.
    * - R9
      - The latency table left out the candidate-order stage and the list

@@ -630,10 +630,10 @@ row and ``u_expiry(2c+1)`` in the north row.
                                                   core_clk
 
 The die height is the sum of two partition heights, the spine and two margin
-rows (2 x 111.780 + 32.67 + 2 x 0.27 = 256.770 um), and the die is 2.5 times
+rows (2 x 111.780 + 32.94 + 2 x 0.27 = 257.040 um), and the die is 2.5 times
 as wide, rounded up to whole sites. The west
 column (50.0 um) and the channels (12.0 um) are fixed, and the east column
-takes the rest of the width (35.284 um). The floorplan of ``make book-grt``
+takes the rest of the width (35.986 um). The floorplan of ``make book-grt``
 gives the following ("Top placement with three-lane partitions").
 
 .. list-table::
@@ -645,8 +645,8 @@ gives the following ("Top placement with three-lane partitions").
      - y (um)
      - contents
    * - die
-     - 0 to 641.952
-     - 0 to 256.770
+     - 0 to 642.654
+     - 0 to 257.040
      - a 2.50:1 outline
    * - west column
      - 0 to 50.016
@@ -655,11 +655,11 @@ gives the following ("Top placement with three-lane partitions").
        reset synchronizers, ``tick_ready`` and in-flight count
    * - column ``c``
      - 50.016 + 142.032 ``c`` to 180.048 + 142.032 ``c``
-     - 0.270 to 112.050 (R0), 144.720 to 256.500 (MX)
+     - 0.270 to 112.050 (R0), 144.990 to 256.770 (MX)
      - partitions ``2c`` and ``2c+1``
    * - spine
      - 50.016 to 606.144
-     - 112.050 to 144.720
+     - 112.050 to 144.990
      - spine registers at the west end, ``B_c``, ``A_c`` and the spine
        stages at each column, buses and repeaters
    * - channels
@@ -667,7 +667,7 @@ gives the following ("Top placement with three-lane partitions").
      - as the partitions
      - wires only, under a placement blockage
    * - east column
-     - 606.144 to 641.952
+     - 606.144 to 642.654
      - whole height
      - wire stage, result register, sequence FIFO
 
@@ -724,10 +724,10 @@ stay within their column.
 East-west wires use M4 and M6, with 20.8 and 15.6 tracks per um. The top's
 M6 straps (a VDD and a VSS strap of 0.288 um every 8.64 um) cost 8.1 % of M6,
 and the router keeps a quarter of every layer back, which leaves 26.39 usable
-tracks per um. The floorplan counts 861 wires at this cut, because it still
-takes the merged list and the sequence number at their two-lane widths (234
-and 14 wires). It therefore needs 32.63 um and builds a spine of 32.67 um,
-rounded up to whole rows. The 865 wires of the table would need 32.78 um.
+tracks per um. The floorplan takes the list width from the partition's
+``best_buy`` and ``best_sell`` pins and counts the 865 wires of the table,
+so the spine needs 32.78 um and is built 32.94 um high, rounded up to whole
+rows.
 
 Global route also uses M2 in the spine, which the sizing leaves out. It
 counts these nets across the cuts, from west to east ("Top placement with
@@ -743,15 +743,16 @@ three-lane partitions"):
      - 2 / 3
      - 3 / east
    * - nets
-     - 736
-     - 804
-     - 790
-     - 774
-     - 126
+     - 727
+     - 824
+     - 808
+     - 788
+     - 146
 
-Every cut has spare tracks. Four gcells in the spine, at about x = 410 um on
-the pin edge of the north partitions where ``u_expiry5``'s pins meet the merge
-node of column 2, exceed the router's derated capacity by one M4 track each.
+Every cut has spare tracks. Five gcells in the spine exceed the router's
+derated capacity by one M4 track each. They lie on the partitions' pin edges,
+the tightest at x = 163 um by the pins of ``u_expiry0``, where the list pins
+meet the column's merge node.
 No other gcell overflows, and no top wire runs below M7 over a partition. The
 target of no overflow in the spine is not yet met.
 
@@ -1040,16 +1041,14 @@ Status
      - +22.8 ps ("Placement: three banks")
    * - top
      - global route
-     - -36.4 ps, on the merge chain's input from a partition's list, and
-       -25.7 ps in the interpolator ("Top placement with three-lane
-       partitions")
+     - -65.1 ps, on the merge chain's input from a partition's list, and
+       -41.4 ps in the interpolator ("Top placement with three-lane
+       partitions", section "Spine count for three lanes")
 
 The following are open:
 
 * the spine overflow of section "Spine",
 * the top's negative slack above,
-* the floorplan's spine count, which still takes the two-lane list and
-  sequence widths,
 * the clock tree, timing repair, detailed routing and hold at both levels,
   and with them insertion delay, skew, power and IR drop.
 
