@@ -90,3 +90,12 @@ area over the core.
      - 5 gcells, one M4 track each, in the spine
      - not run
      - 642.7 x 257.0 um
+   * - Routing: first layout and sign-off
+     - partition, three lanes
+     - GDS and full sign-off (FAIL, then two items open)
+     - +29.2 slow, +144.3 fast
+     - 0
+     - +26.4 slow, +7.7 fast
+     - 0
+     - 0 judged markers
+     - 57.9%

@@ -44,6 +44,29 @@ export POST_GLOBAL_PLACE_TCL = $(hooks)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(hooks)/release_strip.tcl
 export POST_DETAIL_PLACE_TCL = $(hooks)/place_report.tcl
 
+# corners from the clock tree on
+# placement was closed at the slow corner alone and keeps it. The flow runs each stage in
+# a make of its own, whose goal names the stage, so both corners reach stages 4 to 6 only.
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+endif
+
+# clock tree
+# the skew bound keeps the tree builder from spending skew on paths, and the slew bound at
+# the slow corner keeps the clock pins under 60 ps at the typical one
+export PRE_CTS_TCL = $(hooks)/clock_tree_prepare.tcl
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_sink_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(hooks)/clock_tree_finish.tcl
+export TREE_SDC_FILE := $(SDC_FILE)
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(hooks)/bank_tracks.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(hooks)/net_names.tcl
