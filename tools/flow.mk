@@ -34,6 +34,17 @@ expiry-floorplan: $(EXPIRY_RESULTS)/1_2_yosys.v $(EXPIRY_RESULTS)/1_2_yosys.sdc
 expiry-place: $(EXPIRY_RESULTS)/1_2_yosys.v $(EXPIRY_RESULTS)/1_2_yosys.sdc
 	$(EXPIRY_ORFS) place
 
+# clock tree, routing and the final layout
+.PHONY: expiry-cts expiry-route expiry-final
+expiry-cts: expiry-place
+	$(EXPIRY_ORFS) cts
+
+expiry-route: expiry-cts
+	$(EXPIRY_ORFS) route
+
+expiry-final: expiry-route
+	$(EXPIRY_ORFS) finish
+
 # floorplan and scan check on the placed partition
 EXPIRY_PLACED_DEF := $(EXPIRY_RESULTS)/3_5_place_dp.def
 EXPIRY_LEFS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -104,3 +115,8 @@ expiry-views: expiry-place
 .PHONY: expiry-early
 expiry-early: expiry-place
 	signoff run signoff/expiry.toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
+
+# the whole sign-off of the routed partition
+.PHONY: expiry-signoff
+expiry-signoff: expiry-final
+	signoff run signoff/expiry.toml -j $(THREADS) --out $(BUILD)/signoff/expiry-full
