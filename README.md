@@ -1,0 +1,94 @@
+# Quote-surface book
+
+The book revalues every option series of one underlying on each tick of the
+underlying price and reports the four best buy and four best sell edges to
+order entry. It is built in ASAP7 for 1.064 GHz (940 ps) at the slow corner
+(SS, 0.63 V, 100 C). Eight copies of one hardened partition, `expiry`, hold
+the records of one expiry each in three 256 x 128 SRAM banks and price three
+series per cycle. The top level, `book`, forms the price move, slides the
+volatility surface to the new spot, feeds the partitions over a central spine
+and merges their lists from west to east into a two-beat result. A control
+ring on its own 250 MHz clock loads records and settings.
+
+![Placed top: eight partitions, the spine and the west column](doc/images/book_placed.png)
+
+The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
+and result format in [doc/interface.rst](doc/interface.rst), the design
+review in [doc/design_review.rst](doc/design_review.rst) and the notes for
+chip integration in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The RTL is complete at full size and passes its testbench, with mutants and
+coverage in CI. Both levels are placed on their floorplans, and the top has
+been routed globally once. The partition has been taken through its clock
+tree, routing and GDS, and its full sign-off leaves two items open. The top's
+clock tree, routing and GDS, flat timing and RTL freeze are not done yet, so
+**the design is not signed off**. Open items stand in `signoff/pending` and
+below.
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| tick interval | 256 cycles | 256 | `make function` (workload run) | 66ecd49 |
+| tick latency, no writes | at most 281 cycles | 279 | `make function` (workload run) | 66ecd49 |
+| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator | `make function`, `make sim` | 66ecd49 |
+| coverage | 90% lines and branches | 100% and 100% | sign-off coverage run | 66ecd49 |
+| mutants, top | 85% and 70% caught | 29 of 30 and 20 of 20 | `make function` | 66ecd49 |
+| mutants, partition | 85% and 70% caught | pass | `make function` | 66ecd49 |
+| size | about 224,500 cells | 211,951 as synthesized, three lanes | Synthesis: lane count | df23e66 |
+| SRAMs | 16 | 24 (three lanes, from the cell-count rule) | Synthesis: lane count | df23e66 |
+| partition placed slack | within 5% of 940 ps | +22.8 ps | Placement: three banks | a488d37 |
+| top placed slack | within 5% of 940 ps | -65.1 ps, open | Top placement with three-lane partitions | 35c7eed |
+| partition outline | 53% utilization | 130.032 x 111.780 um, 57.9% routed | Routing: first layout and sign-off | eb48a13 |
+| top outline | 2.5:1 | 642.654 x 257.040 um | Top placement with three-lane partitions | 35c7eed |
+| spine global route | no overflow | 5 gcells one M4 track over, open | Top placement with three-lane partitions | 35c7eed |
+| partition setup and hold | no negative slack | +29.2 ps (slow), +7.7 ps hold (fast) | Routing: first layout and sign-off | eb48a13 |
+| partition insertion and skew | about 230 ps share, 100 ps skew | 162 to 183 ps, 21 ps | Routing: first layout and sign-off | eb48a13 |
+| partition IR drop | 1% | 0.53% (SRAM power is an estimate) | Routing: first layout and sign-off | eb48a13 |
+| partition DRC, LVS, routing | clean | clean | Routing: first layout and sign-off | eb48a13 |
+| partition port buffers | a buffer at every port | 27 inputs unbuffered, open | Routing: first layout and sign-off | eb48a13 |
+| SLVT share | at most 28% per level | 22.1% top, 4.1% partition (synthesis) | Synthesis: threshold-voltage mix and effort | df23e66 |
+| equivalence | placed partition equals RTL | proved | `make equivalence-placed` | f192f98 |
+| constraints | early sign-off at both levels | PARTIAL with no failure | `make early` | d42497f |
+| top timing, flat timing, insertion across levels, scan shift simulation | the specification's limits | not run | | |
+
+The run records are in [runs/](runs/index.rst).
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
+Verilator and Yosys. Synthesis, layout, four-state simulation and
+equivalence run on the team's tools, which are named only in
+[tools/](tools/README.rst).
+
+## Use
+
+    make ci            # what CI runs: sign-off of sources, simulation, placement checks, equivalence, early sign-off
+    make function      # lock, design, testbench and mutants at both levels
+    make sim           # every testbench run in the four-state simulator
+    make synth         # both levels at the slow corner
+    make expiry-place  # partition through detailed placement, with its checks
+    make expiry-views  # partition LEF and timing views for the top
+    make expiry-signoff  # partition through clock tree, routing and GDS, then its full sign-off
+    make book-grt      # top through placement and one global route
+    make early         # sign-off's constraint and tap checks on both levels
+
+`build/` holds every result and is not committed; one `make` target rebuilds
+each result from the committed files. `THREADS` sets the thread count
+(default 8).
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (package, wrappers, ring node), `expiry/`, `book/` |
+| `tb/` | the reference model, the top-level testbench and the SRAM simulation model |
+| `constraints/` | SDC for both levels, both modes |
+| `flow/` | flow settings and the team's Tcl hooks for both levels |
+| `scripts/` | the floorplan and scan check |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `tests/cases/` | inputs that the floorplan check must refuse |
+| `runs/` | run table and records |
+| `doc/` | specification, interface, review, integration notes |
+| `tools/` | the team's tool-specific make rules and scripts |
