@@ -200,3 +200,12 @@ faults were found and fixed.
        cut. Latency becomes 279 cycles.
      - ``+test=extremes`` (equal edges across all eight partitions), the
        top's global route
+   * - S7
+     - After placement of the top, the path from a partition's list register
+       through its pins, the spine and the column's merge node into ``B_c``
+       missed the clock by 65.1 ps. Port buffers on either side only moved
+       the miss across the boundary, because the path needs about 1,000 ps.
+     - serious
+     - Each partition's list is captured at the top's pins in ``C_e`` before
+       the merge. Latency becomes 280 cycles, one inside the limit of 281.
+     - ``+test=workload`` (latency 280 on all 12 ticks), the top's placement

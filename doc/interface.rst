@@ -285,8 +285,8 @@ Latency and throughput
 
 Latency is counted from the cycle of a tick's transfer to the cycle of the
 transfer of its sell beat, with ``result_ready`` high. A tick during which no
-partition writes a record has a latency of exactly 279 cycles. Otherwise the
-latency lies between 279 and 279 + n cycles, where n is the largest number of
+partition writes a record has a latency of exactly 280 cycles. Otherwise the
+latency lies between 280 and 280 + n cycles, where n is the largest number of
 write cycles that one partition spends from the tick's transfer until the
 last record read of the tick's sweep. A write cycle writes merged quotes or a
 ring record. Quotes of different banks merged at one address share one write

@@ -314,12 +314,14 @@ The merge is a chain from west to east in which each node passes its list only
 to its neighbour. Column ``c`` holds expiry ``2c`` in the south row and expiry
 ``2c+1`` in the north row.
 
-* ``B_c`` merges the list of expiry ``2c`` (first) with that of expiry
-  ``2c+1``. It captures when both partitions of its column offer a list and
-  it is empty, and then raises ``best_taken`` to both for one cycle. After a
-  capture it ignores a partition's ``best_valid`` until it has seen it low,
-  because ``best_valid`` stays high at the pins for a few cycles after
-  ``best_taken``.
+* ``C_e`` is the capture register of expiry ``e``, placed by its pins. It
+  takes the list when ``best_valid`` is high and it is empty, and then raises
+  ``best_taken`` for one cycle. After a capture it ignores ``best_valid``
+  until it has seen it low, because ``best_valid`` stays high at the pins for
+  a few cycles after ``best_taken``. The path from a partition's list
+  register thus ends at the top's pins, and the merge starts from a register.
+* ``B_c`` merges ``C_2c`` (first) with ``C_2c+1``. It captures when both are
+  full and it is empty.
 * ``A_0`` is ``B_0``. ``A_c`` merges ``A_(c-1)`` (first) with ``B_c`` and
   captures when both are full and it is empty.
 * ``A_3`` passes to the wire stage ``W`` and then to the result register,
@@ -421,20 +423,23 @@ one cycle.
    * - list output register (``best_valid`` at the pins in ``s+268``)
      - ``s+267``
      - each partition
-   * - ``B_0`` to ``B_3``
+   * - ``C_0`` to ``C_7``
      - ``T+272``
+     - spine, at each partition's pins
+   * - ``B_0`` to ``B_3``
+     - ``T+273``
      - spine, each column
    * - ``A_1``, ``A_2``, ``A_3``
-     - ``T+273``, ``T+274``, ``T+275``
+     - ``T+274``, ``T+275``, ``T+276``
      - spine, columns 1 to 3
    * - wire stage ``W``
-     - ``T+276``
-     - east column
-   * - result register, buy beat (offered in ``T+278``)
      - ``T+277``
      - east column
-   * - result register, sell beat (offered in ``T+279``)
+   * - result register, buy beat (offered in ``T+279``)
      - ``T+278``
+     - east column
+   * - result register, sell beat (offered in ``T+280``)
+     - ``T+279``
      - east column
 
 The node vector of pair 3 reaches its copy at the end of ``s+4``, one cycle
@@ -460,6 +465,8 @@ Latency
      - 255
    * - candidate order, sorter insert, list output register
      - 3
+   * - capture register ``C_e``
+     - 1
    * - column node ``B_c``
      - 1
    * - chain nodes ``A_1`` to ``A_3``
@@ -471,10 +478,10 @@ Latency
    * - buy beat, then sell beat
      - 2
    * - total, tick transfer to sell-beat transfer
-     - 279
+     - 280
 
-The limit of 281 cycles leaves two cycles of margin. A tick that meets ``n``
-record writes in one partition takes 279 + ``n`` cycles, wherever that
+The limit of 281 cycles leaves one cycle of margin. A tick that meets ``n``
+record writes in one partition takes 280 + ``n`` cycles, wherever that
 partition stands.
 
 Admission and throughput
@@ -968,7 +975,7 @@ Verification
 
 The top-level testbench (``book_tb``) drives the book from its ports and
 checks every result beat against the reference model. It also checks the
-latency of each tick whose record writes it can bound, against 279 cycles
+latency of each tick whose record writes it can bound, against 280 cycles
 plus those writes. Outputs are ignored until the reset has acted, so the
 runs also pass from a random power-up state. It has twelve runs, each selected by ``+test=``:
 
@@ -1021,7 +1028,7 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
 
 All twelve runs pass on the RTL in the sign-off tool's Verilator run and in
 the four-state simulator (``make sim``). The sign-off run records a tick
-interval of 256 cycles (``bench_tick_interval_cycles``) and a latency of 279
+interval of 256 cycles (``bench_tick_interval_cycles``) and a latency of 280
 cycles (``bench_tick_latency_cycles``), and the runs together reach 100 % of
 the RTL's lines and branches. Design Review maps each finding to the runs
 that cover it.

@@ -4,7 +4,7 @@ module book_tb;
 
   import book_model_pkg::*;
 
-  localparam int LATENCY = 279;
+  localparam int LATENCY = 280;
   localparam int TOP_HOP = 0;
   localparam int RING_HOPS = 9;
   localparam int SETTING_LEAD = 6;

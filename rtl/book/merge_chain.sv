@@ -40,28 +40,74 @@ module merge_chain #(
   logic                          wire_capture;
   logic                          wire_clock;
 
-  // series numbers and offered lists
-  // empty entries tie and ties go to the first list, so every empty entry
-  // of a result comes from expiry 0 and already has series 0
+  // series numbers and the capture stage
+  // each partition's list is registered at the top in front of the merge, so
+  // the path from a partition's list register ends at the partition's pins
+  // and the merge starts from a register of its own. empty entries tie and
+  // ties go to the first list, so every empty entry of a result comes from
+  // expiry 0 and already has series 0
+  logic [7:0]                    load;
+  logic [7:0]                    held;
+  logic [7:0]                    held_clock;
+  logic [7:0][4*PARTITION_BITS-1:0] held_buy;
+  logic [7:0][4*PARTITION_BITS-1:0] held_sell;
+
   for (genvar e = 0; e < 8; e++) begin : g_partition
     for (genvar k = 0; k < 4; k++) begin : g_entry
-      assign series_buy[e][k*ENTRY_BITS +: ENTRY_BITS] = {3'(e), best_buy[e][k*PARTITION_BITS +: PARTITION_BITS]};
-      assign series_sell[e][k*ENTRY_BITS +: ENTRY_BITS] = {3'(e), best_sell[e][k*PARTITION_BITS +: PARTITION_BITS]};
+      assign series_buy[e][k*ENTRY_BITS +: ENTRY_BITS] = {3'(e), held_buy[e][k*PARTITION_BITS +: PARTITION_BITS]};
+      assign series_sell[e][k*ENTRY_BITS +: ENTRY_BITS] = {3'(e), held_sell[e][k*PARTITION_BITS +: PARTITION_BITS]};
     end
 
     // a list stays offered for a few cycles after best_taken, so it is not
     // taken again until best_valid has been seen low
-    assign offered[e] = best_valid[e] && !waiting[e];
+    assign load[e] = best_valid[e] && !waiting[e] && !held[e];
 
     always_ff @(posedge core_clk) begin
       if (column_reset[e / 2]) begin
         waiting[e] <= 1'b0;
-      end else if (column_capture[e / 2]) begin
+      end else if (load[e]) begin
         waiting[e] <= 1'b1;
       end else if (!best_valid[e]) begin
         waiting[e] <= 1'b0;
       end
     end
+
+    always_ff @(posedge core_clk) begin
+      if (column_reset[e / 2]) begin
+        held[e] <= 1'b0;
+      end else if (load[e]) begin
+        held[e] <= 1'b1;
+      end else if (column_capture[e / 2]) begin
+        held[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (column_reset[e / 2]) begin
+        best_taken[e] <= 1'b0;
+      end else begin
+        best_taken[e] <= load[e];
+      end
+    end
+
+    clock_gate u_held_gate (
+      .clk         (core_clk),
+      .enable      (column_reset[e / 2] || load[e]),
+      .test_enable (test_enable),
+      .gated_clk   (held_clock[e])
+    );
+
+    always_ff @(posedge held_clock[e]) begin
+      if (column_reset[e / 2]) begin
+        held_buy[e] <= '0;
+        held_sell[e] <= '0;
+      end else begin
+        held_buy[e] <= best_buy[e];
+        held_sell[e] <= best_sell[e];
+      end
+    end
+
+    assign offered[e] = held[e];
   end
 
   // column nodes, south row first
@@ -84,16 +130,6 @@ module merge_chain #(
       .buy         (column_buy[c]),
       .sell        (column_sell[c])
     );
-  end
-
-  for (genvar e = 0; e < 8; e++) begin : g_taken
-    always_ff @(posedge core_clk) begin
-      if (column_reset[e / 2]) begin
-        best_taken[e] <= 1'b0;
-      end else begin
-        best_taken[e] <= column_capture[e / 2];
-      end
-    end
   end
 
   // column c offers its list to the chain c - 1 cycles after capturing it,
