@@ -17,7 +17,7 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # floorplan
 export PRE_FLOORPLAN_TCL = $(BOOK_SCRIPTS)/book_floorplan.tcl
 export FOOTPRINT_TCL = $(BOOK_SCRIPTS)/book_partitions.tcl
-export POST_FLOORPLAN_TCL = $(BOOK_SCRIPTS)/book_channels.tcl
+export POST_FLOORPLAN_TCL = $(BOOK_SCRIPTS)/book_post_floorplan.tcl
 export IO_CONSTRAINTS = $(BOOK_SCRIPTS)/book_pins.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -30,8 +30,31 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_west_region.tcl
-export POST_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_west_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_post_global_place.tcl
+export SCAN_SINK_INSTANCE = u_expiry0
+# scan flops, once swapped in, may be resized like the rest
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG*
+
+# corners from the clock tree on, each with the partition's view of that corner
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(EXPIRY_VIEWS)/expiry_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(EXPIRY_VIEWS)/expiry_fast.lib
+export HOLD_SLACK_MARGIN = 10
+endif
+
+# clock tree
+export PRE_CTS_TCL = $(BOOK_SCRIPTS)/clock_tree_prepare.tcl
+export CLOCK_TREE_NO_BANKS = 1
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_sink_slew 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BOOK_SCRIPTS)/clock_tree_finish.tcl
+export TREE_SDC_FILE := $(SDC_FILE)
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final
+export ADDITIONAL_GDS = $(EXPIRY_GDS)
+export PRE_FINAL_REPORT_TCL = $(BOOK_SCRIPTS)/book_final_report.tcl

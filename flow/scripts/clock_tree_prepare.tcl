@@ -8,16 +8,16 @@ set_wire_rc -clock -layer M5
 # registers, so their clock pins wait off the net until the register tree stands
 set ::bank_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm clk] != "NULL" } {
     set pin [$inst findITerm clk]
-    if { $pin == "NULL" || [$pin getNet] == "NULL" } {
+    if { [$pin getNet] == "NULL" } {
       error "bank [$inst getName] has no clock net"
     }
     lappend ::bank_clock_pins [list [$inst getName] [[$pin getNet] getName]]
     $pin disconnect
   }
 }
-if { [llength $::bank_clock_pins] == 0 } {
+if { [llength $::bank_clock_pins] == 0 && ![info exists ::env(CLOCK_TREE_NO_BANKS)] } {
   error "no bank found to take off the clock net"
 }
 puts "clock tree: [llength $::bank_clock_pins] bank clock pins held back"

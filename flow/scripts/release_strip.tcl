@@ -10,3 +10,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# buffers at the input ports that reach a gate ahead of their register
+source [file join [file dirname [info script]] port_buffers.tcl]
+input_port_buffers BUFx4_ASAP7_75t_R

@@ -80,6 +80,32 @@ proc pin_centre { block name } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# at the top, segment j ends on scan_in[j] of the first partition, which the RTL joined
+# straight to the port
+set ::sink_instance [expr { [info exists ::env(SCAN_SINK_INSTANCE)] ? [$block findInst $::env(SCAN_SINK_INSTANCE)] : "NULL" }]
+if { [info exists ::env(SCAN_SINK_INSTANCE)] && $::sink_instance == "NULL" } {
+  error "no instance $::env(SCAN_SINK_INSTANCE) to end the chains on"
+}
+
+proc chain_sink { block port } {
+  if { $::sink_instance == "NULL" } {
+    return [$block findBTerm scan_out\[$port\]]
+  }
+  set pin [$::sink_instance findITerm scan_in\[$port\]]
+  if { $pin == "NULL" } {
+    error "[$::sink_instance getName] has no pin scan_in\[$port\]"
+  }
+  return $pin
+}
+
+proc sink_centre { block port } {
+  if { $::sink_instance == "NULL" } {
+    return [pin_centre $block scan_out\[$port\]]
+  }
+  set box [[chain_sink $block $port] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 proc take_nearest { pool_name point pattern } {
   upvar 1 $pool_name pool
   lassign $point px py
@@ -117,7 +143,7 @@ foreach {clock ports} $chains {
   set tails [dict create]
   foreach port $ports {
     dict set heads $port [take_nearest pool [pin_centre $block scan_in\[$port\]] ""]
-    dict set tails $port [take_nearest pool [pin_centre $block scan_out\[$port\]] $first_stage]
+    dict set tails $port [take_nearest pool [sink_centre $block $port] $first_stage]
   }
 
   # the rest in bands of equal count from south to north
@@ -150,6 +176,9 @@ foreach {clock ports} $chains {
     # long hops and scan_out get a buffer next to the flop that drives them, to keep long
     # scan wires off the flop's own net
     set previous [port_net $block scan_in\[$port\]]
+    if { $::sink_instance != "NULL" } {
+      [chain_sink $block $port] disconnect
+    }
     set previous_inst "NULL"
     set hop 0
     foreach inst $order {
@@ -165,8 +194,8 @@ foreach {clock ports} $chains {
       set previous [$output getNet]
       set previous_inst $inst
     }
-    set scan_out [$block findBTerm scan_out\[$port\]]
-    if { [$scan_out getNet] != "NULL" } {
+    set scan_out [chain_sink $block $port]
+    if { $::sink_instance == "NULL" && [$scan_out getNet] != "NULL" } {
       lappend tied_nets [[$scan_out getNet] getName]
       $scan_out disconnect
     }

@@ -29,8 +29,14 @@ if { [llength [all_clocks]] != 2 } {
   error "the constraints define [llength [all_clocks]] clocks, not core_clk and ring_clk"
 }
 
+# a routed database brings its extracted parasitics and its built clock tree
 source $::env(VIEWS_RC)
-estimate_parasitics -placement
+if { [info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) != "" } {
+  read_spef $::env(VIEWS_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
