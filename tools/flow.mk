@@ -80,8 +80,21 @@ expiry-check-floorplan-cases: expiry-place
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
-# the partition's abstract and timing views for the top, from the placed database, each corner
-# in a session of its own
+# the partition's abstract and timing views for the top, each corner in a session of its own,
+# from the routed database with its parasitics, or from the placed one where the early checks
+# need views before routing
+EXPIRY_VIEWS_FROM ?= final
+ifeq ($(EXPIRY_VIEWS_FROM),final)
+EXPIRY_VIEWS_STAGE := expiry-final
+EXPIRY_VIEWS_ODB := $(EXPIRY_RESULTS)/6_final.odb
+EXPIRY_VIEWS_SDC := $(EXPIRY_RESULTS)/6_final.sdc
+EXPIRY_VIEWS_SPEF := $(EXPIRY_RESULTS)/6_final.spef
+else
+EXPIRY_VIEWS_STAGE := expiry-place
+EXPIRY_VIEWS_ODB := $(EXPIRY_RESULTS)/3_place.odb
+EXPIRY_VIEWS_SDC := $(EXPIRY_RESULTS)/3_place.sdc
+EXPIRY_VIEWS_SPEF :=
+endif
 EXPIRY_VIEWS_DIR := $(BUILD)/expiry/views
 EXPIRY_VIEWS_WORK := $(BUILD)/expiry/views-work
 expiry_libs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -91,8 +104,9 @@ expiry_libs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define expiry_view
 	LIB_FILES="$(call expiry_libs,$(2))" \
 	VIEWS_CORNER=$(1) \
-	VIEWS_ODB=$(EXPIRY_RESULTS)/3_place.odb \
-	VIEWS_SDC=$(EXPIRY_RESULTS)/3_place.sdc \
+	VIEWS_ODB=$(EXPIRY_VIEWS_ODB) \
+	VIEWS_SDC=$(EXPIRY_VIEWS_SDC) \
+	VIEWS_SPEF=$(EXPIRY_VIEWS_SPEF) \
 	VIEWS_RC=$(ASAP7)/setRC.tcl \
 	VIEWS_DIR=$(EXPIRY_VIEWS_DIR) \
 	VIEWS_WORK=$(EXPIRY_VIEWS_WORK) \
@@ -101,7 +115,7 @@ define expiry_view
 endef
 
 .PHONY: expiry-views
-expiry-views: expiry-place
+expiry-views: $(EXPIRY_VIEWS_STAGE)
 	mkdir -p $(EXPIRY_VIEWS_DIR) $(EXPIRY_VIEWS_WORK)
 	rm -f $(EXPIRY_VIEWS_DIR)/expiry.lef $(EXPIRY_VIEWS_DIR)/expiry_*.lib
 	$(call expiry_view,slow,WC)

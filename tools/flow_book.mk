@@ -9,8 +9,11 @@ LAYPNR ?= $(shell command -v laypnr)
 # the partition's own views once its flow writes them, else those that book-abstract makes
 EXPIRY_VIEWS ?= $(if $(wildcard $(BUILD)/expiry/views/expiry.lef),$(CURDIR)/$(BUILD)/expiry/views,$(BOOK_ABSTRACT))
 
+EXPIRY_GDS ?= $(CURDIR)/$(BUILD)/expiry/flow/results/asap7/expiry/base/6_final.gds
+
 BOOK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/book/config.mk \
+	EXPIRY_GDS=$(EXPIRY_GDS) \
 	WORK_HOME=$(BOOK_WORK) \
 	SYNTH_NETLIST_FILES=$(BOOK_NETLIST) \
 	SDC_FILE=$(BOOK_SDC) \
@@ -39,6 +42,18 @@ book-floorplan: book-netlist
 
 book-place: book-netlist
 	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) place
+
+# clock tree, routing and the final layout, with the routed partition's views and GDS
+.PHONY: book-cts book-route book-final
+book-cts: book-place
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) cts
+
+book-route: book-cts
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) route
+
+book-final: book-route
+	@test -f $(EXPIRY_GDS) || { echo "missing partition layout $(EXPIRY_GDS)"; exit 1; }
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) finish
 
 book-grt: book-place
 	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) run \
