@@ -8,11 +8,11 @@ all: synth expiry-place book-grt
 
 include $(sort $(wildcard tools/*.mk))
 
-# sign-off of the sources at both levels: lock, design, testbench and mutants
+# sign-off of the sources at both levels: lock, design, testbench, mutants and coverage
 .PHONY: function
 function:
-	signoff run signoff/book.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-book
-	signoff run signoff/expiry.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function-expiry
+	signoff run signoff/book.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-book
+	signoff run signoff/expiry.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-expiry
 
 # constraints and taps of both levels before routing
 .PHONY: early
@@ -24,7 +24,10 @@ early: expiry-views synth-book
 .PHONY: ci
 # the early checks read the partition's views from its placed database, since routing it
 # would take the landing past its time
-ci: function sim expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed
+# the scan shift runs on the placed and stitched partition, the last netlist that CI builds
+ci: SCAN_EXPIRY_NETLIST = $(EXPIRY_PLACED_NETLIST)
+ci: function sim expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
+	scan-shift-expiry scan-shift-cases reset-x reset-x-cases
 	$(MAKE) --no-print-directory early EXPIRY_VIEWS_FROM=place
 	@echo "ci: $(words $^ early) passed, 0 failed"
 

@@ -32,6 +32,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_west_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_post_global_place.tcl
 export SCAN_SINK_INSTANCE = u_expiry0
+export SCAN_SOURCE_INSTANCE = u_expiry7
 # scan flops, once swapped in, may be resized like the rest
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG*
 

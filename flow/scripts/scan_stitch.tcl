@@ -205,6 +205,28 @@ foreach {clock ports} $chains {
   }
 }
 
+# at the top, the last partition's chain outputs take over scan_out from the ties of the RTL
+if { [info exists ::env(SCAN_SOURCE_INSTANCE)] } {
+  set source_instance [$block findInst $::env(SCAN_SOURCE_INSTANCE)]
+  if { $source_instance == "NULL" } {
+    error "no instance $::env(SCAN_SOURCE_INSTANCE) to take the chains from"
+  }
+  foreach {clock ports} $chains {
+    foreach port $ports {
+      set pin [$source_instance findITerm scan_out\[$port\]]
+      if { [$pin getNet] == "NULL" } {
+        $pin connect [odb::dbNet_create $block [$source_instance getName]_scan_out_$port]
+      }
+      set scan_out [$block findBTerm scan_out\[$port\]]
+      if { [$scan_out getNet] != "NULL" } {
+        lappend tied_nets [[$scan_out getNet] getName]
+        $scan_out disconnect
+      }
+      $scan_out connect [$pin getNet]
+    }
+  }
+}
+
 # the tie cells and buffers that held scan_out low in the RTL now drive nothing
 foreach name [lsort -unique $tied_nets] {
   set net [$block findNet $name]
