@@ -99,3 +99,12 @@ area over the core.
      - 0
      - 0 judged markers
      - 57.9%
+   * - Top: first route
+     - both
+     - GDS
+     - -86.8 (top), +9.8 (partition)
+     - -6,411 (top), 0 (partition)
+     - +7.0 ps (partition, sign-off)
+     - not counted
+     - 10 (top), 0 (partition)
+     - 642.654 x 257.040 um

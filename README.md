@@ -20,37 +20,42 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The RTL is complete at full size and passes its testbench, with mutants and
-coverage in CI. Both levels are placed on their floorplans, and the top has
-been routed globally once. The partition has been taken through its clock
-tree, routing and GDS, and its full sign-off leaves two items open. The top's
-clock tree, routing and GDS, flat timing and RTL freeze are not done yet, so
-**the design is not signed off**. Open items stand in `signoff/pending` and
-below.
+coverage in CI. Both levels have been taken through scan, clock tree, routing
+and GDS. The partition passes sign-off's slack and electrical checks on its
+routed layout, and a gate-level shift finds every scan flop of the routed top
+in its nine chains. The routed top misses the clock by 86.8 ps, its router
+check shows 10 spacing faults, and it has had no sign-off run, flat timing or
+insertion report yet. RTL freeze is not declared, so **the design is not
+signed off**. Open items stand in `signoff/pending` and below.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| tick interval | 256 cycles | 256 | `make function` (workload run) | 66ecd49 |
-| tick latency, no writes | at most 281 cycles | 279 | `make function` (workload run) | 66ecd49 |
-| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator | `make function`, `make sim` | 66ecd49 |
-| coverage | 90% lines and branches | 100% and 100% | sign-off coverage run | 66ecd49 |
-| mutants, top | 85% and 70% caught | 29 of 30 and 20 of 20 | `make function` | 66ecd49 |
-| mutants, partition | 85% and 70% caught | pass | `make function` | 66ecd49 |
+| tick interval | 256 cycles | 256 | `make function` (workload run) | 38421cb |
+| tick latency, no writes | at most 281 cycles | 280 | `make function` (workload run) | 38421cb |
+| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator | `make function`, `make sim` | 38421cb |
+| coverage | 90% lines and branches | pass at both levels | sign-off coverage run | 38421cb |
+| mutants, top | 85% and 70% caught | pass, one survivor listed in the log | `make function` | 38421cb |
+| mutants, partition | 85% and 70% caught | pass, six survivors listed in the log | `make function` | 38421cb |
 | size | about 224,500 cells | 211,951 as synthesized, three lanes | Synthesis: lane count | df23e66 |
 | SRAMs | 16 | 24 (three lanes, from the cell-count rule) | Synthesis: lane count | df23e66 |
 | partition placed slack | within 5% of 940 ps | +22.8 ps | Placement: three banks | a488d37 |
-| top placed slack | within 5% of 940 ps | -65.1 ps, open | Top placement with three-lane partitions | 35c7eed |
+| top placed slack | within 5% of 940 ps | -65.1 ps before the list capture registers | Top placement with three-lane partitions | 35c7eed |
+| top routed slack | no negative slack | -86.8 ps WNS, -6,411 ps TNS (flow report), open | Top: first route | b89e2d2 |
+| top routing | clean | 10 M5 spacing faults at south-edge pins, open | Top: first route | b89e2d2 |
 | partition outline | 53% utilization | 130.032 x 111.780 um, 57.9% routed | Routing: first layout and sign-off | eb48a13 |
 | top outline | 2.5:1 | 642.654 x 257.040 um | Top placement with three-lane partitions | 35c7eed |
 | spine global route | no overflow | 5 gcells one M4 track over, open | Top placement with three-lane partitions | 35c7eed |
-| partition setup and hold | no negative slack | +29.2 ps (slow), +7.7 ps hold (fast) | Routing: first layout and sign-off | eb48a13 |
+| partition setup and hold | no negative slack | +9.8 ps (slow), +7.0 ps hold (fast), sign-off slack pass | Top: first route | 71d1b52 |
 | partition insertion and skew | about 230 ps share, 100 ps skew | 162 to 183 ps, 21 ps | Routing: first layout and sign-off | eb48a13 |
 | partition IR drop | 1% | 0.53% (SRAM power is an estimate) | Routing: first layout and sign-off | eb48a13 |
 | partition DRC, LVS, routing | clean | clean | Routing: first layout and sign-off | eb48a13 |
-| partition port buffers | a buffer at every port | 27 inputs unbuffered, open | Routing: first layout and sign-off | eb48a13 |
+| partition port buffers | a buffer at every port | pass (37 input buffers) | Top: first route | 71d1b52 |
 | SLVT share | at most 28% per level | 22.1% top, 4.1% partition (synthesis) | Synthesis: threshold-voltage mix and effort | df23e66 |
 | equivalence | placed partition equals RTL | proved | `make equivalence-placed` | f192f98 |
 | constraints | early sign-off at both levels | PARTIAL with no failure | `make early` | d42497f |
-| top timing, flat timing, insertion across levels, scan shift simulation | the specification's limits | not run | | |
+| scan shift | every chain at both levels | 9 chains, 46,836 flops of the routed top; 4,935 of the partition | `make scan-shift-book scan-shift-expiry` | b89e2d2 |
+| control outputs after reset | never unknown | known in all 1,300 samples at each level | `make reset-x` | b89e2d2 |
+| top sign-off, flat timing, insertion across levels | the specification's limits | not run | | |
 
 The run records are in [runs/](runs/index.rst).
 
@@ -72,6 +77,9 @@ equivalence run on the team's tools, which are named only in
     make expiry-views  # partition LEF and timing views for the top
     make expiry-signoff  # partition through clock tree, routing and GDS, then its full sign-off
     make book-grt      # top through placement and one global route
+    make book-final    # top through scan, clock tree, routing and GDS
+    make scan-shift-book  # shift through every chain of the routed top
+    make reset-x       # control outputs known after reset, both levels
     make early         # sign-off's constraint and tap checks on both levels
 
 `build/` holds every result and is not committed; one `make` target rebuilds
