@@ -10,7 +10,7 @@ volatility surface to the new spot, feeds the partitions over a central spine
 and merges their lists from west to east into a two-beat result. A control
 ring on its own 250 MHz clock loads records and settings.
 
-![Placed top: eight partitions, the spine and the west column](doc/images/book_placed.png)
+![Routed top: eight partitions, the spine, the west and east columns (Top: first route)](doc/images/book_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
 and result format in [doc/interface.rst](doc/interface.rst), the design
