@@ -60,10 +60,11 @@ book-grt: book-place
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_global_route.tcl RUN_LOG_NAME_STEM=3_7_global_route
 
 # laypnr draws no pictures and openroad cannot read its database, so the image is made from the DEF
-BOOK_IMAGE ?= $(CURDIR)/doc/images/book_placed.png
+BOOK_IMAGE ?= $(CURDIR)/doc/images/book_routed.png
+BOOK_IMAGE_DEF ?= 6_final.def
 book-image:
 	mkdir -p $(dir $(BOOK_IMAGE))
-	BOOK_IMAGE=$(BOOK_IMAGE) QT_QPA_PLATFORM=offscreen $(BOOK_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
+	BOOK_IMAGE=$(BOOK_IMAGE) BOOK_IMAGE_DEF=$(BOOK_IMAGE_DEF) QT_QPA_PLATFORM=offscreen $(BOOK_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_image.tcl RUN_LOG_NAME_STEM=book_image
 
 # the partition's abstract and slow timing view from its placed database, while its own flow writes none
