@@ -219,8 +219,12 @@ if { [info exists ::env(SCAN_SOURCE_INSTANCE)] } {
       }
       set scan_out [$block findBTerm scan_out\[$port\]]
       if { [$scan_out getNet] != "NULL" } {
-        lappend tied_nets [[$scan_out getNet] getName]
+        # the tie net keeps the port's name and may still feed other constants, so it is
+        # renamed, or the written netlist and parasitics would give two nets one name
+        set tie [$scan_out getNet]
         $scan_out disconnect
+        $tie rename scan_out_tie_$port
+        lappend tied_nets [$tie getName]
       }
       $scan_out connect [$pin getNet]
     }
