@@ -55,5 +55,14 @@ for the west column, is the next step. The 10 router faults are M5 spacing
 between south-edge pins and VSS straps of the top's grid, which the pin
 placement and strap offset must keep apart.
 
-Not run on the routed top: sign-off, flat timing across both levels, the
-insertion and skew report, and the spine count after routing.
+Flat timing across both levels (``make reports``, both routed netlists with
+each partition copy's SPEF by path) gives the same setup figure, -86.8 ps
+at 199 endpoints, and +6.7 ps of hold at the fast corner. The first flat run
+stopped on seven SPEF reader messages, because the tie net that held
+``scan_out[0]`` low kept the port's name after the chains took the port
+over. The stitch now renames it. The clock reaches the 45,187 flop and SRAM
+clock pins of both levels between 412.9 and 457.4 ps at the slow corner, so
+insertion and skew (44.5 ps) meet 595 ps and 100 ps.
+
+Not run on the routed top: the full sign-off and the spine count after
+routing.

@@ -23,9 +23,10 @@ The RTL is complete at full size and passes its testbench, with mutants and
 coverage in CI. Both levels have been taken through scan, clock tree, routing
 and GDS. The partition passes sign-off's slack and electrical checks on its
 routed layout, and a gate-level shift finds every scan flop of the routed top
-in its nine chains. The routed top misses the clock by 86.8 ps, its router
-check shows 10 spacing faults, and it has had no sign-off run, flat timing or
-insertion report yet. RTL freeze is not declared, so **the design is not
+in its nine chains. Flat timing across both levels meets hold, and the clock
+insertion (457.4 ps) and skew (44.5 ps) meet their limits, but setup misses
+by 86.8 ps in the top's interpolator. The router check of the top shows 10
+spacing faults, and the top has had no full sign-off run. RTL freeze is not declared, so **the design is not
 signed off**. Open items stand in `signoff/pending` and below.
 
 | target | specification | measured | run | commit |
@@ -50,12 +51,16 @@ signed off**. Open items stand in `signoff/pending` and below.
 | partition IR drop | 1% | 0.53% (SRAM power is an estimate) | Routing: first layout and sign-off | eb48a13 |
 | partition DRC, LVS, routing | clean | clean | Routing: first layout and sign-off | eb48a13 |
 | partition port buffers | a buffer at every port | pass (37 input buffers) | Top: first route | 71d1b52 |
-| SLVT share | at most 28% per level | 22.1% top, 4.1% partition (synthesis) | Synthesis: threshold-voltage mix and effort | df23e66 |
+| SLVT share, synthesized | at most 28% per level | 22.1% top, 4.1% partition | Synthesis: threshold-voltage mix and effort | df23e66 |
 | equivalence | placed partition equals RTL | proved | `make equivalence-placed` | f192f98 |
 | constraints | early sign-off at both levels | PARTIAL with no failure | `make early` | d42497f |
 | scan shift | every chain at both levels | 9 chains, 46,836 flops of the routed top; 4,935 of the partition | `make scan-shift-book scan-shift-expiry` | b89e2d2 |
 | control outputs after reset | never unknown | known in all 1,300 samples at each level | `make reset-x` | b89e2d2 |
-| top sign-off, flat timing, insertion across levels | the specification's limits | not run | | |
+| flat timing, both levels | no negative slack, slow and fast | setup -86.8 ps WNS, -6,411 ps TNS at 199 endpoints, open; hold +6.7 ps | `make reports` | 4342141 |
+| insertion, top port to every core flop and SRAM clock pin | at most 595 ps | 457.4 ps (slow), 288.1 ps (fast) at 45,187 pins | `make reports` | 4342141 |
+| skew across both levels | at most 100 ps | 44.5 ps (slow), 29.5 ps (fast) | `make reports` | 4342141 |
+| SLVT share, routed | at most 28% per level | 18.6% top, 6.8% partition | `make reports` | 4342141 |
+| top sign-off | SIGNOFF PASS | not run in full | | |
 
 The run records are in [runs/](runs/index.rst).
 
@@ -80,6 +85,7 @@ equivalence run on the team's tools, which are named only in
     make book-final    # top through scan, clock tree, routing and GDS
     make scan-shift-book  # shift through every chain of the routed top
     make reset-x       # control outputs known after reset, both levels
+    make reports       # flat timing, insertion and skew, SLVT share and utilization
     make early         # sign-off's constraint and tap checks on both levels
 
 `build/` holds every result and is not committed; one `make` target rebuilds
