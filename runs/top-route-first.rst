@@ -47,11 +47,16 @@ scan flop of both netlists.
      - 7,356 of its own
 
 The top's worst paths lie in the interpolator, from ``pair_row`` to
-``pair_values``. Their launch clock passes eight buffer levels and a clock
-gate, and arrives about 450 ps after the port. The tree gives the gated
-branches of the west column a later clock than the flops they feed, so
-these paths lose the skew. Balancing the gated branches, or a shallower tree
-for the west column, is the next step. The 10 router faults are M5 spacing
+``pair_values``. The worst one has about 880 ps of logic (22 cells, a
+select of 17 loads and a carry chain of majority gates), and its launch
+clock, behind the row's clock gate, arrives at 449.7 ps, while the capture
+clock behind the pair gate arrives at about 385 ps after derating. The
+logic alone fills the cycle, so the tree cannot recover it. The row select
+and the interpolation must be split over another register stage, or the
+select moved a cycle earlier, which is an RTL change inside the four cycles
+that the interpolation has.
+
+The 10 router faults are M5 spacing
 between south-edge pins and VSS straps of the top's grid, which the pin
 placement and strap offset must keep apart.
 
@@ -63,6 +68,33 @@ stopped on seven SPEF reader messages, because the tie net that held
 over. The stitch now renames it. The clock reaches the 45,187 flop and SRAM
 clock pins of both levels between 412.9 and 457.4 ps at the slow corner, so
 insertion and skew (44.5 ps) meet 595 ps and 100 ps.
+
+Sign-off's slack and electrical checks on the routed top (``signoff run
+--only slack,electrical``):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+     fail slew/func/SS: 14 pins over; worst scan_enable_4/A 1.167 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+     fail setup/func/SS: -0.076945 ns (at least 0), u_surface_interp.g_half[0].pair_row[1]$_SDFF_PP0_/QN
+       to u_surface_interp.g_half[0].pair_values[70]$_SDFF_PP0_/D; 172 of 17586 endpoints miss
+   figures: period_ns=0.94 setup_slack_ns=-0.076945 hold_slack_ns=0.005499
+
+The slew misses are on the scan enable. The stitch gives each chain a trunk
+buffer and a buffer for every 24 flops, but the top's ``scan_en`` port
+reaches the nine trunks and the eight partitions on one unbuffered net
+across the die.
+
+The same checks on the routed partition, whose only failing item was the
+open row for the port buffers, since removed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+     fail pending/port_buffers: nothing fails under the pending row expiry:electrical:port_buffers: remove the row
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=0.94 setup_slack_ns=0.009776 hold_slack_ns=0.007012
 
 Not run on the routed top: the full sign-off and the spine count after
 routing.
