@@ -41,8 +41,9 @@ signed off**. Open items stand in `signoff/pending` and below.
 | SRAMs | 16 | 24 (three lanes, from the cell-count rule) | Synthesis: lane count | df23e66 |
 | partition placed slack | within 5% of 940 ps | +22.8 ps | Placement: three banks | a488d37 |
 | top placed slack | within 5% of 940 ps | -65.1 ps before the list capture registers | Top placement with three-lane partitions | 35c7eed |
-| top routed slack | no negative slack | -86.8 ps WNS, -6,411 ps TNS (flow report), open | Top: first route | b89e2d2 |
-| top routing | clean | 10 M5 spacing faults at south-edge pins, open | Top: first route | b89e2d2 |
+| top routed slack | no negative slack | -86.8 ps WNS, -6,411 ps TNS (flow report); sign-off -76.9 ps setup, +5.5 ps hold; open | Top: first route | 4342141 |
+| top slew | at most 320 ps | 14 pins over, worst 1.167 ns on the scan enable, open | Top: first route | 4342141 |
+| top routing | clean | 10 M5 spacing faults at south-edge pins, open | Top: first route | 4342141 |
 | partition outline | 53% utilization | 130.032 x 111.780 um, 57.9% routed | Routing: first layout and sign-off | eb48a13 |
 | top outline | 2.5:1 | 642.654 x 257.040 um | Top placement with three-lane partitions | 35c7eed |
 | spine global route | no overflow | 5 gcells one M4 track over, open | Top placement with three-lane partitions | 35c7eed |
