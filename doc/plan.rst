@@ -217,18 +217,26 @@ of two, both are arithmetic shifts of the move and need no divider. ``k`` is
 clamped to -16 to 15, which changes no clamped node index. The pair select,
 ``k`` and ``f`` registers are loaded together. ``k`` has a copy for each 6-bit
 slice of a row and ``f`` one for each group of four units, to keep their
-fan-out low. The surface row of each pair is selected and registered one
-cycle before the pair itself, so the wires from the surface to the row select
-have a cycle of their own. The registered row is slid by ``k`` with its end
-nodes repeated, which clamps node indices to 0 to 15. Each unit then forms its
-value as one sum of products, ``floor(((16 - f) a + f b) / 16)``, with no
-subtraction ahead of the multipliers.
+fan-out low. Each pair passes three registers. Its surface row is selected
+and registered first, so the wires from the surface to the row select have a
+cycle of their own. The registered row is then slid by ``k`` with its end
+nodes repeated, which clamps node indices to 0 to 15, and registered with a
+copy of ``f`` for each unit. In the third cycle each unit forms its value as
+one sum of products, ``floor(((16 - f) a + f b) / 16)``, with no subtraction
+ahead of the multipliers, into the pair register. The selects, ``k`` and
+``f`` are loaded in the cycle of the tick register's output, from the move
+that is formed in that cycle, one cycle ahead of the move register, so the
+three stages end in the same cycle as two stages from the move register
+would. The slide and the sum of products had shared one cycle, and the first
+routed top missed setup there by 76.9 ps ("Top: interpolator in three
+stages").
 
 A surface, spot or spacing write that the core would perform in the six
 cycles that follow a tick's transfer is held until the seventh, after the row
 of pair 3 has been registered, so the expiries of one tick see the same
 values. A core read of the surface passes through one half as a slide with
-fraction 0 and waits in the same way.
+fraction 0, which takes two cycles more than other core operations, and waits
+in the same way.
 
 Two spine registers at the west end of the spine drive the partitions. The
 sweep spine register carries ``sweep_start``, ``sweep_move`` and
@@ -371,13 +379,16 @@ one cycle.
    * - tick register
      - ``T``
      - west column
-   * - saturated move and its magnitude
+   * - saturated move and its magnitude, pair select, ``k`` and ``f``
      - ``T+1``
      - west column
-   * - square, pair select, ``k`` and ``f``
+   * - surface row of pair ``j``
+     - ``T+1+j``
+     - west column
+   * - square
      - ``T+2``
      - west column
-   * - surface row of pair ``j``
+   * - slid row of pair ``j``
      - ``T+2+j``
      - west column
    * - sweep spine register

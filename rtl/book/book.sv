@@ -43,7 +43,7 @@ module book (
   logic                     parameter_hold;
   logic                     sequence_valid;
   logic [SEQUENCE_BITS-1:0] sequence_number;
-  logic                     move_valid;
+  logic signed [15:0]       next_move;
   logic signed [15:0]       move;
   logic                     square_valid;
   logic [29:0]              square;
@@ -148,7 +148,7 @@ module book (
     .parameter_hold   (parameter_hold),
     .sequence_valid   (sequence_valid),
     .sequence_number  (sequence_number),
-    .move_valid       (move_valid),
+    .next_move        (next_move),
     .move             (move),
     .square_valid     (square_valid),
     .square           (square)
@@ -212,8 +212,8 @@ module book (
     .op_done        (op_done),
     .op_return_data (op_return_data),
     .parameter_hold (parameter_hold),
-    .tick_start     (move_valid),
-    .move           (move),
+    .tick_start     (sequence_valid),
+    .move           (next_move),
     .spot           (spot),
     .configured     (configured),
     .node_vector    (interp_vector),

@@ -11,7 +11,7 @@ module surface_interp (
   output logic [15:0]        op_return_data,
   input  logic               parameter_hold,
   input  logic               tick_start,
-  input  logic signed [15:0] move,
+  input  logic signed [15:0] move,  // valid with tick_start, one cycle ahead of its register
   output logic [23:0]        spot,
   output logic               configured,
   output logic [383:0]       node_vector,
@@ -31,6 +31,7 @@ module surface_interp (
   logic        surface_access;
   logic        read_surface;
   logic        surface_reading;
+  logic        surface_sliding;
   logic [127:0] surface_write;
 
   logic [7:0][15:0][11:0] rows;
@@ -62,16 +63,18 @@ module surface_interp (
   assign write = execute && !op_read;
   assign read_surface = execute && op_read && surface_access;
 
-  // a surface read takes one more cycle, to load the selects before the
-  // interpolator runs it
+  // a surface read takes two more cycles, to load the selects and to slide
+  // the row before the interpolator runs it
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       op_pending <= 1'b0;
       op_done <= 1'b0;
       surface_reading <= 1'b0;
+      surface_sliding <= 1'b0;
     end else begin
-      op_done <= (execute && !read_surface) || surface_reading;
+      op_done <= (execute && !read_surface) || surface_sliding;
       surface_reading <= read_surface;
+      surface_sliding <= surface_reading;
       if (op_valid) begin
         op_pending <= 1'b1;
       end else if (execute) begin
@@ -154,23 +157,32 @@ module surface_interp (
   end
 
   // interpolation halves, even expiry low and odd expiry high
+  // each pair goes through three stages: its row is selected and registered,
+  // the row is slid by k and registered, and the slid row is interpolated
+  // into the pair register. tick_start comes with the tick register's cycle,
+  // one before the move register is loaded, so the three stages end in the
+  // same cycle as the two did from the move register
   // a surface read goes through as node 0, with its node as the shift and
   // fraction 0. reads wait while a tick is interpolated, so the two never
   // load the selects together
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [3:0]        next_pair;
     logic [3:0]        pair_select;
+    logic [3:0]        slid_select;
     logic [15:0][11:0] selected_row;
     logic [15:0][11:0] pair_row;
     logic              row_clock;
     logic [1:0][4:0]   slide_amount;
     logic [3:0][3:0]   unit_fraction;
     logic [16:0][11:0] slid;
+    logic [16:0][11:0] slid_row;
+    logic [15:0][3:0]  slid_fraction;
+    logic              slid_clock;
     logic [15:0][11:0] values;
     logic [15:0][11:0] pair_values;
     logic              pair_clock;
 
-    // selects, loaded the cycle before their pair
+    // selects, loaded the cycle before their pair's row is slid
     always_comb begin
       if (tick_start) begin
         next_pair = 4'b0001;
@@ -186,8 +198,10 @@ module surface_interp (
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
         pair_select <= 4'd0;
+        slid_select <= 4'd0;
       end else begin
         pair_select <= next_pair;
+        slid_select <= pair_select;
       end
     end
 
@@ -209,7 +223,7 @@ module surface_interp (
 
     // pair row
     // the surface fills the west column, so its wires to the row select get
-    // a cycle of their own instead of sharing one with the interpolation
+    // a cycle of their own instead of sharing one with the slide
     always_comb begin
       selected_row = '0;
       for (int j = 0; j < 4; j++) begin
@@ -243,12 +257,33 @@ module surface_interp (
       end
     end
 
+    // slid row, with the fraction that goes with it: a copy for each unit,
+    // since one copy for four units drove some 45 gates a bit
+    clock_gate u_slid_gate (
+      .clk         (core_clk),
+      .enable      (core_reset || pair_select != 4'd0),
+      .test_enable (test_enable),
+      .gated_clk   (slid_clock)
+    );
+
+    always_ff @(posedge slid_clock) begin
+      if (core_reset) begin
+        slid_row <= '0;
+        slid_fraction <= '0;
+      end else begin
+        slid_row <= slid;
+        for (int i = 0; i < 16; i++) begin
+          slid_fraction[i] <= unit_fraction[i / 4];
+        end
+      end
+    end
+
     // interpolation units
     for (genvar i = 0; i < 16; i++) begin : g_node
       interp_unit u_unit (
-        .low      (slid[i]),
-        .high     (slid[i + 1]),
-        .fraction (unit_fraction[i / 4]),
+        .low      (slid_row[i]),
+        .high     (slid_row[i + 1]),
+        .fraction (slid_fraction[i]),
         .value    (values[i])
       );
     end
@@ -256,7 +291,7 @@ module surface_interp (
     // pair register
     clock_gate u_pair_gate (
       .clk         (core_clk),
-      .enable      (core_reset || pair_select != 4'd0),
+      .enable      (core_reset || slid_select != 4'd0),
       .test_enable (test_enable),
       .gated_clk   (pair_clock)
     );
@@ -278,7 +313,7 @@ module surface_interp (
         end
       end else begin
         for (int j = 0; j < 4; j++) begin
-          node_load[2 * j + h] <= pair_select[j] && !surface_reading;
+          node_load[2 * j + h] <= slid_select[j] && !surface_sliding;
         end
       end
     end

@@ -14,7 +14,7 @@ module tick_ingress #(
   output logic                     parameter_hold,
   output logic                     sequence_valid,
   output logic [SEQUENCE_BITS-1:0] sequence_number,
-  output logic                     move_valid,
+  output logic signed [15:0]       next_move,
   output logic signed [15:0]       move,
   output logic                     square_valid,
   output logic [29:0]              square
@@ -23,6 +23,7 @@ module tick_ingress #(
   localparam logic signed [24:0] MOVE_LIMIT = 25'sd32767;
 
   logic               transfer;
+  logic               move_valid;
   logic [2:0]         block_count;
   logic [2:0]         in_flight;
   logic [23:0]        price;
@@ -60,6 +61,10 @@ module tick_ingress #(
       saturated_move = difference[15:0];
     end
   end
+
+  // the interpolator takes the move in the cycle before its register, with
+  // sequence_valid as its start
+  assign next_move = saturated_move;
 
   assign saturated_magnitude = 15'(saturated_move < 0 ? -saturated_move : saturated_move);
 
