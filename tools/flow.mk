@@ -19,10 +19,15 @@ $(EXPIRY_SDC): $(EXPIRY_NETLIST) ;
 
 EXPIRY_HOOKS = $(filter-out flow/scripts/book_% flow/scripts/views.tcl,$(wildcard flow/scripts/*.tcl))
 
+# the stages are kept while the content of netlist, settings and hooks stays the same
 $(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) flow/expiry/config.mk $(EXPIRY_HOOKS)
 	mkdir -p $(@D)
-	rm -f $(@D)/[1-9]_*
-	cp $< $@
+	@sum=$$(cat $^ | sha256sum | cut -c 1-64); \
+	if [ -f $@ ] && [ "$$(cat $(@D)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
+		echo "partition flow inputs unchanged, its stages stand"; touch $@; \
+	else \
+		rm -f $(@D)/[1-9]_*; cp $< $@; echo "$$sum" > $(@D)/inputs.sha256; \
+	fi
 
 $(EXPIRY_RESULTS)/1_2_yosys.sdc: $(EXPIRY_SDC) $(EXPIRY_RESULTS)/1_2_yosys.v
 	cp $< $@

@@ -35,6 +35,10 @@ BOOK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/book/*.sv))
 EXPIRY_SYNTH ?= $(BUILD)/expiry/synth
 BOOK_SYNTH ?= $(BUILD)/book/synth
 
+# the top's paths between registers behind different clock gates lost some 65 ps to skew
+# and fan-out in layout that the estimate did not see, so synthesis counts them 10% longer
+BOOK_SYNTH_FIGURES ?= derate 0.1
+
 # an SDC line that synthesis could not run is only a warning there, so the log is searched for one
 define synth_check
 	@if grep -n 'SDC-0' $(1)/synth.log; then echo "$(1): constraints not read in full"; exit 1; fi
@@ -82,6 +86,7 @@ $(BOOK_SYNTH)/book.v: $(BOOK_RTL) constraints/book.sdc tools/synth/synth.tcl
 	SYNTH_READ_OPTIONS="-blackbox expiry" \
 	SYNTH_RESETS="core_rst_n ring_rst_n" \
 	SYNTH_SDC=$(@D)/book.sdc \
+	SYNTH_FIGURES="$(BOOK_SYNTH_FIGURES)" \
 	gatesyn tools/synth/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	$(call synth_check,$(@D),book)
 

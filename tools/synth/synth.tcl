@@ -12,8 +12,13 @@ foreach lef $env(SYNTH_LEFS) {
 }
 flow_source $env(SYNTH_RC)
 
-# a higher price on leaky twins holds down the share of SLVT cells
-set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
+# a higher price on leaky twins holds down the share of SLVT cells; SYNTH_FIGURES adds
+# figures of a level's own
+set figures [list leak_price $env(SYNTH_LEAK_PRICE)]
+if { [info exists env(SYNTH_FIGURES)] } {
+    lappend figures {*}$env(SYNTH_FIGURES)
+}
+set_layout_estimate -figures $figures
 
 # flops must have a scan twin, since scan flops are swapped in after the floorplan
 set_dont_use $env(SYNTH_DONT_USE)
