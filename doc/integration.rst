@@ -117,10 +117,14 @@ given in Specification, section "Top outline".
      - M4
      - centred on the spine
    * - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``ring_out_*``,
-       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
      - south
      - M5
      - centred on the west column, in that order from west to east
+   * - ``scan_out``
+     - south
+     - M5
+     - centred on the east column, next to the last partition of the chains
    * - ``core_clk``
      - south
      - M5

@@ -644,15 +644,15 @@ row and ``u_expiry(2c+1)`` in the north row.
                |      |  u_expiry0  |  |  u_expiry2  |  |  u_expiry4  |  |  u_expiry6  |      |
                |      |    (R0)     |  |    (R0)     |  |    (R0)     |  |    (R0)     |      |
                +------+-------------+--+-------------+--+-------------+--+-------------+------+
-                ring, ring_clk, resets, scan          ^
-                                                  core_clk
+                ring, ring_clk, resets,               ^                                  scan_out
+                scan_in, scan_en, test_mode       core_clk
 
 The die height is the sum of two partition heights, the spine and two margin
-rows (2 x 111.780 + 32.94 + 2 x 0.27 = 257.040 um), and the die is 2.5 times
+rows (2 x 111.780 + 41.04 + 2 x 0.27 = 265.140 um), and the die is 2.5 times
 as wide, rounded up to whole sites. The west
 column (50.0 um) and the channels (12.0 um) are fixed, and the east column
-takes the rest of the width (35.986 um). The floorplan of ``make book-grt``
-gives the following ("Top placement with three-lane partitions").
+takes the rest of the width (56.236 um). The floorplan gives the following
+("Top: interpolator in three stages").
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +663,8 @@ gives the following ("Top placement with three-lane partitions").
      - y (um)
      - contents
    * - die
-     - 0 to 642.654
-     - 0 to 257.040
+     - 0 to 662.904
+     - 0 to 265.140
      - a 2.50:1 outline
    * - west column
      - 0 to 50.016
@@ -673,11 +673,11 @@ gives the following ("Top placement with three-lane partitions").
        reset synchronizers, ``tick_ready`` and in-flight count
    * - column ``c``
      - 50.016 + 142.032 ``c`` to 180.048 + 142.032 ``c``
-     - 0.270 to 112.050 (R0), 144.990 to 256.770 (MX)
+     - 0.270 to 112.050 (R0), 153.090 to 264.870 (MX)
      - partitions ``2c`` and ``2c+1``
    * - spine
      - 50.016 to 606.144
-     - 112.050 to 144.990
+     - 112.050 to 153.090
      - spine registers at the west end, ``B_c``, ``A_c`` and the spine
        stages at each column, buses and repeaters
    * - channels
@@ -685,7 +685,7 @@ gives the following ("Top placement with three-lane partitions").
      - as the partitions
      - wires only, under a placement blockage
    * - east column
-     - 606.144 to 642.654
+     - 606.144 to 662.904
      - whole height
      - wire stage, result register, sequence FIFO
 
@@ -742,10 +742,15 @@ stay within their column.
 East-west wires use M4 and M6, with 20.8 and 15.6 tracks per um. The top's
 M6 straps (a VDD and a VSS strap of 0.288 um every 8.64 um) cost 8.1 % of M6,
 and the router keeps a quarter of every layer back, which leaves 26.39 usable
-tracks per um. The floorplan takes the list width from the partition's
-``best_buy`` and ``best_sell`` pins and counts the 865 wires of the table,
-so the spine needs 32.78 um and is built 32.94 um high, rounded up to whole
-rows.
+tracks per um. The spine also holds the spine registers, the list capture
+registers, the merge nodes and the buffers that repair gives them, and their
+own wires need tracks that the buses cannot use. A spine of exactly the bus
+count (32.94 um) had 679 gcells over capacity after the first routing of the
+top, all beside the merge logic of columns 1 to 3 ("Top: first route"), so a
+fifth of the tracks is kept for that logic. The floorplan takes the list width
+from the partition's ``best_buy`` and ``best_sell`` pins and counts the 865
+wires of the table, so the spine needs 865 / (26.39 x 0.8) = 40.97 um and is
+built 41.04 um high, rounded up to whole rows.
 
 Global route also uses M2 in the spine, which the sizing leaves out. It
 counts these nets across the cuts, from west to east ("Top placement with
@@ -979,7 +984,13 @@ are swapped to scan flops after the floorplan and stitched by location after
 the first global placement. The ASAP7 scan flop has only a QN output, so data
 is inverted at each flop of a chain, and the shift simulation expects that.
 A synchronizer's first stage may lie inside a chain but not at its end.
-``scan_en`` is driven through a buffer tree and timed in shift mode.
+``scan_en`` is driven through a buffer tree and timed in shift mode. Each
+chain has a trunk buffer and a buffer for every 24 flops. At the top the
+port drives one buffer, which feeds a row of repeaters along the spine, one
+for every 80 um strip of the die, and each repeater drives the trunks and
+partition pins of its strip. At the top the flops behind each clock gate
+follow one another in a chain, since a hop between two gated branches of
+the tree needs hold buffers for their skew.
 
 Verification
 ------------

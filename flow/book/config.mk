@@ -18,6 +18,7 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export PRE_FLOORPLAN_TCL = $(BOOK_SCRIPTS)/book_floorplan.tcl
 export FOOTPRINT_TCL = $(BOOK_SCRIPTS)/book_partitions.tcl
 export POST_FLOORPLAN_TCL = $(BOOK_SCRIPTS)/book_post_floorplan.tcl
+export BOOK_LAYOUT_SETTINGS
 export IO_CONSTRAINTS = $(BOOK_SCRIPTS)/book_pins.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -31,8 +32,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_west_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(BOOK_SCRIPTS)/place_report.tcl
 export SCAN_SINK_INSTANCE = u_expiry0
 export SCAN_SOURCE_INSTANCE = u_expiry7
+export SCAN_GROUP_BY_CLOCK = 1
 # scan flops, once swapped in, may be resized like the rest
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG*
 

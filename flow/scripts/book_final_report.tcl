@@ -2,3 +2,5 @@
 # take the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+source [file join [file dirname [info script]] net_names.tcl]

@@ -59,8 +59,14 @@ set m6_strap_share [expr { 2 * (0.288 + $m6_pitch) / 8.64 }]
 # the global router keeps a quarter of every layer back (platform layer adjustment)
 set routable_share 0.75
 
+# the merge nodes, list capture registers and spine registers stand in the spine, and their
+# own wires and the buffers of repair took the rest: the first routed top had 679 spine gcells
+# over capacity, all beside the merge logic of columns 1 to 3, with the buses alone needing
+# every track. a fifth of the tracks is kept for that logic
+set local_share 0.2
+
 set tracks_per_um [expr { (1.0 / $m4_pitch + (1.0 - $m6_strap_share) / $m6_pitch) * $routable_share }]
-set spine_min [expr { $spine_wires / $tracks_per_um }]
+set spine_min [expr { $spine_wires / ($tracks_per_um * (1.0 - $local_share)) }]
 
 # core in whole rows and sites
 foreach lib [$db getLibs] {

@@ -57,21 +57,45 @@ proc book_track { layer_name coordinate } {
   return [expr { double($origin + $steps * $step) / $dbu }]
 }
 
-# pins in order along one edge, from start in steps of pitch
+# the VSS straps of the top's M5 grid (book_pdn.tcl: 0.12 um wide, VSS first at 1.5 um from
+# the core's left edge, a pair every 2.16 um) reach down to 0.25 um from the south edge, under
+# the rails of the first row, so a south pin below one breaks the M5 end-of-line spacing. pins
+# keep 0.1 um clear of them on either side
+proc book_under_strap { x } {
+  set core_left [expr { double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set phase [expr { fmod($x - $core_left - 1.5, 2.16) }]
+  if { $phase < 0 } {
+    set phase [expr { $phase + 2.16 }]
+  }
+  set reach [expr { 0.06 + 0.012 + 0.1 }]
+  return [expr { $phase < $reach || $phase > 2.16 - $reach }]
+}
+
+# pins in order along one edge, from start in steps of pitch; on the south edge a pin that
+# would stand under a strap moves on by tracks until it is clear. returns the first and last
+# position
 proc book_place_edge { names edge layer start pitch } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set die [[ord::get_db_block] getDieArea]
   set position $start
+  set placed {}
   foreach name $names {
     set along [book_track $layer $position]
+    while { $edge == "south" && [book_under_strap $along] } {
+      set position [expr { $position + ($pitch >= 0 ? 0.048 : -0.048) }]
+      set along [book_track $layer $position]
+    }
+    set position $along
     switch $edge {
       west { set location [list [expr { double([$die xMin]) / $dbu }] $along]; set size {0.192 0.024} }
       east { set location [list [expr { double([$die xMax]) / $dbu }] $along]; set size {0.192 0.024} }
       south { set location [list $along [expr { double([$die yMin]) / $dbu }]]; set size {0.024 0.192} }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    lappend placed $along
     set position [expr { $position + $pitch }]
   }
+  return [list [lindex $placed 0] [lindex $placed end]]
 }
 
 # west edge: ticks centred on the spine, quotes below them
@@ -90,10 +114,34 @@ book_place_edge $result_pins east M4 [expr { $spine_centre - [llength $result_pi
 # south edge of the west column: ring, resets, scan and test
 set south_pins [concat ring_in_valid [book_ports ring_in_data*] ring_clk ring_rst_n \
   ring_out_valid [book_ports ring_out_data*] core_rst_n scan_en test_mode \
-  [book_ports scan_in*] [book_ports scan_out*]]
+  [book_ports scan_in*]]
 set south_pitch 0.48
 set south_start [expr { $die_left + ($west_right - $die_left - [llength $south_pins] * $south_pitch) / 2 }]
-book_place_edge $south_pins south M5 $south_start $south_pitch
+lassign [book_place_edge $south_pins south M5 $south_start $south_pitch] south_first south_last
+
+# the moves past the straps lengthen the row, so it is placed again, centred, by whole strap
+# periods, which keeps every pin clear
+set south_shift [expr { 2.16 * round((($west_right + $die_left) / 2 - ($south_first + $south_last) / 2) / 2.16) }]
+if { $south_shift != 0 } {
+  lassign [book_place_edge $south_pins south M5 [expr { $south_start + $south_shift }] $south_pitch] south_first south_last
+}
+if { $south_first < $die_left || $south_last > $west_right } {
+  utl::error FLW 934 [format "south pins span x %.3f to %.3f um, beyond the west column (%.3f to %.3f um)" \
+    $south_first $south_last $die_left $west_right]
+}
+
+# south edge of the east column: scan outputs
+# the chains end in the north-east partition, and from there a scan_out pin in the west
+# column was 50 ps short of the functional output budget after repair
+set east_left [lindex $column_rights end]
+set die_right [expr { double([[$block getDieArea] xMax]) / $dbu }]
+set scan_out_pins [book_ports scan_out*]
+set scan_out_start [expr { ($east_left + $die_right - [llength $scan_out_pins] * $south_pitch) / 2 }]
+lassign [book_place_edge $scan_out_pins south M5 $scan_out_start $south_pitch] scan_out_first scan_out_last
+if { $scan_out_first < $east_left || $scan_out_last > $die_right } {
+  utl::error FLW 935 [format "scan_out pins span x %.3f to %.3f um, beyond the east column (%.3f to %.3f um)" \
+    $scan_out_first $scan_out_last $east_left $die_right]
+}
 
 # core clock at the centre of the middle channel, so its trunk runs up the channel to the spine
 book_place_edge core_clk south M5 $middle_channel 0

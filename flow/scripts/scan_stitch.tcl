@@ -129,6 +129,7 @@ proc take_nearest { pool_name point pattern } {
   return $inst
 }
 
+set group_by_clock [expr { [info exists ::env(SCAN_GROUP_BY_CLOCK)] && $::env(SCAN_GROUP_BY_CLOCK) }]
 set chain_order [dict create]
 set tied_nets {}
 foreach {clock ports} $chains {
@@ -159,16 +160,38 @@ foreach {clock ports} $chains {
     set band [lrange $located 0 [expr { $band_size - 1 }]]
     set located [lrange $located $band_size end]
 
-    # across the band west to east, in columns that run up and down in turn
-    set keyed {}
+    # with SCAN_GROUP_BY_CLOCK, the flops behind each clock gate of the band go one after
+    # another, gates west to east by their mean x, since a hop between two gated branches
+    # of the tree needs hold buffers for their skew
+    set groups [dict create]
     foreach entry $band {
-      lassign $entry inst x y
-      set column [expr { $x / $column_width }]
-      lappend keyed [list $inst $column [expr { $column % 2 ? -$y : $y }]]
+      set group ""
+      if { $group_by_clock } {
+        set group [[[[lindex $entry 0] findITerm CLK] getNet] getName]
+      }
+      dict lappend groups $group $entry
     }
+    set group_order {}
+    dict for {group entries} $groups {
+      set sum_x 0
+      foreach entry $entries {
+        incr sum_x [lindex $entry 1]
+      }
+      lappend group_order [list $group [expr { double($sum_x) / [llength $entries] }]]
+    }
+
+    # across the band, or the group, west to east, in columns that run up and down in turn
     set order [list [dict get $heads $port]]
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order [lindex $entry 0]
+    foreach group [lsort -real -index 1 $group_order] {
+      set keyed {}
+      foreach entry [dict get $groups [lindex $group 0]] {
+        lassign $entry inst x y
+        set column [expr { $x / $column_width }]
+        lappend keyed [list $inst $column [expr { $column % 2 ? -$y : $y }]]
+      }
+      foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+        lappend order [lindex $entry 0]
+      }
     }
     lappend order [dict get $tails $port]
 

@@ -1,5 +1,7 @@
 # one corner per session, because with several corners loaded every model takes the slow
 # corner's clock-to-output
+# VIEWS_NAME is the block, the partition unless it says otherwise
+set name [expr { [info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "expiry" }]
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -10,7 +12,7 @@ read_db $::env(VIEWS_ODB)
 set source [open $::env(VIEWS_SDC) r]
 set lines [split [read $source] \n]
 close $source
-set sdc $::env(VIEWS_WORK)/expiry_$::env(VIEWS_CORNER).sdc
+set sdc $::env(VIEWS_WORK)/${name}_$::env(VIEWS_CORNER).sdc
 set target [open $sdc w]
 set dropped 0
 foreach line $lines {
@@ -41,7 +43,7 @@ report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
 
 if { $::env(VIEWS_CORNER) == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/expiry.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$name.lef
 }
-write_timing_model -library_name expiry_$::env(VIEWS_CORNER) -cell_name expiry \
-  $::env(VIEWS_DIR)/expiry_$::env(VIEWS_CORNER).lib
+write_timing_model -library_name ${name}_$::env(VIEWS_CORNER) -cell_name $name \
+  $::env(VIEWS_DIR)/${name}_$::env(VIEWS_CORNER).lib
