@@ -11,8 +11,12 @@ EXPIRY_VIEWS ?= $(if $(wildcard $(BUILD)/expiry/views/expiry.lef),$(CURDIR)/$(BU
 
 EXPIRY_GDS ?= $(CURDIR)/$(BUILD)/expiry/flow/results/asap7/expiry/base/6_final.gds
 
+# settings of the router's own, which the floorplan hook sources
+BOOK_LAYOUT_SETTINGS ?= $(CURDIR)/tools/layout/book_settings.tcl
+
 BOOK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/book/config.mk \
+	BOOK_LAYOUT_SETTINGS=$(BOOK_LAYOUT_SETTINGS) \
 	EXPIRY_GDS=$(EXPIRY_GDS) \
 	WORK_HOME=$(BOOK_WORK) \
 	SYNTH_NETLIST_FILES=$(BOOK_NETLIST) \
