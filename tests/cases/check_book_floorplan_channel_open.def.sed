@@ -1,0 +1,2 @@
+# expect: no placement blockage covers channel 1 of the south row
+/^BLOCKAGES/{n;/PLACEMENT RECT/d}
