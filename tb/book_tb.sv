@@ -17,6 +17,7 @@ module book_tb;
   localparam int SORTER_ADDRESSES [2][SORTER_SLOTS] = '{'{3, 4, 77, 78, 200, 254}, '{5, 6, 90, 91, 201, 255}};
   localparam int LANE_ROUNDS = 3;
   localparam int LANE_TICKS = 8;
+  localparam int READ_GAPS = 12;
 
   // the clear requests reach the cores some 41 cycles after the first frame leaves
   localparam int CLEAR_OFFSET_FIRST = 34;
@@ -1899,6 +1900,29 @@ module book_tb;
       end
 
       quote_streams();
+      neighbour_quotes();
+    endtask
+
+    // five quotes to the last lane of one partition during a sweep. one ahead of the read position and three behind
+    // it fill the buffer, and the fifth, to an address that differs from the fourth only in bit 2, waits for the
+    // credit of the first. every quote keeps its own record
+    task automatic neighbour_quotes();
+      int addresses [5];
+      addresses = '{200, 20, 24, 8, 12};
+      foreach (addresses[k]) begin
+        void'(load_record(0, LANES - 1, addresses[k], make_record(80000 + 100 * k, 0, 0, 0, 1'b1, 79000, 81000, 4, 0)));
+      end
+      wait_ring_idle();
+      start_ticks(2);
+      wait_transfers(transfers + 1);
+      wait_until(last_transfer + 100);
+      foreach (addresses[k]) begin
+        plan_quote(make_quote(0, LANES - 1, addresses[k], 82000 + 1000 * k, 78000 - 1000 * k));
+      end
+      wait_results();
+      foreach (addresses[k]) begin
+        read_back(word_index(0, LANES - 1, addresses[k]));
+      end
     endtask
 
     // with no sweep running a bank merges a quote in two cycles and its credit is back within twelve, so the four
@@ -1988,6 +2012,66 @@ module book_tb;
       wait_ring_idle();
 
       sweep_tails();
+      reads_in_turn();
+    endtask
+
+    // a second record read reaches the node at stepped gaps behind the first. the node passes it on while it is busy
+    // with the first, and once it has taken it, the STAGE registers end with its word
+    task automatic reads_in_turn();
+      int addresses [2];
+      record_t words [2];
+      for (int k = 0; k < 2; k++) begin
+        addresses[k] = free_address(0, k, 180 + k);
+        words[k] = random_record(62000 + 4000 * k, 300 - 600 * k, 4, 20);
+        void'(load_record(0, k, addresses[k], words[k]));
+      end
+      wait_ring_idle();
+      for (int gap = 0; gap < READ_GAPS; gap++) begin
+        ring_operation reads [2];
+        ring_operation stage_reads [8];
+        record_t staged;
+        record_t expected;
+        reads[0] = raw_frame(1, 0, ADDRESS_RECORD_READ, 16'(addresses[0]));
+        reads[0].parallel = 1;
+        while (reads[0].key.state == 0) begin
+          @(negedge ring_clk);
+        end
+        repeat (gap) @(negedge ring_clk);
+        reads[1] = new_operation(OPERATION_RAW, 1);
+        reads[1].address = ADDRESS_RECORD_READ;
+        reads[1].data = 16'((1 << 8) | addresses[1]);
+        reads[1].parallel = 1;
+        enqueue(reads[1]);
+        wait_operation(reads[1]);
+        wait_operation(reads[0]);
+        if (reads[0].key.returned[31] !== 1'b1) begin
+          fail($sformatf("record read to an idle node was not taken (gap %0d)", gap));
+        end
+
+        // the STAGE reads are passed on until the node is idle again
+        for (int i = 0; i < 8; i++) begin
+          stage_reads[i] = new_operation(OPERATION_RAW, 1);
+          stage_reads[i].read = 1;
+          stage_reads[i].address = ADDRESS_STAGE + i;
+          stage_reads[i].data = 16'h0;
+          stage_reads[i].parallel = 1;
+          stage_reads[i].once = 0;
+          enqueue(stage_reads[i]);
+        end
+        for (int i = 0; i < 8; i++) begin
+          wait_operation(stage_reads[i]);
+          staged[16*i +: 16] = stage_reads[i].answer;
+          stage_shadow[1][i] = stage_reads[i].answer;
+        end
+        expected = words[(reads[1].key.returned[31] === 1'b1) ? 1 : 0] | (record_t'(1) << 56);
+        if (verbose) begin
+          $display("second record read at gap %0d %s", gap, (reads[1].key.returned[31] === 1'b1) ? "taken" : "passed on");
+        end
+        if (staged !== expected) begin
+          fail($sformatf("STAGE registers hold %032h after record reads %0d ring cycles apart, expected %032h",
+                         staged, gap + 1, expected));
+        end
+      end
     endtask
 
     // four merges in the last reads of a sweep, after the next tick has been taken, delay those reads past the next
@@ -2085,6 +2169,22 @@ module book_tb;
       wait_ring_idle();
       configure();
       send_ticks(2);
+      wait_results();
+
+      // records at the first address of lane 0 keep their words through a core reset
+      for (int x = 0; x < EXPIRIES; x++) begin
+        void'(load_record(x, 0, 0, random_record(75000 + 500 * x, 800, 10, 60)));
+      end
+      wait_ring_idle();
+      wait_core(40);
+      core_reset_pulse(24);
+      write_settings(1000000, 4, 1);
+      wait_ring_idle();
+      configure();
+      for (int x = 0; x < EXPIRIES; x++) begin
+        read_back(word_index(x, 0, 0));
+      end
+      send_ticks(1);
       wait_results();
     endtask
 
