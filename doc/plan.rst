@@ -1014,15 +1014,18 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
      - quotes ahead of and behind the read position, replacement of a
        buffered quote, quotes to unloaded records, a quote before a
        ``CLEAR``, ``result_ready`` low for 5,000 cycles with four ticks
-       pending, a full quote buffer holding up the port, and quote streams
-       with no sweep running
+       pending, a full quote buffer holding up the port, quote streams
+       with no sweep running, and five quotes to one lane during a sweep
+       whose addresses differ in one bit
    * - ``ring_writes``
      - 1 to 6 record writes inside one sweep, 60 quote writes during a tick
-       with the next tick right behind it, record reads, and merges in the
-       last reads of a sweep
+       with the next tick right behind it, record reads, merges in the
+       last reads of a sweep, and a second record read 1 to 12 ring cycles
+       behind the first, checked through the ``STAGE`` registers
    * - ``core_reset``
-     - a core reset with ticks, quotes and ring writes in flight, and
-       ``CONFIG`` frames cut by core resets at offsets of 0 to 21 cycles
+     - a core reset with ticks, quotes and ring writes in flight,
+       ``CONFIG`` frames cut by core resets at offsets of 0 to 21 cycles, and
+       the first record of lane 0 read back after a core reset
    * - ``ring_reset``
      - a ring reset with a record write in flight and after an acknowledged
        write
@@ -1054,6 +1057,27 @@ interval of 256 cycles (``bench_tick_interval_cycles``) and a latency of 280
 cycles (``bench_tick_latency_cycles``), and the runs together reach 100 % of
 the RTL's lines and branches. Design Review maps each finding to the runs
 that cover it.
+
+Sign-off's mutants pass at both levels. Four mutants survive, and by the
+cycle-by-cycle reasoning below none of them can be seen at the book's
+ports, so no run can catch them:
+
+* the core-write hold after a tick's transfer ending one cycle early
+  (``block_count >= 3``). The tick reads spot and spacing in ``T+1`` and
+  the surface rows in ``T+1`` to ``T+4``, and a write in ``T+6`` shows
+  from ``T+7``, so only the acknowledge of that write comes one cycle
+  sooner.
+* the partition's list register loading on every cycle. The list differs
+  only after the first cycle of ``best_valid``, and the top's capture
+  register always takes it in that first cycle. The partition's port rule
+  that a list holds while ``best_valid`` is high is broken by it, and a
+  bench can only see that inside the design.
+* the sorter's list move ignoring ``best_valid``. It differs only when a new
+  list is ready while the previous one still waits, and ticks are at least
+  256 cycles apart, so the previous list has always been taken.
+* lane 1's bank enabled when idle. The extra cycles are reads, and every
+  user of the read data samples it only after a read that was enabled
+  anyway. Only the power differs.
 
 Status
 ------
