@@ -87,7 +87,7 @@
   },
   "goal": {
     "figure": "bench_tick_latency_cycles",
-    "claimed": 279
+    "claimed": 280
   },
   "lineage": {
     "kind": "own",

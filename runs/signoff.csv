@@ -1,0 +1,16 @@
+name,figure,value
+expiry,bench_tick_interval_cycles,256
+expiry,bench_tick_latency_cycles,280
+expiry,cell_area_um2,4070.25
+expiry,core_area_um2,14394.5
+expiry,die_area_um2,14535
+expiry,excepted_endpoints,1116
+expiry,exceptions,6
+expiry,hold_slack_ns,0.007012
+expiry,max_delays_ns,0.94
+expiry,period_ns,0.94
+expiry,power_mw,26.2514
+expiry,setup_slack_ns,0.009776
+expiry,synth_cells,22723
+expiry,timed_endpoints,21098
+expiry,wire_length_um,212521
