@@ -616,7 +616,9 @@ module book (
   end
 
   // scan chains are stitched after placement
-  assign chain[0] = scan_in;
+  // the top's own chain segments will end on these gates, which hold the first partition's
+  // scan inputs at 0 outside shift, as here, so the stitched netlist matches the RTL
+  assign chain[0] = scan_in & {9{scan_en}};
   assign scan_out = 9'd0;
 
 endmodule
