@@ -20,6 +20,31 @@ early: expiry-views synth-book
 	signoff run signoff/expiry.toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
 	signoff run signoff/book.toml --early $(BUILD)/book/synth/book.v -j $(THREADS) --out $(BUILD)/signoff/book.early
 
+# every level rebuilt from the committed files, its hand-off views, the whole sign-off of
+# each and the project's own checks of the layout; every step runs, and the target fails
+# if any of them did
+SIGNOFF_STEPS = signoff-expiry-run signoff-book-run reports scan-shift-expiry scan-shift-book reset-x \
+	book-check-floorplan book-spine-overflow
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-build signoff-expiry-run signoff-book-run
+signoff-build:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory handoff-expiry
+	$(MAKE) --no-print-directory handoff-book
+
+signoff-expiry-run:
+	signoff run signoff/expiry.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/expiry
+
+signoff-book-run:
+	signoff run signoff/book.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/book
+
+signoff: signoff-build
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 # what every landing must pass
 .PHONY: ci
 # the early checks read the partition's views from its placed database, since routing it
