@@ -86,10 +86,13 @@ First review
        give only about 660 usable tracks in a 24 um spine.
      - serious
      - The spine is sized from the wires at its busiest cut and the usable
-       tracks of M4 and M6 (Specification, section "Spine"), which gives
-       32.94 um.
-     - the top's global route (``make book-grt``). Five spine gcells are one
-       M4 track over, so the aim of no overflow in the spine is not yet met.
+       tracks of M4 and M6, with a fifth of the tracks kept for the logic
+       that stands in the spine (Specification, section "Spine"), which
+       gives 41.04 um.
+     - the spine count on the flow's global route of the routed top
+       (``make book-spine-overflow``). Three spine gcells are one track
+       over, so the aim of no overflow in the spine is not yet met
+       ("Top: interpolator in three stages").
    * - R9
      - The latency table left out the candidate-order stage and the list
        output register. Ring record writes stall sweeps as quotes do, which
@@ -130,7 +133,9 @@ First review
      - ``core_clk`` enters at the middle channel with an unbuffered M5 trunk
        to the spine, and the channels are covered by placement blockages.
      - the partition's floorplan check (``make expiry-check-floorplan``),
-       and the pin and blockage rules of the top's floorplan
+       and the top's (``make book-check-floorplan``), which checks pin
+       sides, the channels' blockages and widths, and ``core_clk`` within
+       1 um of the middle channel's centre
 
 Second review
 -------------

@@ -255,8 +255,10 @@ netlist. Until the chains are stitched, the RTL holds ``scan_out`` low.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout, for the partition
-(``expiry``) and the top (``book``).
+``make handoff`` builds the views of the partition (``expiry``) and the top
+(``book``) into ``build/handoff/``, and ``make signoff`` rebuilds both
+levels from a clean checkout, writes the views and runs the whole sign-off
+and the project's layout checks.
 
 .. list-table::
    :header-rows: 1
@@ -269,14 +271,14 @@ The Makefile builds the views from a clean checkout, for the partition
    * - LEF
      - abstracts of both levels, with pins and obstructions
    * - Liberty
-     - timing models of both levels at the slow and fast corners
+     - timing models of both levels at the slow, fast and typical corners,
+       each written alone from the routed database and its parasitics
    * - netlist
      - routed Verilog netlists of both levels, with scan stitched
    * - SPEF
-     - parasitics of both levels at each corner
+     - the flow's extracted parasitics of both levels
    * - SDC
-     - the top's constraints for ``func`` and ``shift``, and the partition's
-       port budgets
+     - the constraints of each level as the flow left them
    * - reports
      - the pin plan, flat timing across both levels at both corners, and
        insertion delay and skew at each ``core_clk`` flop and SRAM clock pin

@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, before the clock
-tree, so hold is not yet measured. Area is the placed standard-cell and macro
-area over the core.
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty, from the flow's
+report at the stage reached, and hold is at the fast corner once the clock
+tree is built. Area is the placed standard-cell and macro area over the
+core, or the outline. The sign-off history of each level is in
+``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,21 @@ area over the core.
      - not counted
      - 10 (top), 0 (partition)
      - 642.654 x 257.040 um
+   * - Top: interpolator in three stages
+     - top, six runs
+     - GDS
+     - -40.5 to 0
+     - -414.4 to 0
+     - met in the flow
+     - 679 to 5 spine gcells
+     - 10 to 0
+     - 662.904 x 265.140 um
+   * - Top: first full sign-off
+     - top, four runs
+     - GDS and full sign-off
+     - 0 (sign-off +28.4)
+     - 0
+     - +8.0 ps (sign-off)
+     - 3 spine gcells, one track each
+     - 0
+     - 70.3%
