@@ -121,7 +121,7 @@ core, or the outline. The sign-off history of each level is in
      - 662.904 x 265.140 um
    * - Top: first full sign-off
      - top, four runs
-     - GDS and full sign-off
+     - GDS and full sign-off (SIGNOFF PASS)
      - 0 (sign-off +28.4)
      - 0
      - +8.0 ps (sign-off)

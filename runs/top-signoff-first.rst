@@ -112,6 +112,18 @@ each chain in each strip fed by the repeaters along the spine: 355 leaves
 and 54 trunks, and sign-off's slew check passes in both modes at every
 corner.
 
+Spine
+-----
+
+The spine count stays at 3 to 12 gcells, one or two tracks over, in short
+vertical runs above the south row's list pins. One more run tried to thin
+the cells there: a blockage with a density limit of 30% over the first
+12 um above the south row stopped detailed placement, since it covered the
+rows' tap cells (DPL-0033), and a soft blockage over the first 6 um, which
+global placement keeps free, moved the congestion to the north row's edge
+by the third channel (5 gcells, up to 2 tracks) with router DRC 0 and
+setup met. It was not kept.
+
 Hold buffers
 ------------
 
@@ -130,3 +142,32 @@ corner (skew 40.1 ps), and between 248.7 and 275.8 ps at the fast one. SLVT
 cells are 11.7% of the top's 44,916 standard cells and 6.8% of the
 partition's. The gate-level shift finds all 47,381 scan flops in the nine
 chains, and no control output of either level is unknown after reset.
+
+Sign-off
+--------
+
+The whole sign-off of the run 10 top (``signoff run signoff/book.toml``,
+with ``--record``) passes every check that applies, after the partition's
+own run had passed on the same GDS:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS 0.028448 ns, slid_fraction[62] -> pair_values; hold 0.007953 ns
+   PASS  electrical   slew/func/SS 0 pins over; worst u_expiry1/scan_en 0.09856 ns
+   PASS  equiv        7901 of 7901 registers' next states proved equal to the synthesised netlist
+   PASS  mutants      29 of 30 caught; control 20 of 20
+   PASS  drc          ran 258 rules
+   PASS  ir           drop/VDD 0.80057 % (at most 2); drop/VSS 0.80157 %
+   PASS  power        213.1 mW on the run test=workload, mode func, corner TT
+   PASS  levels       expiry: build/signoff/expiry/report.json says PASS
+   SIGNOFF PASS book: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (setup +28.4 ps, hold +8.0 ps, 175,762 um2 of die, 213.1 mW)
+are the top's rows of ``runs/signoff.csv``. A rebuild of every level from a
+clean checkout (``make signoff`` at commit 1154da2) gave the same flat
+timing, insertion, skew, SLVT shares and spine count as run 10, and the
+partition's SIGNOFF PASS; its own run of the top's sign-off was stopped
+before it ended and is not counted here.
+
+Open: the spine count (3 gcells, one track each).
+
