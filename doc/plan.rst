@@ -1088,7 +1088,7 @@ Status
 The RTL is frozen. An RTL change from here on needs a reason from a report, a
 review or a failing test, named in its commit. The partition outline is
 130.032 um by 111.780 um (14,535 um2), and the top outline 662.904 um by
-265.140 um (175,763 um2).
+265.140 um (175,762 um2).
 
 .. list-table::
    :header-rows: 1
@@ -1103,7 +1103,8 @@ review or a failing test, named in its commit. The partition outline is
        ("Routing: first layout and sign-off")
    * - top
      - GDS
-     - setup +28.4 ps at SS, hold +8.0 ps at FF ("Top: first full sign-off")
+     - SIGNOFF PASS: setup +28.4 ps at SS, hold +8.0 ps at FF
+       ("Top: first full sign-off")
 
 The following are open:
 
