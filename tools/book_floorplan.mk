@@ -7,7 +7,7 @@ BOOK_CHECK_LEFS = $(EXPIRY_LEFS) $(BOOK_PARTITION_LEF)
 BOOK_CHECK_CASES = $(BUILD)/book-floorplan-check/cases
 BOOK_CHECK_RUN = CHECK_LEFS="$(BOOK_CHECK_LEFS)" openroad -exit -no_splash -threads 1
 
-.PHONY: book-check-floorplan book-check-floorplan-cases book-spine-overflow
+.PHONY: book-check-floorplan book-check-floorplan-cases book-spine-overflow book-congestion-map
 book-check-floorplan:
 	@test -f $(BOOK_PLACED_DEF) || { echo "missing placed top $(BOOK_PLACED_DEF)"; exit 1; }
 	@test -f $(BOOK_PARTITION_LEF) || { echo "missing partition abstract $(BOOK_PARTITION_LEF)"; exit 1; }
@@ -60,3 +60,13 @@ book-check-floorplan-cases:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
+# map of the global route's demand, drawn from the router's guides, for the documents
+BOOK_CONGESTION_MAP ?= $(CURDIR)/doc/images/book_congestion.png
+book-congestion-map:
+	@test -f $(BOOK_RESULTS)/route.guide || { echo "missing route guides $(BOOK_RESULTS)/route.guide"; exit 1; }
+	@test -f $(BOOK_PLACED_DEF) || { echo "missing placed top $(BOOK_PLACED_DEF)"; exit 1; }
+	@test $(BOOK_RESULTS)/route.guide -nt $(BOOK_PLACED_DEF) || { echo "route guides older than the placed top"; exit 1; }
+	mkdir -p $(dir $(BOOK_CONGESTION_MAP))
+	python3 scripts/congestion_map.py $(BOOK_RESULTS)/route.guide $(BOOK_PLACED_DEF) \
+		$(firstword $(EXPIRY_LEFS)) $(BOOK_PARTITION_LEF) $(BOOK_CONGESTION_MAP)

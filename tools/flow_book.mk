@@ -13,10 +13,13 @@ EXPIRY_GDS ?= $(CURDIR)/$(BUILD)/expiry/flow/results/asap7/expiry/base/6_final.g
 
 # settings of the router's own, which the floorplan hook sources
 BOOK_LAYOUT_SETTINGS ?= $(CURDIR)/tools/layout/book_settings.tcl
+# options of the router's repair, which the clock tree and global route hooks source
+BOOK_REPAIR_SETTINGS ?= $(CURDIR)/tools/layout/hold_repair.tcl
 
 BOOK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/book/config.mk \
 	BOOK_LAYOUT_SETTINGS=$(BOOK_LAYOUT_SETTINGS) \
+	BOOK_REPAIR_SETTINGS=$(BOOK_REPAIR_SETTINGS) \
 	EXPIRY_GDS=$(EXPIRY_GDS) \
 	WORK_HOME=$(BOOK_WORK) \
 	SYNTH_NETLIST_FILES=$(BOOK_NETLIST) \
