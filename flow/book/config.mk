@@ -48,7 +48,8 @@ export HOLD_SLACK_MARGIN = 10
 endif
 
 # clock tree
-export PRE_CTS_TCL = $(BOOK_SCRIPTS)/clock_tree_prepare.tcl
+export PRE_CTS_TCL = $(BOOK_SCRIPTS)/book_pre_cts.tcl
+export BOOK_REPAIR_SETTINGS
 export CLOCK_TREE_NO_BANKS = 1
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_sink_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -56,6 +57,7 @@ export POST_CTS_TCL = $(BOOK_SCRIPTS)/clock_tree_finish.tcl
 export TREE_SDC_FILE := $(SDC_FILE)
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(BOOK_SCRIPTS)/book_pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

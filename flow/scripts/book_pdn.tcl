@@ -3,10 +3,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps in the top's own regions
+source [file join [file dirname [info script]] book_grid.tcl]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width $::book_m5_width -spacing $::book_m5_spacing -pitch $::book_m5_pitch \
+  -offset $::book_m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 
 # mesh over the whole die, with M7 between the M6 straps or partition pins and M8

@@ -57,18 +57,18 @@ proc book_track { layer_name coordinate } {
   return [expr { double($origin + $steps * $step) / $dbu }]
 }
 
-# the VSS straps of the top's M5 grid (book_pdn.tcl: 0.12 um wide, VSS first at 1.5 um from
-# the core's left edge, a pair every 2.16 um) reach down to 0.25 um from the south edge, under
-# the rails of the first row, so a south pin below one breaks the M5 end-of-line spacing. pins
-# keep 0.1 um clear of them on either side
+# the VSS straps of the top's M5 grid (book_grid.tcl) reach down to 0.25 um from the south
+# edge, under the rails of the first row, so a south pin below one breaks the M5 end-of-line
+# spacing. pins keep 0.1 um clear of them on either side
+source [file join [file dirname [info script]] book_grid.tcl]
 proc book_under_strap { x } {
   set core_left [expr { double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
-  set phase [expr { fmod($x - $core_left - 1.5, 2.16) }]
+  set phase [expr { fmod($x - $core_left - $::book_m5_offset, $::book_m5_pitch) }]
   if { $phase < 0 } {
-    set phase [expr { $phase + 2.16 }]
+    set phase [expr { $phase + $::book_m5_pitch }]
   }
-  set reach [expr { 0.06 + 0.012 + 0.1 }]
-  return [expr { $phase < $reach || $phase > 2.16 - $reach }]
+  set reach [expr { $::book_m5_width / 2 + 0.012 + 0.1 }]
+  return [expr { $phase < $reach || $phase > $::book_m5_pitch - $reach }]
 }
 
 # pins in order along one edge, from start in steps of pitch; on the south edge a pin that
@@ -121,7 +121,7 @@ lassign [book_place_edge $south_pins south M5 $south_start $south_pitch] south_f
 
 # the moves past the straps lengthen the row, so it is placed again, centred, by whole strap
 # periods, which keeps every pin clear
-set south_shift [expr { 2.16 * round((($west_right + $die_left) / 2 - ($south_first + $south_last) / 2) / 2.16) }]
+set south_shift [expr { $::book_m5_pitch * round((($west_right + $die_left) / 2 - ($south_first + $south_last) / 2) / $::book_m5_pitch) }]
 if { $south_shift != 0 } {
   lassign [book_place_edge $south_pins south M5 [expr { $south_start + $south_shift }] $south_pitch] south_first south_last
 }
