@@ -2799,14 +2799,17 @@ module book_tb;
   end
 
   // from power-up the outputs are unknown until the first reset has acted, which takes up to
-  // 8 core or 4 ring cycles after the reset input is sampled high
+  // 8 core or 4 ring cycles after the reset input is sampled high. a random start state can
+  // also start the bench's own reset inputs high, so each is first awaited low
   initial begin
+    wait (core_rst_n === 1'b0);
     wait (core_rst_n === 1'b1);
     repeat (9) @(posedge core_clk);
     core_settled = 1;
   end
 
   initial begin
+    wait (ring_rst_n === 1'b0);
     wait (ring_rst_n === 1'b1);
     repeat (5) @(posedge ring_clk);
     ring_settled = 1;
