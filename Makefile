@@ -21,10 +21,10 @@ early: expiry-views synth-book
 	signoff run signoff/book.toml --early $(BUILD)/book/synth/book.v -j $(THREADS) --out $(BUILD)/signoff/book.early
 
 # every level rebuilt from the committed files, its hand-off views, the whole sign-off of
-# each and the project's own checks of the layout; every step runs, and the target fails
-# if any of them did
+# each, the project's own checks of the layout and the pictures in doc/images; every step
+# runs, and the target fails if any of them did
 SIGNOFF_STEPS = signoff-expiry-run signoff-book-run reports scan-shift-expiry scan-shift-book reset-x \
-	book-check-floorplan book-spine-overflow
+	book-check-floorplan book-spine-overflow book-image book-congestion-map
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff signoff-build signoff-expiry-run signoff-book-run
 signoff-build:

@@ -90,9 +90,9 @@ First review
        that stands in the spine (Specification, section "Spine"), which
        gives 41.04 um.
      - the spine count on the flow's global route of the routed top
-       (``make book-spine-overflow``). Three spine gcells are one track
-       over, so the aim of no overflow in the spine is not yet met
-       ("Top: interpolator in three stages").
+       (``make book-spine-overflow``). Four spine gcells are one track
+       over in run 11, so the aim of no overflow in the spine is not met
+       ("Top: hold padding and the spine's last gcells").
    * - R9
      - The latency table left out the candidate-order stage and the list
        output register. Ring record writes stall sweeps as quotes do, which

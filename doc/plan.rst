@@ -775,12 +775,14 @@ three-lane partitions"):
 Every cut has spare tracks. The counts above are from the 32.94 um spine
 before its widening. On the routed top with the 41.04 um spine, the flow's
 global route leaves 3 to 12 spine gcells one track over their derated
-capacity, from run to run ("Top: first full sign-off"), in short vertical
-runs just above the south row's list pins, where the capture registers, the
-merge logic and their hold and repair buffers stand at about 40% of the row
-area. No other gcell overflows, detailed routing is clean, and no top wire
-runs below M7 over a partition. The target of no overflow in the spine is
-not yet met.
+capacity from run to run (4 in run 11), within 9 um of the south row and
+over a south partition's list or ring pins, where those nets turn to reach
+their capture registers. No gcell edge is short of physical tracks, no other
+gcell overflows, detailed routing is clean, and no top wire runs below M7
+over a partition. Neither a taller spine (43.74 and 46.98 um), other strap
+pitches nor ``node_vector`` trunks moved off the spine's edges took the
+count to zero ("Top: hold padding and the spine's last gcells"). The target
+of no overflow in the spine is not met.
 
 Pin plan
 --------
@@ -950,7 +952,8 @@ the partition's straps pass over them on M5 and M6.
      - rails along the rows of the top's regions
    * - M5
      - vertical straps, joined to the SRAM supply stripes on M4
-     - vertical straps in the top's regions
+     - vertical straps in the top's regions, a pair every 5.4 um as in the
+       partition
    * - M6
      - horizontal straps, which are the supply pins
      - horizontal straps in the top's regions
@@ -963,6 +966,10 @@ the partition's straps pass over them on M5 and M6.
    * - M9
      - not used
      - vertical straps under the bumps
+
+Each M5 pair of the top drops a stack of vias to every M2 rail, and the
+stacks take about a third of the M4 tracks in the gcell column beneath it,
+so the top keeps the partition's 5.4 um pitch rather than a closer one.
 
 VDD and VSS bumps are taken to lie 50 um apart for each rail, and each bump
 is modelled as feed points on the M9 strap beneath it across the width of its

@@ -128,3 +128,12 @@ core, or the outline. The sign-off history of each level is in
      - 3 spine gcells, one track each
      - 0
      - 70.3%
+   * - Top: hold padding and the spine's last gcells
+     - top, run 11 and thirteen trials
+     - GDS and full sign-off (run 11)
+     - 0 (flow +39.9, sign-off +46.7)
+     - 0
+     - +6.1 ps (sign-off); 167 hold buffers
+     - 4 spine gcells, one track each (3 to 89 in the trials)
+     - 0
+     - 70.2%

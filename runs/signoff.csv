@@ -1,19 +1,19 @@
 name,figure,value
 book,bench_tick_interval_cycles,256
 book,bench_tick_latency_cycles,280
-book,cell_area_um2,6755.16
+book,cell_area_um2,6529.46
 book,core_area_um2,175262
 book,die_area_um2,175762
 book,excepted_endpoints,288
 book,exceptions,8
-book,hold_slack_ns,0.007953
+book,hold_slack_ns,0.006136
 book,max_delays_ns,0.94
 book,period_ns,0.94
-book,power_mw,213.09
-book,setup_slack_ns,0.028448
+book,power_mw,213.122
+book,setup_slack_ns,0.046708
 book,synth_cells,33627
 book,timed_endpoints,37693
-book,wire_length_um,734248
+book,wire_length_um,734931
 expiry,bench_tick_interval_cycles,256
 expiry,bench_tick_latency_cycles,280
 expiry,cell_area_um2,4070.25
