@@ -40,10 +40,10 @@ margin.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| tick interval | 256 cycles | 256 | `make function` (workload run) | 0f99c0f |
-| tick latency, no writes | at most 281 cycles | 280 | `make function` (workload run) | 0f99c0f |
-| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator | `make function`, `make sim` | 0f99c0f |
-| coverage | 90% lines and branches | pass at both levels | `make function` | 0f99c0f |
+| tick interval | 256 cycles | 256 | `make function` (workload run), in CI | aaa2f47 |
+| tick latency, no writes | at most 281 cycles | 280 | `make function` (workload run), in CI | aaa2f47 |
+| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator; 24 of 24 gate-level runs in sign-off | `make function`, `make sim` (in CI), sign-off gatesim (run 11) | aaa2f47 |
+| coverage | 90% lines and branches | pass at both levels | `make function`, in CI | aaa2f47 |
 | mutants, top | 85% and 70% caught | 29 of 30 and 20 of 20 caught; the survivor is shown equivalent (Specification, Verification) | `signoff run signoff/book.toml` (run 11) | 37a3c65 |
 | mutants, partition | 85% and 70% caught | pass; three survivors, shown equivalent or power-only (Specification, Verification) | sign-off mutants | 1154aa1 |
 | size | about 224,500 cells | 215,419 as synthesized (8 x 22,723 and 33,635), three lanes | `make synth` | 0f99c0f |
