@@ -29,3 +29,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 130.032 x 111.780 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14535
