@@ -21,6 +21,11 @@ if { $corner ni {slow fast} } {
   puts "flat: unknown corner $corner"
   exit 1
 }
+set mode [setting FLAT_MODE]
+if { $mode ni {func shift} } {
+  puts "flat: unknown mode $mode"
+  exit 1
+}
 set reports [setting REPORTS_DIR]
 file mkdir $reports
 
@@ -89,13 +94,14 @@ set stream [open [readable [setting FLAT_SDC]]]
 set text [read $stream]
 close $stream
 regsub -all -line {^(\s*source\s+)\S*sdc\.tcl\s*$} $text "\\1{$procedures}" text
-set sdc [file join $reports flat_$corner.sdc]
+set sdc [file join $reports flat_${mode}_$corner.sdc]
 set stream [open $sdc w]
 puts -nonewline $stream $text
 close $stream
 
 # both levels have their clock trees, so port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
