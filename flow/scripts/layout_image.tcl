@@ -3,9 +3,9 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/$::env(BOOK_IMAGE_DEF)
+read_def $::env(RESULTS_DIR)/$::env(LAYOUT_IMAGE_DEF)
 
-# partitions, top cells and signal wiring, without supplies or physical cells
+# cells, macros and signal wiring, without supplies or physical cells
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
@@ -23,7 +23,8 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-save_image -area $area -width 1000 $::env(BOOK_IMAGE)
-if { ![file exists $::env(BOOK_IMAGE)] } {
-  utl::error FLW 951 "no image written to $::env(BOOK_IMAGE)"
+set width [expr { [info exists ::env(LAYOUT_IMAGE_WIDTH)] ? $::env(LAYOUT_IMAGE_WIDTH) : 1000 }]
+save_image -area $area -width $width $::env(LAYOUT_IMAGE)
+if { ![file exists $::env(LAYOUT_IMAGE)] } {
+  utl::error FLW 951 "no image written to $::env(LAYOUT_IMAGE)"
 }
