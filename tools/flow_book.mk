@@ -71,8 +71,8 @@ BOOK_IMAGE ?= $(CURDIR)/doc/images/book_routed.png
 BOOK_IMAGE_DEF ?= 6_final.def
 book-image:
 	mkdir -p $(dir $(BOOK_IMAGE))
-	BOOK_IMAGE=$(BOOK_IMAGE) BOOK_IMAGE_DEF=$(BOOK_IMAGE_DEF) QT_QPA_PLATFORM=offscreen $(BOOK_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_image.tcl RUN_LOG_NAME_STEM=book_image
+	LAYOUT_IMAGE=$(BOOK_IMAGE) LAYOUT_IMAGE_DEF=$(BOOK_IMAGE_DEF) QT_QPA_PLATFORM=offscreen $(BOOK_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=book_image
 
 # the partition's abstract and slow timing view from its placed database, while its own flow writes none
 EXPIRY_PLACED ?= $(CURDIR)/$(BUILD)/expiry/flow/results/asap7/expiry/base
