@@ -153,9 +153,26 @@ router 5.5% more M3, 5.6% more M4 and 17.8% more M5 than run 10 at the
 same die. The trials' own settings were not kept. Run 11 repeats T2
 exactly: 4 gcells, at the same places.
 
-What is left untried: a second ``quote_data`` register for the north row
-or the eastern partitions, and registers on the ``node_vector`` halves in
-the middle of the spine, which are RTL changes after the freeze.
+T14 tried the first of the two RTL changes that were left: the quote
+router's bus register doubled, one copy for the south row (the even
+partitions) and one for the north row, with no added latency. Placement
+put the south copy at y = 114.8 to 124.5 um and the north copy at 123.4 to
+149.6 um, both at x = 103 to 113 um. The count rose from 4 to 11 gcells,
+all one track over and all within 8 um of the south row, at x = 153, 293,
+309 and 444 um over the south partitions' list pins, and the flow's worst
+slack fell from +39.9 to +31.9 ps. The change was not kept, since the
+quote trunk carries only a tenth of the south band's demand. Registers on
+the ``node_vector`` halves in the middle of the spine remain untried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - spine gcells over
+   * - T14
+     - a second bus register in the quote router, one for each row
+     - 11
 
 Run 11
 ------
