@@ -102,7 +102,26 @@ close $stream
 # both levels have their clock trees, so port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc $sdc
+
+# delays are found once before the constraints are read, so that messages about parasitics are
+# not taken for messages of the constraints
+sta::find_delays
+
+# a constraint whose object matches nothing is only a warning to the reader and would leave
+# its paths unconstrained, so every warning or error of the reader stops the run
+if { [catch { sta::with_output_to_variable sdc_output { read_sdc $sdc } } error] } {
+  puts "flat $mode $corner: reading the constraints failed: $error"
+  exit 1
+}
+puts -nonewline $sdc_output
+set sdc_messages [regexp -all -inline -line -nocase {^.*\m(?:warning|error)\M.*$} $sdc_output]
+if { [llength $sdc_messages] } {
+  foreach message $sdc_messages {
+    puts "flat $mode $corner: constraints: [string trim $message]"
+  }
+  puts "flat $mode $corner: [llength $sdc_messages] warnings or errors while reading the constraints"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 
 # the partition's constraints double the derate of the memory, which has a typical view only;
@@ -111,6 +130,64 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # annotation
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-set unannotated [expr { [regexp {Found (\d+) unannotated drivers} $annotation -> count] ? $count : "unknown" }]
-set partial [expr { [regexp {Found (\d+) partially unannotated drivers} $annotation -> count] ? $count : "unknown" }]
+# a driver whose net has no load gets no wire from the router and so no parasitics; those are
+# counted apart, and every other driver must be fully annotated
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set found [dict create]
+set listed [dict create unannotated {} partial {}]
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found (\d+) unannotated drivers\.$} $line -> count] } {
+    set section unannotated
+    dict set found unannotated $count
+  } elseif { [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count] } {
+    set section partial
+    dict set found partial $count
+  } elseif { [string trim $line] eq "" } {
+    continue
+  } elseif { $section ne "" && [regexp {^\s+(\S+)$} $line -> name] } {
+    dict lappend listed $section $name
+  } else {
+    puts "flat $mode $corner: unexpected line in the annotation report: $line"
+    exit 1
+  }
+}
+foreach section {unannotated partial} {
+  if { ![dict exists $found $section] || [dict get $found $section] != [llength [dict get $listed $section]] } {
+    puts "flat $mode $corner: the annotation report does not list its $section drivers"
+    exit 1
+  }
+}
+
+set unannotated_drivers [list]
+set unloaded 0
+foreach name [dict get $listed unannotated] {
+  set driver [get_pins -quiet $name]
+  if { $driver eq "" } {
+    set driver [get_ports -quiet $name]
+  }
+  if { $driver eq "" } {
+    puts "flat $mode $corner: the annotation report names $name, which is not in the design"
+    exit 1
+  }
+  set loads 0
+  set net [get_nets -quiet -of_objects $driver]
+  if { $net ne "" } {
+    set iterator [$net connected_pin_iterator]
+    while { [$iterator has_next] } {
+      set other [$iterator next]
+      if { [$other is_load] && ([$other is_leaf] || [$other is_top_level_port]) } {
+        incr loads
+      }
+    }
+    $iterator finish
+  }
+  if { $loads } {
+    lappend unannotated_drivers $name
+  } else {
+    incr unloaded
+  }
+}
+set unannotated [llength $unannotated_drivers]
+set partial_drivers [dict get $listed partial]
+set partial [llength $partial_drivers]
