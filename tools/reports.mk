@@ -42,7 +42,6 @@ $(REPORTS_INPUTS)/book_place.v: $(REPORTS_INPUTS)/book_place.odb scripts/placed_
 FLAT_INPUTS = $(REPORTS_INPUTS)/expiry.v $(REPORTS_INPUTS)/expiry.spef $(REPORTS_BOOK_NETLIST) $(REPORTS_BOOK_SPEF)
 
 FLAT_ENV = REPORTS_DIR=$(REPORTS_DIR) \
-	FLAT_MODE=func \
 	FLAT_TOP=book \
 	FLAT_TOP_NETLIST=$(REPORTS_BOOK_NETLIST) \
 	FLAT_TOP_SPEF=$(REPORTS_BOOK_SPEF) \
@@ -60,19 +59,52 @@ define report_run
 	grep '^$(3) ' $(REPORTS_DIR)/$(1).log || tail -n 20 $(REPORTS_DIR)/$(1).log
 endef
 
-.PHONY: flat-timing clock-insertion cell-share reports
+.PHONY: flat-timing flat-timing-cases clock-insertion cell-share reports
 
-# setup at the slow corner and hold at the fast one, across both levels
+# flat timing across both levels
+# one session per mode and corner, each writing its setup and its hold report
+flat_corner_libs = $(call reports_libs,$(if $(filter slow,$(1)),WC,BC))
+flat_settings = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_corner_libs,$(2))"
+
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(REPORTS_DIR); status=0; \
-	$(call report_run,flat_slow,scripts/flat_timing.tcl,flat,$(FLAT_ENV) FLAT_CORNER=slow FLAT_LIBS="$(call reports_libs,WC)"); \
-	$(call report_run,flat_fast,scripts/flat_timing.tcl,flat,$(FLAT_ENV) FLAT_CORNER=fast FLAT_LIBS="$(call reports_libs,BC)"); \
+	$(call report_run,flat_func_slow,scripts/flat_timing.tcl,flat,$(call flat_settings,func,slow)); \
+	$(call report_run,flat_func_fast,scripts/flat_timing.tcl,flat,$(call flat_settings,func,fast)); \
+	$(call report_run,flat_shift_slow,scripts/flat_timing.tcl,flat,$(call flat_settings,shift,slow)); \
+	$(call report_run,flat_shift_fast,scripts/flat_timing.tcl,flat,$(call flat_settings,shift,fast)); \
 	exit $$status
 
-# core_clk arrival at every flop and memory clock pin of both levels; the limits hold at the slow corner
+# each case edits a copy of the constraints, names on its first two lines the reason for refusal
+# and the mode and corner of its session, and must be refused for that reason
+FLAT_CASES_DIR = $(REPORTS_DIR)/cases
+
+flat-timing-cases: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_CASES_DIR); passed=0; failed=0; \
+	for case in tests/cases/flat_timing_*.sdc.sed; do \
+	  name=$$(basename $$case .sdc.sed); \
+	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  set -- $$(sed -n '2s/^# session: //p' $$case); mode=$$1; corner=$$2; \
+	  sdc=$(FLAT_CASES_DIR)/$$name.sdc; log=$(FLAT_CASES_DIR)/$$name.log; \
+	  sed -f $$case constraints/book.sdc > $$sdc; \
+	  cmp -s $$sdc constraints/book.sdc && expect="the case changed nothing"; \
+	  case "$$mode $$corner" in func\ slow|func\ fast|shift\ slow|shift\ fast) ;; *) expect="no session line";; esac; \
+	  case $$corner in slow) libs="$(call flat_corner_libs,slow)";; *) libs="$(call flat_corner_libs,fast)";; esac; \
+	  if $(FLAT_ENV) REPORTS_DIR=$(FLAT_CASES_DIR)/$$name FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_LIBS="$$libs" laypnr -exit -no_init -threads $(REPORTS_THREADS) scripts/flat_timing.tcl > $$log 2>&1; then \
+	    echo "$$name: accepted, should fail"; failed=$$((failed + 1)); \
+	  elif [ -n "$$expect" ] && grep '^flat ' $$log | grep -qF "$$expect"; then \
+	    echo "$$name: refused ($$expect)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: refused, but not for '$$expect'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
+# core_clk arrival at every flop and memory clock pin of both levels, in func mode; the limits hold
+# at the slow corner
 INSERTION_LIMIT_PS ?= 595
 SKEW_LIMIT_PS ?= 100
-INSERTION_ENV = $(FLAT_ENV) INSERTION_CLOCK=core_clk INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
+INSERTION_ENV = $(FLAT_ENV) FLAT_MODE=func INSERTION_CLOCK=core_clk INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS)
 
 clock-insertion: $(FLAT_INPUTS)
 	@mkdir -p $(REPORTS_DIR); status=0; \
