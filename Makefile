@@ -21,16 +21,14 @@ early: expiry-views synth-book
 	signoff run signoff/book.toml --early $(BUILD)/book/synth/book.v -j $(THREADS) --out $(BUILD)/signoff/book.early
 
 # every level rebuilt from the committed files, its hand-off views, the whole sign-off of
-# each, the project's own checks of the layout and the pictures in doc/images; every step
-# runs, and the target fails if any of them did
-SIGNOFF_STEPS = signoff-expiry-run signoff-book-run reports scan-shift-expiry scan-shift-book reset-x \
-	book-check-floorplan book-spine-overflow book-image book-congestion-map
+# each, the project's own checks of the layout, the pictures in doc/images and the hand-off
+# folders; every step runs, and the target fails if any of them did
+SIGNOFF_STEPS = synth handoff-expiry handoff-book signoff-expiry-run signoff-book-run \
+	reports flat-timing-cases port-budgets-cases scan-shift-expiry scan-shift-book reset-x \
+	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map handoff-complete
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff signoff-build signoff-expiry-run signoff-book-run
-signoff-build:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory handoff-expiry
-	$(MAKE) --no-print-directory handoff-book
+SIGNOFF_RECORD = $(BUILD)/signoff-steps.txt
+.PHONY: signoff signoff-expiry-run signoff-book-run
 
 signoff-expiry-run:
 	signoff run signoff/expiry.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/expiry
@@ -38,10 +36,17 @@ signoff-expiry-run:
 signoff-book-run:
 	signoff run signoff/book.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/book
 
-signoff: signoff-build
+# each step's result, elapsed time and the peak memory of its largest process go to the record
+signoff:
+	@mkdir -p $(BUILD)
+	@printf '%-22s %-6s %10s %10s\n' step result seconds peak_MB > $(SIGNOFF_RECORD)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		/usr/bin/time -q -f '%e %M' -o $(BUILD)/.step.time $(MAKE) --no-print-directory $$step \
+			&& result=pass || { result=fail; failed="$$failed $$step"; }; \
+		read seconds kilobytes < $(BUILD)/.step.time; \
+		printf '%-22s %-6s %10.0f %10d\n' $$step $$result $$seconds $$((kilobytes / 1024)) >> $(SIGNOFF_RECORD); \
 	done; \
+	cat $(SIGNOFF_RECORD); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -61,3 +66,18 @@ $(EXPIRY_PLACED_NETLIST): $(EXPIRY_PLACED_DEF)
 	mkdir -p $(@D)
 	NETLIST_LEFS="$(EXPIRY_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
 		openroad -exit -no_splash -threads 1 flow/scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# the drc deck samples the die's windows; further draws cover others
+DRC_SEEDS ?= 2 3
+DRC_JOBS ?= 3
+DRC_SEED_RUNS = $(foreach seed,$(DRC_SEEDS),drc-seed-expiry-$(seed) drc-seed-book-$(seed))
+.PHONY: drc-seeds $(DRC_SEED_RUNS)
+drc-seeds: $(DRC_SEED_RUNS)
+	@grep -H '^\(PASS\|FAIL\) *drc\|note:.*windows' $(foreach run,$(DRC_SEED_RUNS),$(BUILD)/signoff/$(run).log)
+
+$(DRC_SEED_RUNS): drc-seed-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(word 1,$(subst -, ,$*)).toml --only drc --seed $(word 2,$(subst -, ,$*)) \
+		-j $(DRC_JOBS) --out $(BUILD)/signoff/drc-seed-$* > $(BUILD)/signoff/drc-seed-$*.log 2>&1; \
+		status=$$?; tail -n 4 $(BUILD)/signoff/drc-seed-$*.log; \
+		grep -q '^PASS *drc' $(BUILD)/signoff/drc-seed-$*.log && test $$status -eq 0
