@@ -57,12 +57,18 @@ set_output_delay {*}$core -max 680 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # ring interface
-# a frame passes from one node's register straight to the next node, so 1.5 ns of the ring cycle are left for that wire
+# a frame passes from one node's register straight to the next node, so 1.5 ns of the ring cycle are left for that wire.
+# In shift mode the ring takes the scan chains' budgets, which leave 3 ns of the 10 ns cycle for it.
 set ring_inputs [get_ports {ring_reset ring_in_valid ring_in_data}]
-set_input_delay {*}$ring -max 2500 $ring_inputs
-set_input_delay {*}$ring -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data}]
-set_output_delay {*}$ring -max 3000 $ring_outputs
+if {$mode eq "shift"} {
+    set_input_delay {*}$ring -max 6000 $ring_inputs
+    set_output_delay {*}$ring -max 7000 $ring_outputs
+} else {
+    set_input_delay {*}$ring -max 2500 $ring_inputs
+    set_output_delay {*}$ring -max 3000 $ring_outputs
+}
+set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # test interface

@@ -845,8 +845,9 @@ Partition port budgets
 Each partition input is registered next to its pin and each output is
 driven by a register, so one budget set holds for all eight placements. The
 budgets count from the mean clock arrival at the partition's registers, and
-all minimum delays are 0. ``scan_en`` and ``test_mode`` are held by case
-analysis in both modes and have no budget.
+all minimum delays are 0. ``scan_en`` and ``test_mode`` carry the core
+inputs' 650 ps, but they are held by case analysis in both modes and are not
+timed as data.
 
 .. list-table::
    :header-rows: 1
@@ -869,16 +870,20 @@ analysis in both modes and have no budget.
      - 680 ps
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_reset``
      - ``ring_clk``
-     - 2.5 ns
+     - 2.5 ns (6 ns in ``shift``)
      -
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      -
-     - 3.0 ns
-   * - ``scan_in``, ``scan_out`` in ``func``
-     - both
+     - 3.0 ns (7 ns in ``shift``)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func``
+     - ``core_clk``
      - 650 ps
      - 680 ps
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func``
+     - ``ring_clk``
+     - 2.5 ns
+     - 3.0 ns
    * - ``scan_in``, ``scan_out`` in ``shift``
      - both
      - 6 ns
@@ -895,8 +900,9 @@ column.
 A ring frame or a scan bit passes from one partition's register to the next
 partition's pin with no register in the top, so the output budget of one
 partition and the input budget of the next must leave time for that wire. The
-pairs above leave 1.5 ns of the 4 ns ring cycle, 390 ps of a core cycle on
-the scan chains in ``func`` and 3 ns of the 10 ns shift cycle.
+pairs above leave 1.5 ns of the 4 ns ring cycle (on the ring and on chain 8),
+390 ps of a core cycle on chains 0 to 7 in ``func``, and 3 ns of the 10 ns
+shift cycle on the ring and on every chain.
 
 Clock tree
 ----------
