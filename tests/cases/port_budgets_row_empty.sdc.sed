@@ -1,0 +1,2 @@
+# expect: names no port
+s/-max 680 \$core_outputs/-max 680 [get_ports {}]/
