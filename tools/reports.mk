@@ -59,6 +59,10 @@ define report_run
 	grep '^$(3) ' $(REPORTS_DIR)/$(1).log || tail -n 20 $(REPORTS_DIR)/$(1).log
 endef
 
+# the copies as one target, for makefiles read before this one
+.PHONY: flat-inputs
+flat-inputs: $(FLAT_INPUTS)
+
 .PHONY: flat-timing flat-timing-cases clock-insertion cell-share reports
 
 # flat timing across both levels
@@ -126,7 +130,7 @@ cell-share: $(REPORTS_INPUTS)/expiry.odb $(REPORTS_BOOK_ODB)
 # first so that all sets read the same run of each flow
 reports: $(FLAT_INPUTS) $(REPORTS_INPUTS)/expiry.odb $(REPORTS_BOOK_ODB)
 	@status=0; \
-	for target in flat-timing clock-insertion cell-share; do \
+	for target in flat-timing clock-insertion cell-share port-budgets; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
