@@ -27,14 +27,16 @@ SIGNOFF_STEPS = synth handoff-expiry handoff-book signoff-expiry-run signoff-boo
 	reports flat-timing-cases port-budgets-cases scan-shift-expiry scan-shift-book reset-x \
 	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map handoff-complete
 SIGNOFF_JOBS ?= 4
+# --record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(BUILD)/signoff-steps.txt
 .PHONY: signoff signoff-expiry-run signoff-book-run
 
 signoff-expiry-run:
-	signoff run signoff/expiry.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/expiry
+	signoff run signoff/expiry.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/expiry
 
 signoff-book-run:
-	signoff run signoff/book.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/book
+	signoff run signoff/book.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/book
 
 # each step's result, elapsed time and the peak memory of its largest process go to the record
 signoff:
