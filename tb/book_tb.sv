@@ -14,6 +14,7 @@ module book_tb;
   localparam int CLEAR_TRIALS = 10;
   localparam int SORTER_SLOTS = 6;
   localparam int SORTER_ROUNDS = 6;
+  localparam int HOLD_CYCLES = 1500;
   localparam int SORTER_ADDRESSES [2][SORTER_SLOTS] = '{'{3, 4, 77, 78, 200, 254}, '{5, 6, 90, 91, 201, 255}};
   localparam int LANE_ROUNDS = 3;
   localparam int LANE_TICKS = 8;
@@ -2585,6 +2586,7 @@ module book_tb;
     task automatic test_sorter();
       record_t word;
       logic [63:0] quotes[$];
+      int held_first;
       clear_book();
       for (int x = 0; x < EXPIRIES; x++) begin
         void'(write_surface(x, x, 2000));
@@ -2668,6 +2670,25 @@ module book_tb;
         plan_spread(quotes);
         spotlight_ticks();
       end
+
+      // results held back over several tick intervals, so that the book stops at four ticks and the
+      // lists wait in the merge. each tick still leads with its own partition
+      held_first = transfers;
+      ready_mode = 0;
+      wait_core(8);
+      for (int x = 0; x < EXPIRIES; x++) begin
+        planned_prices.push_back(24'(int'(spot_value) + 256 * x));
+      end
+      start_ticks(EXPIRIES);
+      wait_core(HOLD_CYCLES);
+      if (transfers - held_first != 4) begin
+        fail($sformatf("%0d ticks accepted while results were held, expected 4", transfers - held_first));
+      end
+      $display("held results: %0d ticks accepted in %0d cycles", transfers - held_first, HOLD_CYCLES);
+      ready_mode = 1;
+      wait_transfers(held_first + EXPIRIES);
+      stop_ticks();
+      wait_results();
     endtask
 
     // half of the values spread evenly over the whole range, half evenly over the bit lengths
