@@ -624,10 +624,19 @@ of two parameter copies, and the node vector in one of two vector copies, so
 that the last records of a sweep use the old set while the next one loads.
 
 With no record writes, ``best_valid`` rises in cycle ``s + 268``. Each record
-write in the partition during the sweep delays it by one cycle. ``best_valid``
-stays high, with the lists unchanged, until the cycle after ``best_taken`` is
-seen, and is then low for at least one cycle. The top raises ``best_taken``
-for one cycle and only while ``best_valid`` is high.
+write in the partition during the sweep delays it by one cycle. The list is
+then handed over by these rules:
+
+* If ``best_valid`` is high in cycle ``t``, ``best_buy`` and ``best_sell``
+  are unchanged in cycle ``t + 1``.
+* If ``best_valid`` is high in cycle ``t``, it is low in cycle ``t + 1`` when
+  ``best_taken`` or ``core_reset`` was high in cycle ``t - 1``, and high
+  otherwise. The response takes two cycles because the partition registers
+  both inputs at its pins.
+* The top raises ``best_taken`` for one cycle and only while ``best_valid``
+  is high.
+
+Between two lists ``best_valid`` is low for at least one cycle.
 
 ``sweep_ready`` is low while the partition's list is waiting to be taken,
 while a ``CLEAR`` is pending or running, and during core reset. It is low from
@@ -652,3 +661,30 @@ three cycles or better.
 
 A ``CLEAR`` that is pending when a sweep ends starts in the next cycle,
 however early its request arrived.
+
+Bank accesses
+~~~~~~~~~~~~~
+
+Each bank is one 256 x 128 SRAM macro. It is enabled only for the accesses
+that the partition's schedule issues:
+
+* a sweep read. A sweep reads addresses 0 to 255 in order, one in each cycle
+  that no write stalls, and a stall disables every bank that does not write in
+  that cycle.
+* a quote merge, which reads the record and writes the merged word to the
+  same address in the next cycle. During a sweep the read is the sweep's own
+  read of that record.
+* a ``RECORD_READ`` with no sweep running, which reads once. During a sweep
+  it takes the word from the sweep's read.
+* a ring record write, and each of the 256 writes of a ``CLEAR``.
+
+In every other cycle, and while the partition is in core reset, the bank is
+disabled. Two rules follow that hold at the macro's pins (``ce_in``, ``we_in``
+and ``addr_in``) once the first core reset has acted:
+
+* No bank reads one address in four consecutive cycles. Three reads in a row
+  at one address can only be the last read of a sweep, a ``RECORD_READ`` and
+  a merge read, and a write follows the merge read.
+* A bank that reads addresses ``a - 1`` and ``a`` in consecutive cycles, with
+  ``a`` from 1 to 254, does not read ``a`` in the next cycle. Both reads belong
+  to a sweep, which goes on to ``a + 1`` or stalls.

@@ -1059,7 +1059,9 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
    * - ``sorter``
      - each partition in turn made to lead the book's result through its
        surface, so that its own sorted lists show, with fixed cases and
-       random edges with many ties
+       random edges with many ties, and at the end eight ticks offered with
+       ``result_ready`` held low for 1,500 cycles, of which exactly four
+       must be accepted
    * - ``lanes``
      - a book with eight records that give candidates, so that every edge
        shows, with greeks and moves over their full range
@@ -1074,26 +1076,49 @@ cycles (``bench_tick_latency_cycles``), and the runs together reach 100 % of
 the RTL's lines and branches. Design Review maps each finding to the runs
 that cover it.
 
-Sign-off's mutants pass at both levels. Four mutants survive, and by the
-cycle-by-cycle reasoning below none of them can be seen at the book's
-ports, so no run can catch them:
+Sign-off's mutants pass at both levels. At the top 29 of 30 mutants drawn
+over all modules and 20 of 20 in control logic are caught, and at the
+partition 30 of 30 and 17 of 20. Four mutants survive, one at the top and
+three in the partition, and by the cycle-by-cycle reasoning below none of
+them can be seen at the book's ports, so no run can catch them:
 
 * the core-write hold after a tick's transfer ending one cycle early
   (``block_count >= 3``). The tick reads spot and spacing in ``T+1`` and
   the surface rows in ``T+1`` to ``T+4``, and a write in ``T+6`` shows
   from ``T+7``, so only the acknowledge of that write comes one cycle
   sooner.
-* the partition's list register loading on every cycle. The list differs
-  only after the first cycle of ``best_valid``, and the top's capture
-  register always takes it in that first cycle. The partition's port rule
-  that a list holds while ``best_valid`` is high is broken by it, and a
-  bench can only see that inside the design.
-* the sorter's list move ignoring ``best_valid``. It differs only when a new
-  list is ready while the previous one still waits, and ticks are at least
-  256 cycles apart, so the previous list has always been taken.
+* the partition's buy list register loading on every cycle. The list
+  differs only after the first cycle of ``best_valid``, and the top's capture
+  register always takes it in that first cycle. It breaks the list hand-over
+  at the partition's pins (Interface, section "Sweep schedule").
 * lane 1's bank enabled when idle. The extra cycles are reads, and every
   user of the read data samples it only after a read that was enabled
-  anyway. Only the power differs.
+  anyway, so only the power differs. The extra reads break both bank rules
+  at the macro's pins (Interface, section "Bank accesses"): with the
+  partition idle the bank reads one address in every cycle, and when another
+  bank's write stalls a sweep it reads the sweep's next address twice.
+* the sorter's list move ignoring ``best_valid``. It differs only when a new
+  list is ready while the previous one still waits at the partition's pins,
+  and the previous list would then have waited for a whole sweep. The top's
+  capture register takes a list in its first cycle of ``best_valid`` unless
+  it still holds the partition's previous list. The merge and the result
+  register have room for the four ticks that the book admits while results
+  wait, and the capture register waits for the other lists of a tick only as
+  long as record writes delay their partitions. The ``sorter`` run holds
+  ``result_ready`` low for 1,500 cycles with eight ticks offered, and the
+  book accepts four. A copy of the testbench with probes inside the
+  partitions found, in that run and in the eleven others, no list that
+  waited longer than three cycles at its pins and no new list that was
+  ready while another waited.
+
+Sign-off's bench does not check the two rules that the second and third
+mutants break, because its design check refuses a ``bind`` to ``expiry`` or
+to the SRAM macro as reaching inside the design. ``make interface-rules``
+runs the twelve runs in the four-state simulator with checkers of both rules
+bound to every partition and every bank macro, and all pass on the RTL.
+``make interface-rules-cases`` applies each of the two mutants to a copy of
+the RTL, and the checkers refuse both in the ``workload`` run. The checkers
+do not run on the netlists, and the rules stay open as a sign-off item.
 
 Status
 ------
