@@ -58,7 +58,7 @@ signoff:
 # would take the landing past its time
 # the scan shift runs on the placed and stitched partition, the last netlist that CI builds
 ci: SCAN_EXPIRY_NETLIST = $(EXPIRY_PLACED_NETLIST)
-ci: function sim expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
+ci: function sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
 	scan-shift-expiry scan-shift-cases reset-x reset-x-cases
 	$(MAKE) --no-print-directory early EXPIRY_VIEWS_FROM=place
 	@echo "ci: $(words $^ early) passed, 0 failed"
