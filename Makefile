@@ -25,7 +25,7 @@ early: expiry-views synth-book
 # folders; every step runs, and the target fails if any of them did
 SIGNOFF_STEPS = synth handoff-expiry handoff-book signoff-expiry-run signoff-book-run \
 	reports flat-timing-cases port-budgets-cases interface-rules interface-rules-cases scan-shift-expiry scan-shift-book reset-x \
-	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map handoff-complete
+	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
