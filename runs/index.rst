@@ -137,3 +137,30 @@ core, or the outline. The sign-off history of each level is in
      - 4 spine gcells, one track each (3 to 89 in the trials)
      - 0
      - 70.2%
+   * - Top: hold padding and the spine's last gcells, T14
+     - top, one trial
+     - GDS
+     - 0 (flow +31.9)
+     - 0
+     - not signed off
+     - 11 spine gcells, one track each
+     - 0
+     - 70.2%
+   * - Closure: flat timing in both modes and the port budgets
+     - both, run 11's layouts
+     - flat timing and port budgets
+     - flat +11.3 (func), +260.3 (shift)
+     - 0
+     - +9.2 ps flat; budgets +4.1 ps (pin), +1.5 ps (pair)
+     - not run
+     - not run
+     - 70.2%
+   * - Release 1.0: sign-off from a clean checkout
+     - both, run 12 and the drc draws
+     - GDS and full sign-off (SIGNOFF PASS at both levels)
+     - 0 (sign-off +46.7)
+     - 0
+     - +6.1 ps (sign-off)
+     - 4 spine gcells, one track each
+     - 0
+     - 70.2%
