@@ -91,7 +91,8 @@ First review
        gives 41.04 um.
      - the spine count on the flow's global route of the routed top
        (``make book-spine-overflow``). Four spine gcells are one track
-       over in run 11, so the aim of no overflow in the spine is not met
+       over in runs 11 and 12, and a second quote bus register (T14) raised
+       the count to 11, so the aim of no overflow in the spine is not met
        ("Top: hold padding and the spine's last gcells").
    * - R9
      - The latency table left out the candidate-order stage and the list

@@ -21,8 +21,13 @@ Documents
    reference for the testbench.
 
 `Integration Notes <integration.html>`_
-   Clocks and resets, port budgets, outline and pins, the ring master's
-   duties, results, power, test and the hand-off views.
+   Clocks and their measured insertion, resets, port budgets, outline and
+   pins, the ring master's duties, results, power, scan and ring order, the
+   hand-off views, and what rests on an estimate.
+
+`Pins of book <pins_book.html>`_ and `Pins of expiry <pins_expiry.html>`_
+   Every pin of each level with its direction, layer, edge and location,
+   generated from the final layouts by ``make pin-plan-doc``.
 
 `Design Review <design_review.html>`_
    The faults found in the specification, with their fixes and the testbench

@@ -11,11 +11,43 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other, and the book
-needs no phase relation between them. The insertion delay from the
-``core_clk`` port to the book's flops and SRAM clock pins, and the skew across
-them, are within the limits in Specification, section "Targets". The chip's
-tree balances the neighbours to that insertion delay. ``ring_clk`` has no
-insertion limit.
+needs no phase relation between them. ``ring_clk`` has no insertion limit.
+
+The insertion delay of ``core_clk`` was measured on the routed book by flat
+timing of both levels (``make reports``, run 12), from the port to every
+``core_clk`` flop and SRAM clock pin (45,732 pins), as the late arrival of the
+rising edge with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least (ps)
+     - mean (ps)
+     - greatest (ps)
+     - skew (ps)
+     - port to a partition's clock pin (ps)
+   * - slow (SS)
+     - 404.3
+     - 417.0
+     - 435.9
+     - 31.6
+     - 221.8 to 228.9
+   * - fast (FF)
+     - 237.9
+     - 256.4
+     - 271.3
+     - 33.4
+     - 135.2 to 140.2
+
+The chip balances the book's neighbours to 595 ps at the slow corner. The
+chip's tree must therefore add about 178 ps (595 less the book's mean of
+417 ps) ahead of the ``core_clk`` port at the slow corner. That delay should
+come from the chip's own clock buffers, so that it follows the corners as
+the neighbours' trees do. The port budgets below count from the mean arrival
+at the book's registers, so they hold as given once the chip aligns that
+mean with its neighbours' registers. Any other alignment moves every budget
+by the difference.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Either may
 be asserted and released at any time, and each acts on its domain only. The
@@ -132,7 +164,13 @@ given in Specification, section "Top outline".
        section "Clock tree")
 
 The north edge has no pins. The book routes signals up to M7 and keeps M8 and
-M9 for its power grid.
+M9 for its power grid. Every pin with its direction, layer, edge and
+location is listed in "Pins of book", which ``make pin-plan-doc`` generates
+from the final layout ("Pins of expiry" does the same for the partition).
+
+The supply pins are the M9 straps: 33 vertical VDD straps at x = 14.27 to
+654.27 um and 33 VSS straps at x = 4.27 to 644.27 um, each 1.6 um wide on a
+20 um pitch and running the full height of the die.
 
 Ring master
 -----------
@@ -235,30 +273,78 @@ Power
 -----
 
 The book has one supply (VDD and VSS), with no power domains. Its grid ends
-in vertical M9 straps, which the chip feeds from its bumps. The book assumes
-VDD and VSS bumps 50 um apart for each rail, and the chip team must confirm
-this or supply the bump map. The book's share of the static drop is 3 % of
-the supply, measured from the bumps. The chip's drop above the bumps is not
-included. The power of the book comes from the workload run of the testbench
-and is recorded in ``runs/``. Each SRAM is counted at 3 mW, which is an
-estimate.
+in the vertical M9 straps, which the chip feeds from its bumps. The plan
+assumes VDD and VSS bumps 50 um apart for each rail, and the chip team must
+confirm this or supply the bump map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - book
+     - partition
+     - limit
+   * - power of the workload run, typical corner
+     - 213.1 mW
+     - 26.3 mW
+     -
+   * - static IR drop
+     - 0.80 % (5.6 mV)
+     - 0.46 %
+     - 2 % (top), 1 % (partition)
+
+Both figures come from sign-off (run 12). The power is that of the testbench's
+workload run at the typical corner, the corner sign-off uses for power; it
+was not measured at the slow or the fast corner, and leakage at the slow
+corner is several times that at the typical one. The IR analysis fed every
+M9 strap over its whole length, not a bump map, so the drop above counts
+neither the chip's drop above the bumps nor the spreading from bumps 50 um
+apart. Each SRAM is counted at 3 mW, which is an estimate.
 
 Test
 ----
 
 The book has nine scan chains. Chains 0 to 7 shift on ``core_clk`` and chain
-8 on ``ring_clk``, each from ``scan_in[j]`` to ``scan_out[j]`` through the
-top's segment and the same chain of each partition in turn. Each scan flop
-inverts the data that it passes on. The chain lengths come from the stitched
-netlist. Until the chains are stitched, the RTL holds ``scan_out`` low.
+8 on ``ring_clk``. Chain ``j`` runs from ``scan_in[j]`` through the top's own
+segment and then through chain ``j`` of ``u_expiry0`` to ``u_expiry7`` in
+turn, to ``scan_out[j]``. Every scan flop has only an inverting output, so a
+chain inverts its data end to end when it holds an odd number of flops. The
+lengths are those of the routed netlists (``make scan-shift-book``, run 12),
+which shifts a pattern through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - end to end
+   * - 0 to 6
+     - ``core_clk``
+     - 5,714
+     - not inverted
+   * - 7
+     - ``core_clk``
+     - 5,710
+     - not inverted
+   * - 8
+     - ``ring_clk``
+     - 1,673
+     - inverted
+
+In shift mode both clocks run at 10 ns, with ``test_mode`` and ``scan_en``
+high. The chip holds both low in functional mode.
+
+The ring runs from ``ring_in`` through the top's node (hop 0) and then
+through ``u_expiry0`` to ``u_expiry7`` (hops 1 to 8) to ``ring_out``.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the partition (``expiry``) and the top
-(``book``) into ``build/handoff/``, and ``make signoff`` rebuilds both
-levels from a clean checkout, writes the views and runs the whole sign-off
-and the project's layout checks.
+``make handoff`` builds one folder for each level, ``expiry`` and ``book``,
+under ``build/handoff/``. ``make signoff`` rebuilds both levels from a clean
+checkout, writes the folders and runs the whole sign-off and the project's
+own checks. A missing or empty file fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +353,7 @@ and the project's layout checks.
    * - view
      - contents
    * - GDS
-     - the partition, and the top with the eight partitions merged in
+     - the partition, and the book with the eight partitions merged in
    * - LEF
      - abstracts of both levels, with pins and obstructions
    * - Liberty
@@ -278,10 +364,32 @@ and the project's layout checks.
    * - SPEF
      - the flow's extracted parasitics of both levels
    * - SDC
-     - the constraints of each level as the flow left them
+     - the constraints of each level for each mode (``func`` and ``shift``),
+       written from the routed database with the reference pins of the port
+       budgets resolved
+   * - pin plan
+     - every pin of the level with direction, layer, edge and location
+   * - port budgets
+     - the partition's budget table and the partition's constraints that
+       carry them
    * - reports
-     - the pin plan, flat timing across both levels at both corners, and
-       insertion delay and skew at each ``core_clk`` flop and SRAM clock pin
+     - in the book's folder: flat timing of both levels in both modes at
+       both corners (setup and hold), insertion delay and skew, and the top's
+       side of the port budgets at each partition
+   * - manifest
+     - every file with its size, SHA-256, commit and run
 
-Timing that involves the SRAMs rests on their typical-only view and is an
-estimate.
+Estimates and what was not run
+------------------------------
+
+* Timing that involves the SRAMs rests on their typical-only view, derated
+  by 10 % at every corner.
+* Power and IR drop count each SRAM at 3 mW. Power was measured at the
+  typical corner only, and the IR drop with every M9 strap as a feed.
+* The drc deck runs on a sample of each die's windows. The release run
+  covered three draws at each level (run 12 and two further seeds).
+* The top's global route leaves four spine gcells one track over the
+  router's derated capacity; detailed routing and drc are clean there.
+* The list hand-over and bank access rules inside the book are checked by
+  the project's own simulation runs on the RTL, not by sign-off's runs on
+  the netlists.

@@ -775,13 +775,13 @@ three-lane partitions"):
 Every cut has spare tracks. The counts above are from the 32.94 um spine
 before its widening. On the routed top with the 41.04 um spine, the flow's
 global route leaves 3 to 12 spine gcells one track over their derated
-capacity from run to run (4 in run 11), within 9 um of the south row and
+capacity from run to run (4 in runs 11 and 12), within 9 um of the south row and
 over a south partition's list or ring pins, where those nets turn to reach
 their capture registers. No gcell edge is short of physical tracks, no other
 gcell overflows, detailed routing is clean, and no top wire runs below M7
 over a partition. Neither a taller spine (43.74 and 46.98 um), other strap
-pitches nor ``node_vector`` trunks moved off the spine's edges took the
-count to zero ("Top: hold padding and the spine's last gcells"). The target
+pitches, ``node_vector`` trunks moved off the spine's edges nor a second
+quote bus register for the north row took the count to zero ("Top: hold padding and the spine's last gcells"). The target
 of no overflow in the spine is not met.
 
 Pin plan
@@ -916,23 +916,33 @@ and to the top's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - segment
      - budget
+     - as built, slow corner (run 12)
    * - port to each partition clock pin
      - at most 330 ps, the eight pins within 20 ps of one another
+     - 221.8 to 228.9 ps, within 7.1 ps
    * - partition clock pin to its flops and SRAM clock pins
      - at most 230 ps, spread at most 60 ps
+     - 206.8 to 207.0 ps to the latest sink, spread 22.3 ps
+   * - top's registers
+     - balanced to the partitions' flops
+     - 404.3 to 425.6 ps
    * - margin
      - 35 ps
+     - 159.1 ps
    * - total
      - 595 ps
+     - 435.9 ps at most, skew 31.6 ps
 
 The top's registers are balanced to the partitions' flops, which means the
 top's tree must allow for the partition's internal insertion. All arrivals
 across both levels then lie between 480 ps (310 + 170) and 560 ps
-(330 + 230), a skew of 80 ps against the limit of 100 ps.
+(330 + 230), a skew of 80 ps against the limit of 100 ps. As built they lie
+between 404.3 and 435.9 ps at the slow corner and between 237.9 and 271.3 ps
+at the fast one, from flat timing of both levels (``make reports``, run 12).
 
 The SRAM clock pins hang on the same tree as the flops of their partition, so
 the banks are clocked with the lanes that read them. The top is balanced
@@ -1070,13 +1080,13 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
        writes, and ``result_ready`` held low at random, with seeds 2 and 3
 
 All twelve runs pass on the RTL in the sign-off tool's Verilator run and in
-the four-state simulator (``make sim``). The sign-off run records a tick
-interval of 256 cycles (``bench_tick_interval_cycles``) and a latency of 280
-cycles (``bench_tick_latency_cycles``), and the runs together reach 100 % of
-the RTL's lines and branches. Design Review maps each finding to the runs
+the four-state simulator (``make sim``). Sign-off records a tick interval of
+256 cycles (``bench_tick_interval_cycles``) and a latency of 280 cycles
+(``bench_tick_latency_cycles``), and the runs together reach 100 % of the
+RTL's lines and branches (run 12). Design Review maps each finding to the runs
 that cover it.
 
-Sign-off's mutants pass at both levels. At the top 29 of 30 mutants drawn
+Sign-off's mutants pass at both levels (run 12). At the top 29 of 30 mutants drawn
 over all modules and 20 of 20 in control logic are caught, and at the
 partition 30 of 30 and 17 of 20. Four mutants survive, one at the top and
 three in the partition, and by the cycle-by-cycle reasoning below none of
@@ -1137,17 +1147,19 @@ review or a failing test, named in its commit. The partition outline is
      - sign-off
    * - partition
      - GDS
-     - SIGNOFF PASS: setup +9.8 ps at SS, hold +7.0 ps at FF
-       ("Routing: first layout and sign-off")
+     - SIGNOFF PASS: setup +9.8 ps at SS, hold +7.0 ps at FF (run 12,
+       "Release 1.0: sign-off from a clean checkout")
    * - top
      - GDS
-     - SIGNOFF PASS: setup +28.4 ps at SS, hold +8.0 ps at FF
-       ("Top: first full sign-off")
+     - SIGNOFF PASS: setup +46.7 ps at SS, hold +6.1 ps at FF (run 12)
 
+Release 1.0 is the layout of run 12, which a clean checkout rebuilds exactly.
 The following are open:
 
-* the spine overflow of section "Spine", three gcells one track over at the
-  top's global route.
+* the spine overflow of section "Spine", four gcells one track over at the
+  top's global route (run 12).
+* the list hand-over and bank access rules inside the book, which sign-off's
+  bench cannot check (section "Verification").
 
 Figures that depend on the SRAM timing rest on its typical-only view and are
 estimates. The runs are recorded in ``runs/``.
