@@ -10,67 +10,80 @@ volatility surface to the new spot, feeds the partitions over a central spine
 and merges their lists from west to east into a two-beat result. A control
 ring on its own 250 MHz clock loads records and settings.
 
-![Routed top: eight partitions, the spine, the west and east columns (Top: hold padding and the spine's last gcells, run 11)](doc/images/book_routed.png)
+<img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns"> <img src="doc/images/expiry_routed.png" width="200" alt="Routed partition: three SRAM banks under the logic">
+
+The book (left, 662.9 x 265.1 um) and one partition (right, 130.0 x 111.8 um),
+as routed in run 12.
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
 and result format in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-The RTL is frozen. From here on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit. The freeze fixes the
-partition outline at 130.032 x 111.780 um (14,535 um2), which its
-synthesized cells and three banks fill to 52.8% against the planned 53%, and the top outline that follows from
-it, 662.904 x 265.140 um (175,762 um2, 2.50:1), with a 41.04 um spine.
+Release 1.0 is commit ff17aed (tag `v1.0`). Its figures come from run 12, a
+`make signoff` from a clean checkout of that commit with an empty build
+folder: synthesis, both layouts, their hand-off views, the whole sign-off of
+each level, and every check and report of the project's own
+([runs/release-1.0.rst](runs/release-1.0.rst)). Run 12 rebuilt the layouts of
+run 11 exactly (the same DEF of each level, and GDS equal shape for shape).
 
-Both levels are signed off. The whole sign-off of the routed partition,
-`expiry`, and then of the routed top, `book`, with the partition's GDS
-merged in, each give SIGNOFF PASS. One target of the plan stays open: the
-top's global route leaves 4 spine gcells one track over their derated
-capacity (design review finding R8), although no gcell edge is short of
-physical tracks and detailed routing is clean. It is listed in
-`signoff/pending` and in the table below, and the map of the global route's
-demand, drawn by `make book-congestion-map` from the router's guides, is in
-[doc/images/book_congestion.png](doc/images/book_congestion.png).
-The top's flow now adds 167 hold buffers, where runs 6 to 10 added 2,326 to
-6,830, since its hold repair no longer pads ends that already meet the
-margin.
+Signed off: both levels give SIGNOFF PASS, the partition `expiry` with 28
+checks and the top `book`, with the partition's GDS merged in, with 29.
+
+Open:
+
+- The top's global route leaves 4 spine gcells one track over the router's
+  derated capacity (design review finding R8). No gcell edge is short of
+  physical tracks, and detailed routing and drc are clean there. Fourteen
+  trials did not clear it (3 to 89 gcells).
+- Two rules inside the book, the list hand-over at each partition's pins and
+  the bank accesses at each SRAM's pins, can't be asserted in sign-off's
+  bench, because its design check refuses a bench that binds into the
+  design. The project's own runs check them on the RTL
+  (`make interface-rules`), not on the netlists.
+- The thinnest margins are at the fast corner: hold +6.1 ps at the top in
+  sign-off, and +1.5 ps on one ring hop against the pair of partition budgets.
+
+The first two are listed in `signoff/pending`. SRAM timing rests on a
+typical-only view and SRAM power on an estimate of 3 mW each.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| tick interval | 256 cycles | 256 | `make function` (workload run), in CI | aaa2f47 |
-| tick latency, no writes | at most 281 cycles | 280 | `make function` (workload run), in CI | aaa2f47 |
-| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator; 24 of 24 gate-level runs in sign-off | `make function`, `make sim` (in CI), sign-off gatesim (run 11) | aaa2f47 |
-| coverage | 90% lines and branches | pass at both levels | `make function`, in CI | aaa2f47 |
-| mutants, top | 85% and 70% caught | 29 of 30 and 20 of 20 caught; the survivor is shown equivalent (Specification, Verification) | `signoff run signoff/book.toml` (run 11) | 37a3c65 |
-| mutants, partition | 85% and 70% caught | pass; three survivors, shown equivalent or power-only (Specification, Verification) | sign-off mutants | 1154aa1 |
-| size | about 224,500 cells | 215,419 as synthesized (8 x 22,723 and 33,635), three lanes | `make synth` | 0f99c0f |
-| SRAMs | 16 | 24 (three lanes, from the cell-count rule) | Synthesis: lane count | df23e66 |
-| partition outline | 53% utilization | 130.032 x 111.780 um, 14,535 um2; 57.9% routed | Routing: first layout and sign-off | eb48a13 |
-| top outline | 2.5:1 | 662.904 x 265.140 um, 175,762 um2, 2.50:1 | Top: interpolator in three stages | f64f691 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record written; setup +9.8 ps (SS), hold +7.0 ps (FF), 26.3 mW | `signoff run signoff/expiry.toml --record` | 37a3c65 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks and the record written; 213.1 mW, IR drop 0.80% | `signoff run signoff/book.toml --record` (Top: hold padding and the spine's last gcells, run 11) | 37a3c65 |
-| top setup and hold | no negative slack | sign-off +46.7 ps setup (SS), +6.1 ps hold (FF); flow WNS 0 | run 11 | a0fe73e |
-| top slew | at most 320 ps | pass in both modes at every corner | run 11 | a0fe73e |
-| top routing | clean | router DRC 0; sign-off drc and lvs pass | run 11 | a0fe73e |
-| spine global route | no overflow | 4 gcells one track over their derated capacity, none short of physical tracks; open | `make book-spine-overflow`, run 11 | a0fe73e |
-| top floorplan: pin sides, keep-outs, clock port | as planned | pass; core_clk 0.012 um from the channel centre | `make book-check-floorplan`, run 11 | a0fe73e |
-| flat timing, both levels | no negative slack, slow and fast | setup +11.3 ps (slow), hold +9.2 ps (fast) | `make reports`, run 11 | a0fe73e |
-| insertion, top port to every core flop and SRAM clock pin | at most 595 ps | 435.9 ps (slow), 271.3 ps (fast) at 45,732 pins | `make reports`, run 11 | a0fe73e |
-| skew across both levels | at most 100 ps | 31.6 ps (slow), 33.4 ps (fast) | `make reports`, run 11 | a0fe73e |
-| SLVT share, routed | at most 28% per level | 13.9% top, 6.8% partition | `make reports`, run 11 | a0fe73e |
-| partition insertion and skew | about 230 ps share, 100 ps skew | 162 to 183 ps, 21 ps | Routing: first layout and sign-off | eb48a13 |
-| partition IR drop | 1% | 0.46% (VSS), 0.41% (VDD); SRAM power is an estimate | `signoff run signoff/expiry.toml` | bfaa261 |
-| partition port buffers | a buffer at every port | pass (37 input buffers) | Top: first route | 71d1b52 |
-| equivalence | final netlists equal RTL | sign-off equivalence passes at both levels; placed partition proved | `signoff run` (run 11), `make equivalence-placed` | 37a3c65 |
-| constraints | early sign-off at both levels | PARTIAL with no failure | `make early` (in CI) | 1154da2 |
-| scan shift | every chain at both levels | 9 chains, 47,381 flops of the routed top; 4,935 of the partition | `make scan-shift-book` (run 11), `make scan-shift-expiry` | a0fe73e |
-| control outputs after reset | never unknown | known in all 1,300 samples at each level | `make reset-x`, run 11 | a0fe73e |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC for both levels | written | `make handoff`, run 11 | a0fe73e |
+| tick interval | 256 cycles | 256 | sign-off bench, run 12 | ff17aed |
+| tick latency, no writes | at most 281 cycles | 280 | sign-off bench, run 12 | ff17aed |
+| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator; 24 of 24 gate-level runs at each level | sign-off bench and gatesim, run 12; `make sim` in CI | ff17aed |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, run 12 | ff17aed |
+| mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | sign-off mutants, run 12 | ff17aed |
+| mutants, partition | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | sign-off mutants, run 12 | ff17aed |
+| interface rules inside the book | hold in every run | 12 of 12 runs on the RTL; both breaking mutants refused | `make interface-rules`, `-cases`, run 12 | ff17aed |
+| size | about 224,500 cells | 215,419 as synthesized (8 x 22,723 and 33,635), three lanes | `make synth`, run 12 | ff17aed |
+| partition outline | 53% utilization, at most 14,535 um2 | 130.032 x 111.780 um, 14,535 um2; 57.9% routed | sign-off, run 12 | ff17aed |
+| top outline | 2.5:1 | 662.904 x 265.140 um, 175,762 um2, 2.50:1 | sign-off, run 12 | ff17aed |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +9.8 ps (SS), hold +7.0 ps (FF) | `signoff run signoff/expiry.toml`, run 12 | ff17aed |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +46.7 ps (SS), hold +6.1 ps (FF) | `signoff run signoff/book.toml`, run 12 | ff17aed |
+| power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | sign-off, run 12 | ff17aed |
+| static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | sign-off, run 12 | ff17aed |
+| drc | clean | pass at both levels on three draws of windows (362 of 1,809 at the top, 36 of 168 in the partition, each draw) | sign-off, run 12; `make drc-seeds` on the identical GDS of run 11 | ff17aed |
+| flat timing, func | no negative slack | setup +11.3 ps (slow, inside `u_expiry5`), hold +9.2 ps (fast, `node_vector[37]` to `node_vector[38]` scan in) | `make reports`, run 12 | ff17aed |
+| flat timing, shift | no negative slack | setup +260.3 ps (slow, `core_rst_n` to its synchronizer), hold +9.2 ps (fast, as in func); every scan hop between partitions timed, worst hold +75.2 ps | `make reports`, run 12 | ff17aed |
+| partition port budgets at all eight placements | met | worst pin +47.1 ps (`u_expiry6/sweep_ready`, slow), +4.1 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +150.0 ps (slow), +1.5 ps (fast) | `make reports`, run 12 | ff17aed |
+| insertion, port to every core flop and SRAM clock pin | at most 595 ps | 404.3 to 435.9 ps, mean 417.0 ps (slow); 237.9 to 271.3 ps (fast), at 45,732 pins | `make reports`, run 12 | ff17aed |
+| skew across both levels | at most 100 ps | 31.6 ps (slow), 33.4 ps (fast) | `make reports`, run 12 | ff17aed |
+| SLVT share, routed | at most 28% per level | 13.9% top, 6.8% partition | `make reports`, run 12 | ff17aed |
+| spine global route | no overflow | 4 gcells one track over; open | `make book-spine-overflow`, run 12 | ff17aed |
+| top floorplan | as planned | pass, and its 9 bad cases refused | `make book-check-floorplan`, run 12 | ff17aed |
+| scan shift | every chain | 9 chains, 47,381 flops of the routed book | `make scan-shift-book`, run 12 | ff17aed |
+| control outputs after reset | never unknown | known at both levels | `make reset-x`, run 12 | ff17aed |
+| hand-off folders | complete for both levels | written, with manifests | `make handoff-complete`, run 12 | ff17aed |
+| CI | passes | 12 passed, 0 failed, in 11 min | `.ci/run` on a clean clone | ff17aed |
 
-The run records are in [runs/](runs/index.rst).
+Every own check has cases in `tests/cases` that it must refuse. Run 12 ran
+those of flat timing, port budgets and the interface rules, and the cases of
+both floorplan checks, the scan shift and the reset check were run on the
+layouts that it built; all were refused. The run records are in
+[runs/](runs/index.rst).
 
 ## Tools
 
@@ -96,10 +109,12 @@ equivalence run on the team's tools, which are named only in
     make book-congestion-map   # map of the global route's demand, from the router's guides
     make scan-shift-book  # shift through every chain of the routed top
     make reset-x       # control outputs known after reset, both levels
-    make reports       # flat timing, insertion and skew, SLVT share and utilization
+    make reports       # flat timing in both modes, insertion and skew, port budgets, SLVT share
+    make interface-rules  # the twelve runs with the list and bank rule checkers bound
     make early         # sign-off's constraint and tap checks on both levels
-    make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-    make signoff       # everything from a clean checkout, the whole sign-off of both levels and the layout checks
+    make handoff       # the hand-off folder of each level: views, SDC per mode, pin plan, budgets, reports, manifest
+    make drc-seeds     # the drc check of each level on further draws of windows
+    make signoff       # everything from a clean checkout, with each step's time in build/signoff-steps.txt
 
 `build/` holds every result and is not committed; one `make` target rebuilds
 each result from the committed files. `THREADS` sets the thread count
@@ -113,9 +128,9 @@ each result from the committed files. `THREADS` sets the thread count
 | `tb/` | the reference model, the top-level testbench and the SRAM simulation model |
 | `constraints/` | SDC for both levels, both modes |
 | `flow/` | flow settings and the team's Tcl hooks for both levels |
-| `scripts/` | the floorplan checks of both levels, the spine count and congestion map, flat timing and the reports |
+| `scripts/` | the floorplan checks, the spine count and congestion map, flat timing, port budgets, the reports and the hand-off generators |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `tests/cases/` | inputs that the floorplan checks, the spine count and the scan shift must refuse |
+| `tests/cases/` | inputs that the project's own checks must refuse |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, review, integration notes |
 | `tools/` | the team's tool-specific make rules and scripts |
