@@ -164,3 +164,13 @@ core, or the outline. The sign-off history of each level is in
      - 4 spine gcells, one track each
      - 0
      - 70.2%
+   * - Release 1.0: sign-off from a clean checkout
+     - both, run 13 (new machine, sign-off 1.6d) and the drc draws
+     - GDS and full sign-off (SIGNOFF PASS at both levels), figures equal
+       to run 12's
+     - 0 (sign-off +46.7)
+     - 0
+     - +6.1 ps (sign-off)
+     - 4 spine gcells, one track each
+     - 0
+     - 70.2%

@@ -192,3 +192,142 @@ that has been checked is not known beyond one draw's fifth.
 
 A clean clone of ff17aed ran ``.ci/run`` with an empty home folder in 660 s:
 12 passed, 0 failed.
+
+Run 13: the same on a new machine
+---------------------------------
+
+The build folder of run 12 did not survive a change of machine. Run 13 is
+``make signoff`` on a fresh clone of commit 8a373b5 (ff17aed with documents
+and the open list brought to the release, no source, constraint, flow or
+script changed) with an empty build folder, ``SIGNOFF_JOBS=6``,
+``SIGNOFF_FLAGS=--record`` and sign-off 1.6d. It took 3,791 s. Every step
+gave the result that it gave in run 12, and only the spine count failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+     - peak MB
+   * - synth
+     - pass
+     - 24
+     - 690
+   * - handoff-expiry
+     - pass
+     - 74
+     - 1,020
+   * - handoff-book
+     - pass
+     - 109
+     - 1,868
+   * - signoff-expiry-run
+     - SIGNOFF PASS, 28 checks
+     - 711
+     - 5,304
+   * - signoff-book-run
+     - SIGNOFF PASS, 29 checks
+     - 2,668
+     - 13,267
+   * - reports
+     - pass
+     - 84
+     - 1,473
+   * - flat-timing-cases
+     - pass, 2 cases refused
+     - 14
+     - 1,459
+   * - port-budgets-cases
+     - pass, 7 cases refused
+     - 61
+     - 1,368
+   * - interface-rules
+     - pass, 12 runs
+     - 13
+     - 627
+   * - interface-rules-cases
+     - pass, 2 cases refused
+     - 1
+     - 383
+   * - scan-shift-expiry, scan-shift-book
+     - pass
+     - 4
+     - 618
+   * - reset-x
+     - pass
+     - 0
+     - 98
+   * - book-check-floorplan
+     - pass
+     - 3
+     - 298
+   * - book-spine-overflow
+     - fail, 4 gcells one track over (pending)
+     - 1
+     - 182
+   * - expiry-image, book-image, book-congestion-map
+     - pass, pictures unchanged
+     - 9
+     - 435
+   * - pin-plan-doc
+     - pass, pin plans unchanged
+     - 1
+     - 16
+   * - handoff-complete
+     - pass, both folders with manifests
+     - 14
+     - 925
+
+Every figure of the table above came out the same: sign-off setup and hold
++46.7 and +6.1 ps at the top and +9.8 and +7.0 ps in the partition, flat
+timing (all eight reports), the port budgets, insertion and skew, 213.1 mW
+and 0.80 %, the same mutant survivors, the SLVT shares and 4 spine gcells.
+``--record`` left ``signoff.csv`` unchanged, and the committed pictures and
+pin plans were rewritten byte for byte the same.
+
+The partition's fast timing view, written in a session of its own, gives
+the fast corner's clock-to-output (162 ps at ``best_valid`` against 271 ps
+in the slow view, at the smallest load and slew), so the top's hold is not
+read from slow delays.
+
+``make drc-seeds`` ran seeds 2 and 3 of each level again, on run 13's GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows
+     - result
+   * - book
+     - run 13
+     - 362 of 1,809
+     - pass
+   * - book
+     - seed 2
+     - 362 of 1,809
+     - pass (4,020 s)
+   * - book
+     - seed 3
+     - 362 of 1,809
+     - pass (3,946 s)
+   * - expiry
+     - run 13
+     - 36 of 168
+     - pass
+   * - expiry
+     - seed 2
+     - 36 of 168
+     - pass (365 s)
+   * - expiry
+     - seed 3
+     - 36 of 168
+     - pass (376 s)
+
+How far the draws overlap is still not measured: the window files that the
+check leaves do not give the windows' bounds plainly, so the share of each
+die that has been checked is known only as one draw's fifth.
+
+A clean clone of 8a373b5 ran ``.ci/run`` with an empty home folder in
+643 s: 12 passed, 0 failed.
