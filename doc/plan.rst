@@ -1123,7 +1123,8 @@ them can be seen at the book's ports, so no run can catch them:
 
 Sign-off's bench does not check the two rules that the second and third
 mutants break, because its design check refuses a ``bind`` to ``expiry`` or
-to the SRAM macro as reaching inside the design. ``make interface-rules``
+to the SRAM macro as reaching inside the design (a design check with sign-off 1.6d
+refused it the same way). ``make interface-rules``
 runs the twelve runs in the four-state simulator with checkers of both rules
 bound to every partition and every bank macro, and all pass on the RTL.
 ``make interface-rules-cases`` applies each of the two mutants to a copy of

@@ -28,6 +28,10 @@ folder: synthesis, both layouts, their hand-off views, the whole sign-off of
 each level, and every check and report of the project's own
 ([runs/release-1.0.rst](runs/release-1.0.rst)). Run 12 rebuilt the layouts of
 run 11 exactly (the same DEF of each level, and GDS equal shape for shape).
+Run 13 repeated `make signoff` on a new machine, from a clean checkout of
+8a373b5 (documents and the open list only changed since ff17aed) with
+sign-off 1.6d: every step gave the same result and every figure below came
+out the same, and the drc draws passed again on its GDS.
 
 Signed off: both levels give SIGNOFF PASS, the partition `expiry` with 28
 checks and the top `book`, with the partition's GDS merged in, with 29.
@@ -41,8 +45,9 @@ Open:
 - Two rules inside the book, the list hand-over at each partition's pins and
   the bank accesses at each SRAM's pins, can't be asserted in sign-off's
   bench, because its design check refuses a bench that binds into the
-  design. The project's own runs check them on the RTL
-  (`make interface-rules`), not on the netlists.
+  design (tried again with sign-off 1.6d, refused the same way). The
+  project's own runs check them on the RTL (`make interface-rules`), not on
+  the netlists.
 - The thinnest margins are at the fast corner: hold +6.1 ps at the top in
   sign-off, and +1.5 ps on one ring hop against the pair of partition budgets.
 
@@ -65,9 +70,11 @@ typical-only view and SRAM power on an estimate of 3 mW each.
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +46.7 ps (SS), hold +6.1 ps (FF) | `signoff run signoff/book.toml`, run 12 | ff17aed |
 | power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | sign-off, run 12 | ff17aed |
 | static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | sign-off, run 12 | ff17aed |
-| drc | clean | pass at both levels on three draws of windows (362 of 1,809 at the top, 36 of 168 in the partition, each draw) | sign-off, run 12; `make drc-seeds` on the identical GDS of run 11 | ff17aed |
-| flat timing, func | no negative slack | setup +11.3 ps (slow, inside `u_expiry5`), hold +9.2 ps (fast, `node_vector[37]` to `node_vector[38]` scan in) | `make reports`, run 12 | ff17aed |
-| flat timing, shift | no negative slack | setup +260.3 ps (slow, `core_rst_n` to its synchronizer), hold +9.2 ps (fast, as in func); every scan hop between partitions timed, worst hold +75.2 ps | `make reports`, run 12 | ff17aed |
+| drc | clean | pass at both levels on three draws of windows (362 of 1,809 at the top, 36 of 168 in the partition, each draw) | sign-off, run 12; `make drc-seeds` on the identical GDS of run 11, and again on run 13's GDS | ff17aed, 8a373b5 |
+| flat timing, func, setup | no negative slack | +11.3 ps slow (inside `u_expiry5`, a pricing lane's weight to its vega register); +250.8 ps fast (`result_ready` to the result register's clock gate) | `make reports`, run 12 | ff17aed |
+| flat timing, func, hold | no negative slack | +9.2 ps fast (`node_vector[37]` to `node_vector[38]` scan in); +22.2 ps slow (`node_vector[77]` to `node_vector[89]` scan in) | `make reports`, run 12 | ff17aed |
+| flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.6 ps fast (`core_rst_n` to the first stage of its synchronizer); every scan hop between partitions timed, worst +9,400.9 ps | `make reports`, run 12 | ff17aed |
+| flat timing, shift, hold | no negative slack | +9.2 ps fast, +22.2 ps slow (as in func); worst scan hop between partitions +75.2 ps (fast) | `make reports`, run 12 | ff17aed |
 | partition port budgets at all eight placements | met | worst pin +47.1 ps (`u_expiry6/sweep_ready`, slow), +4.1 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +150.0 ps (slow), +1.5 ps (fast) | `make reports`, run 12 | ff17aed |
 | insertion, port to every core flop and SRAM clock pin | at most 595 ps | 404.3 to 435.9 ps, mean 417.0 ps (slow); 237.9 to 271.3 ps (fast), at 45,732 pins | `make reports`, run 12 | ff17aed |
 | skew across both levels | at most 100 ps | 31.6 ps (slow), 33.4 ps (fast) | `make reports`, run 12 | ff17aed |
@@ -77,7 +84,7 @@ typical-only view and SRAM power on an estimate of 3 mW each.
 | scan shift | every chain | 9 chains, 47,381 flops of the routed book | `make scan-shift-book`, run 12 | ff17aed |
 | control outputs after reset | never unknown | known at both levels | `make reset-x`, run 12 | ff17aed |
 | hand-off folders | complete for both levels | written, with manifests | `make handoff-complete`, run 12 | ff17aed |
-| CI | passes | 12 passed, 0 failed, in 11 min | `.ci/run` on a clean clone | ff17aed |
+| CI | passes | 12 passed, 0 failed, in 11 min | `.ci/run` on a clean clone | ff17aed, 8a373b5 |
 
 Every own check has cases in `tests/cases` that it must refuse. Run 12 ran
 those of flat timing, port budgets and the interface rules, and the cases of
