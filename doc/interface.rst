@@ -298,6 +298,40 @@ limit is 281 cycles for ticks without writes.
 With ``tick_valid`` and ``result_ready`` held high and no record writes, ticks
 are accepted every 256 cycles.
 
+Halted expiries
+~~~~~~~~~~~~~~~
+
+``HALT`` leaves expiries out of the book-wide result while their markets are
+halted. A halted expiry is swept, priced and written as usual: its sweep,
+quote writes, credits and ``sweep_ready`` are unchanged, and its list is
+taken into the merge as before. The top replaces that list, as it takes it,
+with a list of four empty entries (edge -65,536 and series 0) on each side,
+which is exactly the list of an expiry with no loaded records. The result is
+therefore the top four of the expiries that are not halted, and with all
+eight bits set both beats carry only empty entries. Latency and the tick
+interval do not change, and the merge still waits for every expiry's list.
+
+Each list uses the bit of its expiry that is in force in the cycle in which
+the top takes the list. That cycle is 272 cycles after the tick's transfer
+when the tick meets no record write and ``result_ready`` is high, and never
+earlier. The sell beat then follows the cycle in which the last of the
+tick's eight lists is taken by 8 cycles, or later while ``result_ready`` is
+low. For a ``HALT`` write whose acknowledged frame leaves ``ring_out`` in
+cycle ``x`` and enters ``ring_in`` in cycle ``y`` (counted in ``core_clk``
+cycles):
+
+* Every tick transferred in cycle ``x - 250`` or later uses the new mask for
+  all eight expiries. The first such tick is the first whose result surely
+  reflects the write.
+* Every tick whose sell beat is transferred before cycle ``y`` uses the old
+  mask for all eight expiries.
+* For a tick in between, the order is free: each of its eight lists uses
+  either the old or the new bit of its own expiry, chosen independently of
+  the other expiries. Bits that the write leaves unchanged apply as before.
+
+A read of ``HALT`` returns the mask in data 7:0 and zero in data 15:8. Data
+bits 15:8 of a write are ignored.
+
 Ring frames
 -----------
 
@@ -392,6 +426,10 @@ Top registers (hop 0)
      - ``CONFIG``
      - core, R/W
      - data 0 is the configured bit
+   * - 0x084
+     - ``HALT``
+     - core, R/W
+     - halt mask, data 7:0, bit ``e`` for ``u_expiry<e>`` (release 1.1 on)
    * - 0x200
      - ``STAGE``
      - ring, R/W
@@ -494,17 +532,35 @@ Requests that meet
        passes the second on with acknowledge 0.
    * - ``CONFIG`` cleared
      - ``tick_ready`` falls. Ticks already accepted give their results.
+   * - a ``HALT`` write and a tick
+     - See `Halted expiries`_: the tick uses the new mask if it was
+       transferred no earlier than 250 cycles before the write's
+       acknowledged frame leaves ``ring_out``, and the old mask if its sell
+       beat was transferred before the frame entered ``ring_in``. Otherwise
+       each list uses the old or the new bit of its expiry, and the order is
+       free.
+   * - a ``HALT`` write and a record write, quote or ``CLEAR`` in a halted
+       expiry
+     - Each proceeds as without ``HALT``. A record write still stalls the
+       halted expiry's banks, so its list can be taken late and the result
+       waits for it, and the list taken is replaced by the empty list if the
+       bit is set in the cycle in which it is taken.
+   * - a core reset and ``HALT``
+     - The reset clears the mask with the other core registers. A result in
+       flight is lost as with any core reset, whatever its mask. The ring
+       master writes ``HALT`` again, like the other settings, before it sets
+       ``CONFIG``.
 
 Resets of one domain
 --------------------
 
-A core reset alone clears the surface, spot, spacing and configured bit, the
-quote buffers and credits, running sweeps, sorter lists, the merge and any
+A core reset alone clears the surface, spot, spacing, halt mask and
+configured bit, the quote buffers and credits, running sweeps, sorter lists, the merge and any
 result in flight. Ticks and quotes that were accepted and results that were
 not delivered are lost. SRAM contents are kept, and a record write is either
 done in full or not at all. After the reset ``tick_ready`` stays low until a
 ring write sets the configured bit, so the ring master repeats the setup,
-``SURFACE``, ``SPOT`` and ``SPACING``, and the records if it cleared them,
+``SURFACE``, ``SPOT``, ``SPACING`` and ``HALT``, and the records if it cleared them,
 before it sets ``CONFIG``. On the ring side, frames for core registers pass
 with acknowledge 0 while the core is in reset. A core operation that was taken
 but not completed when the core reset began is discarded (a discarded read

@@ -345,6 +345,13 @@ it, which is when ``A_2`` and ``A_3`` take it in a tick without record writes.
 A partition whose list is ``n`` cycles late then delays the result by exactly
 ``n`` cycles in whichever column it stands.
 
+From release 1.1 each capture register ``C_e`` also reads bit ``e`` of the
+top's ``HALT`` register. While the bit is set, ``C_e`` loads the empty list
+(edge -65,536 and series 0 in every entry) in place of the partition's list
+and raises ``best_taken`` as before, so flow control, the full flags and the
+schedule are unchanged. The empty entries lose every compare, so the halted
+expiry drops out of the result (Interface, section "Halted expiries").
+
 All series in a node's first list are lower than those in its second list.
 The merge therefore takes the first list's entry when its edge is greater
 than or equal to the second's, and compares only the 17-bit signed edges. An
@@ -1017,6 +1024,93 @@ for every 80 um strip of the die, and each repeater drives the trunks and
 partition pins of its strip. At the top the flops behind each clock gate
 follow one another in a chain, since a hop between two gated branches of
 the tree needs hold buffers for their skew.
+
+Halt mask
+---------
+
+Release 1.1 adds the ``HALT`` register (Interface, sections "Top registers"
+and "Halted expiries") as a functional change to the routed top of release
+1.0. The partition, its eight placements, the pin plan and the budgets stay
+as released. The change is a patch to the RTL, applied to a copy, and a
+script that edits release 1.0's routed top database.
+
+Logic
+~~~~~
+
+``HALT`` is eight flops beside the top's other core registers in the surface
+interpolator, written and read through the same core operation as ``SPOT``,
+so a write waits for the interpolation like the other settings. The mask
+leaves the register block as eight wires. In the capture registers the data
+input of every bit is already an AND of the list bit with the column's
+inverted reset. The patch replaces that enable with one per expiry,
+``!(column_reset | halt[e])``, so the 26 bits of each entry that are 0 in an
+empty entry need no new gate. Bit 16 of each edge, which is 1 in an empty
+entry, becomes ``!column_reset & (halt[e] | bit)``. The read mux of the
+core's return data gains the ``HALT`` address for bits 7:0.
+
+Resynthesis of the patched RTL gives 33,827 cells against 33,632 (the
+partitions' instances left out of both counts), and its netlist is the
+reference for the change. Comparing the two netlists register by register,
+only these registers have a new next-state function: the eight ``HALT``
+flops (new), bits 7:0 of the core's return data, and the 1,728 bits of the
+sixteen capture registers.
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+The change brings these cells from the resynthesized netlist, under its
+names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - cells
+     - placed
+   * - ``HALT`` flops
+     - 8
+     - west column, beside the core registers
+   * - their next-state logic (address decode, hold and load)
+     - 38
+     - west column
+   * - read mux of return data 7:0
+     - 90
+     - west column, by the core port
+   * - enable of each expiry's capture register
+     - 8 AND gates and 8 inverters
+     - in the spine, at the centre of the expiry's capture register
+   * - bit 16 of each captured edge
+     - 64 OA21 gates
+     - beside the gate that each replaces
+   * - total from the netlist
+     - 226
+     -
+
+The 1,664 AND gates of the other capture bits keep their cells and places,
+and only their enable pin moves to the new net of their expiry. What loses
+its last load is removed: the 64 AND gates of bit 16, the buffers of the
+column reset enables, and the parts of the old read mux that nothing else
+reads. The new cells are placed at the centre of the pins that they connect
+to, with every existing cell fixed, and legalized into free sites next to
+that point. Only the eight mask wires run along the spine, east to the
+capture registers of columns 0 to 3, so the cut between columns 0 and 1
+gains 6 wires against its 790.
+
+Each new enable drives 216 gates and each mask wire crosses up to 450 um of
+the spine, so buffering adds cells. The release 1.0 tree of one column's
+enable has 448 loads, and allowing 20 buffers for each of the eight new
+enables, 24 for the mask wires and 30 for hold and setup repair, the change
+adds at most 226 + 214 = 440 cells. The goal ``cells_added`` is therefore at
+most 450. The nets that change their pins are the new nets (about 440), the
+register outputs that the new logic reads (about 80), the 64 list bits and
+64 capture inputs of bit 16, the 8 return data inputs, the column resets and
+the clock leaf nets of the new flops, about 660 in all. The router may move
+as many neighbours again, so ``nets_rerouted`` is bounded at 1,200. No cell
+of release 1.0 may move (``cells_moved`` = 0).
+
+The eight ``HALT`` flops are plain flops on ``core_clk``, hung on the nearest
+leaf of the existing clock tree. They are not added to a scan chain, so the
+chains and their lengths stay as in release 1.0.
 
 Verification
 ------------
