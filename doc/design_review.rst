@@ -215,3 +215,143 @@ faults were found and fixed.
      - Each partition's list is captured at the top's pins in ``C_e`` before
        the merge. Latency becomes 280 cycles, one inside the limit of 281.
      - ``+test=workload`` (latency 280 on all 12 ticks), the top's placement
+
+Review of the halt mask
+-----------------------
+
+The halt mask of release 1.1 was reviewed in the same way, from Interface,
+sections "Top registers (hop 0)", "Halted expiries", "Requests that meet" and
+"Resets of one domain", and Specification, sections "Merge and result" and
+"Halt mask". Cases were worked cycle by cycle through the schedule, the
+draft RTL patch and the resynthesized netlist, and the patched RTL was
+simulated with the twelve runs of the testbench and with a directed bench
+that writes ``HALT`` around the list takes at nine phases of ``ring_clk``.
+The empty list, the result with all eight bits set, a halted expiry made late
+by a record write, a core reset in a halted tick, the read-back and a write
+held by the interpolation behave as specified, and the new gates have free
+sites beside their pins. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Specification, section "Verification", names no run or case that
+       covers ``HALT``, and the RTL patch of the change comes with no change
+       to the bench or the reference model. The twelve runs of release 1.0
+       pass on the patched RTL, and they pass as well on a copy in which the
+       capture registers never load the empty list, so they cannot cover the
+       change.
+     - serious
+     - The reference model drops the candidates of each expiry whose bit is
+       set when its list is taken, and accepts either list in the window of
+       Interface, section "Halted expiries". The runs write single bits and
+       all eight, read the mask back after a write with data 15:8 set, write
+       at stepped offsets around the takes of a tick with a late expiry,
+       write while ``result_ready`` holds four results and cut a halted tick
+       with a core reset. Section "Verification" lists these cases and the
+       runs that hold them, and the ECO's sign-off runs them.
+     - ``+test=settings`` and ``+test=core_reset`` with the ``HALT`` cases
+   * - H2
+     - Interface, section "Halted expiries", makes the tick transferred in
+       ``x - 250`` the first whose result surely reflects the write. The
+       top's node takes the frame nine ring cycles before it leaves
+       ``ring_out``, and ``HALT`` holds the new value 5 to 11 cycles after the
+       ring clock edge that takes the frame from ``ring_in``, 27 to 34 cycles
+       before ``x`` (writes held by the interpolation included). A tick transferred
+       in ``x - 280`` has its lists taken in ``x - 8`` and always uses the new
+       mask, yet the section leaves its order free. Even the general bound of
+       20 cycles after ``ring_out`` gives ``x - 251``. The old-mask bound is
+       13 cycles loose in the same way, because every list taken before
+       ``y + 5`` uses the old bit. The take cycle does not depend on
+       ``result_ready`` either, since the merge and the result register hold
+       the four ticks that the book admits.
+     - minor
+     - With one cycle more for the synchronizer, ``HALT`` changes 5 to 12
+       cycles after that edge and at least 26 cycles before ``x``. Every tick
+       transferred in cycle ``x - 298`` or later uses the new mask, and every
+       tick whose sell beat is transferred before cycle ``y + 13`` uses the
+       old one. The take cycle is ``T + 272`` plus the write cycles of the
+       expiry, whatever ``result_ready`` does. The row in section "Requests
+       that meet" changes to match.
+     - ``+test=settings`` (``HALT`` writes at stepped offsets from a tick's
+       transfer)
+   * - H3
+     - Specification, section "Halt mask", counts the six mask wires at the
+       cut between columns 0 and 1 against 790 wires. Section "Spine" counts
+       865 there and builds the spine for exactly those (865 / (26.39 x 0.8)
+       = 40.97 um, built 41.04 um, 866 tracks with a fifth kept), so 871
+       wires are about five tracks over its rule. The new enable nets also fan out
+       over the south capture registers, which start 3 to 4 um above the
+       south row, in the band where four gcells are over in run 12 and where
+       a second quote register raised the count to 11 ("Top: hold padding
+       and the spine's last gcells").
+     - minor
+     - The section counts 871 wires against 866 tracks and takes the six
+       from the fifth kept for the spine's logic. The ECO must leave no more
+       spine gcells over than release 1.0, which is four.
+     - the spine count on the ECO's global route
+       (``make book-spine-overflow``)
+   * - H4
+     - The cell table of section "Cells and placement" adds up to 216
+       (8 + 38 + 90 + 8 + 8 + 64), not 226. Each new enable drives 208 gates
+       in the resynthesized netlist, not 216, and the mask wire to column 3
+       runs 500 to 550 um (core registers at x = 46 to 52 um, ``C_6`` and
+       ``C_7`` at x = 546 to 599 um), not 450. About 660 nets with as many
+       neighbours again makes 1,320, above the bound of 1,200. The count
+       also leaves out the nets of the replaced read mux (75 cells in release
+       1.0) and the nets of the four column enable trees (12 or 13 each) that
+       lose 1,664 loads.
+     - minor
+     - ``cells_added`` is derived as 216 + 214 = 430 against its goal of 450.
+       The nets are counted as about 780, and ``nets_rerouted`` is bounded at
+       1,600.
+     - the ECO's goals ``cells_added`` and ``nets_rerouted``
+   * - H5
+     - Section "Cells and placement" brings the new cells in under the names
+       of the resynthesized netlist. Synthesis numbers gates afresh, and all
+       70 new gates of the capture logic already name other cells of release
+       1.0's routed top. The enable ``u_merge_chain._09193_`` (AND2x4) is a
+       capture AND2 of release 1.0, so the copy clashes with cells that stay.
+     - minor
+     - Copied cells and nets get names of their own with a common prefix,
+       and only registers are matched by name. The equivalence proof of the
+       ECO netlist against the resynthesized one then checks the copy.
+     - the equivalence check of the ECO's sign-off
+   * - H6
+     - The plan removes release 1.0 cells that lose their last load (the 64
+       AND gates of bit 16, buffers of the column enables and parts of the
+       old read mux). The frozen check of sign-off counts a removed start
+       cell as a change of placement, and the ECO's configuration excepts
+       only the ``HALT`` flops, so the check fails.
+     - minor
+     - The plan lists the removed cells, and the configuration names them
+       under except with the reason. Bit 16 can also keep its AND gate with
+       an OR2 in front (``!column_reset & (halt[e] | bit)``), so no capture
+       gate is removed.
+     - the frozen check of the ECO's sign-off
+   * - H7
+     - The eight ``HALT`` flops stay off the chains, and each gates the 216
+       capture bits of its expiry. In shift they load ``op_data`` whenever
+       the shifted core port bits form a write to 0x084, and no chain can set
+       them, so in a capture cycle the capture bits take unknown values
+       unless ``column_reset`` is loaded high. The partition's own floorplan
+       check refuses any register with no scan form.
+     - minor
+     - The eight flops are swapped to scan flops and stitched at the end of
+       the top's segment of chains 0 to 7, one each, which keeps the eight
+       chains equal in length.
+     - the scan shift simulation of the ECO netlist, with each ``core_clk``
+       chain one flop longer
+   * - H8
+     - Specification, section "Data path" (Top), still says that the top's
+       ring node reaches the core registers ``SURFACE``, ``SPOT``,
+       ``SPACING`` and ``CONFIG``.
+     - minor
+     - ``HALT`` is added to that sentence.
+     - ``+test=settings`` (register map)
