@@ -312,19 +312,25 @@ eight bits set both beats carry only empty entries. Latency and the tick
 interval do not change, and the merge still waits for every expiry's list.
 
 Each list uses the bit of its expiry that is in force in the cycle in which
-the top takes the list. That cycle is 272 cycles after the tick's transfer
-when the tick meets no record write and ``result_ready`` is high, and never
-earlier. The sell beat then follows the cycle in which the last of the
-tick's eight lists is taken by 8 cycles, or later while ``result_ready`` is
-low. For a ``HALT`` write whose acknowledged frame leaves ``ring_out`` in
-cycle ``x`` and enters ``ring_in`` in cycle ``y`` (counted in ``core_clk``
-cycles):
+the top takes the list. That cycle is 272 cycles after the tick's transfer,
+plus the write cycles of that expiry (see `Latency and throughput`_), whatever
+``result_ready`` does, because the merge and the result register hold every
+tick that the book admits. The sell beat follows the cycle in which the last
+of the tick's eight lists is taken by 8 cycles, or later while
+``result_ready`` is low.
 
-* Every tick transferred in cycle ``x - 250`` or later uses the new mask for
+A taken ``HALT`` write changes the mask 5 to 12 ``core_clk`` cycles after the
+``ring_clk`` edge at which the frame is sampled on ``ring_in``, or later by up
+to the 8 cycles of an interpolation, and at least 26 cycles before the frame
+leaves ``ring_out``. For a write whose frame is sampled on ``ring_in`` in
+cycle ``y`` and whose acknowledged frame is on ``ring_out`` from cycle ``x``
+(both counted in ``core_clk`` cycles):
+
+* Every tick transferred in cycle ``x - 298`` or later uses the new mask for
   all eight expiries. The first such tick is the first whose result surely
   reflects the write.
-* Every tick whose sell beat is transferred before cycle ``y`` uses the old
-  mask for all eight expiries.
+* Every tick whose sell beat is transferred before cycle ``y + 13`` uses the
+  old mask for all eight expiries.
 * For a tick in between, the order is free: each of its eight lists uses
   either the old or the new bit of its own expiry, chosen independently of
   the other expiries. Bits that the write leaves unchanged apply as before.
@@ -534,11 +540,11 @@ Requests that meet
      - ``tick_ready`` falls. Ticks already accepted give their results.
    * - a ``HALT`` write and a tick
      - See `Halted expiries`_: the tick uses the new mask if it was
-       transferred no earlier than 250 cycles before the write's
+       transferred no earlier than 298 cycles before the write's
        acknowledged frame leaves ``ring_out``, and the old mask if its sell
-       beat was transferred before the frame entered ``ring_in``. Otherwise
-       each list uses the old or the new bit of its expiry, and the order is
-       free.
+       beat was transferred less than 13 cycles after the frame was sampled
+       on ``ring_in``. Otherwise each list uses the old or the new bit of its
+       expiry, and the order is free.
    * - a ``HALT`` write and a record write, quote or ``CLEAR`` in a halted
        expiry
      - Each proceeds as without ``HALT``. A record write still stalls the

@@ -254,7 +254,8 @@ credit from column ``c`` reaches the router ``c + 1`` cycles after it leaves
 the partition.
 
 The top's ring node (hop 0) holds ``STAGE`` and ``RDATA`` and reaches the
-core registers ``SURFACE``, ``SPOT``, ``SPACING`` and ``CONFIG``.
+core registers ``SURFACE``, ``SPOT``, ``SPACING``, ``CONFIG`` and, from
+release 1.1, ``HALT``.
 
 Partition
 ~~~~~~~~~
@@ -1058,8 +1059,7 @@ sixteen capture registers.
 Cells and placement
 ~~~~~~~~~~~~~~~~~~~
 
-The change brings these cells from the resynthesized netlist, under its
-names:
+The change brings these cells from the resynthesized netlist:
 
 .. list-table::
    :header-rows: 1
@@ -1083,34 +1083,47 @@ names:
      - 64 OA21 gates
      - beside the gate that each replaces
    * - total from the netlist
-     - 226
+     - 216
      -
 
-The 1,664 AND gates of the other capture bits keep their cells and places,
-and only their enable pin moves to the new net of their expiry. What loses
-its last load is removed: the 64 AND gates of bit 16, the buffers of the
-column reset enables, and the parts of the old read mux that nothing else
-reads. The new cells are placed at the centre of the pins that they connect
-to, with every existing cell fixed, and legalized into free sites next to
-that point. Only the eight mask wires run along the spine, east to the
-capture registers of columns 0 to 3, so the cut between columns 0 and 1
-gains 6 wires against its 790.
+Registers keep their names. Synthesis numbers gates and nets afresh, so the
+copied gates and nets take the resynthesized netlist's names with the prefix
+``eco_``, because those names can already stand for other cells of release
+1.0. The 1,663 AND gates of the other capture bits whose input is still the
+partition's pin keep their cells and places, and only their enable pin moves
+to the new net of their expiry. What loses its last load is removed: the AND
+gates of bit 16, the buffers of the column reset enables, and the parts of
+the old read mux that nothing else reads. The sign-off configuration of the
+change names each removed cell, as the change's own report lists them.
 
-Each new enable drives 216 gates and each mask wire crosses up to 450 um of
-the spine, so buffering adds cells. The release 1.0 tree of one column's
-enable has 448 loads, and allowing 20 buffers for each of the eight new
-enables, 24 for the mask wires and 30 for hold and setup repair, the change
-adds at most 226 + 214 = 440 cells. The goal ``cells_added`` is therefore at
-most 450. The nets that change their pins are the new nets (about 440), the
-register outputs that the new logic reads (about 80), the 64 list bits and
-64 capture inputs of bit 16, the 8 return data inputs, the column resets and
-the clock leaf nets of the new flops, about 660 in all. The router may move
-as many neighbours again, so ``nets_rerouted`` is bounded at 1,200. No cell
-of release 1.0 may move (``cells_moved`` = 0).
+The new cells are placed at the centre of the pins that they connect to,
+with every cell of release 1.0 held, and the legalizer moves them into the
+nearest free sites. The ``HALT`` flops stand beside the configured bit, so
+only the eight mask wires run along the spine, east to the capture registers
+of columns 0 to 3. The cut between columns 0 and 1 then carries 871 wires
+against the 866 tracks of section "Spine", and the six come out of the fifth
+of the tracks that was kept for the spine's own logic. The enables of the
+south row fan out over the band next to the south partitions where release
+1.0 has four gcells over, so the change must leave no more gcells over in the
+spine than release 1.0.
 
-The eight ``HALT`` flops are plain flops on ``core_clk``, hung on the nearest
-leaf of the existing clock tree. They are not added to a scan chain, so the
-chains and their lengths stay as in release 1.0.
+Each new enable drives 208 gates and the mask wire of column 3 runs about
+550 um, so buffering adds cells. Allowing 20 buffers for each of the eight
+new enables, 24 for the mask wires and 30 for hold and setup repair, the
+change adds at most 216 + 214 = 430 cells, and the goal ``cells_added`` is
+at most 450. The nets whose pins change are the new nets (about 430), the
+register outputs that the new logic reads (about 80), the 64 list bits and 64
+capture inputs of bit 16, the 8 return data inputs, the nets of the replaced
+read mux (about 75), the column enable trees (about 50) and the clock leaf
+net of the new flops, about 780 in all. The router may move as many
+neighbours again, so ``nets_rerouted`` is bounded at 1,600. No cell of
+release 1.0 may move (``cells_moved`` = 0) or change its size.
+
+The eight ``HALT`` flops are scan flops on ``core_clk``, hung on the clock
+leaf of the configured bit. Flop ``e`` is stitched at the end of the top's
+segment of chain ``e``, ahead of the gate that holds the first partition's
+scan input at 0 outside shift, so each of the eight ``core_clk`` chains is
+one flop longer and they stay equal.
 
 Verification
 ------------
