@@ -83,3 +83,19 @@ $(DRC_SEED_RUNS): drc-seed-%:
 		-j $(DRC_JOBS) --out $(BUILD)/signoff/drc-seed-$* > $(BUILD)/signoff/drc-seed-$*.log 2>&1; \
 		status=$$?; tail -n 4 $(BUILD)/signoff/drc-seed-$*.log; \
 		grep -q '^PASS *drc' $(BUILD)/signoff/drc-seed-$*.log && test $$status -eq 0
+
+# release 1.1: the patches in eco/ applied to copies of the released RTL and testbench
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
+		rm -rf $(ECO_SRC).new; echo "patched sources unchanged"; \
+	else \
+		rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "patched sources written to $(ECO_SRC)"; \
+	fi
