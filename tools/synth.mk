@@ -108,3 +108,11 @@ synth-lanes: synth-book
 FORCE:
 
 include tools/eqcheck/rules.mk
+
+# the top of release 1.1: the patched copy of the RTL that make eco-sources writes
+ECO_SYNTH ?= $(BUILD)/eco/synth
+ECO_BOOK_RTL = $(patsubst %,$(BUILD)/eco/src/%,$(BOOK_RTL))
+
+.PHONY: synth-eco
+synth-eco: eco-sources
+	$(MAKE) --no-print-directory $(ECO_SYNTH)/book.v BOOK_SYNTH=$(ECO_SYNTH) BOOK_RTL="$(ECO_BOOK_RTL)"
