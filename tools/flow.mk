@@ -17,7 +17,7 @@ EXPIRY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # synthesis writes the constraints beside the netlist
 $(EXPIRY_SDC): $(EXPIRY_NETLIST) ;
 
-EXPIRY_HOOKS = $(filter-out flow/scripts/book_% flow/scripts/views.tcl flow/scripts/layout_image.tcl,$(wildcard flow/scripts/*.tcl))
+EXPIRY_HOOKS = $(filter-out flow/scripts/book_% flow/scripts/views.tcl flow/scripts/layout_image.tcl flow/scripts/partition_image.tcl,$(wildcard flow/scripts/*.tcl))
 
 # the stages are kept while the content of netlist, settings and hooks stays the same
 $(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) flow/expiry/config.mk $(EXPIRY_HOOKS)
@@ -51,13 +51,15 @@ expiry-final: expiry-route
 	$(EXPIRY_ORFS) finish
 
 # laypnr draws no pictures and openroad cannot read its database, so the image is made from the DEF
+# the partition's picture draws no metal, so that the routing over the banks hides none of them:
+# the banks filled and named, the logic's cells, the strip of port cells and the pins' wires
 EXPIRY_IMAGE ?= $(CURDIR)/doc/images/expiry_routed.png
 .PHONY: expiry-image
 expiry-image:
 	mkdir -p $(dir $(EXPIRY_IMAGE))
 	LAYOUT_IMAGE=$(EXPIRY_IMAGE) LAYOUT_IMAGE_DEF=6_final.def LAYOUT_IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	$(EXPIRY_ORFS) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=expiry_image
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_image.tcl RUN_LOG_NAME_STEM=expiry_image
 
 # floorplan and scan check on the placed partition
 EXPIRY_PLACED_DEF := $(EXPIRY_RESULTS)/3_5_place_dp.def
