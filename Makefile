@@ -25,7 +25,10 @@ early: expiry-views synth-book
 # folders; every step runs, and the target fails if any of them did
 SIGNOFF_STEPS = synth handoff-expiry handoff-book signoff-expiry-run signoff-book-run \
 	reports flat-timing-cases port-budgets-cases interface-rules interface-rules-cases scan-shift-expiry scan-shift-book reset-x \
-	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete
+	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete \
+	interface-rules-netlists interface-rules-netlists-cases \
+	synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
+	book-eco-image handoff-eco interface-rules-netlists-eco
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -99,3 +102,38 @@ eco-sources:
 	else \
 		rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "patched sources written to $(ECO_SRC)"; \
 	fi
+
+# the checks of the top, run again on the changed top of release 1.1, each in a folder of its own
+ECO_REPORTS_DIR := $(BUILD)/reports-eco
+ECO_CHECKS_DIR := $(BUILD)/checks-eco
+ECO_HANDOFF_DIR := $(BUILD)/handoff-eco
+ECO_ON_TOP = BOOK_RESULTS=$(BOOK_ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS_DIR)
+
+.PHONY: signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco handoff-eco
+signoff-book-eco-run: eco-sources
+	signoff run signoff/book_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/book_eco
+
+reports-eco:
+	$(MAKE) --no-print-directory reports $(ECO_ON_TOP)
+
+scan-shift-book-eco:
+	$(MAKE) --no-print-directory scan-shift-book SCAN_BOOK_NETLIST=$(BOOK_ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+reset-x-book-eco: eco-sources
+	$(MAKE) --no-print-directory reset-x-book RESET_X_DESIGN=designs/book_eco.json CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+# the hand-off folder of the changed top, with its reports; the partition's folder is release 1.0's
+handoff-eco:
+	$(MAKE) --no-print-directory handoff-book handoff-complete-book $(ECO_ON_TOP) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+
+# the interface rules on the changed top's netlists, with the patched bench
+ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/book_eco.json'))['bench']['files']))")
+.PHONY: interface-rules-netlists-eco book-eco-except
+interface-rules-netlists-eco: eco-sources
+	$(MAKE) --no-print-directory interface-rules-netlists RULES_DIR=$(BUILD)/interface-rules-eco \
+		BOOK_NETLIST_SYNTH=$(ECO_SYNTH)/book.v BOOK_NETLIST_FINAL=$(BOOK_ECO_RESULTS)/6_final.v \
+		RULES_BENCH_FILES="$(ECO_BENCH_FILES) tb/interface_rules.sv tb/models/fakeram_256x128.sv"
+
+# the frozen table's exceptions, from the cells that the change removed
+book-eco-except:
+	python3 scripts/frozen_except.py signoff/book_eco.toml $(BOOK_WORK)/reports/asap7/book/eco/eco_removed.txt
