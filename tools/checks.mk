@@ -82,9 +82,10 @@ scan-shift-cases: $(CHECKS_DIR)/cells/models.f
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
 # four-state reset of the RTL
-RESET_X_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RESET_X_DESIGN ?= design.json
+RESET_X_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(RESET_X_DESIGN)'))['files']))")
 
-$(CHECKS_DIR)/reset_x.f: design.json
+$(CHECKS_DIR)/reset_x.f: $(RESET_X_DESIGN)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RESET_X_FILES) tb/models/fakeram_256x128.sv \
 	  $(CHECKS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset_x_tb.sv > $@

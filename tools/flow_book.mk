@@ -86,3 +86,42 @@ book-abstract:
 # hooks are not prerequisites of the flow's stages, so a changed hook needs a clean start
 book-clean:
 	rm -rf $(BOOK_WORK)/results $(BOOK_WORK)/logs $(BOOK_WORK)/reports $(BOOK_WORK)/objects
+
+# release 1.1: the change made on release 1.0's routed top, in the flow's variant eco
+ECO_NETLIST ?= $(CURDIR)/$(ECO_SYNTH)/book.v
+BOOK_ECO_RESULTS = $(BOOK_WORK)/results/asap7/book/eco
+BOOK_ECO_FLOW = $(BOOK_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/book_eco/config.mk ECO_NETLIST=$(ECO_NETLIST)
+
+.PHONY: book-eco book-eco-run book-eco-final
+book-eco-run:
+	mkdir -p $(BOOK_ECO_RESULTS)
+	$(BOOK_ECO_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_eco.tcl RUN_LOG_NAME_STEM=5_9_eco
+
+# the final report, SPEF and the GDS merged with the partition's, as for release 1.0
+book-eco-final:
+	cp $(BOOK_ECO_RESULTS)/6_1_fill.sdc $(BOOK_ECO_RESULTS)/6_final.sdc
+	$(BOOK_ECO_FLOW) OPENROAD_EXE=$(LAYPNR) do-6_report do-gds
+
+# the change stands while the content of its inputs stays the same: the resynthesized
+# netlist, the script and settings, and release 1.0's routed top and partition views
+BOOK_ECO_INPUTS = $(ECO_NETLIST) flow/scripts/book_eco.tcl flow/book_eco/config.mk flow/book/config.mk \
+	$(BOOK_REPAIR_SETTINGS) $(BOOK_RESULTS)/6_final.odb $(BOOK_RESULTS)/6_final.sdc \
+	$(EXPIRY_VIEWS)/expiry.lef $(EXPIRY_VIEWS)/expiry_slow.lib $(EXPIRY_VIEWS)/expiry_fast.lib $(EXPIRY_GDS)
+book-eco: synth-eco book-final
+	@mkdir -p $(BOOK_ECO_RESULTS)
+	@sum=$$(cat $(BOOK_ECO_INPUTS) | sha256sum | cut -c 1-64); \
+	if [ -f $(BOOK_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(BOOK_ECO_RESULTS)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
+		echo "inputs of the change unchanged, its layout stands"; \
+	else \
+		rm -f $(BOOK_ECO_RESULTS)/*; \
+		$(MAKE) --no-print-directory book-eco-run book-eco-final && echo "$$sum" > $(BOOK_ECO_RESULTS)/inputs.sha256; \
+	fi
+
+BOOK_ECO_IMAGE ?= $(CURDIR)/doc/images/book_eco_routed.png
+.PHONY: book-eco-image
+book-eco-image:
+	mkdir -p $(dir $(BOOK_ECO_IMAGE))
+	LAYOUT_IMAGE=$(BOOK_ECO_IMAGE) LAYOUT_IMAGE_DEF=6_final.def QT_QPA_PLATFORM=offscreen $(BOOK_ECO_FLOW) \
+		OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=book_eco_image
