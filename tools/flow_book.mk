@@ -118,10 +118,10 @@ book-eco: synth-eco book-final
 		$(MAKE) --no-print-directory book-eco-run book-eco-final && echo "$$sum" > $(BOOK_ECO_RESULTS)/inputs.sha256; \
 	fi
 
-BOOK_ECO_IMAGE ?= $(CURDIR)/doc/images/book_eco_routed.png
+BOOK_ECO_IMAGE ?= $(CURDIR)/doc/images/book_eco_cells.png
 .PHONY: book-eco-image
 book-eco-image:
 	mkdir -p $(dir $(BOOK_ECO_IMAGE))
-	LAYOUT_IMAGE=$(BOOK_ECO_IMAGE) LAYOUT_IMAGE_DEF=6_final.def QT_QPA_PLATFORM=offscreen $(BOOK_ECO_FLOW) \
-		OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl RUN_LOG_NAME_STEM=book_eco_image
+	LAYOUT_IMAGE=$(BOOK_ECO_IMAGE) ECO_CHANGE_REPORT=$(BOOK_WORK)/reports/asap7/book/eco/eco_change.txt \
+		QT_QPA_PLATFORM=offscreen $(BOOK_ECO_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_image.tcl RUN_LOG_NAME_STEM=book_eco_image

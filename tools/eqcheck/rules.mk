@@ -11,26 +11,27 @@ eqcheck_space := $(eqcheck_comma:,=) $(eqcheck_comma:,=)
 eqcheck_libraries = $(subst $(eqcheck_space),$(eqcheck_comma)$(eqcheck_space),$(strip $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)')))
 
 # eqcheck refuses inputs in its own folder and paths through a link, so it runs in the real folder with its inputs in in/
-# words: level, netlist, hints folder (may be empty), sources, reading options.
+# words: level, netlist, hints folder (may be empty), sources, reading options, and the folder
+# under the build folder where that is not the level's own.
 # Where the reference holds an x (a read past an end, an undriven bit), the netlist may give that bit any value.
 define eqcheck_run
-	rm -rf $(BUILD)/$(1)/eqcheck
-	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	rm -rf $(BUILD)/$(or $(6),$(1))/eqcheck
+	mkdir -p $(BUILD)/$(or $(6),$(1))/eqcheck/in
 	gatesyn ref --top $(1) $(5) $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)) --remove-port scan_out \
-		--findings $(BUILD)/$(1)/eqcheck/in/ref.findings -o $(BUILD)/$(1)/eqcheck/in/ref.v $(4) \
-		> $(BUILD)/$(1)/eqcheck/reference.log 2>&1 || { cat $(BUILD)/$(1)/eqcheck/reference.log; exit 1; }
-	tclsh tools/eqcheck/drop_ports.tcl $(2) $(1) scan_out > $(BUILD)/$(1)/eqcheck/in/net.v
-	$(if $(3),cp -r $(3) $(BUILD)/$(1)/eqcheck/in/hints)
-	@if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(BUILD)/$(1)/eqcheck/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
+		--findings $(BUILD)/$(or $(6),$(1))/eqcheck/in/ref.findings -o $(BUILD)/$(or $(6),$(1))/eqcheck/in/ref.v $(4) \
+		> $(BUILD)/$(or $(6),$(1))/eqcheck/reference.log 2>&1 || { cat $(BUILD)/$(or $(6),$(1))/eqcheck/reference.log; exit 1; }
+	tclsh tools/eqcheck/drop_ports.tcl $(2) $(1) scan_out > $(BUILD)/$(or $(6),$(1))/eqcheck/in/net.v
+	$(if $(3),cp -r $(3) $(BUILD)/$(or $(6),$(1))/eqcheck/in/hints)
+	@if grep -q -E '^(x|undriven|full_case|parallel_case) ' $(BUILD)/$(or $(6),$(1))/eqcheck/in/ref.findings; then golden_x=dont_care; else golden_x=free; fi; \
 	sed -e "s|@TOP@|$(1)|" \
 		-e "s|@GOLDEN_X@|$$golden_x|" \
 		-e "s|@LIBERTY@|$(eqcheck_libraries)|" \
 		-e "s|@HINTS@|$(if $(3),'in/hints')|" \
 		-e "s|@THREADS@|$(THREADS)|" \
 		-e "s|@WALL@|$(EQCHECK_WALL)|" \
-		tools/eqcheck/job.yaml > $(BUILD)/$(1)/eqcheck/job.yaml
-	cd $$(realpath $(BUILD)/$(1)/eqcheck) && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
-	@grep -h 'Verdict' $(BUILD)/$(1)/eqcheck/run.log
+		tools/eqcheck/job.yaml > $(BUILD)/$(or $(6),$(1))/eqcheck/job.yaml
+	cd $$(realpath $(BUILD)/$(or $(6),$(1))/eqcheck) && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
+	@grep -h 'Verdict' $(BUILD)/$(or $(6),$(1))/eqcheck/run.log
 endef
 
 .PHONY: eqcheck eqcheck-expiry eqcheck-book
@@ -47,3 +48,8 @@ eqcheck-book: $(BOOK_EQCHECK_NETLIST)
 .PHONY: equivalence-placed
 equivalence-placed: $(EXPIRY_PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck-expiry EXPIRY_EQCHECK_NETLIST=$(EXPIRY_PLACED_NETLIST)
+
+# the changed top of release 1.1, as routed, against the patched RTL
+.PHONY: eqcheck-book-eco
+eqcheck-book-eco: eco-sources
+	$(call eqcheck_run,book,$(BOOK_ECO_RESULTS)/6_final.v,,$(ECO_BOOK_RTL),--blackbox expiry,eco)
