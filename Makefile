@@ -8,17 +8,19 @@ all: synth expiry-place book-grt
 
 include $(sort $(wildcard tools/*.mk))
 
-# sign-off of the sources at both levels: lock, design, testbench, mutants and coverage
+# sign-off of the sources at both levels and of the patched top: lock, design, testbench, mutants and coverage
 .PHONY: function
-function:
+function: eco-sources
 	signoff run signoff/book.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-book
 	signoff run signoff/expiry.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-expiry
+	signoff run signoff/book_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-book_eco
 
 # constraints and taps of both levels before routing
 .PHONY: early
-early: expiry-views synth-book
+early: expiry-views synth-book synth-eco
 	signoff run signoff/expiry.toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
 	signoff run signoff/book.toml --early $(BUILD)/book/synth/book.v -j $(THREADS) --out $(BUILD)/signoff/book.early
+	signoff run signoff/book_eco.toml --early $(ECO_SYNTH)/book.v -j $(THREADS) --out $(BUILD)/signoff/book_eco.early
 
 # every level rebuilt from the committed files, its hand-off views, the whole sign-off of
 # each, the project's own checks of the layout, the pictures in doc/images and the hand-off
@@ -28,7 +30,7 @@ SIGNOFF_STEPS = synth handoff-expiry handoff-book signoff-expiry-run signoff-boo
 	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete \
 	interface-rules-netlists interface-rules-netlists-cases \
 	synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
-	book-eco-image handoff-eco interface-rules-netlists-eco
+	book-eco-image handoff-eco interface-rules-netlists-eco eqcheck-book-eco
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -62,7 +64,7 @@ signoff:
 # the scan shift runs on the placed and stitched partition, the last netlist that CI builds
 ci: SCAN_EXPIRY_NETLIST = $(EXPIRY_PLACED_NETLIST)
 ci: function sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
-	scan-shift-expiry scan-shift-cases reset-x reset-x-cases
+	scan-shift-expiry scan-shift-cases reset-x reset-x-cases reset-x-book-eco
 	$(MAKE) --no-print-directory early EXPIRY_VIEWS_FROM=place
 	@echo "ci: $(words $^ early) passed, 0 failed"
 
