@@ -1186,6 +1186,37 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
      - random ticks, quotes, record writes and reads, surface and spot
        writes, and ``result_ready`` held low at random, with seeds 2 and 3
 
+From release 1.1 the testbench and the model are patched for ``HALT``
+(``eco/halt_tb.patch``). The model replaces a halted expiry's list with the
+empty list, and for a tick inside a write's window it accepts either bit of
+each changed expiry. The bench takes the window wider than Interface, section
+"Halted expiries", allows: it requires the new mask only from ticks
+transferred 250 cycles before the frame leaves ``ring_out``, and the old mask
+only for ticks whose sell beat precedes the frame's entry. The cases join
+existing runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - ``HALT`` case
+   * - ``workload``
+     - two expiries and the mask cleared again during the twelve ticks, with
+       interval and latency unchanged
+   * - ``settings``
+     - a write with data 15:8 set read back through ``RDATA``, fifteen ticks
+       with the mask written at stepped offsets around the takes of late
+       lists, and a bit cleared again
+   * - ``ring_writes``
+     - a halted expiry, and then all eight, that are late with 3 and 4
+       record writes in the sweep
+   * - ``core_reset``
+     - a core reset in the middle of halted ticks, after which the mask reads
+       0 and every expiry is back in the result
+   * - ``extremes``
+     - all eight bits set, with both beats empty for three ticks
+
 All twelve runs pass on the RTL in the sign-off tool's Verilator run and in
 the four-state simulator (``make sim``). Sign-off records a tick interval of
 256 cycles (``bench_tick_interval_cycles``) and a latency of 280 cycles
