@@ -216,7 +216,8 @@ the staging registers are acknowledged once the record has arrived.
 After a core reset
 ~~~~~~~~~~~~~~~~~~
 
-A core reset alone clears the surface, spot, spacing and configured bit,
+A core reset alone clears the surface, spot, spacing, halt mask (release
+1.1) and configured bit,
 keeps the SRAM contents and keeps the ring registers. The chip's reset
 control must tell the master of it. The master then does the following.
 
@@ -226,8 +227,8 @@ control must tell the master of it. The master then does the following.
 #. It repeats a ``CLEAR`` whose frame returned less than 546 cycles
    (20 + 270 + 256, the wait for a running sweep included) before
    ``core_rst_n`` fell, and reloads that partition's records.
-#. It writes ``SURFACE``, ``SPOT`` and ``SPACING`` again, and then sets
-   ``CONFIG``.
+#. It writes ``SURFACE``, ``SPOT``, ``SPACING`` and, from release 1.1, the
+   ``HALT`` mask again, and then sets ``CONFIG``.
 
 Ticks, quotes and results that were in the book are lost, and a core read in
 progress returns 0.
@@ -309,26 +310,32 @@ The book has nine scan chains. Chains 0 to 7 shift on ``core_clk`` and chain
 segment and then through chain ``j`` of ``u_expiry0`` to ``u_expiry7`` in
 turn, to ``scan_out[j]``. Every scan flop has only an inverting output, so a
 chain inverts its data end to end when it holds an odd number of flops. The
-lengths are those of the routed netlists (``make scan-shift-book``, run 12),
-which shifts a pattern through every chain.
+lengths are those of the routed netlists (``make scan-shift-book``, run 12,
+and ``make scan-shift-book-eco``), which shift a pattern through every chain.
+Release 1.1 adds one ``HALT`` flop at the end of the top's segment of each of
+chains 0 to 7.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each
-     - end to end
+     - flops each, release 1.0
+     - flops each, release 1.1
+     - end to end, release 1.1
    * - 0 to 6
      - ``core_clk``
      - 5,714
-     - not inverted
+     - 5,715
+     - inverted
    * - 7
      - ``core_clk``
      - 5,710
-     - not inverted
+     - 5,711
+     - inverted
    * - 8
      - ``ring_clk``
+     - 1,673
      - 1,673
      - inverted
 
@@ -342,7 +349,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds one folder for each level, ``expiry`` and ``book``,
-under ``build/handoff/``. ``make signoff`` rebuilds both levels from a clean
+under ``build/handoff/``. Release 1.1 changes only the top, so ``make
+handoff-eco`` writes the changed book's folder under ``build/handoff-eco/``
+with the same views and reports, and the partition's folder stays that of
+release 1.0. ``make signoff`` rebuilds both levels from a clean
 checkout, writes the folders and runs the whole sign-off and the project's
 own checks. A missing or empty file fails the target.
 
@@ -391,5 +401,7 @@ Estimates and what was not run
 * The top's global route leaves four spine gcells one track over the
   router's derated capacity; detailed routing and drc are clean there.
 * The list hand-over and bank access rules inside the book are checked by
-  the project's own simulation runs on the RTL, not by sign-off's runs on
-  the netlists.
+  the project's own simulation runs on the RTL and on the synthesized and
+  routed netlists of both levels, at zero delay, not by sign-off's runs.
+* In release 1.1 a fresh global route of the routed top leaves three spine
+  gcells one track over, the same three as release 1.0's routed top.
