@@ -39,8 +39,12 @@ handoff-expiry: expiry-views
 	done
 	@echo "handoff: expiry views in $(HANDOFF_DIR)/expiry"
 
-# the top's GDS holds the partition's layout, merged in by the flow
-handoff-book: book-final
+# the top's GDS holds the partition's layout, merged in by the flow; the layout rule is release
+# 1.0's top unless the caller has built another one (HANDOFF_BOOK_LAYOUT empty) and names it by
+# BOOK_RESULTS, since the flow's own make would take a changed REPORTS_DIR as a reason to
+# rebuild release 1.0's top
+HANDOFF_BOOK_LAYOUT ?= book-final
+handoff-book: $(HANDOFF_BOOK_LAYOUT)
 	rm -rf $(HANDOFF_DIR)/book $(HANDOFF_DIR)/book-work
 	mkdir -p $(HANDOFF_DIR)/book $(HANDOFF_DIR)/book-work
 	cp $(BOOK_RESULTS)/6_final.gds $(HANDOFF_DIR)/book/book.gds
