@@ -125,8 +125,9 @@ reset-x-book-eco: eco-sources
 	$(MAKE) --no-print-directory reset-x-book RESET_X_DESIGN=designs/book_eco.json CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # the hand-off folder of the changed top, with its reports; the partition's folder is release 1.0's
-handoff-eco:
-	$(MAKE) --no-print-directory handoff-book handoff-complete-book $(ECO_ON_TOP) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+handoff-eco: book-eco
+	$(MAKE) --no-print-directory handoff-book handoff-complete-book $(ECO_ON_TOP) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+		HANDOFF_BOOK_LAYOUT=
 
 # the interface rules on the changed top's netlists, with the patched bench
 ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/book_eco.json'))['bench']['files']))")
