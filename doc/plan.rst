@@ -1118,6 +1118,9 @@ read mux (about 75), the column enable trees (about 50) and the clock leaf
 net of the new flops, about 780 in all. The router may move as many
 neighbours again, so ``nets_rerouted`` is bounded at 1,600. No cell of
 release 1.0 may move (``cells_moved`` = 0) or change its size.
+In run 14 the change added 341 cells, removed 114, rerouted 754 nets and
+moved or resized none (runs record "Release 1.1: the halt mask as an ECO on
+the routed top").
 
 The eight ``HALT`` flops are scan flops on ``core_clk``, hung on the clock
 leaf of the configured bit. Flop ``e`` is stitched at the end of the top's
@@ -1293,12 +1296,22 @@ review or a failing test, named in its commit. The partition outline is
      - SIGNOFF PASS: setup +46.7 ps at SS, hold +6.1 ps at FF (run 12)
 
 Release 1.0 is the layout of run 12, which a clean checkout rebuilds exactly.
-The following are open:
+Release 1.1 is release 1.0 with the change of section "Halt mask" made on its
+routed top. In run 14, a clean checkout's ``make signoff``, its top gives
+SIGNOFF PASS with the frozen table and goals: setup +46.7 ps at SS, hold
++5.8 ps at FF. The following are open:
 
 * the spine overflow of section "Spine", four gcells one track over at the
   top's global route (run 12).
-* the list hand-over and bank access rules inside the book, which sign-off's
-  bench cannot check (section "Verification").
+* in release 1.1, three spine gcells one track over in a fresh global route
+  of the changed top, the same three as on release 1.0's routed top (run 14).
+* the testbench's check of the ``HALT`` window, looser than Interface,
+  section "Halted expiries" (section "Verification").
+
+The list hand-over and bank access rules inside the book are checked by the
+project's own runs on the RTL and on the synthesized and routed netlists of
+both levels, not by sign-off's bench, which sees only the top's ports
+(section "Verification").
 
 Figures that depend on the SRAM timing rest on its typical-only view and are
 estimates. The runs are recorded in ``runs/``.

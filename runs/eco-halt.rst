@@ -84,30 +84,146 @@ script.
      - none
      - 341 cells added, 114 removed, none moved or resized, 0 router DRC.
 
-Results
--------
+Release run
+-----------
 
-Round 17, before the release run, gave these figures. The release run's
-figures are in section "Release run".
+Run 14 is ``make signoff`` on a fresh clone of commit e9614db with an empty
+build folder, ``SIGNOFF_JOBS=6``, ``SIGNOFF_FLAGS=--record`` and
+``THREADS=8``, on a new machine with sign-off 1.6d. It rebuilt release 1.0's
+two levels from ``rtl/`` and the layout scripts, ran their sign-off and the
+project's checks, and then built and signed off the change on top of them.
+Its steps took 9,085 s in all (``build/signoff-steps.txt``). Every step
+passed except the two spine counts, which are listed in ``signoff/pending``.
+
+Release 1.0 came out as in runs 12 and 13: SIGNOFF PASS at both levels (28
+checks for the partition, 29 for the top), every figure that sign-off
+records equal to those in ``signoff.csv``, and every figure of the project's
+reports equal to run 12's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the change
+     - result
+     - seconds
+     - peak MB
+   * - synth-eco (patched top, 33,822 cells)
+     - pass
+     - 9
+     - 582
+   * - book-eco (the script on release 1.0's ``6_final.odb``, final report,
+       SPEF and GDS)
+     - pass
+     - 56
+     - 1,951
+   * - signoff-book-eco-run
+     - SIGNOFF PASS, 30 checks
+     - 2,957
+     - 13,607
+   * - reports-eco (flat timing, insertion, SLVT share, port budgets)
+     - pass
+     - 122
+     - 1,473
+   * - scan-shift-book-eco
+     - pass, 9 chains, 47,389 flops
+     - 5
+     - 573
+   * - reset-x-book-eco
+     - pass
+     - 0
+     - 101
+   * - book-eco-spine-overflow
+     - fail, 3 gcells one track over (pending)
+     - 9
+     - 1,133
+   * - book-eco-image
+     - pass, picture unchanged
+     - 6
+     - 303
+   * - handoff-eco
+     - pass, 25 files with their manifest
+     - 324
+     - 1,853
+   * - interface-rules-netlists-eco
+     - pass, 12 of 12 runs on the synthesized and on the routed netlist
+     - 32
+     - 595
+   * - eqcheck-book-eco
+     - EQUIVALENT
+     - 1,278
+     - 5,372
+
+Sign-off lines of the changed top::
+
+    PASS  frozen       7 of 7 items passed, 153 s
+        note: placement: frozen.except allows 114 changes
+        note: clock_tree: frozen.except allows 8 changes
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  slack        36 of 36 items passed, 338 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  rtl          7 of 7 items passed, 776 s
+    PASS  gatesim      24 of 24 items passed, 918 s
+    PASS  ir           2 of 2 items passed, 951 s
+    PASS  mutants      2 of 2 items passed, 1710 s
+    PASS  drc          3 of 3 items passed, 2950 s
+        note: the deck ran on 362 of the die's 1809 windows; --seed draws others
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS book_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The record check is not applicable because the run wrote its figures
+(``--record``): the rows ``book_eco`` of ``signoff.csv`` are run 14's.
+
+``handoff-eco`` in run 14 also rebuilt release 1.0's top: it named the
+changed top's reports folder by ``REPORTS_DIR``, which the flow's own make
+reads too, and its rule asked for release 1.0's top first. The rebuilt top
+was equal in content (the same ``6_final.odb`` checksum, netlist and SPEF,
+and a GDS that differs only in its header's date), so no figure changed.
+Commits f26b35b and 4a96107 take that prerequisite out of ``handoff-eco``,
+which then took 50 s on run 14's build.
+
+Before and after
+----------------
+
+Both columns come from run 14: release 1.0 as it rebuilt, and the change
+made on that database.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0 (run 13)
-     - after the change (round 17)
-   * - cells added, removed, moved, resized (sign-off ``frozen``)
+     - release 1.0
+     - release 1.1
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (``frozen`` added)
+   * - cells added, removed, moved, resized (``frozen``)
      - 
-     - 341, 114, 0, 0 (goals 450 and 0)
+     - 341, 114, 0, 0 (goals: at most 450 added, none moved)
    * - nets rerouted
      - 
-     - under 1,600 (goal)
-   * - setup slack, sign-off (SS)
+     - 754 (goal: at most 1,600)
+   * - synthesized cells of the top (``synth_cells``, without the eight
+       partition instances)
+     - 33,627
+     - 33,822
+   * - placed cells of the top, cell area, utilization
+     - 42,465, 6,529.5 um2, 70.18 %
+     - 42,692, 6,555.4 um2, 70.20 %
+   * - wire length, vias
+     - 734,931 um, 481,501
+     - 758,396 um, 488,079
+   * - setup slack, sign-off, func (SS)
      - +46.7 ps
      - +46.7 ps
-   * - hold slack, sign-off (FF)
-     - +6.1 ps
-     - +5.8 ps
+   * - hold slack, sign-off, func (FF, SS)
+     - +6.1 ps, +22.2 ps
+     - +5.8 ps, +22.2 ps
+   * - setup slack, sign-off, shift (SS)
+     - +261.1 ps
+     - +261.0 ps
+   * - timed endpoints
+     - 37,693
+     - 37,725
    * - flat timing, func, setup (slow, fast)
      - +11.3, +250.8 ps
      - +11.3, +250.8 ps
@@ -117,30 +233,76 @@ figures are in section "Release run".
    * - flat timing, shift, setup (slow, fast)
      - +260.3, +544.6 ps
      - +260.3, +544.2 ps
-   * - port budgets, worst pin (slow, fast hold)
-     - +47.1, +4.1 ps
-     - +43.7, +3.8 ps
-   * - port budgets, worst pair (slow, fast)
-     - +150.0, +1.5 ps
-     - +149.7, +1.6 ps
-   * - insertion and skew (slow)
+   * - flat timing, shift, hold (fast, slow)
+     - +9.2, +22.2 ps
+     - +9.2, +22.2 ps
+   * - port budgets, worst pin (slow; fast, hold)
+     - +47.1 ps (``u_expiry6/sweep_ready``); +4.1 ps
+       (``u_expiry0/best_buy[95]``)
+     - +43.7 ps (``u_expiry6/sweep_ready``); +3.8 ps
+       (``u_expiry0/best_buy[95]``)
+   * - port budgets, worst pair (slow, func; fast)
+     - +150.0 ps; +1.5 ps
+     - +149.7 ps; +1.6 ps
+   * - insertion and skew, slow
      - 404.3 to 435.9 ps, 31.6 ps, at 45,732 pins
      - 405.3 to 436.2 ps, 30.9 ps, at 45,740 pins
+   * - insertion and skew, fast
+     - 237.9 to 271.3 ps, 33.4 ps
+     - 238.3 to 271.5 ps, 33.2 ps
    * - SLVT share of the top
-     - 13.9%
-     - 14.0%
+     - 13.9 % of 42,465 cells
+     - 14.0 % of 42,692 cells
+   * - power, workload run (typical corner), leakage
+     - 213.12 mW, 0.088 mW
+     - 213.14 mW, 0.090 mW
+   * - static IR drop
+     - 0.80 %
+     - 0.80 %
    * - scan shift
      - 47,381 flops in 9 chains
      - 47,389 flops in 9 chains
-   * - spine gcells over, fresh global route of the routed top
+   * - spine gcells one track over, fresh global route of the routed top
      - 3
      - 3
-   * - equivalence with the patched RTL
-     - 
-     - sign-off ``equiv`` and ``rtl`` pass; the project's own proof
-       (``make eqcheck-book-eco``) EQUIVALENT
+   * - gate-level runs, mutants, coverage
+     - 24 of 24; 29 of 30 and 20 of 20; 100 % and 100 %
+     - 24 of 24; 29 of 30 and 20 of 20; 100 % and 100 %
+   * - tick interval, latency (sign-off bench)
+     - 256, 280 cycles
+     - 256, 280 cycles
+   * - equivalence with the RTL
+     - ``equiv`` and ``rtl`` pass
+     - ``equiv`` and ``rtl`` pass; ``make eqcheck-book-eco`` EQUIVALENT
 
-The spine count is taken here from a fresh global route of each routed top
-(``make book-eco-spine-overflow``), which gives 3 gcells one track over on
-both; release 1.0's own figure of 4 comes from its flow's global route before
-the clock tree. The change adds no congested gcell.
+The spine count of release 1.0 in this table comes from the same fresh
+global route of its routed top: ``make book-eco-spine-overflow`` with
+``BOOK_ECO_RESULTS``, ``BOOK_ECO_FLOW`` and ``BOOK_ECO_CONGESTION`` set to
+release 1.0's results, flow and reports, run by hand on run 14's build. It
+gave the same 3 gcells, with the worst at the same place (292.98, 115.71
+um). Release 1.0's own figure of 4 comes from its flow's global route
+before the clock tree (``make book-spine-overflow``, also 4 in run 14). The
+change adds no congested gcell.
+
+The fast-corner hold at the top moved from +6.1 to +5.8 ps, and the worst
+port budget pin from +4.1 to +3.8 ps and from +47.1 to +43.7 ps; the paths
+behind these moves were not traced.
+
+What was not done or stays open
+-------------------------------
+
+* The spine counts of both tops stay over (3 gcells on the changed top, as
+  on release 1.0's routed top), listed in ``signoff/pending`` as
+  ``top_eco_spine_overflow``.
+* Sign-off's drc ran on one draw of 362 of the 1,809 windows of the changed
+  top. A second draw (seed 2) was started on run 14's GDS; its result is in
+  section "Second drc draw" if it ended before this record was written.
+* The testbench's check of the ``HALT`` window (``eco/halt_tb.patch``) is
+  looser than Interface, section "Halted expiries": it requires the new mask
+  only for ticks transferred from 250 cycles before the frame leaves
+  ``ring_out`` (the specification: from 298), and the old mask only for
+  ticks whose sell beat precedes the frame's entry (the specification: up to
+  13 cycles after it). A list that took the wrong mask within those 48 and
+  13 cycles would pass the bench.
+* The surviving top mutant is release 1.0's (``block_count >= 3``), shown
+  in Specification, section "Verification", to be invisible at the ports.

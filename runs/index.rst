@@ -174,3 +174,23 @@ core, or the outline. The sign-off history of each level is in
      - 4 spine gcells, one track each
      - 0
      - 70.2%
+   * - Release 1.1: the halt mask as an ECO on the routed top
+     - top, rounds 1 to 17 of the ECO script
+     - GDS and sign-off's layout checks (round 17)
+     - 0 (sign-off +46.7)
+     - 0
+     - +5.8 ps (sign-off)
+     - 3 spine gcells, one track each, in a fresh global route
+     - 0
+     - 70.2%
+   * - Release 1.1: the halt mask as an ECO on the routed top
+     - both levels and the changed top, run 14 (make signoff from a clean
+       checkout of e9614db)
+     - GDS and full sign-off (SIGNOFF PASS for expiry, book and book_eco)
+     - 0 (sign-off +46.7)
+     - 0
+     - +5.8 ps (sign-off)
+     - 3 spine gcells, one track each, in a fresh global route (4 at
+       release 1.0's own global route)
+     - 0
+     - 70.2%

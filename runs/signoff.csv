@@ -14,6 +14,21 @@ book,setup_slack_ns,0.046708
 book,synth_cells,33627
 book,timed_endpoints,37693
 book,wire_length_um,734931
+book_eco,bench_tick_interval_cycles,256
+book_eco,bench_tick_latency_cycles,280
+book_eco,cell_area_um2,6555.45
+book_eco,core_area_um2,175262
+book_eco,die_area_um2,175762
+book_eco,excepted_endpoints,288
+book_eco,exceptions,8
+book_eco,hold_slack_ns,0.005758
+book_eco,max_delays_ns,0.94
+book_eco,period_ns,0.94
+book_eco,power_mw,213.14
+book_eco,setup_slack_ns,0.04671
+book_eco,synth_cells,33822
+book_eco,timed_endpoints,37725
+book_eco,wire_length_um,758396
 expiry,bench_tick_interval_cycles,256
 expiry,bench_tick_latency_cycles,280
 expiry,cell_area_um2,4070.25

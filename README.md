@@ -8,88 +8,111 @@ the records of one expiry each in three 256 x 128 SRAM banks and price three
 series per cycle. The top level, `book`, forms the price move, slides the
 volatility surface to the new spot, feeds the partitions over a central spine
 and merges their lists from west to east into a two-beat result. A control
-ring on its own 250 MHz clock loads records and settings.
+ring on its own 250 MHz clock loads records and settings. From release 1.1 a
+core register, `HALT`, leaves any of the eight expiries out of the result
+while its market is halted, without stopping its sweep or its quote writes.
 
-<img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns"> <img src="doc/images/expiry_routed.png" width="200" alt="Routed partition: three SRAM banks under the logic">
+<img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns">
 
-The book (left, 662.9 x 265.1 um) and one partition (right, 130.0 x 111.8 um),
-as routed in run 12.
+The routed book, 662.9 x 265.1 um (run 14). The partition's layout, with
+its three SRAM banks, its logic and its pin strip, is in
+[doc/images/expiry_routed.png](doc/images/expiry_routed.png), and the cells
+that release 1.1 added in [doc/images/book_eco_cells.png](doc/images/book_eco_cells.png).
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports, registers
 and result format in [doc/interface.rst](doc/interface.rst), the design
 review in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ff17aed (tag `v1.0`). Its figures come from run 12, a
-`make signoff` from a clean checkout of that commit with an empty build
-folder: synthesis, both layouts, their hand-off views, the whole sign-off of
-each level, and every check and report of the project's own
-([runs/release-1.0.rst](runs/release-1.0.rst)). Run 12 rebuilt the layouts of
-run 11 exactly (the same DEF of each level, and GDS equal shape for shape).
-Run 13 repeated `make signoff` on a new machine, from a clean checkout of
-8a373b5 (documents and the open list only changed since ff17aed) with
-sign-off 1.6d: every step gave the same result and every figure below came
-out the same, and the drc draws passed again on its GDS.
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | ff17aed | 12 (repeated as run 13 on 8a373b5, and rebuilt inside run 14) | first release: both levels to GDS, signed off |
+| 1.1 | e9614db | 14 | `HALT` at core address 0x084, made as a functional change on release 1.0's routed top: 341 cells added, 114 removed as dead, none moved or resized, 754 nets rerouted; the partition, its placements, the pin plan and the budgets are release 1.0's |
 
-Signed off: both levels give SIGNOFF PASS, the partition `expiry` with 28
-checks and the top `book`, with the partition's GDS merged in, with 29.
+The tags `v1.0` and `v1.1` name these commits where they were made; a clone
+may come without them, and this table is the record. `rtl/` holds release
+1.0's RTL, and release 1.1's changes are the patches in `eco/`
+([runs/eco-halt.rst](runs/eco-halt.rst)).
+
+Run 14 is `make signoff` from a clean checkout of e9614db with an empty build
+folder: synthesis and both layouts of release 1.0, their hand-off views and
+full sign-off, the project's own checks, and then the patched top's
+synthesis, the change on 1.0's routed top, its full sign-off and the same
+checks on it. Release 1.0 came out with every figure of run 12. Every step
+passed except the two spine counts (below).
+
+## Status
+
+Signed off: `signoff run` gives SIGNOFF PASS for the partition `expiry` (28
+checks), release 1.0's top `book` (29) and release 1.1's top `book_eco` (30,
+with the frozen table against 1.0's routed top and the change's goals), all
+in run 14.
 
 Open:
 
-- The top's global route leaves 4 spine gcells one track over the router's
-  derated capacity (design review finding R8). No gcell edge is short of
-  physical tracks, and detailed routing and drc are clean there. Fourteen
-  trials did not clear it (3 to 89 gcells).
-- Two rules inside the book, the list hand-over at each partition's pins and
-  the bank accesses at each SRAM's pins, can't be asserted in sign-off's
-  bench, because its design check refuses a bench that binds into the
-  design (tried again with sign-off 1.6d, refused the same way). The
-  project's own runs check them on the RTL (`make interface-rules`), not on
-  the netlists.
-- The thinnest margins are at the fast corner: hold +6.1 ps at the top in
-  sign-off, and +1.5 ps on one ring hop against the pair of partition budgets.
+- The top's global route leaves spine gcells one track over the router's
+  derated capacity: 4 at release 1.0's own global route, and 3 in a fresh
+  global route of either routed top, the same three (design review finding
+  R8). No gcell edge is short of physical tracks, and detailed routing and
+  drc are clean there. Fourteen trials did not clear it (3 to 89 gcells).
+  Both counts are listed in `signoff/pending`.
+- The testbench checks `HALT`'s window more loosely than the specification
+  states it (48 cycles at its start and 13 at its end;
+  [runs/eco-halt.rst](runs/eco-halt.rst), "What was not done or stays
+  open").
+- The changed top's drc was run on one draw of its windows (362 of 1,809).
+- The thinnest margins are at the fast corner: hold +5.8 ps at the top in
+  sign-off, and +1.6 ps on one ring hop against the pair of partition
+  budgets.
 
-The first two are listed in `signoff/pending`. SRAM timing rests on a
-typical-only view and SRAM power on an estimate of 3 mW each.
+SRAM timing rests on a typical-only view and SRAM power on an estimate of 3
+mW each.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| tick interval | 256 cycles | 256 | sign-off bench, run 12 | ff17aed |
-| tick latency, no writes | at most 281 cycles | 280 | sign-off bench, run 12 | ff17aed |
-| testbench | every run passes | 12 of 12 in Verilator and in the four-state simulator; 24 of 24 gate-level runs at each level | sign-off bench and gatesim, run 12; `make sim` in CI | ff17aed |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage, run 12 | ff17aed |
-| mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | sign-off mutants, run 12 | ff17aed |
-| mutants, partition | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | sign-off mutants, run 12 | ff17aed |
-| interface rules inside the book | hold in every run | 12 of 12 runs on the RTL; both breaking mutants refused | `make interface-rules`, `-cases`, run 12 | ff17aed |
-| size | about 224,500 cells | 215,419 as synthesized (8 x 22,723 and 33,635), three lanes | `make synth`, run 12 | ff17aed |
-| partition outline | 53% utilization, at most 14,535 um2 | 130.032 x 111.780 um, 14,535 um2; 57.9% routed | sign-off, run 12 | ff17aed |
-| top outline | 2.5:1 | 662.904 x 265.140 um, 175,762 um2, 2.50:1 | sign-off, run 12 | ff17aed |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +9.8 ps (SS), hold +7.0 ps (FF) | `signoff run signoff/expiry.toml`, run 12 | ff17aed |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; setup +46.7 ps (SS), hold +6.1 ps (FF) | `signoff run signoff/book.toml`, run 12 | ff17aed |
-| power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | sign-off, run 12 | ff17aed |
-| static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | sign-off, run 12 | ff17aed |
-| drc | clean | pass at both levels on three draws of windows (362 of 1,809 at the top, 36 of 168 in the partition, each draw) | sign-off, run 12; `make drc-seeds` on the identical GDS of run 11, and again on run 13's GDS | ff17aed, 8a373b5 |
-| flat timing, func, setup | no negative slack | +11.3 ps slow (inside `u_expiry5`, a pricing lane's weight to its vega register); +250.8 ps fast (`result_ready` to the result register's clock gate) | `make reports`, run 12 | ff17aed |
-| flat timing, func, hold | no negative slack | +9.2 ps fast (`node_vector[37]` to `node_vector[38]` scan in); +22.2 ps slow (`node_vector[77]` to `node_vector[89]` scan in) | `make reports`, run 12 | ff17aed |
-| flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.6 ps fast (`core_rst_n` to the first stage of its synchronizer); every scan hop between partitions timed, worst +9,400.9 ps | `make reports`, run 12 | ff17aed |
-| flat timing, shift, hold | no negative slack | +9.2 ps fast, +22.2 ps slow (as in func); worst scan hop between partitions +75.2 ps (fast) | `make reports`, run 12 | ff17aed |
-| partition port budgets at all eight placements | met | worst pin +47.1 ps (`u_expiry6/sweep_ready`, slow), +4.1 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +150.0 ps (slow), +1.5 ps (fast) | `make reports`, run 12 | ff17aed |
-| insertion, port to every core flop and SRAM clock pin | at most 595 ps | 404.3 to 435.9 ps, mean 417.0 ps (slow); 237.9 to 271.3 ps (fast), at 45,732 pins | `make reports`, run 12 | ff17aed |
-| skew across both levels | at most 100 ps | 31.6 ps (slow), 33.4 ps (fast) | `make reports`, run 12 | ff17aed |
-| SLVT share, routed | at most 28% per level | 13.9% top, 6.8% partition | `make reports`, run 12 | ff17aed |
-| spine global route | no overflow | 4 gcells one track over; open | `make book-spine-overflow`, run 12 | ff17aed |
-| top floorplan | as planned | pass, and its 9 bad cases refused | `make book-check-floorplan`, run 12 | ff17aed |
-| scan shift | every chain | 9 chains, 47,381 flops of the routed book | `make scan-shift-book`, run 12 | ff17aed |
-| control outputs after reset | never unknown | known at both levels | `make reset-x`, run 12 | ff17aed |
-| hand-off folders | complete for both levels | written, with manifests | `make handoff-complete`, run 12 | ff17aed |
-| CI | passes | 12 passed, 0 failed, in 11 min | `.ci/run` on a clean clone | ff17aed, 8a373b5 |
+## Targets
 
-Every own check has cases in `tests/cases` that it must refuse. Run 12 ran
-those of flat timing, port budgets and the interface rules, and the cases of
-both floorplan checks, the scan shift and the reset check were run on the
-layouts that it built; all were refused. The run records are in
+Release 1.1, run 14, commit e9614db. The figures of release 1.0 beside them
+are in [runs/eco-halt.rst](runs/eco-halt.rst), "Before and after".
+
+| target | specification | measured | run |
+|---|---|---|---|
+| tick interval | 256 cycles | 256 | sign-off bench |
+| tick latency, no writes | at most 281 cycles | 280 | sign-off bench |
+| testbench | every run passes | 12 of 12 in Verilator, with the `HALT` cases in five of them; 24 of 24 gate-level runs at each level | sign-off bench and gatesim |
+| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
+| mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | sign-off mutants |
+| mutants, partition | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | sign-off mutants |
+| interface rules inside the book | hold in every run | 12 of 12 runs on the RTL, and on the synthesized and routed netlists of both levels, release 1.0's and 1.1's; the breaking cases refused | `make interface-rules`, `interface-rules-netlists`, `interface-rules-netlists-eco`, their `-cases` |
+| size | about 224,500 cells | 215,606 as synthesized: 8 x 22,723 partition cells and 33,822 top cells, the top's count without the eight partition instances (sign-off's `synth_cells`; release 1.0: 33,627 top cells, 215,411 in all) | sign-off figures |
+| partition outline | 53% utilization, at most 14,535 um2 | 130.032 x 111.780 um, 14,535 um2; 57.9% routed | sign-off |
+| top outline | 2.5:1 | 662.904 x 265.140 um, 175,762 um2, 2.50:1; 70.2% | sign-off |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +9.8 ps (SS), hold +7.0 ps (FF) | `signoff run signoff/expiry.toml` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +46.7 ps (SS), hold +5.8 ps (FF) | `signoff run signoff/book_eco.toml` |
+| change on the routed top | no cell of 1.0 moved; at most 450 cells added and 1,600 nets rerouted | 0 moved, 0 resized, 341 added, 114 removed as dead, 754 nets rerouted | sign-off frozen and goals |
+| equivalence of the changed top | proven | sign-off equiv and rtl pass; EQUIVALENT with the patched RTL | sign-off; `make eqcheck-book-eco` |
+| power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | sign-off |
+| static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | sign-off |
+| drc | clean | pass on one draw of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition); release 1.0 also on two further draws at each level | sign-off; `make drc-seeds` (release 1.0, runs 12 and 13) |
+| flat timing, func, setup | no negative slack | +11.3 ps slow (inside the partitions, a pricing lane's weight to its vega register, equal in all eight); +250.8 ps fast | `make reports-eco` |
+| flat timing, func, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | `make reports-eco` |
+| flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.2 ps fast | `make reports-eco` |
+| flat timing, shift, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | `make reports-eco` |
+| partition port budgets at all eight placements | met | worst pin +43.7 ps (`u_expiry6/sweep_ready`, slow), +3.8 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +149.7 ps (slow), +1.6 ps (fast) | `make reports-eco` |
+| insertion, port to every core flop and SRAM clock pin | at most 595 ps | 405.3 to 436.2 ps (slow); 238.3 to 271.5 ps (fast), at 45,740 pins | `make reports-eco` |
+| skew across both levels | at most 100 ps | 30.9 ps (slow), 33.2 ps (fast) | `make reports-eco` |
+| SLVT share, routed | at most 28% per level | 14.0% top, 6.8% partition | `make reports-eco` |
+| spine global route | no overflow | 3 gcells one track over in a fresh global route, as on release 1.0's routed top; open | `make book-eco-spine-overflow` |
+| top floorplan | as planned | pass, and its 9 bad cases refused | `make book-check-floorplan` (release 1.0's floorplan, kept) |
+| scan shift | every chain | 9 chains, 47,389 flops of the routed top | `make scan-shift-book-eco` |
+| control outputs after reset | never unknown | known | `make reset-x-book-eco` |
+| hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | `make handoff-complete`, `make handoff-eco` |
+| CI | passes | 13 passed, 0 failed, in 16 min while run 14 ran | `.ci/run` with no home folder on a clean clone of 0fb44dc (e9614db and the tools notes) |
+
+Every own check has cases in `tests/cases` that it must refuse. Run 14 ran
+those of flat timing, port budgets and the interface rules on the RTL and on
+netlists; the cases of both floorplan checks, the scan shift and the reset
+check were run on release 1.0's layouts in run 12. The run records are in
 [runs/](runs/index.rst).
 
 ## Tools
@@ -121,6 +144,11 @@ equivalence run on the team's tools, which are named only in
     make early         # sign-off's constraint and tap checks on both levels
     make handoff       # the hand-off folder of each level: views, SDC per mode, pin plan, budgets, reports, manifest
     make drc-seeds     # the drc check of each level on further draws of windows
+    make eco-sources   # release 1.1: the patches in eco/ applied to copies of rtl/ and tb/ in build/eco/src
+    make synth-eco     # release 1.1: synthesis of the patched top
+    make book-eco      # release 1.1: the change on release 1.0's routed top, to GDS
+    make signoff-book-eco-run  # release 1.1: full sign-off of the changed top (signoff/book_eco.toml)
+    make reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow handoff-eco eqcheck-book-eco  # the checks above, on the changed top
     make signoff       # everything from a clean checkout, with each step's time in build/signoff-steps.txt
 
 `build/` holds every result and is not committed; one `make` target rebuilds
@@ -133,8 +161,10 @@ each result from the committed files. `THREADS` sets the thread count
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, wrappers, ring node), `expiry/`, `book/` |
 | `tb/` | the reference model, the top-level testbench and the SRAM simulation model |
+| `eco/` | release 1.1's changes: the RTL patch and the testbench and model patch |
+| `design.json`, `designs/` | sign-off's design files: the top (`design.json`), the partition and the changed top |
 | `constraints/` | SDC for both levels, both modes |
-| `flow/` | flow settings and the team's Tcl hooks for both levels |
+| `flow/` | flow settings and the team's Tcl hooks for both levels, and the change's script (`flow/scripts/book_eco.tcl`) |
 | `scripts/` | the floorplan checks, the spine count and congestion map, flat timing, port budgets, the reports and the hand-off generators |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `tests/cases/` | inputs that the project's own checks must refuse |
