@@ -250,7 +250,8 @@ sites beside their pins. The faults found are these.
      - serious
      - The reference model drops the candidates of each expiry whose bit is
        set when its list is taken, and accepts either list in the window of
-       Interface, section "Halted expiries". The runs write single bits and
+       Interface, section "Halted expiries" (the bench takes that window
+       wider, as Specification, section "Verification", says). The runs write single bits and
        all eight, read the mask back after a write with data 15:8 set, write
        at stepped offsets around the takes of a tick with a late expiry,
        write while ``result_ready`` holds four results and cut a halted tick
@@ -295,8 +296,9 @@ sites beside their pins. The faults found are these.
      - The section counts 871 wires against 866 tracks and takes the six
        from the fifth kept for the spine's logic. The ECO must leave no more
        spine gcells over than release 1.0, which is four.
-     - the spine count on the ECO's global route
-       (``make book-spine-overflow``)
+     - the spine count in a fresh global route of the changed top
+       (``make book-eco-spine-overflow``): 3 gcells in run 14, the same three
+       as on release 1.0's routed top
    * - H4
      - The cell table of section "Cells and placement" adds up to 216
        (8 + 38 + 90 + 8 + 8 + 64), not 226. Each new enable drives 208 gates
