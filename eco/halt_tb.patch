@@ -5,7 +5,7 @@
    localparam int LANE_TICKS = 8;
    localparam int READ_GAPS = 12;
 +  localparam int HALT_TRIALS = 15;
-+  localparam int HALT_OFFSET = 258;
++  localparam int HALT_OFFSET = 256;
  
    // the clear requests reach the cores some 41 cycles after the first frame leaves
    localparam int CLEAR_OFFSET_FIRST = 34;
@@ -13,7 +13,7 @@
    localparam int APPLIED = 1;
    localparam int FREE = 2;
  
-+  localparam int HALT_LEAD = 250;
++  localparam int HALT_LEAD = 298, HALT_TRAIL = 17;
 +
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
@@ -86,10 +86,10 @@
 +      halt_log.insert(position, h);
 +    endfunction
 +
-+    // a tick whose sell beat leaves before the frame enters ring_in keeps the old mask, and a tick transferred
-+    // HALT_LEAD cycles before the frame leaves ring_out, or later, has the new one
++    // Interface, "Halted expiries": a sell beat before y + 13 keeps the old mask (y, the sampling edge, comes 4 or
++    // more cycles after the frame is driven), and a tick transferred in x - 298 or later (x <= finish) has the new one
 +    function int classify_halt(setting_event h, accepted_tick t);
-+      if (t.result_cycle < h.start) begin
++      if (t.result_cycle < h.start + HALT_TRAIL) begin
 +        return NOT_APPLIED;
 +      end
 +      if (!h.unsure && t.transfer >= h.finish - HALT_LEAD) begin
@@ -467,7 +467,7 @@
 +            void'(load_record(x, 0, markers[x], halt_marker(x), 1));
 +          end
 +        end
-+        wait_until(transfer + HALT_OFFSET + 4 * (trial / 5));
++        wait_until(transfer + HALT_OFFSET + 2 * (trial / 5));
 +        write_halt((trial % 2 == 0) ? 8'h56 : 8'h33);
 +        wait_ring_idle();
 +      end
