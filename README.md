@@ -144,6 +144,7 @@ equivalence run on the team's tools, which are named only in
     make early         # sign-off's constraint and tap checks on both levels
     make handoff       # the hand-off folder of each level: views, SDC per mode, pin plan, budgets, reports, manifest
     make drc-seeds     # the drc check of each level on further draws of windows
+    make drc-seeds-eco # release 1.1: the same draws on the changed top's GDS
     make eco-sources   # release 1.1: the patches in eco/ applied to copies of rtl/ and tb/ in build/eco/src
     make synth-eco     # release 1.1: synthesis of the patched top
     make book-eco      # release 1.1: the change on release 1.0's routed top, to GDS
