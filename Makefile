@@ -30,7 +30,7 @@ SIGNOFF_STEPS = synth handoff-expiry handoff-book signoff-expiry-run signoff-boo
 	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete \
 	interface-rules-netlists interface-rules-netlists-cases \
 	synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
-	book-eco-image handoff-eco interface-rules-netlists-eco eqcheck-book-eco
+	book-eco-image handoff-eco interface-rules-netlists-eco eqcheck-book-eco halt-window-cases
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -64,7 +64,7 @@ signoff:
 # the scan shift runs on the placed and stitched partition, the last netlist that CI builds
 ci: SCAN_EXPIRY_NETLIST = $(EXPIRY_PLACED_NETLIST)
 ci: function sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
-	scan-shift-expiry scan-shift-cases reset-x reset-x-cases reset-x-book-eco
+	scan-shift-expiry scan-shift-cases reset-x reset-x-cases reset-x-book-eco halt-window-cases
 	$(MAKE) --no-print-directory early EXPIRY_VIEWS_FROM=place
 	@echo "ci: $(words $^ early) passed, 0 failed"
 

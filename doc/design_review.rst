@@ -250,8 +250,9 @@ sites beside their pins. The faults found are these.
      - serious
      - The reference model drops the candidates of each expiry whose bit is
        set when its list is taken, and accepts either list in the window of
-       Interface, section "Halted expiries" (the bench takes that window
-       wider, as Specification, section "Verification", says). The runs write single bits and
+       Interface, section "Halted expiries" (the bench checks that window
+       at its bounds as it sees the ring, as Specification, section
+       "Verification", says). The runs write single bits and
        all eight, read the mask back after a write with data 15:8 set, write
        at stepped offsets around the takes of a tick with a late expiry,
        write while ``result_ready`` holds four results and cut a halted tick

@@ -1192,10 +1192,20 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
 From release 1.1 the testbench and the model are patched for ``HALT``
 (``eco/halt_tb.patch``). The model replaces a halted expiry's list with the
 empty list, and for a tick inside a write's window it accepts either bit of
-each changed expiry. The bench takes the window wider than Interface, section
-"Halted expiries", allows: it requires the new mask only from ticks
-transferred 250 cycles before the frame leaves ``ring_out``, and the old mask
-only for ticks whose sell beat precedes the frame's entry. The cases join
+each changed expiry. The bench checks the window at the bounds of Interface,
+section "Halted expiries", counted from the cycles it sees: it requires the
+new mask for every tick transferred 298 cycles or fewer before the cycle in
+which it samples the acknowledged frame on ``ring_out``, and the old mask for
+every tick whose sell beat is transferred less than 17 cycles after the cycle
+in which it drives the frame on ``ring_in``. It drives a frame one
+``ring_clk`` edge before the book samples it (``y``, 4 or 5 cycles later)
+and samples the acknowledged frame one edge after the book drives it (from
+``x``), so, as read from the bench, its window is wider than the
+specification's by at most one cycle at its start and one ``ring_clk``
+period (4 or 5 cycles) at its end. ``make halt-window-cases`` runs
+``+test=settings`` with a copy of the bench that takes 330 in place of 298,
+and with one that takes 30 in place of 17: both must fail with a result that
+differs from the model, and the unedited bench must pass. The cases join
 existing runs:
 
 .. list-table::
@@ -1305,8 +1315,6 @@ SIGNOFF PASS with the frozen table and goals: setup +46.7 ps at SS, hold
   top's global route (run 12).
 * in release 1.1, three spine gcells one track over in a fresh global route
   of the changed top, the same three as on release 1.0's routed top (run 14).
-* the testbench's check of the ``HALT`` window, looser than Interface,
-  section "Halted expiries" (section "Verification").
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of
