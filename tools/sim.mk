@@ -185,10 +185,11 @@ interface-rules-netlists-cases: $(RULES_DIR)/runs.txt $(CHECKS_DIR)/cells/models
 	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
-# release 1.1: the patched testbench's check of the HALT window. Each case edits a copy of the
-# patched book_tb.sv (a wider bound than Interface, "Halted expiries", allows) and must be refused
-# in the run on its '# run:' line with the message on its '# expect:' line; the unedited copy must
-# pass the same runs
+# release 1.1: the patched testbench's check of the HALT window. Each case edits a copy of one
+# file of the patched sources, named on its '# file:' line: the bench with a window narrower than
+# Interface, "Halted expiries", allows, or the RTL with a mask that acts later than it allows. It
+# must be refused in the run on its '# run:' line with the message on its '# expect:' line, and
+# the unedited sources must pass the same run
 HALT_CASES_DIR := $(BUILD)/halt-window-cases
 HALT_CASE_FILES = $(shell python3 -c "import json; d = json.load(open('designs/book_eco.json')); print(' '.join(d['files'] + d['bench']['files']))") \
 	tb/models/fakeram_256x128.sv $(SIM_CELLS)
@@ -196,27 +197,28 @@ HALT_CASE_FILES = $(shell python3 -c "import json; d = json.load(open('designs/b
 .PHONY: halt-window-cases
 halt-window-cases: eco-sources
 	@rm -rf $(HALT_CASES_DIR); mkdir -p $(HALT_CASES_DIR); passed=0; failed=0; \
-	bench=$(ECO_SRC)/tb/book_tb.sv; \
 	for case in tests/cases/halt_window_*.sv.sed; do \
 	  name=$$(basename $$case .sv.sed); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); args=$$(sed -n 's/^# run: //p' $$case); \
+	  source=$(ECO_SRC)/$$(sed -n 's/^# file: //p' $$case); \
+	  if [ -z "$$expect" ] || [ -z "$$args" ] || [ ! -f "$$source" ]; then \
+	    echo "$$name: no '# expect:' or '# run:' line, or no patched file named"; failed=$$((failed + 1)); continue; \
+	  fi; \
 	  for copy in unedited $$name; do \
 	    work=$(HALT_CASES_DIR)/$$name/$$copy; mkdir -p $$work; \
-	    if [ $$copy = unedited ]; then cp $$bench $$work/book_tb.sv; else sed -f $$case $$bench > $$work/book_tb.sv; fi; \
-	    printf '%s\n' $(HALT_CASE_FILES) | sed "s|^$$bench\$$|$$work/book_tb.sv|" > $$work/files.f; \
+	    if [ $$copy = unedited ]; then cp $$source $$work/; else sed -f $$case $$source > $$work/$$(basename $$source); fi; \
+	    printf '%s\n' $(HALT_CASE_FILES) | sed "s|^$$source\$$|$$work/$$(basename $$source)|" > $$work/files.f; \
 	    poppy sim -f $$work/files.f --top book_tb --seed 1 $$args +period_ns=0.94 > $$work/run.log 2>&1; \
 	  done; \
 	  base=$(HALT_CASES_DIR)/$$name/unedited; work=$(HALT_CASES_DIR)/$$name/$$name; \
-	  if [ -z "$$expect" ] || [ -z "$$args" ]; then \
-	    echo "$$name: no '# expect:' or '# run:' line"; failed=$$((failed + 1)); \
-	  elif ! grep -qxF "$$work/book_tb.sv" $$work/files.f || cmp -s $$bench $$work/book_tb.sv; then \
+	  if ! grep -qxF "$$work/$$(basename $$source)" $$work/files.f || cmp -s $$source $$work/$$(basename $$source); then \
 	    echo "$$name: the case changed nothing"; failed=$$((failed + 1)); \
 	  elif [ "$$(tail -n 1 $$base/run.log)" != "BENCH PASS" ]; then \
-	    echo "$$name: the unedited bench fails $$args (see $$base/run.log)"; failed=$$((failed + 1)); \
+	    echo "$$name: the unedited sources fail $$args (see $$base/run.log)"; failed=$$((failed + 1)); \
 	  elif [ "$$(tail -n 1 $$work/run.log)" = "BENCH PASS" ]; then \
 	    echo "$$name: accepted, should fail"; failed=$$((failed + 1)); \
 	  elif grep -qF "$$expect" $$work/run.log; then \
-	    echo "$$name: refused ($$expect; $$(tail -n 1 $$work/run.log)), unedited bench passes"; passed=$$((passed + 1)); \
+	    echo "$$name: refused ($$expect; $$(tail -n 1 $$work/run.log)), unedited sources pass"; passed=$$((passed + 1)); \
 	  else \
 	    echo "$$name: refused, but not for '$$expect' (see $$work/run.log)"; failed=$$((failed + 1)); \
 	  fi; \
