@@ -1202,10 +1202,19 @@ in which it drives the frame on ``ring_in``. It drives a frame one
 and samples the acknowledged frame one edge after the book drives it (from
 ``x``), so, as read from the bench, its window is wider than the
 specification's by at most one cycle at its start and one ``ring_clk``
-period (4 or 5 cycles) at its end. ``make halt-window-cases`` runs
-``+test=settings`` with a copy of the bench that takes 330 in place of 298,
-and with one that takes 30 in place of 17: both must fail with a result that
-differs from the model, and the unedited bench must pass. The cases join
+period (4 or 5 cycles) at its end. Fifteen of its ticks meet a write
+inside the window, and fifteen more a write early enough that the new mask
+must apply to lists taken fewer than 32 cycles after the frame is driven;
+the run fails if fewer than fifteen ticks meet either. ``make
+halt-window-cases`` runs ``+test=settings`` on three copies that must fail
+with a result that differs from the model, while the unedited sources pass:
+the bench with 330 in place of 298, the bench with 30 in place of 17, and
+the RTL with every list taking the mask as it was 20 cycles earlier. Run by
+hand, masks 14, 16, 18 and 40 cycles late also fail the bench, and masks 8
+and 12 cycles late pass it. The bench of release 1.1's run 14, which took
+the window 48 cycles wider at its end, and its first tightening (commit
+83212ed), neither of which wrote early, passed masks 8, 12, 20 and 40
+cycles late. The cases join
 existing runs:
 
 .. list-table::
@@ -1220,7 +1229,8 @@ existing runs:
    * - ``settings``
      - a write with data 15:8 set read back through ``RDATA``, fifteen ticks
        with the mask written at stepped offsets around the takes of late
-       lists, and a bit cleared again
+       lists, fifteen with it written 242 to 246 cycles after the transfer,
+       where the new mask must apply, and a bit cleared again
    * - ``ring_writes``
      - a halted expiry, and then all eight, that are late with 3 and 4
        record writes in the sweep

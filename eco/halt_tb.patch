@@ -1,24 +1,29 @@
 --- a/tb/book_tb.sv
 +++ b/tb/book_tb.sv
-@@ -19,6 +19,8 @@
+@@ -19,6 +19,10 @@
    localparam int LANE_ROUNDS = 3;
    localparam int LANE_TICKS = 8;
    localparam int READ_GAPS = 12;
 +  localparam int HALT_TRIALS = 15;
 +  localparam int HALT_OFFSET = 256;
++  // writes early enough that the tick must take the new mask, its lists taken soon after the write
++  localparam int HALT_LEAD_OFFSET = 242;
  
    // the clear requests reach the cores some 41 cycles after the first frame leaves
    localparam int CLEAR_OFFSET_FIRST = 34;
-@@ -28,6 +30,8 @@
+@@ -28,6 +32,11 @@
    localparam int APPLIED = 1;
    localparam int FREE = 2;
  
 +  localparam int HALT_LEAD = 298, HALT_TRAIL = 17;
++  // Interface, "Halted expiries": a list is taken 272 cycles after the tick's transfer, plus its write cycles; a
++  // tick that must take the new mask within HALT_NEAR cycles of the write's frame tests the first bound closely
++  localparam int HALT_TAKE = 272, HALT_NEAR = 32;
 +
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
    localparam int EVENT_CLEAR = 2;
-@@ -43,6 +47,7 @@
+@@ -43,6 +52,7 @@
    localparam int ADDRESS_SPOT_HIGH = 'h081;
    localparam int ADDRESS_SPACING = 'h082;
    localparam int ADDRESS_CONFIG = 'h083;
@@ -26,17 +31,18 @@
    localparam int ADDRESS_STAGE = 'h200;
    localparam int ADDRESS_RDATA = 'h201;
    localparam int ADDRESS_RECORD_WRITE = 'h000;
-@@ -138,6 +143,9 @@
+@@ -138,6 +148,10 @@
    int quotes_sent;
    longint last_quote_accept;
    int quote_stalls;
 +  int halted_ticks;
 +  int halt_window_ticks;
 +  int halt_window_mixed;
++  int halt_lead_ticks;
    bit verbose;
  
    function automatic void fail(string text);
-@@ -226,11 +234,18 @@
+@@ -226,11 +240,19 @@
      longint reset_falls[$];
      longint reset_rises[$];
      result_t outcomes[$];
@@ -47,6 +53,7 @@
 +    bit [7:0] halt_masks[$];
 +    bit [7:0] halt_old;
 +    bit [7:0] halt_new;
++    bit halt_near;
  
      function new();
        model = new();
@@ -55,7 +62,7 @@
      endfunction
  
      function bit touches_reset(longint first, longint last);
-@@ -422,6 +437,7 @@
+@@ -422,6 +444,7 @@
        end
        setting_log.delete();
        model.core_reset();
@@ -63,7 +70,7 @@
      endfunction
  
      function void core_reset_ended(longint rise);
-@@ -482,15 +498,105 @@
+@@ -482,15 +505,107 @@
        end
      endfunction
  
@@ -106,9 +113,11 @@
 +      book_settings chosen[$];
 +      int first;
 +      halt_old = halt_mask;
++      halt_near = 0;
 +      first = 0;
 +      foreach (halt_log[i]) begin
 +        if (classify_halt(halt_log[i], t) == APPLIED) begin
++          halt_near |= (halt_log[i].data[7:0] != halt_old) && (t.transfer + HALT_TAKE < halt_log[i].start + HALT_NEAR);
 +          halt_old = halt_log[i].data[7:0];
 +          first = i + 1;
 +        end
@@ -169,7 +178,7 @@
          return;
        end
        foreach (events[i]) begin
-@@ -580,13 +686,16 @@
+@@ -580,13 +695,16 @@
            for (int index = 0; index < WORDS; index++) begin
              int x;
              x = index / (LANES * RECORDS);
@@ -187,7 +196,7 @@
              choice = new();
              choice.series = series_of_index(index);
              possible = touched[index];
-@@ -670,6 +779,7 @@
+@@ -670,6 +788,7 @@
                rest = rest / size;
              end
              outcomes.push_back(result);
@@ -195,7 +204,7 @@
            end
          end
        end
-@@ -902,6 +1012,7 @@
+@@ -902,6 +1021,7 @@
  
    accepted_tick accepted[$];
    accepted_tick observed[$];
@@ -203,7 +212,7 @@
  
    bit have_buy;
    logic [127:0] buy_beat;
-@@ -1059,6 +1170,13 @@
+@@ -1059,6 +1179,13 @@
  
      function automatic void log_setting(int address, logic [15:0] data, logic [15:0] stage, ring_frame key);
        setting_event s;
@@ -217,7 +226,7 @@
        if (key.start < last_core_fall) begin
          // sent before the latest core reset: wiped by the reset whether or not it was performed
          return;
-@@ -1271,6 +1389,9 @@
+@@ -1271,6 +1398,9 @@
        else if (op.kind == OPERATION_CORE_WRITE && op.hop != TOP_HOP && op.address == ADDRESS_CLEAR) begin
          fail("bench: a clear was lost in a ring reset");
        end
@@ -227,7 +236,7 @@
        else if ((op.kind == OPERATION_CORE_WRITE || op.kind == OPERATION_SPOT) && op.hop == TOP_HOP &&
                 op.address < ADDRESS_STAGE) begin
          setting_event s;
-@@ -1443,17 +1564,31 @@
+@@ -1443,17 +1573,34 @@
      // a result is checked once every ring frame that may touch its records has returned
      function automatic void check_result(accepted_tick t);
        bit matched;
@@ -246,6 +255,9 @@
          end
        end
 +      check_halted(t);
++      if (board.halt_near && board.halt_masks.size() == 1) begin
++        halt_lead_ticks++;
++      end
 +      if (board.halt_masks.size() > 1) begin
 +        halt_window_ticks++;
 +        if (matched && matched_halt != board.halt_old && matched_halt != board.halt_new) begin
@@ -259,7 +271,7 @@
        if (verbose) begin
          $display("tick at %0d: buy%s, sell%s, %0d outcomes", t.transfer, side_text(side_of_beat(t.buy_beat)),
                   side_text(side_of_beat(t.sell_beat)), board.outcomes.size());
-@@ -1493,8 +1628,56 @@
+@@ -1493,8 +1640,56 @@
          latency_checked++;
        end
        board.settle(t.transfer);
@@ -316,7 +328,7 @@
      endfunction
  
      function automatic logic [63:0] make_quote(int expiry, int lane, int address, int bid, int ask);
-@@ -1752,7 +1935,13 @@
+@@ -1752,7 +1947,13 @@
      task automatic test_workload();
        setup_book(6);
        move_range = 3000;
@@ -331,7 +343,7 @@
        wait_results();
        $display("FIGURE tick_interval_cycles %0d", interval_max);
        $display("FIGURE tick_latency_cycles %0d", latency_worst);
-@@ -1967,6 +2156,7 @@
+@@ -1967,6 +2168,7 @@
  
      task automatic test_ring_writes();
        int counts [4];
@@ -339,7 +351,7 @@
        record_t tied;
        longint transfer;
        setup_book(6);
-@@ -1974,6 +2164,7 @@
+@@ -1974,6 +2176,7 @@
        counts[1] = 2;
        counts[2] = 4;
        counts[3] = 6;
@@ -347,7 +359,7 @@
  
        // n record writes to one partition inside a sweep add n cycles; the copies tie on edge
        tied = make_record(90000, 1000, 50, 0, 1'b1, 88000, 89000, 3, 5);
-@@ -1990,6 +2181,21 @@
+@@ -1990,6 +2193,21 @@
        end
        wait_results();
  
@@ -369,7 +381,7 @@
        // sixty quotes to one partition during a tick, and a tick right behind it
        start_ticks(2);
        wait_transfers(transfers + 1);
-@@ -2117,8 +2323,10 @@
+@@ -2117,8 +2335,10 @@
        ring_operation op;
        longint sent;
        setup_book(6);
@@ -381,7 +393,7 @@
        start_ticks(-1);
        wait_transfers(2);
        for (int k = 0; k < 8; k++) begin
-@@ -2134,6 +2342,7 @@
+@@ -2134,6 +2354,7 @@
        // every port is used from the first cycle after the reset
        plan_quote(random_quote_for(random_loaded()), core_cycle);
        op = write_surface(3, 7, 321);
@@ -389,7 +401,7 @@
        wait_core(400);
        if (transfers > 0 && last_transfer > last_core_fall) begin
          fail("a tick was accepted after core reset before CONFIG was written");
-@@ -2333,6 +2542,22 @@
+@@ -2333,6 +2554,22 @@
        wait_core(60);
        send_ticks(2);
        wait_results();
@@ -412,7 +424,7 @@
      endtask
  
      task automatic test_settings();
-@@ -2436,6 +2661,77 @@
+@@ -2436,6 +2673,87 @@
        void'(read_setting('h07f, 16'(0), 0));
        void'(read_setting('h1ff, 16'h0));
        wait_ring_idle();
@@ -453,11 +465,16 @@
 +
 +      // the upper expiries rewrite their markers during the sweep, so their lists are taken up to three cycles
 +      // late, and the mask changes between 8'h33 and 8'h56 at stepped offsets around those cycles. the ring idles
-+      // before each tick, so the tick is delayed by a few cycles to move it against the ring clock's edges
++      // before each tick, so the tick is delayed by a few cycles to move it against the ring clock's edges. the
++      // first trials write inside the window, where either mask may apply; the second write so early that the
++      // new mask must apply, to lists taken fewer than HALT_NEAR cycles after the frame is driven
 +      halt_window_ticks = 0;
 +      halt_window_mixed = 0;
-+      for (int trial = 0; trial < HALT_TRIALS; trial++) begin
++      halt_lead_ticks = 0;
++      for (int trial = 0; trial < 2 * HALT_TRIALS; trial++) begin
 +        longint transfer;
++        int offset;
++        offset = (trial < HALT_TRIALS) ? HALT_OFFSET : HALT_LEAD_OFFSET;
 +        wait_core(trial % 5);
 +        send_ticks(1);
 +        transfer = last_transfer;
@@ -467,7 +484,7 @@
 +            void'(load_record(x, 0, markers[x], halt_marker(x), 1));
 +          end
 +        end
-+        wait_until(transfer + HALT_OFFSET + 2 * (trial / 5));
++        wait_until(transfer + offset + 2 * ((trial % HALT_TRIALS) / 5));
 +        write_halt((trial % 2 == 0) ? 8'h56 : 8'h33);
 +        wait_ring_idle();
 +      end
@@ -475,8 +492,13 @@
 +      wait_results();
 +      $display("halt writes around the list capture: %0d ticks in a window, %0d with lists on both masks",
 +               halt_window_ticks, halt_window_mixed);
++      $display("halt writes before the list capture: %0d ticks held to the new mask within %0d cycles of the write",
++               halt_lead_ticks, HALT_NEAR);
 +      if (halt_window_ticks < HALT_TRIALS) begin
 +        fail($sformatf("%0d of %0d ticks met a HALT write in its window", halt_window_ticks, HALT_TRIALS));
++      end
++      if (halt_lead_ticks < HALT_TRIALS) begin
++        fail($sformatf("%0d of %0d ticks were held to a new mask close to its write", halt_lead_ticks, HALT_TRIALS));
 +      end
 +
 +      // a bit cleared again brings its expiry back
@@ -490,13 +512,14 @@
      endtask
  
      task automatic test_clear();
-@@ -2868,6 +3164,9 @@
+@@ -2868,6 +3186,10 @@
      quotes_sent = 0;
      last_quote_accept = 0;
      quote_stalls = 0;
 +    halted_ticks = 0;
 +    halt_window_ticks = 0;
 +    halt_window_mixed = 0;
++    halt_lead_ticks = 0;
      verbose = $test$plusargs("verbose");
    end
  

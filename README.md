@@ -149,7 +149,7 @@ equivalence run on the team's tools, which are named only in
     make synth-eco     # release 1.1: synthesis of the patched top
     make book-eco      # release 1.1: the change on release 1.0's routed top, to GDS
     make signoff-book-eco-run  # release 1.1: full sign-off of the changed top (signoff/book_eco.toml)
-    make halt-window-cases     # release 1.1: the bench must refuse HALT window bounds wider than the specification's
+    make halt-window-cases     # release 1.1: the bench must refuse a HALT mask that acts late, and windows narrower than the specification's
     make reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow handoff-eco eqcheck-book-eco  # the checks above, on the changed top
     make signoff       # everything from a clean checkout, with each step's time in build/signoff-steps.txt
 
