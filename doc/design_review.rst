@@ -254,11 +254,13 @@ sites beside their pins. The faults found are these.
        at its bounds as it sees the ring, as Specification, section
        "Verification", says). The runs write single bits and
        all eight, read the mask back after a write with data 15:8 set, write
-       at stepped offsets around the takes of a tick with a late expiry,
+       at stepped offsets around the takes of a tick with a late expiry
+       and early enough that the new mask must apply,
        write while ``result_ready`` holds four results and cut a halted tick
        with a core reset. Section "Verification" lists these cases and the
        runs that hold them, and the ECO's sign-off runs them.
-     - ``+test=settings`` and ``+test=core_reset`` with the ``HALT`` cases
+     - ``+test=settings`` and ``+test=core_reset`` with the ``HALT`` cases;
+       ``make halt-window-cases``
    * - H2
      - Interface, section "Halted expiries", makes the tick transferred in
        ``x - 250`` the first whose result surely reflects the write. The
