@@ -1319,12 +1319,15 @@ Release 1.0 is the layout of run 12, which a clean checkout rebuilds exactly.
 Release 1.1 is release 1.0 with the change of section "Halt mask" made on its
 routed top. In run 14, a clean checkout's ``make signoff``, its top gives
 SIGNOFF PASS with the frozen table and goals: setup +46.7 ps at SS, hold
-+5.8 ps at FF. The following are open:
++5.8 ps at FF. Run 15 repeats it with the bench of section "Verification"
+and gives the same figures. The following are open:
 
 * the spine overflow of section "Spine", four gcells one track over at the
   top's global route (run 12).
 * in release 1.1, three spine gcells one track over in a fresh global route
   of the changed top, the same three as on release 1.0's routed top (run 14).
+* the bench refuses a ``HALT`` mask that acts 14 or more cycles late, but
+  passes one 8 or 12 cycles late (section "Verification").
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of

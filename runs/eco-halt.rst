@@ -171,7 +171,8 @@ Sign-off lines of the changed top::
     SIGNOFF PASS book_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The record check is not applicable because the run wrote its figures
-(``--record``): the rows ``book_eco`` of ``signoff.csv`` are run 14's.
+(``--record``): the rows ``book_eco`` of ``signoff.csv`` are run 14's,
+and run 15 wrote the same values.
 
 ``handoff-eco`` in run 14 also rebuilt release 1.0's top: it named the
 changed top's reports folder by ``REPORTS_DIR``, which the flow's own make
@@ -288,21 +289,96 @@ The fast-corner hold at the top moved from +6.1 to +5.8 ps, and the worst
 port budget pin from +4.1 to +3.8 ps and from +47.1 to +43.7 ps; the paths
 behind these moves were not traced.
 
+The window check tightened, and run 15
+--------------------------------------
+
+Run 14's bench took the window of Interface, section "Halted expiries",
+wider than the specification allows: it required the new mask only for
+ticks transferred 250 cycles before the acknowledged frame, not 298, and the
+old mask only for sell beats before the write's frame was driven, not up to
+``y + 13``. A copy of ``merge_chain.sv`` in which each list takes the mask
+as it was 8, 12, 20 or 40 cycles earlier passed its ``+test=settings`` in
+all four cases. Two changes to ``eco/halt_tb.patch`` followed, with the RTL
+patch unchanged:
+
+* Commit 83212ed checks the window at the specification's bounds as the
+  bench sees the ring: the new mask for ticks transferred 298 cycles or
+  fewer before the cycle in which it samples the acknowledged frame, and the
+  old mask for sell beats less than 17 cycles after the cycle in which it
+  drives the frame (``y`` is 4 or 5 cycles later). Read from the bench, its
+  window is wider than the specification's only by the ring clock's
+  sampling: at most one cycle at its start and 4 or 5 at its end. It still
+  passed all four late masks, since every one of its writes fell inside the
+  window, where either mask may apply.
+* Commit e0f3afa adds fifteen ticks whose writes come 242 to 246 cycles
+  after the transfer, so that the new mask must apply to lists taken fewer
+  than 32 cycles after the frame is driven, and fails the run unless all
+  fifteen are so checked. Masks 14, 16, 18, 20 and 40 cycles late then fail
+  the bench with results that differ from the model; masks 8 and 12 cycles
+  late still pass it (below, "What was not done or stays open").
+
+``make halt-window-cases``, in CI and in ``make signoff``, keeps three of
+these as cases that must be refused while the unedited sources pass: the
+bench with 330 in place of 298, the bench with 30 in place of 17, and the
+mask 20 cycles late. The rule was seen to fail on two bad cases, one that
+changed nothing and one that widened the bench's window (290 in place of
+298), which the design passes.
+
+Run 15 is ``make signoff`` on a fresh clone of commit e0f3afa with an empty
+build folder, ``SIGNOFF_JOBS=6``, ``SIGNOFF_FLAGS=--record`` and
+``THREADS=8``, on a replaced machine with sign-off 1.6d. Its steps took
+9,468 s in all. Every step passed except the two spine counts (4 gcells at
+release 1.0's global route, 3 in the fresh global route of the changed top,
+both as in run 14). SIGNOFF PASS for the partition (28 checks), release
+1.0's top (29) and the changed top (30, ``frozen`` 7 of 7 with the same 114
+placement and 8 clock tree exceptions, ``goals`` 5 of 5, ``bench`` 16 of 16
+with the new cases, ``gatesim`` 24 of 24, ``mutants`` 2 of 2). Sign-off's
+``--record`` left ``signoff.csv`` unchanged: every figure it records for
+the three levels equals run 14's. The project's reports of the changed top
+equal run 14's as well (flat timing, port budgets, insertion and skew, SLVT
+share, scan shift of 47,389 flops in 9 chains), ``eqcheck-book-eco`` gave
+EQUIVALENT, ``interface-rules-netlists-eco`` passed its twelve runs on both
+netlists with the new bench, and the committed pictures were redrawn
+unchanged. ``signoff-book-eco-run`` took 3,299 s, since the two drc draws
+below ran beside it.
+
+Sign-off lines of the changed top in run 15 (excerpt)::
+
+    PASS  frozen       7 of 7 items passed, 126 s
+        note: placement: frozen.except allows 114 changes
+        note: clock_tree: frozen.except allows 8 changes
+    PASS  slack        36 of 36 items passed, 305 s
+    PASS  bench        16 of 16 items passed, 449 s
+    PASS  gatesim      24 of 24 items passed, 1051 s
+    PASS  mutants      2 of 2 items passed, 1802 s
+    PASS  drc          3 of 3 items passed, 3291 s
+        note: the deck ran on 362 of the die's 1809 windows; --seed draws others
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS book_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Further drc draws
+-----------------
+
+``make -j2 drc-seeds-eco DRC_JOBS=3`` on run 15's build ran sign-off's drc
+on the changed top's GDS with seeds 2 and 3, beside the run's own draw.
+Each draw covered 362 of the die's 1,809 windows and passed (3 of 3 items;
+5,118 s and 5,022 s). As for release 1.0's draws, the windows of the three
+draws may overlap, and the remaining windows were not run.
+
 What was not done or stays open
 -------------------------------
 
 * The spine counts of both tops stay over (3 gcells on the changed top, as
   on release 1.0's routed top), listed in ``signoff/pending`` as
   ``top_eco_spine_overflow``.
-* Sign-off's drc ran on one draw of 362 of the 1,809 windows of the changed
-  top. A second draw (seed 2) was started on run 14's GDS; its result is in
-  section "Second drc draw" if it ended before this record was written.
-* The testbench's check of the ``HALT`` window (``eco/halt_tb.patch``) is
-  looser than Interface, section "Halted expiries": it requires the new mask
-  only for ticks transferred from 250 cycles before the frame leaves
-  ``ring_out`` (the specification: from 298), and the old mask only for
-  ticks whose sell beat precedes the frame's entry (the specification: up to
-  13 cycles after it). A list that took the wrong mask within those 48 and
-  13 cycles would pass the bench.
+* Sign-off's drc ran on three draws of 362 of the 1,809 windows of the
+  changed top (run 15 and section "Further drc draws"), not on the whole
+  die.
+* The bench passes a mask that acts 8 or 12 cycles late (section "The
+  window check tightened, and run 15"). Its window ends one ``ring_clk``
+  period later than the specification's, and its early writes are checked
+  on lists taken up to 32 cycles after the frame is driven, which a mask
+  that changes that late can still reach. The specification's bound on the
+  change itself (5 to 12 cycles after ``y``) is checked no closer than that.
 * The surviving top mutant is release 1.0's (``block_count >= 3``), shown
   in Specification, section "Verification", to be invisible at the ports.

@@ -194,3 +194,16 @@ core, or the outline. The sign-off history of each level is in
        release 1.0's own global route)
      - 0
      - 70.2%
+   * - Release 1.1: the halt mask as an ECO on the routed top
+     - both levels and the changed top, run 15 (make signoff from a clean
+       checkout of e0f3afa, the bench's ``HALT`` window tightened, on a
+       replaced machine) and two further drc draws of the changed top
+     - GDS and full sign-off (SIGNOFF PASS for expiry, book and book_eco),
+       figures equal to run 14's
+     - 0 (sign-off +46.7)
+     - 0
+     - +5.8 ps (sign-off)
+     - 3 spine gcells, one track each, in a fresh global route (4 at
+       release 1.0's own global route)
+     - 0
+     - 70.2%

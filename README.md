@@ -14,7 +14,7 @@ while its market is halted, without stopping its sweep or its quote writes.
 
 <img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns">
 
-The routed book, 662.9 x 265.1 um (run 14). The partition's layout, with
+The routed book, 662.9 x 265.1 um (runs 14 and 15). The partition's layout, with
 its three SRAM banks, its logic and its pin strip, is in
 [doc/images/expiry_routed.png](doc/images/expiry_routed.png), and the cells
 that release 1.1 added in [doc/images/book_eco_cells.png](doc/images/book_eco_cells.png).
@@ -29,7 +29,7 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 | release | commit | run | what changed |
 |---|---|---|---|
 | 1.0 | ff17aed | 12 (repeated as run 13 on 8a373b5, and rebuilt inside run 14) | first release: both levels to GDS, signed off |
-| 1.1 | e9614db | 14 | `HALT` at core address 0x084, made as a functional change on release 1.0's routed top: 341 cells added, 114 removed as dead, none moved or resized, 754 nets rerouted; the partition, its placements, the pin plan and the budgets are release 1.0's |
+| 1.1 | e9614db | 14 (repeated as run 15 on e0f3afa, with the testbench's check of the `HALT` window tightened) | `HALT` at core address 0x084, made as a functional change on release 1.0's routed top: 341 cells added, 114 removed as dead, none moved or resized, 754 nets rerouted; the partition, its placements, the pin plan and the budgets are release 1.0's |
 
 The tags `v1.0` and `v1.1` name these commits where they were made; a clone
 may come without them, and this table is the record. `rtl/` holds release
@@ -41,14 +41,18 @@ folder: synthesis and both layouts of release 1.0, their hand-off views and
 full sign-off, the project's own checks, and then the patched top's
 synthesis, the change on 1.0's routed top, its full sign-off and the same
 checks on it. Release 1.0 came out with every figure of run 12. Every step
-passed except the two spine counts (below).
+passed except the two spine counts (below). Run 15 is the same on a clean
+checkout of e0f3afa, whose testbench checks the `HALT` window at the
+specification's bounds and with writes early enough that the new mask must
+apply, on a replaced machine: every step passed but the same two, and every
+figure equals run 14's.
 
 ## Status
 
 Signed off: `signoff run` gives SIGNOFF PASS for the partition `expiry` (28
 checks), release 1.0's top `book` (29) and release 1.1's top `book_eco` (30,
-with the frozen table against 1.0's routed top and the change's goals), all
-in run 14.
+with the frozen table against 1.0's routed top and the change's goals), in
+runs 14 and 15.
 
 Open:
 
@@ -58,11 +62,12 @@ Open:
   R8). No gcell edge is short of physical tracks, and detailed routing and
   drc are clean there. Fourteen trials did not clear it (3 to 89 gcells).
   Both counts are listed in `signoff/pending`.
-- The testbench checks `HALT`'s window more loosely than the specification
-  states it (48 cycles at its start and 13 at its end;
-  [runs/eco-halt.rst](runs/eco-halt.rst), "What was not done or stays
-  open").
-- The changed top's drc was run on one draw of its windows (362 of 1,809).
+- The testbench refuses a `HALT` mask that acts 14 or more cycles late, but
+  passes one 8 or 12 cycles late: its window ends one `ring_clk` period
+  after the specification's ([runs/eco-halt.rst](runs/eco-halt.rst), "What
+  was not done or stays open").
+- The changed top's drc was run on three draws of 362 of its 1,809 windows,
+  not on the whole die.
 - The thinnest margins are at the fast corner: hold +5.8 ps at the top in
   sign-off, and +1.6 ps on one ring hop against the pair of partition
   budgets.
@@ -72,14 +77,16 @@ mW each.
 
 ## Targets
 
-Release 1.1, run 14, commit e9614db. The figures of release 1.0 beside them
+Release 1.1, run 15, commit e0f3afa. Every figure of sign-off and of the
+project's reports below is also run 14's, on e9614db; the `HALT` window
+cases, the further drc draws and CI are run 15's or later. The figures of release 1.0 beside them
 are in [runs/eco-halt.rst](runs/eco-halt.rst), "Before and after".
 
 | target | specification | measured | run |
 |---|---|---|---|
 | tick interval | 256 cycles | 256 | sign-off bench |
 | tick latency, no writes | at most 281 cycles | 280 | sign-off bench |
-| testbench | every run passes | 12 of 12 in Verilator, with the `HALT` cases in five of them; 24 of 24 gate-level runs at each level | sign-off bench and gatesim |
+| testbench | every run passes | 12 of 12 in Verilator, with the `HALT` cases in five of them; 24 of 24 gate-level runs at each level; a mask 20 cycles late and two windows narrower than the specification's refused | sign-off bench and gatesim; `make halt-window-cases` |
 | coverage | 90% lines and branches | 100% and 100% at both levels | sign-off coverage |
 | mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | sign-off mutants |
 | mutants, partition | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | sign-off mutants |
@@ -93,7 +100,7 @@ are in [runs/eco-halt.rst](runs/eco-halt.rst), "Before and after".
 | equivalence of the changed top | proven | sign-off equiv and rtl pass; EQUIVALENT with the patched RTL | sign-off; `make eqcheck-book-eco` |
 | power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | sign-off |
 | static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | sign-off |
-| drc | clean | pass on one draw of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition); release 1.0 also on two further draws at each level | sign-off; `make drc-seeds` (release 1.0, runs 12 and 13) |
+| drc | clean | pass on one draw of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition); the changed top also on two further draws, and release 1.0 on two further draws at each level | sign-off; `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13) |
 | flat timing, func, setup | no negative slack | +11.3 ps slow (inside the partitions, a pricing lane's weight to its vega register, equal in all eight); +250.8 ps fast | `make reports-eco` |
 | flat timing, func, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | `make reports-eco` |
 | flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.2 ps fast | `make reports-eco` |
@@ -109,9 +116,9 @@ are in [runs/eco-halt.rst](runs/eco-halt.rst), "Before and after".
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | `make handoff-complete`, `make handoff-eco` |
 | CI | passes | 13 passed, 0 failed, in 16 min while run 14 ran | `.ci/run` with no home folder on a clean clone of 0fb44dc (e9614db and the tools notes) |
 
-Every own check has cases in `tests/cases` that it must refuse. Run 14 ran
-those of flat timing, port budgets and the interface rules on the RTL and on
-netlists; the cases of both floorplan checks, the scan shift and the reset
+Every own check has cases in `tests/cases` that it must refuse. Run 15 ran
+those of flat timing, port budgets, the interface rules and the `HALT`
+window on the RTL and on netlists; the cases of both floorplan checks, the scan shift and the reset
 check were run on release 1.0's layouts in run 12. The run records are in
 [runs/](runs/index.rst).
 
