@@ -1326,8 +1326,8 @@ and gives the same figures. The following are open:
   top's global route (run 12).
 * in release 1.1, three spine gcells one track over in a fresh global route
   of the changed top, the same three as on release 1.0's routed top (run 14).
-* the bench refuses a ``HALT`` mask that acts 14 or more cycles late, but
-  passes one 8 or 12 cycles late (section "Verification").
+* the bench refuses ``HALT`` masks that act 14 to 40 cycles late (five
+  tried), but passes masks 8 and 12 cycles late (section "Verification").
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of

@@ -62,9 +62,9 @@ Open:
   R8). No gcell edge is short of physical tracks, and detailed routing and
   drc are clean there. Fourteen trials did not clear it (3 to 89 gcells).
   Both counts are listed in `signoff/pending`.
-- The testbench refuses a `HALT` mask that acts 14 or more cycles late, but
-  passes one 8 or 12 cycles late: its window ends one `ring_clk` period
-  after the specification's ([runs/eco-halt.rst](runs/eco-halt.rst), "What
+- The testbench refuses `HALT` masks that act 14, 16, 18, 20 or 40 cycles
+  late, but passes masks 8 and 12 cycles late: its window ends up to one
+  `ring_clk` period after the specification's ([runs/eco-halt.rst](runs/eco-halt.rst), "What
   was not done or stays open").
 - The changed top's drc was run on three draws of 362 of its 1,809 windows,
   not on the whole die.
