@@ -380,5 +380,11 @@ What was not done or stays open
   on lists taken up to 32 cycles after the frame is driven, which a mask
   that changes that late can still reach. The specification's bound on the
   change itself (5 to 12 cycles after ``y``) is checked no closer than that.
+  At the ports the design keeps some margin on the bound of ``x - 298``:
+  with 302 in place of 298 the bench passes ``+test=settings``, and with
+  304 to 310 its only error is its own count of ticks inside the window
+  (318 gives a result that differs from the model). A mask 8 cycles late
+  may therefore still meet that bound; one 12 cycles late was not shown to
+  break it or to meet it.
 * The surviving top mutant is release 1.0's (``block_count >= 3``), shown
   in Specification, section "Verification", to be invisible at the ports.
