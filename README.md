@@ -114,7 +114,7 @@ are in [runs/eco-halt.rst](runs/eco-halt.rst), "Before and after".
 | scan shift | every chain | 9 chains, 47,389 flops of the routed top | `make scan-shift-book-eco` |
 | control outputs after reset | never unknown | known | `make reset-x-book-eco` |
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | `make handoff-complete`, `make handoff-eco` |
-| CI | passes | 13 passed, 0 failed, in 16 min while run 14 ran | `.ci/run` with no home folder on a clean clone of 0fb44dc (e9614db and the tools notes) |
+| CI | passes | 14 passed, 0 failed, in 17 min, the `HALT` window cases among them | `.ci/run` with no home folder on a clean clone of b96fb25 (after it, only documents changed) |
 
 Every own check has cases in `tests/cases` that it must refuse. Run 15 ran
 those of flat timing, port budgets, the interface rules and the `HALT`
