@@ -35,8 +35,13 @@ while { [gets $file line] >= 0 } {
 close $file
 utl::info FLW 952 "$added cells of the change highlighted"
 
+# pad the die by a few microns. fitted exactly, the die edge and the partition edges along it
+# fall on the border pixels, and the top row of pixels is lost when the height rounds down.
 set die [$block getDieArea]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+set margin [ord::microns_to_dbu 5]
+set corners [list [expr { [$die xMin] - $margin }] [expr { [$die yMin] - $margin }] \
+  [expr { [$die xMax] + $margin }] [expr { [$die yMax] + $margin }]]
+set area [lmap value $corners { ord::dbu_to_microns $value }]
 save_image -area $area -width 1000 $::env(LAYOUT_IMAGE)
 if { ![file exists $::env(LAYOUT_IMAGE)] } {
   utl::error FLW 951 "no image written to $::env(LAYOUT_IMAGE)"

@@ -19,10 +19,15 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# an offscreen window has no size of its own, so the area is given
+# an offscreen window has no size of its own, so the area is given. it is the die with a margin
+# of a few microns, since an exact fit puts the die's edges on the border pixels and loses the
+# top row when the height rounds down
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+set margin [ord::microns_to_dbu 5]
+set corners [list [expr { [$die xMin] - $margin }] [expr { [$die yMin] - $margin }] \
+  [expr { [$die xMax] + $margin }] [expr { [$die yMax] + $margin }]]
+set area [lmap value $corners { ord::dbu_to_microns $value }]
 set width [expr { [info exists ::env(LAYOUT_IMAGE_WIDTH)] ? $::env(LAYOUT_IMAGE_WIDTH) : 1000 }]
 save_image -area $area -width $width $::env(LAYOUT_IMAGE)
 if { ![file exists $::env(LAYOUT_IMAGE)] } {
