@@ -11,7 +11,7 @@ BOOK_CHECK_RUN = CHECK_LEFS="$(BOOK_CHECK_LEFS)" openroad -exit -no_splash -thre
 book-check-floorplan:
 	@test -f $(BOOK_PLACED_DEF) || { echo "missing placed top $(BOOK_PLACED_DEF)"; exit 1; }
 	@test -f $(BOOK_PARTITION_LEF) || { echo "missing partition abstract $(BOOK_PARTITION_LEF)"; exit 1; }
-	CHECK_DEF=$(BOOK_PLACED_DEF) CHECK_CONFIG=flow/book/config.mk $(BOOK_CHECK_RUN) scripts/check_book_floorplan.tcl
+	CHECK_DEF=$(BOOK_PLACED_DEF) CHECK_CONFIG="$(BOOK_SETTINGS)" $(BOOK_CHECK_RUN) scripts/check_book_floorplan.tcl
 
 # laypnr writes no congestion report when global routing ends without overflow, so a missing
 # report passes only where the last overflow line (GRT-9038) of its log reads zero tracks

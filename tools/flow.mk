@@ -1,3 +1,7 @@
+# settings of the partition's flow: release 1.0's, or a speed grade's that include them
+EXPIRY_CONFIG ?= flow/expiry/config.mk
+# every file of those settings, for the check of the floorplan and the test of changed inputs
+EXPIRY_SETTINGS ?= $(EXPIRY_CONFIG)
 EXPIRY_NETLIST ?= $(BUILD)/expiry/synth/expiry.v
 EXPIRY_SDC ?= $(BUILD)/expiry/synth/expiry.sdc
 EXPIRY_FLOW := $(abspath $(BUILD)/expiry/flow)
@@ -6,7 +10,7 @@ EXPIRY_RESULTS := $(EXPIRY_FLOW)/results/asap7/expiry/base
 # the netlist enters as the flow's synthesis result; a new netlist or new settings
 # start the layout afresh
 EXPIRY_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/expiry/config.mk) \
+	DESIGN_CONFIG=$(abspath $(EXPIRY_CONFIG)) \
 	WORK_HOME=$(EXPIRY_FLOW) \
 	OPENROAD_EXE=$(shell command -v laypnr) \
 	SYNTH_NETLIST_FILES=$(abspath $(EXPIRY_NETLIST)) \
@@ -20,7 +24,7 @@ $(EXPIRY_SDC): $(EXPIRY_NETLIST) ;
 EXPIRY_HOOKS = $(filter-out flow/scripts/book_% flow/scripts/views.tcl flow/scripts/layout_image.tcl flow/scripts/partition_image.tcl,$(wildcard flow/scripts/*.tcl))
 
 # the stages are kept while the content of netlist, settings and hooks stays the same
-$(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) flow/expiry/config.mk $(EXPIRY_HOOKS)
+$(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) $(EXPIRY_SETTINGS) $(EXPIRY_HOOKS)
 	mkdir -p $(@D)
 	@sum=$$(cat $^ | sha256sum | cut -c 1-64); \
 	if [ -f $@ ] && [ "$$(cat $(@D)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
@@ -64,14 +68,14 @@ expiry-image:
 # floorplan and scan check on the placed partition
 EXPIRY_PLACED_DEF := $(EXPIRY_RESULTS)/3_5_place_dp.def
 EXPIRY_LEFS = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/expiry/config.mk) WORK_HOME=$(EXPIRY_FLOW) \
+	DESIGN_CONFIG=$(abspath $(EXPIRY_CONFIG)) WORK_HOME=$(EXPIRY_FLOW) \
 	print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
 EXPIRY_CHECK = CHECK_OUTLINE=$(EXPIRY_FLOW)/reports/asap7/expiry/base/outline.rpt \
 	CHECK_LEFS="$(EXPIRY_LEFS)" openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 
 .PHONY: expiry-check-floorplan expiry-check-floorplan-cases
 expiry-check-floorplan: expiry-place
-	CHECK_DEF=$(EXPIRY_PLACED_DEF) CHECK_CONFIG=flow/expiry/config.mk $(EXPIRY_CHECK)
+	CHECK_DEF=$(EXPIRY_PLACED_DEF) CHECK_CONFIG="$(EXPIRY_SETTINGS)" $(EXPIRY_CHECK)
 
 # each case edits the placed DEF (.def.sed) or the settings (.mk.sed) and must be refused
 # with the fault named on its first line
@@ -114,7 +118,7 @@ endif
 EXPIRY_VIEWS_DIR := $(BUILD)/expiry/views
 EXPIRY_VIEWS_WORK := $(BUILD)/expiry/views-work
 expiry_libs = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/expiry/config.mk) WORK_HOME=$(EXPIRY_FLOW) CORNER=$(1) \
+	DESIGN_CONFIG=$(abspath $(EXPIRY_CONFIG)) WORK_HOME=$(EXPIRY_FLOW) CORNER=$(1) \
 	print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
 
 define expiry_view
@@ -144,9 +148,9 @@ expiry-views: $(EXPIRY_VIEWS_STAGE)
 # sign-off's constraint and tap checks on the placed partition
 .PHONY: expiry-early
 expiry-early: expiry-place
-	signoff run signoff/expiry.toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
+	signoff run signoff/$(EXPIRY_LEVEL).toml --early $(EXPIRY_PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/expiry.early
 
 # the whole sign-off of the routed partition
 .PHONY: expiry-signoff
 expiry-signoff: expiry-final
-	signoff run signoff/expiry.toml -j $(THREADS) --out $(BUILD)/signoff/expiry-full
+	signoff run signoff/$(EXPIRY_LEVEL).toml -j $(THREADS) --out $(BUILD)/signoff/expiry-full

@@ -1,3 +1,6 @@
+# settings of the top's flow: release 1.0's, or a speed grade's that include them
+BOOK_CONFIG ?= flow/book/config.mk
+BOOK_SETTINGS ?= $(BOOK_CONFIG)
 BOOK_WORK ?= $(CURDIR)/$(BUILD)/book/flow
 BOOK_RESULTS = $(BOOK_WORK)/results/asap7/book/base
 BOOK_NETLIST ?= $(CURDIR)/$(BUILD)/book/synth/book.v
@@ -17,7 +20,7 @@ BOOK_LAYOUT_SETTINGS ?= $(CURDIR)/tools/layout/book_settings.tcl
 BOOK_REPAIR_SETTINGS ?= $(CURDIR)/tools/layout/hold_repair.tcl
 
 BOOK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/book/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(BOOK_CONFIG) \
 	BOOK_LAYOUT_SETTINGS=$(BOOK_LAYOUT_SETTINGS) \
 	BOOK_REPAIR_SETTINGS=$(BOOK_REPAIR_SETTINGS) \
 	EXPIRY_GDS=$(EXPIRY_GDS) \

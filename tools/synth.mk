@@ -32,6 +32,13 @@ SYNTH_ENV = SYNTH_THREADS=$(THREADS) \
 EXPIRY_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/expiry/*.sv))
 BOOK_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/book/*.sv)) rtl/expiry/expiry.sv
 
+# a level with the function of release 1.1 synthesizes the top from the patched copy that
+# make eco-sources writes
+BOOK_PATCHED ?= 0
+ifeq ($(BOOK_PATCHED),1)
+BOOK_RTL := $(patsubst %,$(BUILD)/eco/src/%,$(BOOK_RTL))
+endif
+
 EXPIRY_SYNTH ?= $(BUILD)/expiry/synth
 BOOK_SYNTH ?= $(BUILD)/book/synth
 
