@@ -1,6 +1,13 @@
 LANES ?= 3
 BUILD := build
 THREADS ?= 8
+# the constraints read the speed grade from the environment: 1064 for releases 1.0 and 1.1,
+# 1150 for the grade's levels
+SPEED_GRADE ?= 1064
+export SPEED_GRADE
+# sign-off configuration of each level
+EXPIRY_LEVEL ?= expiry
+BOOK_LEVEL ?= book
 EXPIRY_PLACED_NETLIST := $(BUILD)/expiry/placed/expiry.v
 
 .PHONY: all
@@ -24,13 +31,20 @@ early: expiry-views synth-book synth-eco
 
 # every level rebuilt from the committed files, its hand-off views, the whole sign-off of
 # each, the project's own checks of the layout, the pictures in doc/images and the hand-off
-# folders; every step runs, and the target fails if any of them did
-SIGNOFF_STEPS = synth handoff-expiry handoff-book signoff-expiry-run signoff-book-run \
+# folders; every step runs, and the target fails if any of them did. Release 1.0's layouts
+# come first, since release 1.1 starts from its routed top and the grade's pins are held to
+# it; then release 1.0's checks, release 1.1 and the grade run side by side.
+SIGNOFF_LAYOUTS = synth handoff-expiry handoff-book
+SIGNOFF_STEPS_1_0 = signoff-expiry-run signoff-book-run \
 	reports flat-timing-cases port-budgets-cases interface-rules interface-rules-cases scan-shift-expiry scan-shift-book reset-x \
 	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete \
-	interface-rules-netlists interface-rules-netlists-cases \
-	synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
+	interface-rules-netlists interface-rules-netlists-cases
+SIGNOFF_STEPS_1_1 = synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
 	book-eco-image handoff-eco interface-rules-netlists-eco eqcheck-book-eco halt-window-cases
+SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book signoff-expiry-run signoff-book-run \
+	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
+	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists eqcheck-final \
+	pins-equal pins-equal-cases)
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -38,22 +52,39 @@ SIGNOFF_RECORD = $(BUILD)/signoff-steps.txt
 .PHONY: signoff signoff-expiry-run signoff-book-run
 
 signoff-expiry-run:
-	signoff run signoff/expiry.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/expiry
+	signoff run signoff/$(EXPIRY_LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(EXPIRY_LEVEL)
 
 signoff-book-run:
-	signoff run signoff/book.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/book
+	signoff run signoff/$(BOOK_LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(BOOK_LEVEL)
 
-# each step's result, elapsed time and the peak memory of its largest process go to the record
+# $(1) name of the part, $(2) its steps; each step's result, start, elapsed time and the peak
+# memory of its largest process go to the part's record, and each step's output to its log
+define signoff_part
+	mkdir -p $(BUILD)/signoff-logs; record=$(BUILD)/signoff-steps-$(1).txt; : > $$record; \
+	for step in $(2); do \
+		start=$$(date +%H:%M:%S); \
+		/usr/bin/time -q -f '%e %M' -o $(BUILD)/.step-$(1).time $(MAKE) --no-print-directory $$step \
+			> $(BUILD)/signoff-logs/$$step.log 2>&1 && result=pass || result=fail; \
+		read seconds kilobytes < $(BUILD)/.step-$(1).time; \
+		printf '%-32s %-6s %-6s %8s %8.0f %8d\n' $$step $(1) $$result $$start $$seconds $$((kilobytes / 1024)) >> $$record; \
+	done
+endef
+
 signoff:
 	@mkdir -p $(BUILD)
-	@printf '%-22s %-6s %10s %10s\n' step result seconds peak_MB > $(SIGNOFF_RECORD)
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-		/usr/bin/time -q -f '%e %M' -o $(BUILD)/.step.time $(MAKE) --no-print-directory $$step \
-			&& result=pass || { result=fail; failed="$$failed $$step"; }; \
-		read seconds kilobytes < $(BUILD)/.step.time; \
-		printf '%-22s %-6s %10.0f %10d\n' $$step $$result $$seconds $$((kilobytes / 1024)) >> $(SIGNOFF_RECORD); \
-	done; \
+	@$(call signoff_part,1.0,$(SIGNOFF_LAYOUTS)); \
+	( $(call signoff_part,1.0-checks,$(SIGNOFF_STEPS_1_0)) ) & \
+	( $(call signoff_part,1.1,$(SIGNOFF_STEPS_1_1)) ) & \
+	( $(call signoff_part,grade,$(SIGNOFF_STEPS_GRADE)) ) & \
+	wait; \
+	{ printf '%-32s %-6s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
+	  cat $(BUILD)/signoff-steps-1.0.txt $(BUILD)/signoff-steps-1.0-checks.txt $(BUILD)/signoff-steps-1.1.txt \
+	    $(BUILD)/signoff-steps-grade.txt; } > $(SIGNOFF_RECORD); \
 	cat $(SIGNOFF_RECORD); \
+	failed=$$(awk 'NR > 1 && $$3 != "pass" { printf " %s", $$1 }' $(SIGNOFF_RECORD)); \
+	steps=$$(( $$(wc -l < $(SIGNOFF_RECORD)) - 1 )); \
+	if [ $$steps -ne $(words $(SIGNOFF_LAYOUTS) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE)) ]; then \
+		echo "signoff: $$steps steps recorded, not $(words $(SIGNOFF_LAYOUTS) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE))"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -101,15 +132,15 @@ ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-sources
+# the copy is made in a folder of its own process, so that makes side by side do not meet
 eco-sources:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb $(ECO_SRC).new/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
-	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
-		rm -rf $(ECO_SRC).new; echo "patched sources unchanged"; \
+	@new=$(ECO_SRC).new.$$$$; rm -rf $$new; mkdir -p $$new; \
+	cp -r rtl tb $$new/; \
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; done; \
+	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $$new > /dev/null; then \
+		rm -rf $$new; echo "patched sources unchanged"; \
 	else \
-		rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "patched sources written to $(ECO_SRC)"; \
+		rm -rf $(ECO_SRC); mv $$new $(ECO_SRC); echo "patched sources written to $(ECO_SRC)"; \
 	fi
 
 # the checks of the top, run again on the changed top of release 1.1, each in a folder of its own
@@ -147,3 +178,66 @@ interface-rules-netlists-eco: eco-sources
 # the frozen table's exceptions, from the cells that the change removed
 book-eco-except:
 	python3 scripts/frozen_except.py signoff/book_eco.toml $(BOOK_WORK)/reports/asap7/book/eco/eco_removed.txt
+
+# the 1.15 GHz speed grade, levels expiry_1150 and book_1150: release 1.0's rules in a build
+# folder of its own, at the grade's period and interface delays, with release 1.1's patched top
+# and flow settings of its own; make grade-TARGET builds TARGET of the grade
+GRADE_BUILD := $(BUILD)/1150
+GRADE_DESIGN = designs/book_1150.json
+GRADE_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['bench']['files']))")
+GRADE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=1150 BOOK_PATCHED=1 \
+	EXPIRY_LEVEL=expiry_1150 BOOK_LEVEL=book_1150 RELEASED_BUILD=$(BUILD) \
+	EXPIRY_CONFIG=flow/expiry_1150/config.mk EXPIRY_SETTINGS="flow/expiry/config.mk flow/expiry_1150/config.mk" \
+	BOOK_CONFIG=flow/book_1150/config.mk BOOK_SETTINGS="flow/book/config.mk flow/book_1150/config.mk" \
+	RESET_X_DESIGN=$(GRADE_DESIGN) \
+	RULES_BENCH_FILES="$(GRADE_BENCH_FILES) tb/interface_rules.sv tb/models/fakeram_256x128.sv" \
+	EXPIRY_IMAGE=$(CURDIR)/doc/images/expiry_1150_routed.png BOOK_IMAGE=$(CURDIR)/doc/images/book_1150_routed.png \
+	BOOK_CONGESTION_MAP=$(CURDIR)/doc/images/book_1150_congestion.png
+
+grade-%:
+	$(GRADE) eco-sources
+	$(GRADE) $*
+
+# equivalence of the routed netlists with the RTL, the top's patched where the level has the
+# function of release 1.1
+.PHONY: eqcheck-final
+eqcheck-final: eco-sources
+	$(MAKE) --no-print-directory eqcheck-expiry EXPIRY_EQCHECK_NETLIST=$(EXPIRY_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory eqcheck-book BOOK_EQCHECK_NETLIST=$(BOOK_RESULTS)/6_final.v
+
+# the pins of a derived level against release 1.0's routed layouts (RELEASED_BUILD): name,
+# direction, layer, side and position
+RELEASED_BUILD ?= $(BUILD)
+RELEASED_EXPIRY_DEF = $(RELEASED_BUILD)/expiry/flow/results/asap7/expiry/base/6_final.def
+RELEASED_BOOK_DEF = $(RELEASED_BUILD)/book/flow/results/asap7/book/base/6_final.def
+PINS_CASES_DIR = $(BUILD)/pins-cases
+.PHONY: pins-equal pins-equal-cases
+pins-equal:
+	@status=0; \
+	python3 scripts/pin_compare.py $(RELEASED_EXPIRY_DEF) $(EXPIRY_RESULTS)/6_final.def --level expiry || status=1; \
+	python3 scripts/pin_compare.py $(RELEASED_BOOK_DEF) $(BOOK_RESULTS)/6_final.def --level book || status=1; \
+	exit $$status
+
+# each case edits a copy of the level's DEF named on its second line and must be refused with
+# the difference on its first
+pins-equal-cases:
+	@mkdir -p $(PINS_CASES_DIR); passed=0; failed=0; \
+	for case in tests/cases/pin_compare_*.def.sed; do \
+	  name=$$(basename $$case .def.sed); expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  level=$$(sed -n '2s/^# level: //p' $$case); \
+	  case $$level in \
+	    expiry) released=$(RELEASED_EXPIRY_DEF); def=$(EXPIRY_RESULTS)/6_final.def;; \
+	    book) released=$(RELEASED_BOOK_DEF); def=$(BOOK_RESULTS)/6_final.def;; \
+	    *) echo "$$name: names no level (expiry or book)"; failed=$$((failed + 1)); continue;; \
+	  esac; \
+	  sed -f $$case $$def > $(PINS_CASES_DIR)/$$name.def; \
+	  cmp -s $(PINS_CASES_DIR)/$$name.def $$def && expect="the case changed nothing"; \
+	  if python3 scripts/pin_compare.py $$released $(PINS_CASES_DIR)/$$name.def --level $$level > $(PINS_CASES_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: accepted, should fail"; failed=$$((failed + 1)); \
+	  elif [ -n "$$expect" ] && grep -qF "$$expect" $(PINS_CASES_DIR)/$$name.log; then \
+	    echo "$$name: refused ($$expect)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: refused, but not for '$$expect'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0

@@ -44,14 +44,18 @@ foreach file [concat $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_OUTLINE
   }
 }
 
+# the settings files in order, a later one overriding an earlier one (a speed grade's includes
+# release 1.0's)
 set settings [dict create]
-set stream [open $::env(CHECK_CONFIG)]
-foreach line [split [read $stream] \n] {
-  if { [regexp {^\s*export\s+([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+foreach config $::env(CHECK_CONFIG) {
+  set stream [open $config]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^\s*export\s+([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
+    }
   }
+  close $stream
 }
-close $stream
 foreach name {CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   if { ![dict exists $settings $name] || [string match {*$(*} [dict get $settings $name]] } {
     puts "check_floorplan: the flow settings give no plain value for $name"

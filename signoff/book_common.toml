@@ -1,20 +1,6 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/book.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/book.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "expiry"
-lef = "build/expiry/views/expiry.lef"
-gds = "build/expiry/flow/results/asap7/expiry/base/6_final.gds"
-lib = { slow = "build/expiry/views/expiry_slow.lib", fast = "build/expiry/views/expiry_fast.lib", typical = "build/expiry/views/expiry_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -66,26 +52,8 @@ from = ["u_ring_core_port.return_data", "u_ring_core_port.return_load"]
 to = ["u_ring_node.stage", "u_ring_node.rdata"]
 reason = "the core holds its read data and load flag while acknowledge is high, and the ring node loads its stage and read-data registers only when the synchronized acknowledge completes the request"
 
-# The functional budgets hold in shift mode too, and the scan ports take most of the 10 ns shift
-# cycle because the chain passes from the top's segment through all eight partitions.
-[[timing.port]]
-name = "tick_*"
-modes = ["shift"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
-
-[[timing.port]]
-name = "quote_*"
-modes = ["shift"]
-input_ns = [0.0, 0.38]
-output_ns = [0.0, 0.38]
-
-[[timing.port]]
-name = "result_*"
-modes = ["shift"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-
+# The ring keeps its budgets in shift mode, and the scan ports take most of the 10 ns shift cycle
+# because the chain passes from the top's segment through all eight partitions.
 [[timing.port]]
 name = "ring_in_*"
 modes = ["shift"]

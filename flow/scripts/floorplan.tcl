@@ -49,6 +49,12 @@ set south_margin $row_height
 set pin_band [expr { 3 * $row_height }]
 set height [expr { $south_margin + $core_height + $pin_band }]
 
+# a speed grade drops into release 1.0's placements, so it takes that outline as given
+if { [info exists ::env(FLOORPLAN_OUTLINE)] } {
+  lassign $::env(FLOORPLAN_OUTLINE) width height
+  set core_height [expr { $height - $south_margin - $pin_band }]
+}
+
 # the stock sizing neither rounds to the pin tracks nor leaves these margins, so the
 # outline goes on as die and core areas
 set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $south_margin $width [expr { $south_margin + $core_height }]]
