@@ -23,8 +23,8 @@ $(EXPIRY_SDC): $(EXPIRY_NETLIST) ;
 
 EXPIRY_HOOKS = $(filter-out flow/scripts/book_% flow/scripts/views.tcl flow/scripts/layout_image.tcl flow/scripts/partition_image.tcl,$(wildcard flow/scripts/*.tcl))
 
-# the stages are kept while the content of netlist, settings and hooks stays the same
-$(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) $(EXPIRY_SETTINGS) $(EXPIRY_HOOKS)
+# the stages are kept while the content of netlist, constraints, settings and hooks stays the same
+$(EXPIRY_RESULTS)/1_2_yosys.v: $(EXPIRY_NETLIST) $(EXPIRY_SDC) $(EXPIRY_SETTINGS) $(EXPIRY_HOOKS)
 	mkdir -p $(@D)
 	@sum=$$(cat $^ | sha256sum | cut -c 1-64); \
 	if [ -f $@ ] && [ "$$(cat $(@D)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
