@@ -7,7 +7,9 @@ if {$mode ni {func shift}} {
     error "expiry.sdc: unknown mode $mode"
 }
 
-# speed grade: the core period and the partition's core port budgets at it
+# speed grade: the core period and the partition's core port budgets at it. At 870 ps every output
+# also holds its value for 15 ps after the mean clock arrival at the registers, which its register's
+# clock-to-output covers, so that the top may clock its capture registers that much later
 set speed_grade 1064
 if {[info exists ::env(SPEED_GRADE)]} {
     set speed_grade $::env(SPEED_GRADE)
@@ -17,16 +19,19 @@ switch -- $speed_grade {
         set core_period 940
         set core_input 650
         set core_output 680
+        set output_hold 0
     }
     1150 {
         set core_period 870
         set core_input 580
         set core_output 610
+        set output_hold 15
     }
     default {
         error "expiry.sdc: unknown speed grade $speed_grade"
     }
 }
+set output_min [expr {-$output_hold}]
 
 # clocks
 if {$mode eq "shift"} {
@@ -75,7 +80,7 @@ set_input_delay {*}$core -min 0 $core_inputs
 # every output leaves a register, so all but 260 ps of each cycle go to the wire and the merge or credit logic in the top
 set core_outputs [get_ports {sweep_ready quote_credit best_valid best_buy best_sell}]
 set_output_delay {*}$core -max $core_output $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -min $output_min $core_outputs
 
 # ring interface
 # a frame passes from one node's register straight to the next node, so 1.5 ns of the ring cycle are left for that wire.
@@ -90,7 +95,7 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ring -max 3000 $ring_outputs
 }
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -min 0 $ring_outputs
+set_output_delay {*}$ring -min $output_min $ring_outputs
 
 # test interface
 # scan_en and test_mode are held by case analysis in both modes
@@ -116,8 +121,8 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$core -min $output_min $core_scan_outputs
+set_output_delay {*}$ring -min $output_min [get_ports {scan_out[8]}]
 
 # clock crossings
 # ring and core registers meet only through the request and acknowledge handshake. Its address and data are held

@@ -67,7 +67,7 @@ $reader eval {
         -reference_pin { incr index }
         -network_latency_included - -source_latency_included {}
         default {
-          if { [string match -* $word] } {
+          if { [string match -* $word] && ![string is double -strict $word] } {
             error "set_${direction}_delay $word is not handled"
           }
           lappend values $word
