@@ -360,3 +360,108 @@ sites beside their pins. The faults found are these.
      - minor
      - ``HALT`` is added to that sentence.
      - ``+test=settings`` (register map)
+
+Review of the speed grade
+-------------------------
+
+The speed grade was reviewed in the same way, from the requirements, the
+plan and Specification, section "Speed grade at 1.15 GHz", with the
+constraints and the flat timing, budget, insertion and cell-share reports of
+release 1.1 (run 15) and of the trial at 870 ps (run 16). The cases worked
+were the sorter's compare and shift at 870 ps, an SRAM read at the slow
+corner, the spine register to the farthest partition pin under the 580 ps
+share, the tick port under its 390 ps delay, the merge to the east edge
+under the 435 ps result delay, hold at the fast corner with more SLVT cells,
+the SLVT share at its cap and the insertion cap with a deeper tree. The
+sorter (+73.5 ps), the SRAM read (+472.6 ps), the spine budget in all eight
+placements, the tick and result ports, the SLVT share, insertion and skew,
+latency, outlines, pins and the IR drop scaled to 870 ps were found sound in
+the trial. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The locked testbench fails ``+test=settings`` at 870 ps: 10 of 15
+       ``HALT`` writes placed 242 to 246 core cycles after a transfer land
+       within 32 cycles of the list capture, and the run asks for 15. The
+       offsets are core cycles tuned at 940 ps, and a frame's ten ring
+       cycles are 46.0 core cycles at 870 ps against 42.6 at 940 ps. No
+       result differs from the model.
+     - serious
+     - None in the grade, because the testbench is locked. The run and the
+       coverage run stand in ``signoff/pending`` with their figure. The RTL
+       is release 1.1's, which passes the run at 940 ps, and the grade's
+       netlists are proven equal to it.
+     - sign-off bench and coverage of ``expiry_1150`` and ``book_1150``;
+       ``make grade-eqcheck-final``
+   * - G2
+     - The minimum output delay of -15 ps was argued from a list register
+       clocked within 20 ps of the mean with 31 ps of clock-to-output, which
+       gives 11 ps, and the partition's hold check adds 8 ps of uncertainty
+       and the 5 % derate. The trial never timed it, and the ring and scan
+       outputs were not covered by the argument.
+     - serious
+     - The promise is timed, not argued: the partition's constraints carry
+       it on every output, its flow pads the outputs that fall short (38
+       hold buffers more than in the trial) and its sign-off checks output
+       hold at the fast corner in both modes. The specification counts the
+       pin buffer and gives the padding.
+     - output hold items of the sign-off of ``expiry_1150``; port budgets
+       at all eight placements (``make grade-reports``)
+   * - G3
+     - Several grade margins are smaller than the change between two runs:
+       the spine budget (14.4 ps), the top's hold at the list pins (5.9 ps
+       used of 15) and the scan hop of chain 3 (7.8 ps of 320 ps), while the
+       insertion and skew limits leave room for 40 ps of drift.
+     - minor
+     - Accepted. Each run checks every budget at all eight placements, and
+       run 17 gives 16.0 ps, 6.7 ps of margin and 63.9 ps. A bound on the
+       spine and capture registers' arrival against the partitions' mean was
+       not added, since the budgets are the bound that matters.
+     - port budgets in every ``make signoff``
+   * - G4
+     - The plan said that only ends under the 10 ps margin are padded, yet
+       113 flat endpoints of the trial hold by less than 10 ps at the fast
+       corner, the worst +4.2 ps at a quote input.
+     - minor
+     - The specification now says that the margin acts in each level's own
+       timing in the flow, where the top sees the partition through its
+       timing view, and that flat timing can read less. Flat hold is checked
+       on every build: +8.9 ps in run 17.
+     - flat timing, both modes, fast corner
+   * - G5
+     - Flat timing would time the SRAM with the top's 5 % derate, since
+       only the partition's constraints double it.
+     - none
+     - Not a fault: the flat timing script sets the 10 % derate on
+       ``fakeram_256x128`` after reading the top's constraints, and the path
+       classes read the same design.
+     - ``scripts/flat_design.tcl``
+   * - G6
+     - Two rows of the period table quoted other paths: the ring row was a
+       reset synchronizer and a crossing, not a hop, and the list capture row
+       repeated the merge chain. The core-to-ring crossings are bounded by
+       the core period, while section "Crossings" said one period of the
+       receiving clock.
+     - minor
+     - The path classes now keep crossings, reset inputs, ring hops, list
+       capture and merge nodes apart, and section "Crossings" states the
+       core period in both directions, which is the tighter bound.
+     - ``scripts/path_classes.tcl`` in the runs record
+   * - G7
+     - The text said that the whole 70 ps comes out of the book at its
+       ports, named columns 1 and 3 only for the list pins that missed, kept
+       the ring and shift budgets as release 1.0's though their outputs now
+       carry a minimum, and pointed to figures that were not given.
+     - minor
+     - Corrected: the book loses 40, 45 and 35 ps at its tick, quote and
+       result ports, columns 1 to 3 missed, the minimums are in the budget
+       table, and the SLVT and hold figures are given.
+     - this review

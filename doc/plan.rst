@@ -171,9 +171,10 @@ them, each through the ``sync_2ff`` wrapper:
 
 The operation's address, data and staged record, and the read data that
 returns, are held stable while the request or acknowledge that goes with them
-is high. These held paths are constrained to one period of the receiving
-clock, and the remaining paths between the clocks are cut as asynchronous. The
-bound only has to keep the data from arriving later than the synchronized
+is high. These held paths are constrained to one ``core_clk`` period in both
+directions, which from core to ring is tighter than the receiving clock's
+period, and the remaining paths between the clocks are cut as asynchronous.
+The bound only has to keep the data from arriving later than the synchronized
 request, which comes at least two receiving cycles after the request itself.
 
 Resets
@@ -1127,6 +1128,242 @@ leaf of the configured bit. Flop ``e`` is stitched at the end of the top's
 segment of chain ``e``, ahead of the gate that holds the first partition's
 scan input at 0 outside shift, so each of the eight ``core_clk`` chains is
 one flop longer and they stay equal.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The speed grade is the book of release 1.1, ``HALT`` included, for a
+``core_clk`` of 870 ps (1.15 GHz) at the slow corner. It drops into the same
+slot of the chip: the partition outline, the top outline, the eight
+partition placements and the pins of both levels are release 1.0's, so an
+integrator exchanges the views without touching the neighbours. Its levels
+are ``expiry_1150`` and ``book_1150``. They are laid out in full from
+synthesis of the locked RTL (the top's patched as in section "Halt mask"),
+with the scripts of release 1.0, in a build folder of their own. Releases 1.0
+and 1.1 stay as they are and are rebuilt from the same checkout.
+
+The constraints of both levels read the speed grade (``SPEED_GRADE``, 1064
+for releases 1.0 and 1.1, 1150 for the grade) and take from it the core
+period, the interface delays and the partition's budgets. Nothing else in
+the constraints differs. The partition's flow settings add only the outline
+of release 1.0, which the floorplan then takes as given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - releases 1.0 and 1.1
+     - speed grade
+   * - ``core_clk`` at SS
+     - 940 ps
+     - 870 ps
+   * - tick input, ``tick_ready``
+     - 420 ps
+     - 390 ps
+   * - quote input, ``quote_ready``
+     - 380 ps
+     - 355 ps
+   * - result output, ``result_ready``
+     - 470 ps
+     - 435 ps
+   * - ring, scan shift, uncertainty, OCV, insertion, skew, SLVT, IR drop,
+       layers, latency
+     - as in section "Targets"
+     - the same
+
+Period budget by interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the book's ports the neighbours keep their proportional share of the
+shorter period, so the book loses 40 ps at the tick port, 45 ps at the quote
+port and 35 ps at the result port. Inside the book every register-to-register
+path loses the whole 70 ps, and at the partition boundary the top's share
+takes all of it (section "Partition port budgets at 870 ps"). The table gives
+what each path leaves inside the book at 870 ps after the 30 ps of setup
+uncertainty, and the slack of its worst path at the slow corner in flat
+timing. Release 1.1 is run 15. The trial, run 16, used release 1.1's scripts
+unchanged at the new period, and run 17 is the grade as built. The figures
+come from ``scripts/path_classes.tcl``, which files each endpoint's worst path
+under the first class that matches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 21 15 15 15
+
+   * - path
+     - inside the book at 870 ps
+     - release 1.1, 940 ps
+     - trial
+     - grade
+   * - tick port to the tick register (west column)
+     - 450 ps less setup
+     - +112.4 ps
+     - +34.1 ps
+     - +55.5 ps
+   * - quote port to the router's input register
+     - 485 ps less setup
+     - +164.6 ps
+     - +141.2 ps
+     - +146.1 ps
+   * - result register (east column) to the east edge
+     - 405 ps
+     - +143.0 ps
+     - +115.3 ps
+     - +115.8 ps
+   * - ``result_ready`` to the result register
+     - 405 ps less setup
+     - +99.3 ps
+     - +66.4 ps
+     - +80.0 ps
+   * - spine register to a partition input register
+     - 840 ps, the top's share 580 ps
+     - +176.8 ps
+     - +97.7 ps
+     - +95.3 ps
+   * - partition list register to the merge's capture register
+     - 840 ps, the top's share 610 ps
+     - +220.1 ps
+     - +184.5 ps
+     - +131.6 ps
+   * - merge node to merge node along the spine
+     - 840 ps
+     - +65.0 ps
+     - +46.7 ps
+     - +8.5 ps
+   * - interpolator, one stage
+     - 840 ps
+     - +39.9 ps
+     - +16.0 ps
+     - +16.0 ps
+   * - pricing lane, weight to vega register
+     - 840 ps
+     - +11.3 ps
+     - +9.8 ps
+     - +15.2 ps
+   * - pricing lane, other stages
+     - 840 ps
+     - +18.9 ps
+     - +17.0 ps
+     - +9.3 ps
+   * - edge sorter, compare and shift
+     - 840 ps
+     - +101.6 ps
+     - +73.5 ps
+     - +56.1 ps
+   * - SRAM read (typical view, 10 % derate) to the lane's record register
+     - 840 ps
+     - +540.5 ps
+     - +472.6 ps
+     - +475.0 ps
+   * - ring hop between partitions (4 ns)
+     - 1.5 ns
+     - +1,281.9 ps
+     - +1,285.4 ps
+     - +1,258.0 ps
+   * - crossings, bounded by one ``core_clk`` period
+     - 870 ps
+     - +401.8 ps
+     - +365.8 ps
+     - +367.7 ps
+
+Every class passed in the trial, so no class of paths needed a change of
+RTL. The lanes and the merge chain are the worst classes at both periods,
+and the router's repair closes them by sizing and by swapping cells to a
+lower Vt on the paths that miss. The merge chain is the top's worst class at
+placement (-64.8 ps in the trial, -37.1 ps in release 1.0) and is closed by
+the repair after the clock tree. The cost is a higher SLVT share (section
+"SLVT and hold at the fast corner").
+
+Partition port budgets at 870 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition keeps its own share of every core cycle at its edge, 290 ps
+for an input and 260 ps for an output, so the top's share shrinks by the
+whole 70 ps. The maximum ring and shift delays do not depend on ``core_clk``
+and are release 1.0's. Every output now also carries a minimum delay of
+-15 ps, explained below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 17 17
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``sweep_start``, ``sweep_move``, ``sweep_square``, ``node_load``,
+       ``node_vector``, ``quote_valid``, ``quote_data``, ``best_taken``,
+       ``core_reset``
+     - ``core_clk``
+     - 580 ps, min 0
+     -
+   * - ``sweep_ready``, ``quote_credit``, ``best_valid``, ``best_buy``,
+       ``best_sell``
+     - ``core_clk``
+     -
+     - 610 ps, min -15 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_reset``
+     - ``ring_clk``
+     - 2.5 ns (6 ns in ``shift``), min 0
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     -
+     - 3.0 ns (7 ns in ``shift``), min -15 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func``
+     - ``core_clk``
+     - 580 ps, min 0
+     - 610 ps, min -15 ps
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func``
+     - ``ring_clk``
+     - 2.5 ns, min 0
+     - 3.0 ns, min -15 ps
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - both
+     - 6 ns, min 0
+     - 7 ns, min -15 ps
+
+The top's 580 ps carry the spine register's clock-to-output and about 450 um
+of spine to column 3. In run 17 that took 564 ps to ``u_expiry7``, the worst
+of the eight placements. The 610 ps of an output cover the wire to the
+capture register in the spine, or the run of ``sweep_ready`` to the west
+column. On the chains the two budgets of a hop leave 320 ps of a core cycle
+for the wire in ``func``.
+
+In release 1.0 every minimum delay is 0, so the top must meet hold at a
+partition output on its own, counted from the partition's mean clock
+arrival, and the partition promises nothing beyond that arrival. In the
+trial the top did not. The merge's capture registers of the list bits hang
+behind clock gates and were clocked 20 to 40 ps after the partition's list
+registers at the fast corner, and their data pass one AND gate from the pin.
+519 pins of ``best_buy`` and ``best_sell`` in columns 1 to 3 missed the
+budget by up to 5.9 ps (``u_expiry3/best_buy[90]``), while flat timing of the
+same path held by 24.6 ps, because the partition's own clock-to-output lies
+in between. The grade's budgets therefore share hold as they share setup:
+each partition output holds its value for 15 ps after the partition's mean
+clock arrival, and the top may require up to 15 ps at the pin. The partition
+keeps the promise with its output register's clock-to-output (27 to 31 ps
+for ``SDFHx1`` at FF) and its pin buffer, and where they are short its flow
+pads the output as it pads any hold path: in run 17 the partition has 38
+more hold buffers than in the trial. Its sign-off times the promise as
+output hold at the fast corner in both modes. Padding the top instead would
+have put about 500 hold buffers into the spine beside the south partitions'
+list pins, where the spine's overflow lies (section "Spine").
+
+SLVT and hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels may use up to 28 % SLVT cells. The repair reaches for faster
+cells only on paths that miss, so the grade's share stays well below the cap:
+9.6 % in the partition and 15.0 % at the top in run 17, against 6.8 % and
+14.0 % in release 1.1. A faster cell is also faster at the fast corner, so
+hold slack shrinks on paths whose launch and capture share little of the
+tree. The flow repairs hold with a margin of 10 ps in its own timing of each
+level, the top with the partition's timing views, and flat timing of both
+levels can read less. In run 17 the worst flat hold slack is +8.9 ps at the
+fast corner, at a quote input (+13.4 ps in release 1.1), and the partition
+has 1,732 hold buffers (1,495 in release 1.0) and the top 494 (167).
 
 Verification
 ------------
