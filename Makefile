@@ -22,6 +22,13 @@ function: eco-sources
 	signoff run signoff/expiry.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-expiry
 	signoff run signoff/book_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-book_eco
 
+# the speed grade's configurations, read at every landing
+.PHONY: function-grade
+function-grade:
+	$(GRADE) eco-sources
+	signoff run signoff/expiry_1150.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function-expiry_1150
+	signoff run signoff/book_1150.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function-book_1150
+
 # constraints and taps of both levels before routing
 .PHONY: early
 early: expiry-views synth-book synth-eco
@@ -94,7 +101,7 @@ signoff:
 # would take the landing past its time
 # the scan shift runs on the placed and stitched partition, the last netlist that CI builds
 ci: SCAN_EXPIRY_NETLIST = $(EXPIRY_PLACED_NETLIST)
-ci: function sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
+ci: function function-grade sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
 	scan-shift-expiry scan-shift-cases reset-x reset-x-cases reset-x-book-eco halt-window-cases
 	$(MAKE) --no-print-directory early EXPIRY_VIEWS_FROM=place
 	@echo "ci: $(words $^ early) passed, 0 failed"
