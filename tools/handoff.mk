@@ -96,7 +96,8 @@ define handoff_sdc
 	@grep '^mode sdc $(2):' $(HANDOFF_DIR)/$(1)-work/sdc_$(2).log
 endef
 
-HANDOFF_BUDGETS = python3 scripts/doc_section.py doc/plan.rst "Partition port budgets" \
+HANDOFF_BUDGETS_SECTION ?= Partition port budgets
+HANDOFF_BUDGETS = python3 scripts/doc_section.py doc/plan.rst "$(HANDOFF_BUDGETS_SECTION)" \
 	--document "the Specification" --rebuilt-by "make handoff-complete"
 
 .PHONY: handoff-complete handoff-complete-expiry handoff-complete-book pin-plan-doc
