@@ -199,7 +199,8 @@ GRADE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=1150 BOOK_
 	RESET_X_DESIGN=$(GRADE_DESIGN) \
 	RULES_BENCH_FILES="$(GRADE_BENCH_FILES) tb/interface_rules.sv tb/models/fakeram_256x128.sv" \
 	EXPIRY_IMAGE=$(CURDIR)/doc/images/expiry_1150_routed.png BOOK_IMAGE=$(CURDIR)/doc/images/book_1150_routed.png \
-	BOOK_CONGESTION_MAP=$(CURDIR)/doc/images/book_1150_congestion.png
+	BOOK_CONGESTION_MAP=$(CURDIR)/doc/images/book_1150_congestion.png \
+	HANDOFF_BUDGETS_SECTION="Partition port budgets at 870 ps"
 
 grade-%:
 	$(GRADE) eco-sources
