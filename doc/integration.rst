@@ -389,6 +389,28 @@ own checks. A missing or empty file fails the target.
    * - manifest
      - every file with its size, SHA-256, commit and run
 
+Speed grade at 1.15 GHz
+-----------------------
+
+The speed grade is a drop-in for the same slot: the outline, the partition
+placements and every pin of both levels (name, direction, layer, edge and
+position) are release 1.0's, and the function is release 1.1's. It runs
+``core_clk`` at 870 ps at the slow corner, and the neighbours' budgets at
+the book's ports become 390 ps (tick), 355 ps (quote) and 435 ps (result);
+the ring's stay at 2.0 ns. The insertion and skew limits are unchanged,
+and the grade's tree reaches the flops later than release 1.0's (runs
+record "Speed grade at 1.15 GHz"), so a neighbour balanced to release 1.0's
+insertion should be checked against the grade's insertion report.
+
+``make grade-handoff-expiry grade-handoff-book grade-handoff-complete``
+builds the grade's folders under ``build/1150/handoff/``, with the same
+views and reports as above and the partition's budgets at 870 ps. The cell
+names are ``expiry`` and ``book`` as in the releases, so one library holds
+one of them at a time. The per-mode SDC files of the folders hold the
+grade's values. The partition's own constraints file is shared by all
+releases and takes the grade's values only with ``SPEED_GRADE=1150`` in the
+environment; without it, it gives release 1.0's.
+
 Estimates and what was not run
 ------------------------------
 
@@ -405,3 +427,9 @@ Estimates and what was not run
   routed netlists of both levels, at zero delay, not by sign-off's runs.
 * In release 1.1 a fresh global route of the routed top leaves three spine
   gcells one track over, the same three as release 1.0's routed top.
+* The speed grade's sign-off runs the locked testbench at 870 ps, where its
+  run ``test=settings`` fails on its own count of ``HALT`` trials (10 of
+  15) with no result that differs from the model. The run, and the
+  coverage, mutant and gate-level runs that depend on it, are listed as
+  open, so the grade is not signed off.
+* The grade's global route leaves ten spine gcells one track over.
