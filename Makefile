@@ -40,9 +40,12 @@ early: expiry-views synth-book synth-eco
 # each, the project's own checks of the layout, the pictures in doc/images and the hand-off
 # folders; every step runs, and the target fails if any of them did. Release 1.0's layouts
 # come first, since release 1.1 starts from its routed top and the grade's pins are held to
-# it; then release 1.0's checks, release 1.1 and the grade run side by side.
+# it. The grade then runs beside release 1.0's partition sign-off, which a top's sign-off
+# reads for its levels check and its power, and after that release 1.0's checks and
+# release 1.1 run beside them.
 SIGNOFF_LAYOUTS = synth handoff-expiry handoff-book
-SIGNOFF_STEPS_1_0 = signoff-expiry-run signoff-book-run \
+SIGNOFF_PARTITION_1_0 = signoff-expiry-run
+SIGNOFF_STEPS_1_0 = signoff-book-run \
 	reports flat-timing-cases port-budgets-cases interface-rules interface-rules-cases scan-shift-expiry scan-shift-book reset-x \
 	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete \
 	interface-rules-netlists interface-rules-netlists-cases
@@ -52,6 +55,7 @@ SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book signo
 	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
 	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists eqcheck-final \
 	pins-equal pins-equal-cases)
+SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE)
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -80,18 +84,20 @@ endef
 signoff:
 	@mkdir -p $(BUILD)
 	@$(call signoff_part,1.0,$(SIGNOFF_LAYOUTS)); \
-	( $(call signoff_part,1.0-checks,$(SIGNOFF_STEPS_1_0)) ) & \
-	( $(call signoff_part,1.1,$(SIGNOFF_STEPS_1_1)) ) & \
 	( $(call signoff_part,grade,$(SIGNOFF_STEPS_GRADE)) ) & \
+	( $(call signoff_part,1.0-partition,$(SIGNOFF_PARTITION_1_0)); \
+	  ( $(call signoff_part,1.0-checks,$(SIGNOFF_STEPS_1_0)) ) & \
+	  ( $(call signoff_part,1.1,$(SIGNOFF_STEPS_1_1)) ) & \
+	  wait ) & \
 	wait; \
 	{ printf '%-32s %-6s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
-	  cat $(BUILD)/signoff-steps-1.0.txt $(BUILD)/signoff-steps-1.0-checks.txt $(BUILD)/signoff-steps-1.1.txt \
-	    $(BUILD)/signoff-steps-grade.txt; } > $(SIGNOFF_RECORD); \
+	  cat $(BUILD)/signoff-steps-1.0.txt $(BUILD)/signoff-steps-1.0-partition.txt $(BUILD)/signoff-steps-1.0-checks.txt \
+	    $(BUILD)/signoff-steps-1.1.txt $(BUILD)/signoff-steps-grade.txt; } > $(SIGNOFF_RECORD); \
 	cat $(SIGNOFF_RECORD); \
 	failed=$$(awk 'NR > 1 && $$3 != "pass" { printf " %s", $$1 }' $(SIGNOFF_RECORD)); \
 	steps=$$(( $$(wc -l < $(SIGNOFF_RECORD)) - 1 )); \
-	if [ $$steps -ne $(words $(SIGNOFF_LAYOUTS) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE)) ]; then \
-		echo "signoff: $$steps steps recorded, not $(words $(SIGNOFF_LAYOUTS) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE))"; exit 1; fi; \
+	if [ $$steps -ne $(words $(SIGNOFF_ALL_STEPS)) ]; then \
+		echo "signoff: $$steps steps recorded, not $(words $(SIGNOFF_ALL_STEPS))"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
