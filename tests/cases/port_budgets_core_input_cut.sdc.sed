@@ -1,2 +1,2 @@
 # expect: input core_clk 100 ps
-s/-max 650 \$core_inputs/-max 100 $core_inputs/
+s/-max \$core_input \$core_inputs/-max 100 $core_inputs/

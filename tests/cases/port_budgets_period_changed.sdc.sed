@@ -1,2 +1,2 @@
 # expect: core_clk has a period of 900 ps
-s/-period 940/-period 900/
+s/set core_period 940/set core_period 900/

@@ -1,2 +1,2 @@
 # expect: names no port
-s/-max 680 \$core_outputs/-max 680 [get_ports {}]/
+s/-max \$core_output \$core_outputs/-max $core_output [get_ports {}]/
