@@ -1566,6 +1566,14 @@ and gives the same figures. The following are open:
 * the bench refuses ``HALT`` masks that act 14 to 40 cycles late (five
   tried), but passes masks 8 and 12 cycles late (section "Verification").
 
+Release 1.2 adds the speed grade of section "Speed grade at 1.15 GHz". In
+run 18, a clean checkout's ``make signoff`` that also rebuilds releases 1.0
+and 1.1 unchanged, its levels give SIGNOFF OPEN: every check but the
+locked testbench's run ``test=settings`` and the checks that start from it
+passes, and that run fails at 870 ps on its own count of ``HALT`` trials
+(Design Review, G1). The grade's top also leaves ten spine gcells one track
+over at its global route.
+
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of
 both levels, not by sign-off's bench, which sees only the top's ports

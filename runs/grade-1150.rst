@@ -219,3 +219,161 @@ Sign-off of the partition, run 17:
 Mutants and the gate-level runs failed on the same run ``test=settings``
 and are now listed open with it, and ``record`` needs a first run with
 ``--record``, which run 18 makes.
+
+Release run (run 18)
+--------------------
+
+Run 18 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+212df50, with an empty build folder and no shared folder beside it (so
+sign-off's ``lock`` check is not applicable there; it runs in CI). It took
+118.5 minutes. Release 1.0's layouts came first (4 minutes); release 1.0's
+checks, release 1.1 and the grade then ran side by side. Three top sign-offs
+ran at once for about an hour, and the machine's memory peaked at 42 GB of
+47. The longest steps, with the peak memory of their largest process:
+
+.. code-block:: text
+
+   step                             part   result    start  seconds  peak_MB
+   signoff-expiry-run               1.0    pass   02:58:27     1468     5303
+   signoff-book-eco-run             1.1    fail   02:59:36     5051    13297
+   grade-signoff-expiry-run         grade  pass   03:04:33     1362     5306
+   signoff-book-run                 1.0    pass   03:22:55     4937    13174
+   grade-signoff-book-run           grade  pass   03:27:15     4628    12465
+   eqcheck-book-eco                 1.1    pass   04:27:52     1472     3064
+   grade-eqcheck-final              grade  pass   04:48:18       29     1247
+
+Every other step took under 200 s. Five steps failed:
+
+* ``signoff-book-eco-run``: release 1.1's top was signed off while release
+  1.0's partition was still being signed off, because the two started
+  together. Its ``levels`` check found no run of the partition, and its
+  power left the partitions out (3.1 mW against 213.1 mW):
+
+  .. code-block:: text
+
+     FAIL  levels       0 of 1 items passed, 0 s
+             fail expiry: no run of its own has judged this GDS; see 'signoff help levels'
+     SIGNOFF FAIL book_eco (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+  ``make signoff`` now signs off release 1.0's partition first (commit
+  98eee04), and the step was run again in run 18's build once the
+  partition's run stood: SIGNOFF PASS, with every figure of run 15.
+* ``port-budgets-cases``: three of its seven cases edited text of the
+  partition's constraints that the speed grade's table had replaced, so
+  they changed nothing and were accepted. They now edit the table
+  (commit f9bd546) and all seven are refused again, on the same layouts.
+* ``book-spine-overflow``, ``book-eco-spine-overflow`` and
+  ``grade-book-spine-overflow``: 4, 3 and 10 spine gcells one track over,
+  the listed open items.
+
+Both grade levels give SIGNOFF OPEN:
+
+.. code-block:: text
+
+   SIGNOFF OPEN expiry_1150 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN book_1150 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's ``levels`` is open because the partition's run is. Every check of
+layout, timing, power, IR drop, equivalence, LVS and drc passes at both
+levels. The grade's layouts are byte for byte run 17's. Of the project's own
+checks of the grade, all pass but the spine count: flat timing, budgets,
+insertion and SLVT (as run 17), scan shift through 9 chains of 47,389 flops,
+the four-state reset check, both floorplan checks, the interface rules on
+the synthesized and routed netlists (12 of 12 each, in the simulator at the
+940 ps clock ratio), eqcheck of both routed netlists (EQUIVALENT), the pin
+comparison and its three cases, and the hand-off folders with manifests.
+
+Releases 1.0 and 1.1 in run 18
+------------------------------
+
+Run 18's results were compared with run 15's build, file by file. The
+synthesized netlists of both levels and of the patched top, and the routed
+DEF, netlist and SPEF of the partition, release 1.0's top and release 1.1's
+top are byte for byte equal. The GDS files differ only in their time stamps
+and hold the same layout (KLayout's layout comparison). Sign-off's figures of
+``expiry`` and ``book`` (94 each) and, from the repeated step, of
+``book_eco`` equal run 15's, and so do the summary lines of all 24 reports
+of flat timing, insertion, cell share and budgets of releases 1.0 and 1.1.
+``runs/signoff.csv`` keeps every row of the three levels and gains those of
+the grade.
+
+Before and after
+----------------
+
+Release 1.1 (run 15) against the speed grade (run 18). Sign-off slack is
+setup at SS and hold at FF; flat timing is both levels together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 940 ps, release 1.1
+     - 870 ps, grade
+   * - partition sign-off, setup / hold
+     - +9.8 / +7.0 ps
+     - +7.3 / +6.3 ps
+   * - top sign-off, setup / hold
+     - +46.7 / +5.8 ps
+     - +21.3 / +9.5 ps
+   * - flat, func setup (slow) / hold (fast)
+     - +11.3 / +9.2 ps
+     - +8.5 / +8.9 ps
+   * - flat, shift setup (slow) / hold (fast)
+     - +260.3 / +9.2 ps
+     - +328.9 / +8.9 ps
+   * - port budgets, worst pin slow / fast
+     - +43.7 / +3.8 ps
+     - +16.0 / +6.7 ps
+   * - port budgets, worst pair slow / fast
+     - +149.7 / +1.6 ps
+     - +63.9 / +18.2 ps
+   * - SLVT share, partition / top
+     - 6.8 / 14.0 %
+     - 9.6 / 15.0 %
+   * - cells synthesized, partition / top
+     - 22,723 / 33,822
+     - 22,557 / 33,911
+   * - cells placed, partition / top
+     - 26,192 / 42,692
+     - 26,366 / 42,785
+   * - hold buffers, partition / top
+     - 1,495 / 167 (release 1.0's top)
+     - 1,732 / 494
+   * - utilization routed, partition / top
+     - 57.9 / 70.2 %
+     - 58.3 / 70.2 %
+   * - insertion, slow; skew
+     - 405.3 to 436.2 ps; 30.9 ps
+     - 438.7 to 473.0 ps; 34.3 ps
+   * - power of the workload run, top / partition
+     - 213.1 / 26.3 mW
+     - 224.9 / 27.7 mW
+   * - static IR drop, top / partition
+     - 0.80 / 0.46 %
+     - 0.85 / 0.72 %
+
+The thinnest margins of release 1.1 are at the fast corner: hold +5.8 ps at
+the top in sign-off and +1.6 ps on a ring hop against the pair of partition
+budgets. In the grade the top's hold is +9.5 ps and the ring pair +18.2 ps,
+because every partition output now holds for 15 ps after its mean clock,
+which the pair counts. The margins that shrink are the partition's hold in
+sign-off (+7.0 to +6.3 ps) and flat hold (+9.2 to +8.9 ps, now at a quote
+input). Neither was traced further. The top's
+side of the budgets at a list pin is now counted against the 15 ps
+allowance (+6.7 ps), where release 1.1 had +3.8 ps against 0.
+
+What failed or was not done
+---------------------------
+
+* The locked bench's run ``test=settings`` at 870 ps, and sign-off's
+  coverage, mutants and gate-level runs that start from it, at both levels.
+  Mutants and coverage of the grade were therefore not judged; the RTL is
+  release 1.1's, whose mutants and coverage pass.
+* The grade's spine count (10 gcells). No attempt was made on the grade
+  itself; the trials on release 1.0 are in the record "Top: hold padding
+  and the spine's last gcells".
+* drc ran on one draw of windows at each grade level, not on further
+  draws.
+* No clock-tree bound keeps the spine and capture registers' arrival
+  against the partitions' mean (Design Review, G3); the budgets are checked
+  in every run instead.

@@ -207,3 +207,38 @@ core, or the outline. The sign-off history of each level is in
        release 1.0's own global route)
      - 0
      - 70.2%
+   * - Speed grade at 1.15 GHz: both levels at 870 ps
+     - both, run 16 (trial with release 1.1's scripts at 870 ps)
+     - GDS, flat timing and the project's reports; the partition's sign-off
+     - +7.4 partition, +16.1 top (flow); flat +9.8
+     - 0
+     - +4.2 ps flat; budgets -5.9 ps (519 list pins over)
+     - not counted
+     - 0 (router)
+     - 58.2% partition, 70.2% top
+   * - Speed grade at 1.15 GHz: both levels at 870 ps
+     - both, run 17 (budgets shared for hold, -15 ps minimum on partition
+       outputs)
+     - GDS and the partition's full sign-off (SIGNOFF FAIL for the locked
+       bench's count and the missing record); the top's sign-off stopped in
+       its drc, which run 18 completed
+     - 0 (sign-off +7.3 partition, +21.3 top); flat +8.5
+     - 0
+     - +8.9 ps flat; budgets +6.7 ps (pin), +18.2 ps (pair)
+     - 10 spine gcells, one track each
+     - 0
+     - 58.3% partition, 70.2% top
+   * - Speed grade at 1.15 GHz: both levels at 870 ps
+     - all levels, run 18 (make signoff from a clean checkout of 212df50:
+       releases 1.0 and 1.1 rebuilt unchanged, and the grade)
+     - GDS and full sign-off: SIGNOFF PASS for expiry, book and book_eco
+       (book_eco's step repeated after the order fix), SIGNOFF OPEN for
+       expiry_1150 and book_1150
+     - 0 (grade sign-off +7.3 partition, +21.3 top; flat +8.5)
+     - 0
+     - +9.5 ps top, +6.3 ps partition (sign-off); +8.9 ps flat
+     - 10 spine gcells at the grade, one track each (4 and 3 in releases
+       1.0 and 1.1)
+     - 0
+     - 58.3% partition, 70.2% top
+
