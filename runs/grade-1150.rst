@@ -280,7 +280,7 @@ checks of the grade, all pass but the spine count: flat timing, budgets,
 insertion and SLVT (as run 17), scan shift through 9 chains of 47,389 flops,
 the four-state reset check, both floorplan checks, the interface rules on
 the synthesized and routed netlists (12 of 12 each, in the simulator at the
-940 ps clock ratio), eqcheck of both routed netlists (EQUIVALENT), the pin
+940 ps clock ratio), the equivalence check of both routed netlists (equivalent), the pin
 comparison and its three cases, and the hand-off folders with manifests.
 
 Releases 1.0 and 1.1 in run 18
