@@ -124,16 +124,23 @@ DRC_JOBS ?= 3
 DRC_SEED_RUNS = $(foreach seed,$(DRC_SEEDS),drc-seed-expiry-$(seed) drc-seed-book-$(seed))
 # release 1.1: the changed top's GDS on the same draws
 DRC_SEED_RUNS_ECO = $(foreach seed,$(DRC_SEEDS),drc-seed-book_eco-$(seed))
-.PHONY: drc-seeds drc-seeds-eco $(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO)
+# the speed grade's levels, whose configurations read build/1150
+DRC_SEED_RUNS_GRADE = $(foreach seed,$(DRC_SEEDS),drc-seed-expiry_1150-$(seed) drc-seed-book_1150-$(seed))
+.PHONY: drc-seeds drc-seeds-eco drc-seeds-grade $(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO) $(DRC_SEED_RUNS_GRADE)
 drc-seeds: $(DRC_SEED_RUNS)
 	@grep -H '^\(PASS\|FAIL\) *drc\|note:.*windows' $(foreach run,$(DRC_SEED_RUNS),$(BUILD)/signoff/$(run).log)
 
 drc-seeds-eco: $(DRC_SEED_RUNS_ECO)
 	@grep -H '^\(PASS\|FAIL\) *drc\|note:.*windows' $(foreach run,$(DRC_SEED_RUNS_ECO),$(BUILD)/signoff/$(run).log)
 
+drc-seeds-grade: $(DRC_SEED_RUNS_GRADE)
+	@grep -H '^\(PASS\|FAIL\) *drc\|note:.*windows' $(foreach run,$(DRC_SEED_RUNS_GRADE),$(BUILD)/signoff/$(run).log)
+
 $(DRC_SEED_RUNS_ECO): eco-sources
 
-$(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO): drc-seed-%:
+$(DRC_SEED_RUNS_GRADE): grade-eco-sources
+
+$(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO) $(DRC_SEED_RUNS_GRADE): drc-seed-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(word 1,$(subst -, ,$*)).toml --only drc --seed $(word 2,$(subst -, ,$*)) \
 		-j $(DRC_JOBS) --out $(BUILD)/signoff/drc-seed-$* > $(BUILD)/signoff/drc-seed-$*.log 2>&1; \
