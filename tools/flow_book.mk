@@ -18,11 +18,14 @@ EXPIRY_GDS ?= $(CURDIR)/$(BUILD)/expiry/flow/results/asap7/expiry/base/6_final.g
 BOOK_LAYOUT_SETTINGS ?= $(CURDIR)/tools/layout/book_settings.tcl
 # options of the router's repair, which the clock tree and global route hooks source
 BOOK_REPAIR_SETTINGS ?= $(CURDIR)/tools/layout/hold_repair.tcl
+# options of the router's tree builder, which the speed grade's clock tree hook sources
+BOOK_CLOCK_SETTINGS ?= $(CURDIR)/tools/layout/clock_skew.tcl
 
 BOOK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(BOOK_CONFIG) \
 	BOOK_LAYOUT_SETTINGS=$(BOOK_LAYOUT_SETTINGS) \
 	BOOK_REPAIR_SETTINGS=$(BOOK_REPAIR_SETTINGS) \
+	BOOK_CLOCK_SETTINGS=$(BOOK_CLOCK_SETTINGS) \
 	EXPIRY_GDS=$(EXPIRY_GDS) \
 	WORK_HOME=$(BOOK_WORK) \
 	SYNTH_NETLIST_FILES=$(BOOK_NETLIST) \
