@@ -1351,6 +1351,39 @@ output hold at the fast corner in both modes. Padding the top instead would
 have put about 500 hold buffers into the spine beside the south partitions'
 list pins, where the spine's overflow lies (section "Spine").
 
+Clock tree at 870 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's top clocks the registers of the merge ahead of the rest of its
+tree, in steps along the merge, so that hold from the partitions' list pins
+is met without hold buffers in the spine. These registers are not balanced
+to the partitions' flops (section "Clock tree"). The tree builder is given a
+latency for the clock pins behind each clock gate, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - registers, by their clock gate
+     - latency
+   * - capture registers of the lists and of the quote port (``u_held_gate``)
+     - -45 ps
+   * - column nodes (``g_column[c].u_column.u_list_gate``)
+     - -30 ps
+   * - chain nodes (``g_chain[c].u_chain.u_list_gate``)
+     - -20 ps
+   * - wire stage (``u_wire_gate``)
+     - -10 ps
+
+Each step takes from the hold of the link into the next stage what it gives
+to that link's setup. In run 17 every link of the merge had at least 19 ps
+of hold at the fast corner in flat timing, and the merge chain's setup
+gains. The builder makes the steps by clocking the rest of the top and the
+partitions' pins later, so the tree is deeper than release 1.0's. In run
+19 the capture registers are clocked 27 to 43 ps ahead of their partition's
+list registers at the fast corner, and all arrivals lie between 443.8 and
+512.3 ps at the slow corner, a skew of 68.5 ps.
+
 SLVT and hold at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -241,4 +241,14 @@ core, or the outline. The sign-off history of each level is in
        1.0 and 1.1)
      - 0
      - 58.3% partition, 70.2% top
-
+   * - Speed grade: the merge's clock
+     - top of the grade, trials C1 to C3 and run 19 (C1's settings in
+       ``build/1150``, on the partition of run 17)
+     - GDS, hand-off views, flat timing and the project's checks; sign-off
+       slack, electrical and clocks
+     - 0 (sign-off +18.7; flat +7.2, merge chain +35.7)
+     - 0
+     - +7.6 ps (sign-off); +8.2 ps flat; budgets +3.8 ps (pin)
+     - 4 spine gcells, one track each (C2 21, C3 23)
+     - 0 (router)
+     - 70.2%
