@@ -185,42 +185,22 @@ interface-rules-netlists-cases: $(RULES_DIR)/runs.txt $(CHECKS_DIR)/cells/models
 	fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
-# release 1.1: the patched testbench's check of the HALT window. Each case edits a copy of one
-# file of the patched sources, named on its '# file:' line: the bench with a window narrower than
-# Interface, "Halted expiries", allows, or the RTL with a mask that acts later than it allows. It
-# must be refused in the run on its '# run:' line with the message on its '# expect:' line, and
-# the unedited sources must pass the same run
+# release 1.1: the patched testbench's check of the HALT window, at each core period. Each case
+# edits a copy of one file of the patched sources, named on its '# file:' line: the bench with a
+# window narrower than Interface, "Halted expiries", allows, or the RTL with a mask that acts
+# later than it allows. At every period it must be refused in the run on its '# run:' line with
+# the message on its '# expect:' line, and the unedited sources must pass the same run. A case
+# runs at every period of HALT_PERIODS unless a '# periods:' line names fewer, which needs a
+# '# reason:' line. The clock probe reports the core period that each run had.
 HALT_CASES_DIR := $(BUILD)/halt-window-cases
-HALT_CASE_FILES = $(shell python3 -c "import json; d = json.load(open('designs/book_eco.json')); print(' '.join(d['files'] + d['bench']['files']))") \
-	tb/models/fakeram_256x128.sv $(SIM_CELLS)
+HALT_CASES ?= $(sort $(wildcard tests/cases/halt_window_*.sv.sed))
+HALT_PERIODS := 0.94 0.87
+HALT_JOBS ?= 4
+HALT_CASE_FILES = tb/models/fakeram_256x128.sv $(SIM_CELLS) tests/benches/clock_periods.sv
 
 .PHONY: halt-window-cases
 halt-window-cases: eco-sources
-	@rm -rf $(HALT_CASES_DIR); mkdir -p $(HALT_CASES_DIR); passed=0; failed=0; \
-	for case in tests/cases/halt_window_*.sv.sed; do \
-	  name=$$(basename $$case .sv.sed); \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); args=$$(sed -n 's/^# run: //p' $$case); \
-	  source=$(ECO_SRC)/$$(sed -n 's/^# file: //p' $$case); \
-	  if [ -z "$$expect" ] || [ -z "$$args" ] || [ ! -f "$$source" ]; then \
-	    echo "$$name: no '# expect:' or '# run:' line, or no patched file named"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  for copy in unedited $$name; do \
-	    work=$(HALT_CASES_DIR)/$$name/$$copy; mkdir -p $$work; \
-	    if [ $$copy = unedited ]; then cp $$source $$work/; else sed -f $$case $$source > $$work/$$(basename $$source); fi; \
-	    printf '%s\n' $(HALT_CASE_FILES) | sed "s|^$$source\$$|$$work/$$(basename $$source)|" > $$work/files.f; \
-	    poppy sim -f $$work/files.f --top book_tb --seed 1 $$args +period_ns=0.94 > $$work/run.log 2>&1; \
-	  done; \
-	  base=$(HALT_CASES_DIR)/$$name/unedited; work=$(HALT_CASES_DIR)/$$name/$$name; \
-	  if ! grep -qxF "$$work/$$(basename $$source)" $$work/files.f || cmp -s $$source $$work/$$(basename $$source); then \
-	    echo "$$name: the case changed nothing"; failed=$$((failed + 1)); \
-	  elif [ "$$(tail -n 1 $$base/run.log)" != "BENCH PASS" ]; then \
-	    echo "$$name: the unedited sources fail $$args (see $$base/run.log)"; failed=$$((failed + 1)); \
-	  elif [ "$$(tail -n 1 $$work/run.log)" = "BENCH PASS" ]; then \
-	    echo "$$name: accepted, should fail"; failed=$$((failed + 1)); \
-	  elif grep -qF "$$expect" $$work/run.log; then \
-	    echo "$$name: refused ($$expect; $$(tail -n 1 $$work/run.log)), unedited sources pass"; passed=$$((passed + 1)); \
-	  else \
-	    echo "$$name: refused, but not for '$$expect' (see $$work/run.log)"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "halt window cases: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+	@rm -rf $(HALT_CASES_DIR); mkdir -p $(HALT_CASES_DIR)
+	@python3 -c "import json; d = json.load(open('designs/book_eco.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $(HALT_CASES_DIR)/files.f
+	@printf '%s\n' $(HALT_CASE_FILES) >> $(HALT_CASES_DIR)/files.f
+	@tools/halt_window_cases.sh $(HALT_CASES_DIR) $(ECO_SRC) "$(HALT_PERIODS)" $(HALT_JOBS) $(HALT_CASES)
