@@ -1,29 +1,30 @@
 --- a/tb/book_tb.sv
 +++ b/tb/book_tb.sv
-@@ -19,6 +19,10 @@
+@@ -24,6 +24,7 @@
    localparam int LANE_ROUNDS = 3;
    localparam int LANE_TICKS = 8;
    localparam int READ_GAPS = 12;
 +  localparam int HALT_TRIALS = 15;
-+  localparam int HALT_OFFSET = 256;
-+  // writes early enough that the tick must take the new mask, its lists taken soon after the write
-+  localparam int HALT_LEAD_OFFSET = 242;
  
-   // the clear requests reach the cores some 41 cycles after the first frame leaves
-   localparam int CLEAR_OFFSET_FIRST = 34;
-@@ -28,6 +32,11 @@
+   // ticks offered from 3 cycles before the clear requests reach their nodes to 9 after
+   localparam int CLEAR_OFFSET_FIRST = -3;
+@@ -39,6 +40,15 @@
    localparam int APPLIED = 1;
    localparam int FREE = 2;
  
-+  localparam int HALT_LEAD = 298, HALT_TRAIL = 17;
-+  // Interface, "Halted expiries": a list is taken 272 cycles after the tick's transfer, plus its write cycles; a
-+  // tick that must take the new mask within HALT_NEAR cycles of the write's frame tests the first bound closely
++  // Interface, "Halted expiries": the mask changes 5 to 12 cycles after y, and the bounds x - HALT_LEAD and
++  // y + HALT_TRAIL of each core period
++  localparam int HALT_EARLIEST = 5, HALT_LATEST = 12;
++  localparam int HALT_LEAD_940 = 298, HALT_TRAIL_940 = 13;
++  localparam int HALT_LEAD_870 = 301, HALT_TRAIL_870 = 13;
++  // a list is taken 272 cycles after the tick's transfer, plus its write cycles; a tick that must take the new mask
++  // within HALT_NEAR cycles of y tests the first bound closely
 +  localparam int HALT_TAKE = 272, HALT_NEAR = 32;
 +
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
    localparam int EVENT_CLEAR = 2;
-@@ -43,6 +52,7 @@
+@@ -54,6 +64,7 @@
    localparam int ADDRESS_SPOT_HIGH = 'h081;
    localparam int ADDRESS_SPACING = 'h082;
    localparam int ADDRESS_CONFIG = 'h083;
@@ -31,18 +32,22 @@
    localparam int ADDRESS_STAGE = 'h200;
    localparam int ADDRESS_RDATA = 'h201;
    localparam int ADDRESS_RECORD_WRITE = 'h000;
-@@ -138,6 +148,10 @@
-   int quotes_sent;
-   longint last_quote_accept;
-   int quote_stalls;
+@@ -154,6 +165,14 @@
+   int clear_ticks_ahead;
+   int clear_ticks_behind;
+   int clears_in_sweep;
++  int halt_lead;
++  int halt_trail;
 +  int halted_ticks;
 +  int halt_window_ticks;
 +  int halt_window_mixed;
 +  int halt_lead_ticks;
++  int halt_bound_ticks;
++  int halt_tight_ticks;
    bit verbose;
  
    function automatic void fail(string text);
-@@ -226,11 +240,19 @@
+@@ -242,11 +261,21 @@
      longint reset_falls[$];
      longint reset_rises[$];
      result_t outcomes[$];
@@ -54,6 +59,8 @@
 +    bit [7:0] halt_old;
 +    bit [7:0] halt_new;
 +    bit halt_near;
++    bit halt_bound;
++    bit halt_tight;
  
      function new();
        model = new();
@@ -62,7 +69,7 @@
      endfunction
  
      function bit touches_reset(longint first, longint last);
-@@ -422,6 +444,7 @@
+@@ -438,6 +467,7 @@
        end
        setting_log.delete();
        model.core_reset();
@@ -70,7 +77,7 @@
      endfunction
  
      function void core_reset_ended(longint rise);
-@@ -482,15 +505,107 @@
+@@ -498,15 +528,115 @@
        end
      endfunction
  
@@ -93,13 +100,12 @@
 +      halt_log.insert(position, h);
 +    endfunction
 +
-+    // Interface, "Halted expiries": a sell beat before y + 13 keeps the old mask (y, the sampling edge, comes 4 or
-+    // more cycles after the frame is driven), and a tick transferred in x - 298 or later (x <= finish) has the new one
++    // a write's start is y and its finish x
 +    function int classify_halt(setting_event h, accepted_tick t);
-+      if (t.result_cycle < h.start + HALT_TRAIL) begin
++      if (t.result_cycle < h.start + halt_trail) begin
 +        return NOT_APPLIED;
 +      end
-+      if (!h.unsure && t.transfer >= h.finish - HALT_LEAD) begin
++      if (!h.unsure && t.transfer >= h.finish - halt_lead) begin
 +        return APPLIED;
 +      end
 +      return FREE;
@@ -114,10 +120,19 @@
 +      int first;
 +      halt_old = halt_mask;
 +      halt_near = 0;
++      halt_bound = 0;
++      halt_tight = 0;
 +      first = 0;
 +      foreach (halt_log[i]) begin
 +        if (classify_halt(halt_log[i], t) == APPLIED) begin
-+          halt_near |= (halt_log[i].data[7:0] != halt_old) && (t.transfer + HALT_TAKE < halt_log[i].start + HALT_NEAR);
++
++          // at the bound, a list taken without write cycles meets the mask's latest change where x - y is least
++          if (halt_log[i].data[7:0] != halt_old) begin
++            halt_near |= t.transfer + HALT_TAKE < halt_log[i].start + HALT_NEAR;
++            halt_bound |= t.transfer == halt_log[i].finish - halt_lead;
++            halt_tight |= t.transfer == halt_log[i].finish - halt_lead &&
++                          t.transfer + HALT_TAKE == halt_log[i].start + HALT_LATEST;
++          end
 +          halt_old = halt_log[i].data[7:0];
 +          first = i + 1;
 +        end
@@ -178,7 +193,7 @@
          return;
        end
        foreach (events[i]) begin
-@@ -580,13 +695,16 @@
+@@ -596,13 +726,16 @@
            for (int index = 0; index < WORDS; index++) begin
              int x;
              x = index / (LANES * RECORDS);
@@ -196,7 +211,7 @@
              choice = new();
              choice.series = series_of_index(index);
              possible = touched[index];
-@@ -670,6 +788,7 @@
+@@ -686,6 +819,7 @@
                rest = rest / size;
              end
              outcomes.push_back(result);
@@ -204,7 +219,15 @@
            end
          end
        end
-@@ -902,6 +1021,7 @@
+@@ -886,6 +1020,7 @@
+     longint due;
+     longint drive_edge;
+     longint sampled;
++    longint leaves;
+     logic [31:0] returned;
+     bit once;
+     ring_operation owner;
+@@ -920,6 +1055,7 @@
  
    accepted_tick accepted[$];
    accepted_tick observed[$];
@@ -212,21 +235,21 @@
  
    bit have_buy;
    logic [127:0] buy_beat;
-@@ -1059,6 +1179,13 @@
+@@ -1077,6 +1213,13 @@
  
      function automatic void log_setting(int address, logic [15:0] data, logic [15:0] stage, ring_frame key);
        setting_event s;
 +
 +      // a HALT write sent before the latest core reset may still have acted on results delivered before it
 +      if (address == ADDRESS_HALT) begin
-+        board.add_halt(data[7:0], key.start, key.finish,
++        board.add_halt(data[7:0], key.sampled, key.leaves,
 +                       key.start < last_core_fall || board.touches_reset(key.start, key.finish + 21));
 +        return;
 +      end
        if (key.start < last_core_fall) begin
          // sent before the latest core reset: wiped by the reset whether or not it was performed
          return;
-@@ -1271,6 +1398,9 @@
+@@ -1289,6 +1432,9 @@
        else if (op.kind == OPERATION_CORE_WRITE && op.hop != TOP_HOP && op.address == ADDRESS_CLEAR) begin
          fail("bench: a clear was lost in a ring reset");
        end
@@ -236,7 +259,7 @@
        else if ((op.kind == OPERATION_CORE_WRITE || op.kind == OPERATION_SPOT) && op.hop == TOP_HOP &&
                 op.address < ADDRESS_STAGE) begin
          setting_event s;
-@@ -1443,17 +1573,34 @@
+@@ -1461,17 +1607,36 @@
      // a result is checked once every ring frame that may touch its records has returned
      function automatic void check_result(accepted_tick t);
        bit matched;
@@ -255,8 +278,10 @@
          end
        end
 +      check_halted(t);
-+      if (board.halt_near && board.halt_masks.size() == 1) begin
-+        halt_lead_ticks++;
++      if (board.halt_masks.size() == 1) begin
++        halt_lead_ticks += board.halt_near;
++        halt_bound_ticks += board.halt_bound;
++        halt_tight_ticks += board.halt_tight;
 +      end
 +      if (board.halt_masks.size() > 1) begin
 +        halt_window_ticks++;
@@ -271,7 +296,7 @@
        if (verbose) begin
          $display("tick at %0d: buy%s, sell%s, %0d outcomes", t.transfer, side_text(side_of_beat(t.buy_beat)),
                   side_text(side_of_beat(t.sell_beat)), board.outcomes.size());
-@@ -1493,8 +1640,56 @@
+@@ -1512,8 +1677,56 @@
          latency_checked++;
        end
        board.settle(t.transfer);
@@ -328,7 +353,26 @@
      endfunction
  
      function automatic logic [63:0] make_quote(int expiry, int lane, int address, int bid, int ask);
-@@ -1752,7 +1947,13 @@
+@@ -1615,6 +1828,18 @@
+       start_ticks(1);
+     endtask
+ 
++    // the first ring edge from the given one that falls in phase band `band` of `bands` equal parts of the core
++    // period before its core cycle's rising edge; the phases repeat within one core period's count of ring edges
++    function automatic longint edge_in_band(longint first, int band, int bands);
++      for (longint m = first; m < first + 2 * core_half_ps; m++) begin
++        if (ring_edge_lead(m) * bands / (2 * core_half_ps) == band) begin
++          return m;
++        end
++      end
++      fail($sformatf("bench: no ring edge after %0d in phase band %0d of %0d", first, band, bands));
++      return first;
++    endfunction
++
+     task automatic wait_transfers(int count, int limit = 20000);
+       longint first;
+       first = core_cycle;
+@@ -1788,7 +2013,13 @@
      task automatic test_workload();
        setup_book(6);
        move_range = 3000;
@@ -343,27 +387,20 @@
        wait_results();
        $display("FIGURE tick_interval_cycles %0d", interval_max);
        $display("FIGURE tick_latency_cycles %0d", latency_worst);
-@@ -1967,6 +2168,7 @@
- 
+@@ -2004,6 +2235,7 @@
      task automatic test_ring_writes();
+       int exact;
        int counts [4];
 +      bit [7:0] halted [2];
        record_t tied;
        longint transfer;
        setup_book(6);
-@@ -1974,6 +2176,7 @@
-       counts[1] = 2;
-       counts[2] = 4;
-       counts[3] = 6;
-+      halted = '{8'h04, 8'hff};
- 
-       // n record writes to one partition inside a sweep add n cycles; the copies tie on edge
-       tied = make_record(90000, 1000, 50, 0, 1'b1, 88000, 89000, 3, 5);
-@@ -1990,6 +2193,21 @@
+@@ -2037,6 +2269,30 @@
+         fail($sformatf("%0d of 4 ticks were delayed by exactly the record writes in their sweep", exact));
        end
-       wait_results();
  
 +      // the list of a halted partition is taken as late as its record writes make it, so the result waits for it
++      latencies.delete();
 +      foreach (halted[k]) begin
 +        write_halt(halted[k]);
 +        wait_ring_idle();
@@ -375,25 +412,35 @@
 +        end
 +        wait_results();
 +      end
++      exact = 0;
++      foreach (halted[k]) begin
++        exact += (k < latencies.size() && latencies[k] == LATENCY + 3 + k);
++      end
++      $display("halted expiries made late: %0d of 2 ticks delayed by exactly their writes", exact);
++      if (exact != 2) begin
++        fail($sformatf("%0d of 2 ticks with a halted expiry were delayed by exactly its record writes", exact));
++      end
 +      write_halt(8'h00);
 +      wait_ring_idle();
 +
        // sixty quotes to one partition during a tick, and a tick right behind it
        start_ticks(2);
        wait_transfers(transfers + 1);
-@@ -2117,8 +2335,10 @@
-       ring_operation op;
-       longint sent;
+@@ -2165,9 +2421,11 @@
+       longint reached;
+       int cut;
        setup_book(6);
 +      write_halt(8'h96);
 +      wait_ring_idle();
  
--      // ticks, quotes and ring writes in flight when the core reset begins
-+      // ticks with four expiries halted, quotes and ring writes in flight when the core reset begins
+-      // ticks, quotes and ring writes in flight when the core reset begins, the later write taken by its node and
+-      // still crossing into the core
++      // ticks with four expiries halted, quotes and ring writes in flight when the core reset begins, the later
++      // write taken by its node and still crossing into the core
        start_ticks(-1);
        wait_transfers(2);
        for (int k = 0; k < 8; k++) begin
-@@ -2134,6 +2354,7 @@
+@@ -2193,6 +2451,7 @@
        // every port is used from the first cycle after the reset
        plan_quote(random_quote_for(random_loaded()), core_cycle);
        op = write_surface(3, 7, 321);
@@ -401,7 +448,7 @@
        wait_core(400);
        if (transfers > 0 && last_transfer > last_core_fall) begin
          fail("a tick was accepted after core reset before CONFIG was written");
-@@ -2333,6 +2554,22 @@
+@@ -2407,6 +2666,22 @@
        wait_core(60);
        send_ticks(2);
        wait_results();
@@ -423,8 +470,8 @@
 +      wait_results();
      endtask
  
-     task automatic test_settings();
-@@ -2436,6 +2673,87 @@
+     // a surface write whose frame the book samples `offset` cycles before a tick's transfer (after it, where offset
+@@ -2553,6 +2828,110 @@
        void'(read_setting('h07f, 16'(0), 0));
        void'(read_setting('h1ff, 16'h0));
        wait_ring_idle();
@@ -441,6 +488,7 @@
 +    task automatic halt_window();
 +      logic [63:0] withdrawn[$];
 +      int markers [EXPIRIES];
++      int planned;
 +
 +      // the vega-heavy records of the last three expiries can saturate above the markers
 +      foreach (loaded_series[i]) begin
@@ -464,41 +512,63 @@
 +      wait_results();
 +
 +      // the upper expiries rewrite their markers during the sweep, so their lists are taken up to three cycles
-+      // late, and the mask changes between 8'h33 and 8'h56 at stepped offsets around those cycles. the ring idles
-+      // before each tick, so the tick is delayed by a few cycles to move it against the ring clock's edges. the
-+      // first trials write inside the window, where either mask may apply; the second write so early that the
-+      // new mask must apply, to lists taken fewer than HALT_NEAR cycles after the frame is driven
++      // late, and the mask changes between 8'h33 and 8'h56. each trial's sampling edge meets the core cycle in
++      // another phase. a window trial moves the mask's earliest change (y + 5) across the takes, from 3 cycles
++      // after the first to 6 before it, where either mask may apply. a lead trial transfers its tick in x - HALT_LEAD
++      // exactly, so that the list of expiry 0 is taken in y + 12 wherever x - y is least
 +      halt_window_ticks = 0;
 +      halt_window_mixed = 0;
 +      halt_lead_ticks = 0;
++      halt_bound_ticks = 0;
++      halt_tight_ticks = 0;
++      planned = 0;
 +      for (int trial = 0; trial < 2 * HALT_TRIALS; trial++) begin
++        ring_operation op;
++        longint sampling;
 +        longint transfer;
-+        int offset;
-+        offset = (trial < HALT_TRIALS) ? HALT_OFFSET : HALT_LEAD_OFFSET;
-+        wait_core(trial % 5);
-+        send_ticks(1);
-+        transfer = last_transfer;
++        bit lead;
++        lead = trial >= HALT_TRIALS;
++        sampling = ring_cycle;
++        do begin
++          sampling = edge_in_band(sampling + 1, trial % HALT_TRIALS, HALT_TRIALS);
++          transfer = lead ? ring_edge_cycle(sampling + RING_HOPS) - halt_lead
++                          : ring_edge_cycle(sampling) + HALT_EARLIEST - HALT_TAKE - (3 - trial % 10);
++        end while (transfer < core_cycle + 3);
++        offer_tick_at(transfer);
++        wait_transfers(transfers + 1);
++        tick_offer = 0;
++        ticks_to_send = 0;
 +        wait_until(transfer + 16);
 +        for (int x = 2; x < EXPIRIES; x++) begin
 +          for (int w = 0; w < x / 2; w++) begin
 +            void'(load_record(x, 0, markers[x], halt_marker(x), 1));
 +          end
 +        end
-+        wait_until(transfer + offset + 2 * ((trial % HALT_TRIALS) / 5));
-+        write_halt((trial % 2 == 0) ? 8'h56 : 8'h33);
 +        wait_ring_idle();
++        before_ring_edge(sampling - 1);
++        op = core_write(TOP_HOP, ADDRESS_HALT, (trial % 2 == 0) ? 16'h0056 : 16'h0033);
++        wait_ring_idle();
++        planned += last_transfer == transfer && op.key.drive_edge == sampling - 1;
 +      end
 +      send_ticks(1);
 +      wait_results();
++      $display("halt trials: %0d of %0d ticks and writes in their planned cycles", planned, 2 * HALT_TRIALS);
 +      $display("halt writes around the list capture: %0d ticks in a window, %0d with lists on both masks",
 +               halt_window_ticks, halt_window_mixed);
-+      $display("halt writes before the list capture: %0d ticks held to the new mask within %0d cycles of the write",
-+               halt_lead_ticks, HALT_NEAR);
++      $display("halt writes before the list capture: %0d ticks held to the new mask within %0d cycles of y, %0d transferred in x - %0d, %0d of them with a list taken in y + %0d",
++               halt_lead_ticks, HALT_NEAR, halt_bound_ticks, halt_lead, halt_tight_ticks, HALT_LATEST);
++      if (planned < 2 * HALT_TRIALS) begin
++        fail($sformatf("%0d of %0d HALT trials came in their planned cycles", planned, 2 * HALT_TRIALS));
++      end
 +      if (halt_window_ticks < HALT_TRIALS) begin
 +        fail($sformatf("%0d of %0d ticks met a HALT write in its window", halt_window_ticks, HALT_TRIALS));
 +      end
 +      if (halt_lead_ticks < HALT_TRIALS) begin
 +        fail($sformatf("%0d of %0d ticks were held to a new mask close to its write", halt_lead_ticks, HALT_TRIALS));
++      end
++      if (halt_bound_ticks < HALT_TRIALS || halt_tight_ticks < HALT_TRIALS / 3) begin
++        fail($sformatf("%0d of %0d ticks were transferred at the bound of a new mask, %0d with a list taken in its latest cycle, %0d needed",
++                       halt_bound_ticks, HALT_TRIALS, halt_tight_ticks, HALT_TRIALS / 3));
 +      end
 +
 +      // a bit cleared again brings its expiry back
@@ -512,17 +582,57 @@
      endtask
  
      task automatic test_clear();
-@@ -2868,6 +3186,10 @@
-     quotes_sent = 0;
-     last_quote_accept = 0;
-     quote_stalls = 0;
+@@ -2986,6 +3365,11 @@
+     return (at - core_half_ps + 2 * core_half_ps - 1) / (2 * core_half_ps);
+   endfunction
+ 
++  // time from a ring edge to the rising edge of its core cycle
++  function automatic longint ring_edge_lead(longint number);
++    return (2 * ring_edge_cycle(number) + 1) * core_half_ps - RING_FIRST_EDGE_PS - number * RING_PERIOD_PS;
++  endfunction
++
+   // from power-up the outputs are unknown until the first reset has acted, which takes up to
+   // 8 core or 4 ring cycles after the reset input is sampled high. a random start state can
+   // also start the bench's own reset inputs high, so each is first awaited low
+@@ -3038,6 +3422,12 @@
+     clear_ticks_ahead = 0;
+     clear_ticks_behind = 0;
+     clears_in_sweep = 0;
 +    halted_ticks = 0;
 +    halt_window_ticks = 0;
 +    halt_window_mixed = 0;
 +    halt_lead_ticks = 0;
++    halt_bound_ticks = 0;
++    halt_tight_ticks = 0;
      verbose = $test$plusargs("verbose");
    end
  
+@@ -3120,6 +3510,7 @@
+         f.due = ring_cycle + RING_HOPS + 2;
+         f.drive_edge = ring_cycle;
+         f.sampled = ring_edge_cycle(ring_cycle + 1);
++        f.leaves = ring_edge_cycle(ring_cycle + RING_HOPS + 1);
+         in_flight.push_back(f);
+       end
+     end
+@@ -3359,6 +3750,17 @@
+     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
+     void'(random_word());
+     actions.start_run();
++    if (core_half_ps == 470) begin
++      halt_lead = HALT_LEAD_940;
++      halt_trail = HALT_TRAIL_940;
++    end
++    else if (core_half_ps == 435) begin
++      halt_lead = HALT_LEAD_870;
++      halt_trail = HALT_TRAIL_870;
++    end
++    else begin
++      fail($sformatf("no HALT window is given for a core period of %0d ps", 2 * core_half_ps));
++    end
+     case (test_name)
+       "workload": actions.test_workload();
+       "quotes": actions.test_quotes();
 --- a/tb/book_model.sv
 +++ b/tb/book_model.sv
 @@ -155,12 +155,14 @@

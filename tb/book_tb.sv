@@ -8,6 +8,11 @@ module book_tb;
   localparam int TOP_HOP = 0;
   localparam int RING_HOPS = 9;
   localparam int SETTING_LEAD = 6;
+  // record events that start later than this after a transfer never reach the tick
+  localparam int EVENT_REACH = 400;
+  localparam int RING_PERIOD_PS = 4000;
+  // the ring clock's first rising edge; the odd phase walks its edges across the core cycle
+  localparam int RING_FIRST_EDGE_PS = 3337;
 
   // directed runs
   localparam int QUOTE_STREAM = 24;
@@ -20,9 +25,15 @@ module book_tb;
   localparam int LANE_TICKS = 8;
   localparam int READ_GAPS = 12;
 
-  // the clear requests reach the cores some 41 cycles after the first frame leaves
-  localparam int CLEAR_OFFSET_FIRST = 34;
-  localparam int CLEAR_OFFSET_LAST = 46;
+  // ticks offered from 3 cycles before the clear requests reach their nodes to 9 after
+  localparam int CLEAR_OFFSET_FIRST = -3;
+  localparam int CLEAR_OFFSET_LAST = 9;
+  localparam int CLEAR_CYCLES = 256;
+  // the clears during a sweep reach their nodes from this cycle of it on
+  localparam int CLEAR_REACH = 50;
+  // core resets from 4 cycles before a CONFIG frame is sampled to 17 after, every 3 cycles
+  localparam int CONFIG_CUT_FIRST = -4;
+  localparam int CONFIG_CUT_LAST = 17;
 
   localparam int NOT_APPLIED = 0;
   localparam int APPLIED = 1;
@@ -50,6 +61,7 @@ module book_tb;
   localparam int ADDRESS_CLEAR = 'h002;
 
   real core_period_ns;
+  longint core_half_ps;
   logic core_clk;
   logic ring_clk;
 
@@ -129,6 +141,7 @@ module book_tb;
   int interval_max;
   int latency_worst;
   int latency_checked;
+  int latencies[$];
   int results_checked;
 
   int ready_mode;
@@ -138,6 +151,9 @@ module book_tb;
   int quotes_sent;
   longint last_quote_accept;
   int quote_stalls;
+  int clear_ticks_ahead;
+  int clear_ticks_behind;
+  int clears_in_sweep;
   bit verbose;
 
   function automatic void fail(string text);
@@ -366,7 +382,7 @@ module book_tb;
     endfunction
 
     function int classify(record_event e, longint transfer);
-      if (e.start > transfer + 400) begin
+      if (e.start > transfer + EVENT_REACH) begin
         return NOT_APPLIED;
       end
       if (e.kind == EVENT_QUOTE) begin
@@ -868,6 +884,8 @@ module book_tb;
     longint start;
     longint finish;
     longint due;
+    longint drive_edge;
+    longint sampled;
     logic [31:0] returned;
     bit once;
     ring_operation owner;
@@ -1490,6 +1508,7 @@ module book_tb;
         if (high == 0 && latency > latency_worst) begin
           latency_worst = latency;
         end
+        latencies.push_back(latency);
         latency_checked++;
       end
       board.settle(t.transfer);
@@ -1577,6 +1596,23 @@ module book_tb;
       while (core_cycle < cycle) begin
         @(posedge core_clk);
       end
+    endtask
+
+    // an operation queued while ring_clk is low goes out at the next rising edge, if the ring master has nothing
+    // else to send
+    task automatic before_ring_edge(longint number);
+      do begin
+        @(negedge ring_clk);
+      end while (ring_cycle < number);
+    endtask
+
+    // a tick offered while core_clk is low is driven at the next rising edge and transferred at the one after, if
+    // tick_ready is high
+    task automatic offer_tick_at(longint transfer);
+      do begin
+        @(negedge core_clk);
+      end while (core_cycle < transfer - 1);
+      start_ticks(1);
     endtask
 
     task automatic wait_transfers(int count, int limit = 20000);
@@ -1966,19 +2002,22 @@ module book_tb;
     endtask
 
     task automatic test_ring_writes();
+      int exact;
       int counts [4];
       record_t tied;
       longint transfer;
       setup_book(6);
       counts[0] = 1;
       counts[1] = 2;
-      counts[2] = 4;
-      counts[3] = 6;
+      counts[2] = 3;
+      counts[3] = 4;
 
-      // n record writes to one partition inside a sweep add n cycles; the copies tie on edge
+      // n record writes to one partition inside a sweep add n cycles; the copies tie on edge. the node takes the
+      // next write only once the core has completed the last, some 12 ring cycles later, so four fit in a sweep
       tied = make_record(90000, 1000, 50, 0, 1'b1, 88000, 89000, 3, 5);
       void'(load_record(2, 0, free_address(2, 0, 250), tied));
       wait_ring_idle();
+      latencies.delete();
       start_ticks(6);
       for (int k = 0; k < 4; k++) begin
         wait_transfers(k + 1);
@@ -1989,6 +2028,14 @@ module book_tb;
         end
       end
       wait_results();
+      exact = 0;
+      foreach (counts[k]) begin
+        exact += (k < latencies.size() && latencies[k] == LATENCY + counts[k]);
+      end
+      $display("record writes in a sweep: %0d of 4 ticks delayed by exactly their writes", exact);
+      if (exact != 4) begin
+        fail($sformatf("%0d of 4 ticks were delayed by exactly the record writes in their sweep", exact));
+      end
 
       // sixty quotes to one partition during a tick, and a tick right behind it
       start_ticks(2);
@@ -2115,21 +2162,33 @@ module book_tb;
 
     task automatic test_core_reset();
       ring_operation op;
-      longint sent;
+      longint reached;
+      int cut;
       setup_book(6);
 
-      // ticks, quotes and ring writes in flight when the core reset begins
+      // ticks, quotes and ring writes in flight when the core reset begins, the later write taken by its node and
+      // still crossing into the core
       start_ticks(-1);
       wait_transfers(2);
       for (int k = 0; k < 8; k++) begin
         plan_quote(random_quote_for(random_loaded()), core_cycle + 20 * k);
       end
       void'(load_record(1, 0, free_address(1, 0, 77), random_record(70000, 100, 10, 100)));
-      void'(load_record(4, 1 % LANES, free_address(4, 1 % LANES, 99), random_record(70000, -100, 10, -100)));
-      wait_until(last_transfer + 150);
+      op = load_record(4, 1 % LANES, free_address(4, 1 % LANES, 99), random_record(70000, -100, 10, -100));
+      while (op.key == null || op.key.state == 0) begin
+        @(posedge core_clk);
+      end
+      reached = ring_edge_cycle(op.key.drive_edge + 1 + op.hop);
+      wait_until(reached + 1);
       plan_quote(random_quote_for(random_loaded()), core_cycle);
       plan_quote(random_quote_for(random_loaded()), core_cycle);
       core_reset_pulse(12);
+      $display("core reset with a record write in flight: its node took it %0d cycles before the reset",
+               last_core_fall - reached);
+      if (last_core_fall != reached + 2 || op.done) begin
+        fail($sformatf("the core reset began %0d cycles after the record write reached its node, planned for 2%s",
+                       last_core_fall - reached, op.done ? ", and the write had returned" : ""));
+      end
 
       // every port is used from the first cycle after the reset
       plan_quote(random_quote_for(random_loaded()), core_cycle);
@@ -2145,25 +2204,40 @@ module book_tb;
       stop_ticks();
       wait_results();
 
-      // a CONFIG write cut by a core reset is not replayed when the reset ends
+      // a CONFIG write cut by a core reset is not replayed when the reset ends. the resets begin at stepped cycles
+      // from before the node takes the frame to after the core has performed it
       core_reset_pulse(6);
       start_ticks(-1);
-      for (int d = 0; d < 24; d += 3) begin
+      cut = 0;
+      for (int offset = CONFIG_CUT_FIRST; offset <= CONFIG_CUT_LAST; offset += 3) begin
+        longint sampled;
+
+        // the node learns of the last reset's end up to three ring cycles late
+        wait_core(150);
+        sampled = ring_cycle + 2;
+        before_ring_edge(sampled - 1);
         op = core_write(TOP_HOP, ADDRESS_CONFIG, 16'h1);
         op.once = 1;
         foreach (op.frames[i]) begin
           op.frames[i].once = 1;
         end
-        while (op.key == null || op.key.state == 0) begin
-          @(posedge core_clk);
-        end
-        sent = core_cycle;
-        wait_until(sent + d);
+        wait_until(ring_edge_cycle(sampled) + offset - 1);
         core_reset_pulse(6);
+        wait_operation(op);
         if (verbose) begin
-          $display("config frame sent at %0d, core reset from %0d to %0d", sent, last_core_fall, last_core_rise);
+          $display("config frame sampled at %0d, core reset from %0d to %0d, %s", op.key.sampled, last_core_fall,
+                   last_core_rise, op.key.returned[31] ? "taken" : "passed on");
         end
-        wait_core(150);
+        if (op.key.drive_edge == sampled - 1 && last_core_fall == op.key.sampled + offset && op.key.returned[31]) begin
+          cut++;
+        end
+      end
+      wait_core(150);
+      $display("config writes cut by a core reset: %0d of %0d taken, with the reset from %0d to %0d cycles after",
+               cut, (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1, CONFIG_CUT_FIRST, CONFIG_CUT_LAST);
+      if (cut != (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1) begin
+        fail($sformatf("%0d of %0d CONFIG writes were taken and cut by a core reset at their planned cycle", cut,
+                       (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1));
       end
       stop_ticks();
       write_settings(1000000, 4, 1);
@@ -2335,9 +2409,47 @@ module book_tb;
       wait_results();
     endtask
 
+    // a surface write whose frame the book samples `offset` cycles before a tick's transfer (after it, where offset
+    // is negative), and the tick. the tick is offered and the frame queued in the order of their times, and
+    // on_plan tells whether both came in their planned cycles
+    task automatic surface_around_tick(int expiry, int node, int value, int offset, output bit on_plan);
+      ring_operation op;
+      longint sampling;
+      longint transfer;
+      int count;
+      count = transfers;
+      sampling = ring_cycle + 2;
+      while (ring_edge_cycle(sampling) + offset < core_cycle + 3) begin
+        sampling++;
+      end
+      transfer = ring_edge_cycle(sampling) + offset;
+      if (2 * (transfer - 1) * core_half_ps < RING_FIRST_EDGE_PS + (sampling - 1) * RING_PERIOD_PS - RING_PERIOD_PS / 2) begin
+        offer_tick_at(transfer);
+        before_ring_edge(sampling - 1);
+        op = write_surface(expiry, node, value);
+      end
+      else begin
+        before_ring_edge(sampling - 1);
+        op = write_surface(expiry, node, value);
+        offer_tick_at(transfer);
+      end
+      wait_transfers(count + 1);
+      tick_offer = 0;
+      ticks_to_send = 0;
+      wait_operation(op);
+      on_plan = op.key.drive_edge == sampling - 1 && last_transfer == transfer;
+      if (verbose) begin
+        $display("surface write sampled in cycle %0d, tick transferred in %0d", op.key.sampled, last_transfer);
+      end
+    endtask
+
     task automatic test_settings();
       ring_operation op;
       longint transfer;
+      int behind;
+      int planned;
+      int held;
+      bit on_plan;
       setup_book(5);
 
       // vega-heavy records in the last pair of expiries make every surface write visible
@@ -2350,48 +2462,53 @@ module book_tb;
       wait_ring_idle();
 
       // writes entering the ring after a tick's transfer are not seen by it
+      behind = 0;
       for (int d = 0; d < 8; d++) begin
         send_ticks(1);
         transfer = last_transfer;
         wait_until(transfer + d);
         case (d % 4)
-          0: void'(write_surface(7, 6 + d / 2, 1900 - 600 * d));
-          1: void'(write_surface(6, 5 + d / 2, -1700 + 500 * d));
-          2: void'(write_spot(1000000 + 50 * d));
-          default: void'(write_spacing(3 + d % 3));
+          0: op = write_surface(7, 6 + d / 2, 1900 - 600 * d);
+          1: op = write_surface(6, 5 + d / 2, -1700 + 500 * d);
+          2: op = write_spot(1000000 + 50 * d);
+          default: op = write_spacing(3 + d % 3);
         endcase
         wait_ring_idle();
+        behind += (op.key.start >= transfer);
         wait_core(40);
         wait_results();
       end
+      $display("setting writes behind a transfer: %0d of 8 entered the ring after it", behind);
+      if (behind != 8) begin
+        fail($sformatf("%0d of 8 setting writes entered the ring after the transfer", behind));
+      end
 
-      // and a write just before the transfer is seen by all expiries or by none
+      // a write sampled just before or after the transfer is seen by all expiries or by none. the book performs a
+      // write 4 cycles after its sampling edge, and holds one that comes during the interpolation until it ends
+      planned = 0;
+      held = 0;
       for (int d = 0; d < 4; d++) begin
-        op = write_surface(7, 2 + d, 1200 - 700 * d);
-        while (op.key == null || op.key.state != 1) begin
-          @(posedge core_clk);
-        end
-        wait_core(4 * d);
-        send_ticks(1);
+        surface_around_tick(7, 2 + d, 1200 - 700 * d, 4 * d - 3, on_plan);
+        planned += on_plan;
         wait_results();
       end
 
-      // writes that enter the ring just before the transfer reach the core while the pairs are interpolated, and
-      // stay held until the last pair has been read
+      // writes that reach the core while the pairs are interpolated (sampled from 3 cycles before the transfer to 2
+      // after it) stay held until the last pair has been read
       for (int d = 0; d < 21; d++) begin
-        longint sent;
-        op = write_surface((d < 14) ? 7 : 5, 2 + 4 * (d % 3) + (d / 3) % 2, (d % 2 == 0) ? 1900 - 100 * d : -1800 + 100 * d);
-        while (op.key == null || op.key.state != 1) begin
-          @(posedge core_clk);
-        end
-        sent = op.key.start;
-        wait_until(sent + ((d < 14) ? d : d - 11) - 2);
+        int offset;
+        offset = (d < 14) ? d - 6 : d - 17;
         planned_prices.push_back(spot_value);
-        send_ticks(1);
-        if (verbose) begin
-          $display("surface write sent %0d cycles before the transfer", last_transfer - sent);
-        end
+        surface_around_tick((d < 14) ? 7 : 5, 2 + 4 * (d % 3) + (d / 3) % 2,
+                            (d % 2 == 0) ? 1900 - 100 * d : -1800 + 100 * d, offset, on_plan);
+        planned += on_plan;
+        held += on_plan && offset >= -2 && offset <= 3;
         wait_results();
+      end
+      $display("surface writes around a transfer: %0d of 25 sampled in their planned cycle, %0d of them held by the interpolation",
+               planned, held);
+      if (planned != 25 || held == 0) begin
+        fail($sformatf("%0d of 25 surface writes were sampled in their planned cycle around a transfer", planned));
       end
 
       // clearing CONFIG stops ticks, and accepted ticks still give results
@@ -2478,13 +2595,28 @@ module book_tb;
       start_ticks(CLEAR_TRIALS + 1);
       wait_transfers(transfers + 1);
       for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+        ring_operation clears [EXPIRIES];
         longint transfer;
         transfer = last_transfer;
+
+        // each request reaches its node at a planned cycle of the sweep, a little later in each trial
         for (int x = 0; x < EXPIRIES; x++) begin
-          wait_until(transfer + 40 + 9 * x + 2 * trial);
-          void'(clear_partition(x));
+          longint drive;
+          drive = ring_cycle + 1;
+          while (ring_edge_cycle(drive + 2 + x) < transfer + CLEAR_REACH + 13 * x + 2 * trial) begin
+            drive++;
+          end
+          before_ring_edge(drive);
+          clears[x] = clear_partition(x);
         end
         wait_transfers(transfers + 1);
+        foreach (clears[x]) begin
+          longint reached;
+          reached = ring_edge_cycle(clears[x].key.drive_edge + 2 + x);
+          if (reached > transfer && reached < transfer + RECORDS) begin
+            clears_in_sweep++;
+          end
+        end
         if (verbose) begin
           $display("tick behind the clears of trial %0d taken %0d cycles after the one before", trial, last_transfer - transfer);
         end
@@ -2498,36 +2630,60 @@ module book_tb;
       end
       wait_results();
       stop_ticks();
+      $display("clears during a sweep: %0d of %0d requests reached their nodes while it ran", clears_in_sweep,
+               CLEAR_TRIALS * EXPIRIES);
+      if (clears_in_sweep != CLEAR_TRIALS * EXPIRIES) begin
+        fail($sformatf("%0d of %0d clear requests reached their nodes during a sweep", clears_in_sweep,
+                       CLEAR_TRIALS * EXPIRIES));
+      end
     endtask
 
-    // the CLEAR frames go out from the last partition back, so that all eight requests reach the cores together. a
-    // tick taken just before the partitions drop sweep_ready must not wait for the clear
+    // the CLEAR frames go out from the last partition back on consecutive ring edges, so that all eight requests
+    // reach their nodes at one edge. ticks offered at stepped cycles around it are taken either before the
+    // partitions drop sweep_ready, and must not wait for the clear, or behind the clear
     task automatic clear_meets_tick();
       ready_mode = 1;
       for (int offset = CLEAR_OFFSET_FIRST; offset <= CLEAR_OFFSET_LAST; offset++) begin
-        ring_operation op;
-        longint sent;
+        ring_operation clears [EXPIRIES];
+        longint first_edge;
+        longint transfer;
         for (int x = 0; x < EXPIRIES; x++) begin
-          void'(load_record(x, x % LANES, offset, random_record(70000 + 500 * x, 2000, 10, 100)));
+          void'(load_record(x, x % LANES, 40 + offset, random_record(70000 + 500 * x, 2000, 10, 100)));
         end
         wait_ring_idle();
+        first_edge = ring_cycle + 2;
+        transfer = ring_edge_cycle(first_edge + 1 + EXPIRIES) + offset;
         for (int x = EXPIRIES - 1; x >= 0; x--) begin
-          op = clear_partition(x);
-          while (op.key == null || op.key.state == 0) begin
-            @(posedge ring_clk);
-          end
-          if (x == EXPIRIES - 1) begin
-            sent = op.key.start;
+          before_ring_edge(first_edge + EXPIRIES - 1 - x);
+          clears[x] = clear_partition(x);
+        end
+        offer_tick_at(transfer);
+        foreach (clears[x]) begin
+          if (clears[x].frames[0].drive_edge != first_edge + EXPIRIES - 1 - x) begin
+            fail($sformatf("bench: the clear of expiry %0d went out at ring edge %0d, planned for %0d", x,
+                           clears[x].frames[0].drive_edge, first_edge + EXPIRIES - 1 - x));
           end
         end
-        wait_until(sent + offset);
-        start_ticks(1);
         wait_ring_idle();
         wait_results();
         stop_ticks();
-        if (verbose) begin
-          $display("clear sent at %0d, tick taken at %0d", sent, last_transfer);
+        if (last_transfer == transfer) begin
+          clear_ticks_ahead++;
         end
+        else if (last_transfer > transfer + CLEAR_CYCLES) begin
+          clear_ticks_behind++;
+        end
+        if (verbose) begin
+          $display("clears reach their nodes in cycle %0d, tick offered for %0d taken at %0d", transfer - offset, transfer,
+                   last_transfer);
+        end
+      end
+      $display("clears meeting a tick: %0d ticks taken ahead of the clear, %0d behind it", clear_ticks_ahead,
+               clear_ticks_behind);
+      if (clear_ticks_ahead == 0 || clear_ticks_behind == 0 ||
+          clear_ticks_ahead + clear_ticks_behind != CLEAR_OFFSET_LAST - CLEAR_OFFSET_FIRST + 1) begin
+        fail($sformatf("of %0d ticks offered around the clears, %0d were taken ahead and %0d behind them",
+                       CLEAR_OFFSET_LAST - CLEAR_OFFSET_FIRST + 1, clear_ticks_ahead, clear_ticks_behind));
       end
     endtask
 
@@ -2797,27 +2953,38 @@ module book_tb;
 
   bench_actions actions;
 
-  // clocks
+  // clocks, both in whole picoseconds so that the bench can tell in advance where each ring edge falls
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.94;
     end
+    core_half_ps = longint'($rtoi(core_period_ns * 500.0 + 0.5));
     core_clk = 1'b0;
     forever begin
-      #(core_period_ns / 2.0);
+      #(core_half_ps / 1000.0);
       core_clk = ~core_clk;
     end
   end
 
-  // the ring clock starts at an odd phase so that its edges walk across the core cycle
   initial begin
     ring_clk = 1'b0;
-    #1.337;
+    #((RING_FIRST_EDGE_PS - RING_PERIOD_PS / 2) / 1000.0);
     forever begin
-      #2.0;
+      #(RING_PERIOD_PS / 2000.0);
       ring_clk = ~ring_clk;
     end
   end
+
+  // a ring edge belongs to the first core cycle whose rising edge comes with it or after it. where the two edges
+  // meet, the core's flops still take what the ring's flops held before the edge
+  function automatic longint ring_edge_cycle(longint number);
+    longint at;
+    at = RING_FIRST_EDGE_PS + number * RING_PERIOD_PS;
+    if (at <= core_half_ps) begin
+      return 0;
+    end
+    return (at - core_half_ps + 2 * core_half_ps - 1) / (2 * core_half_ps);
+  endfunction
 
   // from power-up the outputs are unknown until the first reset has acted, which takes up to
   // 8 core or 4 ring cycles after the reset input is sampled high. a random start state can
@@ -2868,6 +3035,9 @@ module book_tb;
     quotes_sent = 0;
     last_quote_accept = 0;
     quote_stalls = 0;
+    clear_ticks_ahead = 0;
+    clear_ticks_behind = 0;
+    clears_in_sweep = 0;
     verbose = $test$plusargs("verbose");
   end
 
@@ -2884,6 +3054,10 @@ module book_tb;
   always @(posedge ring_clk) begin
     ring_frame f;
     f = null;
+    if (core_cycle != ring_edge_cycle(ring_cycle)) begin
+      fail($sformatf("bench: ring edge %0d fell in core cycle %0d, expected %0d", ring_cycle, core_cycle,
+                     ring_edge_cycle(ring_cycle)));
+    end
 
     // returning frames
     if (ring_settled) begin
@@ -2925,7 +3099,7 @@ module book_tb;
         end
       end
       else begin
-        fail($sformatf("ring frame %08h sent at ring cycle %0d did not return", f.word, f.due - 11));
+        fail($sformatf("ring frame %08h sent at ring cycle %0d did not return", f.word, f.drive_edge));
         if (f.state == 1) begin
           f.state = 0;
         end
@@ -2943,7 +3117,9 @@ module book_tb;
         ring_in_data <= f.word;
         f.state = 1;
         f.start = core_cycle;
-        f.due = ring_cycle + 11;
+        f.due = ring_cycle + RING_HOPS + 2;
+        f.drive_edge = ring_cycle;
+        f.sampled = ring_edge_cycle(ring_cycle + 1);
         in_flight.push_back(f);
       end
     end
@@ -3021,15 +3197,24 @@ module book_tb;
     end
   end
 
+  function automatic bit frame_in_ring_from(longint cycle);
+    foreach (in_flight[i]) begin
+      if (in_flight[i].start <= cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // settings for each tick, taken once every frame that could have changed them has returned
   always @(posedge core_clk) begin
     foreach (accepted[i]) begin
-      if (!accepted[i].settings_done && core_cycle >= accepted[i].transfer + 60) begin
+      if (!accepted[i].settings_done && !frame_in_ring_from(accepted[i].transfer - SETTING_LEAD)) begin
         board.compute_settings(accepted[i]);
       end
     end
     foreach (observed[i]) begin
-      if (!observed[i].settings_done && core_cycle >= observed[i].transfer + 60) begin
+      if (!observed[i].settings_done && !frame_in_ring_from(observed[i].transfer - SETTING_LEAD)) begin
         board.compute_settings(observed[i]);
       end
     end
@@ -3100,9 +3285,10 @@ module book_tb;
     endcase
   end
 
-  // result checks
+  // result checks, once no later event can touch the tick (classify) and every frame sent until then has returned
   always @(posedge core_clk) begin
-    while (observed.size() > 0 && observed[0].settings_done && core_cycle >= observed[0].transfer + 460) begin
+    while (observed.size() > 0 && observed[0].settings_done && core_cycle > observed[0].transfer + EVENT_REACH &&
+           !frame_in_ring_from(observed[0].transfer + EVENT_REACH)) begin
       actions.check_result(observed.pop_front());
     end
   end
