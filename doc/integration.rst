@@ -402,6 +402,16 @@ and the grade's tree reaches the flops later than release 1.0's (runs
 record "Speed grade at 1.15 GHz"), so a neighbour balanced to release 1.0's
 insertion should be checked against the grade's insertion report.
 
+The ring master sees the grade only in the window of a ``HALT`` write,
+whose change is counted in ``core_clk`` cycles while the ring's delay is
+fixed in time. At 870 ps the mask changes 5 to 12 cycles after ``y``, as at
+940 ps, and at least 29 cycles before the frame leaves ``ring_out``. Every
+tick transferred in ``x - 301`` or later uses the new mask, and every tick
+whose sell beat is transferred before ``y + 13`` uses the old one
+(Interface, section "Halted expiries"). A master that must know which
+result first reflects the write counts 301 cycles back from ``x`` in the
+grade, not 298.
+
 ``make grade-handoff-expiry grade-handoff-book grade-handoff-complete``
 builds the grade's folders under ``build/1150/handoff/``, with the same
 views and reports as above and the partition's budgets at 870 ps. The cell

@@ -335,6 +335,31 @@ cycle ``y`` and whose acknowledged frame is on ``ring_out`` from cycle ``x``
   either the old or the new bit of its own expiry, chosen independently of
   the other expiries. Bits that the write leaves unchanged apply as before.
 
+A ``ring_clk`` edge is counted in the first ``core_clk`` cycle whose rising
+edge comes with it or after it. Where the two edges meet, the core's flops
+take what the ring's flops held before the edge.
+
+The figures above are those of a 940 ps ``core_clk``. The mask's change is
+counted in ``core_clk`` cycles, while the ring's nine stages from the
+sampling edge to ``ring_out`` take 38 or 39 ``core_clk`` cycles at 940 ps
+and 41 or 42 at 870 ps. For the speed grade's 870 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - 870 ps
+   * - a taken ``HALT`` write changes the mask after ``y``
+     - 5 to 12 cycles, a write held by an interpolation included
+   * - and before the frame leaves ``ring_out``, at least
+     - 29 cycles
+   * - every tick uses the new mask for all eight expiries if transferred in
+     - cycle ``x - 301`` or later
+   * - every tick uses the old mask for all eight expiries if its sell beat is
+       transferred before
+     - cycle ``y + 13``
+
 A read of ``HALT`` returns the mask in data 7:0 and zero in data 15:8. Data
 bits 15:8 of a write are ignored.
 
@@ -540,8 +565,8 @@ Requests that meet
      - ``tick_ready`` falls. Ticks already accepted give their results.
    * - a ``HALT`` write and a tick
      - See `Halted expiries`_: the tick uses the new mask if it was
-       transferred no earlier than 298 cycles before the write's
-       acknowledged frame leaves ``ring_out``, and the old mask if its sell
+       transferred no earlier than 298 cycles (301 at 870 ps) before the
+       write's acknowledged frame leaves ``ring_out``, and the old mask if its sell
        beat was transferred less than 13 cycles after the frame was sampled
        on ``ring_in``. Otherwise each list uses the old or the new bit of its
        expiry, and the order is free.

@@ -1391,14 +1391,16 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
        with no sweep running, and five quotes to one lane during a sweep
        whose addresses differ in one bit
    * - ``ring_writes``
-     - 1 to 6 record writes inside one sweep, 60 quote writes during a tick
+     - 1 to 4 record writes inside one sweep, each tick delayed by exactly
+       its writes, 60 quote writes during a tick
        with the next tick right behind it, record reads, merges in the
        last reads of a sweep, and a second record read 1 to 12 ring cycles
        behind the first, checked through the ``STAGE`` registers
    * - ``core_reset``
-     - a core reset with ticks, quotes and ring writes in flight,
-       ``CONFIG`` frames cut by core resets at offsets of 0 to 21 cycles, and
-       the first record of lane 0 read back after a core reset
+     - a core reset with ticks, quotes and ring writes in flight, the later
+       write taken by its node 2 cycles before the reset, ``CONFIG`` frames
+       cut by core resets from 4 cycles before the frame is sampled to 17
+       after, and the first record of lane 0 read back after a core reset
    * - ``ring_reset``
      - a ring reset with a record write in flight and after an acknowledged
        write
@@ -1407,12 +1409,14 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
        ends of the nodes, saturated and empty entries, and equal edges
        across all eight partitions
    * - ``settings``
-     - surface, spot and spacing writes around a tick's transfer,
+     - surface, spot and spacing writes around a tick's transfer, surface
+       writes sampled from 9 cycles before the transfer to 6 after it,
        ``CONFIG`` cleared during ticks, a record write after a buffered quote
        and the register map
    * - ``clear``
-     - clears during back-to-back ticks, a tick at stepped offsets from
-       clears and a clear that waits for a sweep
+     - clears during back-to-back ticks, ticks offered from 3 cycles before
+       to 9 after the clear requests reach their nodes, and clears whose
+       requests reach their nodes at stepped cycles of a sweep
    * - ``sorter``
      - each partition in turn made to lead the book's result through its
        surface, so that its own sorted lists show, with fixed cases and
@@ -1429,30 +1433,19 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
 From release 1.1 the testbench and the model are patched for ``HALT``
 (``eco/halt_tb.patch``). The model replaces a halted expiry's list with the
 empty list, and for a tick inside a write's window it accepts either bit of
-each changed expiry. The bench checks the window at the bounds of Interface,
-section "Halted expiries", counted from the cycles it sees: it requires the
-new mask for every tick transferred 298 cycles or fewer before the cycle in
-which it samples the acknowledged frame on ``ring_out``, and the old mask for
-every tick whose sell beat is transferred less than 17 cycles after the cycle
-in which it drives the frame on ``ring_in``. It drives a frame one
-``ring_clk`` edge before the book samples it (``y``, 4 or 5 cycles later)
-and samples the acknowledged frame one edge after the book drives it (from
-``x``), so, as read from the bench, its window is wider than the
-specification's by at most one cycle at its start and one ``ring_clk``
-period (4 or 5 cycles) at its end. Fifteen of its ticks meet a write
-inside the window, and fifteen more a write early enough that the new mask
-must apply to lists taken fewer than 32 cycles after the frame is driven;
-the run fails if fewer than fifteen ticks meet either. ``make
-halt-window-cases`` runs ``+test=settings`` on three copies that must fail
-with a result that differs from the model, while the unedited sources pass:
-the bench with 330 in place of 298, the bench with 30 in place of 17, and
-the RTL with every list taking the mask as it was 20 cycles earlier. Run by
-hand, masks 14, 16, 18 and 40 cycles late also fail the bench, and masks 8
-and 12 cycles late pass it. The bench of release 1.1's run 14, which took
-the window 48 cycles wider at its end, and its first tightening (commit
-83212ed), neither of which wrote early, passed masks 8, 12, 20 and 40
-cycles late. The cases join
-existing runs:
+each changed expiry. The bench takes ``y`` and ``x`` as Interface, section
+"Halted expiries", defines them, from the ring edges at which the book
+samples the frame and drives the acknowledged frame (section "Ring timing in
+the testbench"), and checks the window at that section's bounds for the
+period it runs at: ``x - 298`` and ``y + 13`` at 940 ps, ``x - 301`` and
+``y + 13`` at 870 ps. Every run fails at any other period. Section "Window
+of the halt mask" gives the derivation, the trials and the late masks they
+refuse. ``make halt-window-cases`` runs ``+test=settings`` at 940 ps on
+copies that must fail with a result that differs from the model, while the
+unedited sources pass. The bench of release 1.1's run 15 counted ``y`` and
+``x`` at the ring edges next to the book's, so its window ended up to one
+``ring_clk`` period late, and it passed masks 8 and 12 cycles late. The
+cases join existing runs:
 
 .. list-table::
    :header-rows: 1
@@ -1465,12 +1458,12 @@ existing runs:
        interval and latency unchanged
    * - ``settings``
      - a write with data 15:8 set read back through ``RDATA``, fifteen ticks
-       with the mask written at stepped offsets around the takes of late
-       lists, fifteen with it written 242 to 246 cycles after the transfer,
-       where the new mask must apply, and a bit cleared again
+       with the mask's earliest change stepped across the takes of late
+       lists, fifteen transferred in ``x - 298`` (``x - 301`` at 870 ps)
+       exactly, where the new mask must apply, and a bit cleared again
    * - ``ring_writes``
      - a halted expiry, and then all eight, that are late with 3 and 4
-       record writes in the sweep
+       record writes in the sweep, each tick delayed by exactly its writes
    * - ``core_reset``
      - a core reset in the middle of halted ticks, after which the mask reads
        0 and every expiry is back in the result
@@ -1528,6 +1521,205 @@ bound to every partition and every bank macro, and all pass on the RTL.
 ``make interface-rules-cases`` applies each of the two mutants to a copy of
 the RTL, and the checkers refuse both in the ``workload`` run. The checkers
 do not run on the netlists, and the rules stay open as a sign-off item.
+
+Ring timing in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench makes both clocks in whole picoseconds, ``core_clk`` from
+``+period_ns`` and ``ring_clk`` at 4 ns with its first rising edge at
+3.337 ns, so it knows the core cycle of every ring edge in advance, and it
+checks that cycle at each ring edge. A ring edge is counted in the first
+core cycle whose rising edge comes with it or after it. Where the two edges
+meet, the core's flops still take what the ring's flops held before the
+edge, so a change launched at that ring edge reaches the core one cycle
+later than from an edge just before it. The phase of the two clocks repeats
+every 47 ring cycles (188 ns) at 940 ps and every 87 (348 ns) at 870 ps. At
+the bench's phase a ring edge comes within 7 ps (940 ps) or 2 ps (870 ps)
+of a core edge but never on it.
+
+The bench notes the ring edge at which it drives each frame on
+``ring_in``. The book samples the frame at the next edge, node ``h`` takes
+it ``h`` edges after that, the book drives it on ``ring_out`` nine edges
+after sampling it, and the bench reads it back one edge later. Ten ring
+cycles are 42.6 core cycles at 940 ps and 46.0 at 870 ps, so a wait counted
+in core cycles from a frame falls 3.4 cycles earlier against the ring at
+870 ps. Every trial that aims at a cycle timed by the ring is therefore
+placed from the ring edges. A tick is offered while ``core_clk`` is low, so
+that it is transferred in a planned cycle, and an operation is queued while
+``ring_clk`` is low, so that it goes out at a planned edge. Each group
+prints its count and fails below its bound (``T`` is the transfer, ``y``
+the core cycle in which the book samples the frame, and ``r`` the core
+cycle in which the nodes sample the eight ``CLEAR`` frames):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - run
+     - trials
+     - placed
+     - count, both periods (bound)
+   * - ``clear``
+     - 13 ticks around eight ``CLEAR`` frames sent from the last partition
+       back on consecutive edges, so that all requests reach their nodes
+       at one edge
+     - ``T`` from ``r - 3`` to ``r + 9``
+     - 9 ticks taken ahead of the clear, 4 behind it (each tick one or the
+       other, at least one of each)
+   * - ``clear``
+     - 80 clears during ten sweeps
+     - request of expiry ``e`` in trial ``k`` at its node from
+       ``T + 50 + 13e + 2k`` on
+     - 80 requests at their nodes inside the sweep (80)
+   * - ``settings``
+     - 8 setting writes behind a transfer
+     - queued 0 to 7 cycles after ``T``
+     - 8 entered the ring after ``T`` (8)
+   * - ``settings``
+     - 25 surface writes around a transfer
+     - ``T - y`` of -3, 1, 5 and 9, then -6 to 7 and -3 to 3
+     - 25 in their planned cycles (25), 12 of them reaching the core during
+       the interpolation, ``T - y`` from -2 to 3 (at least 1)
+   * - ``settings``
+     - 30 ``HALT`` trials
+     - section "Window of the halt mask"
+     - as given there
+   * - ``core_reset``
+     - a core reset with a record write in flight
+     - 2 cycles after the later write's node samples it
+     - 2, with the write still in the ring
+   * - ``core_reset``
+     - 8 ``CONFIG`` writes cut by a core reset
+     - reset from ``y - 4`` to ``y + 17``, every 3 cycles
+     - 8 taken and cut in their planned cycles (8)
+   * - ``ring_writes``
+     - 1 to 4 record writes in one sweep, and 3 and 4 in the sweep of a tick
+       with a halted expiry
+     - queued 16 cycles after ``T``
+     - 4 and 2 ticks delayed by exactly their writes (4 and 2)
+
+A partition's node takes the next record write only once the core has
+completed the last one, about 12 ring cycles later, so no more than four
+writes to one partition fit in a sweep from ``T + 16`` at either period.
+Release 1.0's run wrote up to six, and the sixth fell after the sweep.
+
+Settings are taken for a tick once every frame that entered the ring up to
+``SETTING_LEAD`` (6) cycles before its transfer has returned, and a result
+is checked once every frame that entered the ring by ``T + 400`` has
+returned, in place of fixed waits of 60 and 460 cycles. The bounds that the
+bench keeps in core cycles hold at both periods: a frame is sampled 4 or 5
+cycles after it is driven at either period, and a setting is performed 4
+cycles after ``y`` and never during an interpolation, so a write that
+entered the ring fewer than 6 cycles before a transfer is not seen by it.
+
+Window of the halt mask
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's side of a ``HALT`` write counts in core cycles from ``y``. The
+first stage of the core's synchronizer takes the node's request at the
+rising edge of ``y``, the operation is captured in ``y + 2`` and pending in
+``y + 3``, and the mask register loads in ``y + 4``, so a list taken in
+``y + 5`` or later uses the new bit. At a ring edge that meets the rising
+edge of ``y`` the synchronizer takes the request one edge later. A write
+that comes while the interpolation of a tick transferred in ``T`` holds the
+core registers (``T + 1`` to ``T + 6``) loads in ``T + 7`` and is used from
+``T + 8``, no later than ``y + 12``. A list is taken in ``T + 272`` plus its
+expiry's write cycles, and the sell beat follows the last take by at least
+8 cycles.
+
+``x - y`` is the number of core edges in the nine ring periods (36 ns) after
+the sampling edge, ``ceil((36 ns - d) / P)``, where ``d``, from 0 to ``P``,
+is the time from the sampling edge to the rising edge of ``y``. It is 38 or
+39 cycles at 940 ps and 41 or 42 at 870 ps, the lower figure where ``d`` is
+at least 280 ps (940 ps) or 330 ps (870 ps). With the latest change in
+``y + 12``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - 940 ps
+     - 870 ps
+   * - mask changes after ``y``
+     - 5 to 12 cycles
+     - 5 to 12 cycles
+   * - ``x - y``
+     - 38 or 39 cycles
+     - 41 or 42 cycles
+   * - mask changes before ``x``, at least
+     - 26 cycles
+     - 29 cycles
+   * - new mask for every tick transferred in
+     - ``x - 298`` or later
+     - ``x - 301`` or later
+   * - old mask for every tick whose sell beat comes before
+     - ``y + 13``
+     - ``y + 13``
+
+A tick transferred in ``x - 301`` at 870 ps has its lists taken from
+``x - 29`` on, which is ``y + 12`` or later, and a sell beat before
+``y + 13`` follows takes no later than ``y + 4``. A copy of the bench with
+probes on the RTL wrote the mask 90 times at 15 phases of the sampling edge,
+with transfers from 8 cycles before ``y`` to 3 after it, at both periods:
+the mask changed in ``y + 5`` when no interpolation held the write and in
+``T + 8`` (``y + 6`` to ``y + 11``) when one did, and ``x - y`` was 38 or 39
+and 41 or 42. With the first ring edge moved to 3.335 ns, where edges meet
+at 870 ps, the mask changed in ``y + 6`` at the meeting edges.
+
+``+test=settings`` places the sampling edge of each of its 30 trials in
+another fifteenth of the core period, counted from the rising edge of
+``y``, and transfers each tick in a planned cycle. The upper expiries
+rewrite their markers during the sweep, so the lists of expiries 2 to 7 are
+taken 1 to 3 cycles late while expiry 0's is taken in ``T + 272``, and the
+mask changes between ``8'h33`` and ``8'h56``, which changes expiry 0's bit.
+The fifteen window trials place the mask's earliest change, ``y + 5``, from
+3 cycles after expiry 0's take to 6 before it, which keeps each tick between
+the bounds. The fifteen lead trials transfer their tick in ``x - 298``
+(``x - 301``) exactly, so that expiry 0's list is taken in ``x - 26``
+(``x - 29``), which is ``y + 12`` where ``x - y`` is least. The run fails
+below the bounds of this table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - count printed
+     - 940 ps
+     - 870 ps
+     - bound
+   * - trials whose tick and frame came in their planned cycles
+     - 30
+     - 30
+     - 30
+   * - ticks in a window
+     - 15
+     - 15
+     - 15
+   * - of these, ticks whose lists used both masks
+     - 6
+     - 6
+     -
+   * - ticks held to a new mask within 32 cycles of ``y``
+     - 15
+     - 15
+     - 15
+   * - ticks transferred in ``x - 298`` (``x - 301``)
+     - 15
+     - 15
+     - 15
+   * - of these, ticks with expiry 0's list taken in ``y + 12``
+     - 11
+     - 9
+     - 5
+
+A copy of the patched ``merge_chain.sv`` in which every list takes the mask
+as it was ``N`` cycles earlier (the edit of
+``tests/cases/halt_window_mask_late.sv.sed`` with ``N`` in place of 20)
+fails ``+test=settings`` at both periods with results that differ from the
+model for ``N`` of 8, 12, 14 and 20. For ``N = 8`` these are the 11 and 9
+ticks whose list is taken in ``y + 12``. With ``N = 7`` the mask still
+changes by ``y + 12``, and the run passes.
 
 Status
 ------
