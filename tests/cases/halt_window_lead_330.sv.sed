@@ -1,4 +1,5 @@
 # expect: result differs from the model
 # run: +test=settings
 # file: tb/book_tb.sv
-s/HALT_LEAD = 298, HALT_TRAIL = 17/HALT_LEAD = 330, HALT_TRAIL = 17/
+s/HALT_LEAD_940 = 298,/HALT_LEAD_940 = 330,/
+s/HALT_LEAD_870 = 301,/HALT_LEAD_870 = 333,/

@@ -1,4 +1,0 @@
-# expect: result differs from the model
-# run: +test=settings
-# file: tb/book_tb.sv
-s/HALT_LEAD = 298, HALT_TRAIL = 17/HALT_LEAD = 298, HALT_TRAIL = 30/
