@@ -1440,9 +1440,19 @@ the testbench"), and checks the window at that section's bounds for the
 period it runs at: ``x - 298`` and ``y + 13`` at 940 ps, ``x - 301`` and
 ``y + 13`` at 870 ps. Every run fails at any other period. Section "Window
 of the halt mask" gives the derivation, the trials and the late masks they
-refuse. ``make halt-window-cases`` runs ``+test=settings`` at 940 ps on
-copies that must fail with a result that differs from the model, while the
-unedited sources pass. The bench of release 1.1's run 15 counted ``y`` and
+refuse. ``make halt-window-cases`` runs ``+test=settings`` at 940 and 870 ps
+on six copies of the patched sources, each of which must fail at both
+periods with a result that differs from the model, while the unedited
+sources pass at both: the bench with its new-mask bound 32 cycles wider
+(``x - 330`` at 940 ps, ``x - 333`` at 870 ps), the bench with its old-mask
+bound 13 cycles wider (``y + 26``), and the RTL with every list taking the
+mask as it was 8, 12, 14 or 20 cycles earlier. All six are refused at both
+periods. A case may leave out a period only with a reason written in its
+file, and none does. The target also fails when a case changes nothing or
+fails for another reason, and when a run did not have the core period it
+was given, as reported by a probe bound to the book
+(``tests/benches/clock_periods.sv``).
+The bench of release 1.1's run 15 counted ``y`` and
 ``x`` at the ring edges next to the book's, so its window ended up to one
 ``ring_clk`` period late, and it passed masks 8 and 12 cycles late. The
 cases join existing runs:
@@ -1715,7 +1725,7 @@ below the bounds of this table:
 
 A copy of the patched ``merge_chain.sv`` in which every list takes the mask
 as it was ``N`` cycles earlier (the edit of
-``tests/cases/halt_window_mask_late.sv.sed`` with ``N`` in place of 20)
+``tests/cases/halt_window_mask_late_20.sv.sed`` with ``N`` in place of 20)
 fails ``+test=settings`` at both periods with results that differ from the
 model for ``N`` of 8, 12, 14 and 20. For ``N = 8`` these are the 11 and 9
 ticks whose list is taken in ``y + 12``. With ``N = 7`` the mask still

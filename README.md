@@ -204,7 +204,7 @@ equivalence run on the team's tools, which are named only in
     make synth-eco     # release 1.1: synthesis of the patched top
     make book-eco      # release 1.1: the change on release 1.0's routed top, to GDS
     make signoff-book-eco-run  # release 1.1: full sign-off of the changed top (signoff/book_eco.toml)
-    make halt-window-cases     # release 1.1: the bench must refuse a HALT mask that acts late, and windows narrower than the specification's
+    make halt-window-cases     # release 1.1: at 940 and 870 ps, the bench must refuse a HALT mask that acts late, and windows narrower than the specification's
     make reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow handoff-eco eqcheck-book-eco  # the checks above, on the changed top
     make grade-TARGET  # speed grade at 1.15 GHz: TARGET built for expiry_1150 and book_1150 in build/1150, e.g. grade-signoff-book-run, grade-reports
     make grade-pins-equal grade-eqcheck-final  # speed grade: pins against release 1.0's, equivalence of both routed netlists
