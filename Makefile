@@ -15,19 +15,28 @@ all: synth expiry-place book-grt
 
 include $(sort $(wildcard tools/*.mk))
 
-# sign-off of the sources at both levels and of the patched top: lock, design, testbench, mutants and coverage
-.PHONY: function
+# sign-off of the sources of each level: lock, design, testbench, coverage and mutants, the levels
+# side by side with a share of the threads each
+FUNCTION_JOBS ?= 5
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+.PHONY: function function-grade
 function: eco-sources
-	signoff run signoff/book.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-book
-	signoff run signoff/expiry.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-expiry
-	signoff run signoff/book_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function-book_eco
+	@mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory -j 3 function-book function-expiry function-book_eco
 
-# the speed grade's configurations, read at every landing
-.PHONY: function-grade
+# the speed grade's levels: the same bench at 870 ps and its coverage; their mutants run in
+# make signoff, on the RTL whose mutants function-book_eco judges at 940 ps
 function-grade:
 	$(GRADE) eco-sources
-	signoff run signoff/expiry_1150.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function-expiry_1150
-	signoff run signoff/book_1150.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff/function-book_1150
+	@mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory -j 2 function-expiry_1150 function-book_1150
+
+function-expiry_1150 function-book_1150: FUNCTION_CHECKS = lock,design,bench,coverage
+
+# each run's lines are printed whole once it ends, so that runs side by side stay readable
+function-%:
+	@signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/function-$* \
+		> $(BUILD)/signoff/function-$*.log 2>&1; status=$$?; cat $(BUILD)/signoff/function-$*.log; exit $$status
 
 # constraints and taps of both levels before routing
 .PHONY: early
