@@ -1,6 +1,6 @@
 --- a/tb/book_tb.sv
 +++ b/tb/book_tb.sv
-@@ -24,6 +24,7 @@
+@@ -26,6 +26,7 @@
    localparam int LANE_ROUNDS = 3;
    localparam int LANE_TICKS = 8;
    localparam int READ_GAPS = 12;
@@ -8,7 +8,7 @@
  
    // ticks offered from 3 cycles before the clear requests reach their nodes to 9 after
    localparam int CLEAR_OFFSET_FIRST = -3;
-@@ -39,6 +40,15 @@
+@@ -41,6 +42,15 @@
    localparam int APPLIED = 1;
    localparam int FREE = 2;
  
@@ -24,7 +24,7 @@
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
    localparam int EVENT_CLEAR = 2;
-@@ -54,6 +64,7 @@
+@@ -56,6 +66,7 @@
    localparam int ADDRESS_SPOT_HIGH = 'h081;
    localparam int ADDRESS_SPACING = 'h082;
    localparam int ADDRESS_CONFIG = 'h083;
@@ -32,7 +32,7 @@
    localparam int ADDRESS_STAGE = 'h200;
    localparam int ADDRESS_RDATA = 'h201;
    localparam int ADDRESS_RECORD_WRITE = 'h000;
-@@ -154,6 +165,14 @@
+@@ -156,6 +167,14 @@
    int clear_ticks_ahead;
    int clear_ticks_behind;
    int clears_in_sweep;
@@ -47,7 +47,7 @@
    bit verbose;
  
    function automatic void fail(string text);
-@@ -242,11 +261,21 @@
+@@ -244,11 +263,21 @@
      longint reset_falls[$];
      longint reset_rises[$];
      result_t outcomes[$];
@@ -69,7 +69,7 @@
      endfunction
  
      function bit touches_reset(longint first, longint last);
-@@ -438,6 +467,7 @@
+@@ -440,6 +469,7 @@
        end
        setting_log.delete();
        model.core_reset();
@@ -77,7 +77,7 @@
      endfunction
  
      function void core_reset_ended(longint rise);
-@@ -498,15 +528,115 @@
+@@ -500,15 +530,115 @@
        end
      endfunction
  
@@ -193,7 +193,7 @@
          return;
        end
        foreach (events[i]) begin
-@@ -596,13 +726,16 @@
+@@ -598,13 +728,16 @@
            for (int index = 0; index < WORDS; index++) begin
              int x;
              x = index / (LANES * RECORDS);
@@ -211,7 +211,7 @@
              choice = new();
              choice.series = series_of_index(index);
              possible = touched[index];
-@@ -686,6 +819,7 @@
+@@ -688,6 +821,7 @@
                rest = rest / size;
              end
              outcomes.push_back(result);
@@ -219,7 +219,7 @@
            end
          end
        end
-@@ -886,6 +1020,7 @@
+@@ -888,6 +1022,7 @@
      longint due;
      longint drive_edge;
      longint sampled;
@@ -227,7 +227,7 @@
      logic [31:0] returned;
      bit once;
      ring_operation owner;
-@@ -920,6 +1055,7 @@
+@@ -922,6 +1057,7 @@
  
    accepted_tick accepted[$];
    accepted_tick observed[$];
@@ -235,7 +235,7 @@
  
    bit have_buy;
    logic [127:0] buy_beat;
-@@ -1077,6 +1213,13 @@
+@@ -1079,6 +1215,13 @@
  
      function automatic void log_setting(int address, logic [15:0] data, logic [15:0] stage, ring_frame key);
        setting_event s;
@@ -249,7 +249,7 @@
        if (key.start < last_core_fall) begin
          // sent before the latest core reset: wiped by the reset whether or not it was performed
          return;
-@@ -1289,6 +1432,9 @@
+@@ -1291,6 +1434,9 @@
        else if (op.kind == OPERATION_CORE_WRITE && op.hop != TOP_HOP && op.address == ADDRESS_CLEAR) begin
          fail("bench: a clear was lost in a ring reset");
        end
@@ -259,7 +259,7 @@
        else if ((op.kind == OPERATION_CORE_WRITE || op.kind == OPERATION_SPOT) && op.hop == TOP_HOP &&
                 op.address < ADDRESS_STAGE) begin
          setting_event s;
-@@ -1461,17 +1607,36 @@
+@@ -1463,17 +1609,36 @@
      // a result is checked once every ring frame that may touch its records has returned
      function automatic void check_result(accepted_tick t);
        bit matched;
@@ -296,7 +296,7 @@
        if (verbose) begin
          $display("tick at %0d: buy%s, sell%s, %0d outcomes", t.transfer, side_text(side_of_beat(t.buy_beat)),
                   side_text(side_of_beat(t.sell_beat)), board.outcomes.size());
-@@ -1512,8 +1677,56 @@
+@@ -1514,8 +1679,56 @@
          latency_checked++;
        end
        board.settle(t.transfer);
@@ -353,7 +353,7 @@
      endfunction
  
      function automatic logic [63:0] make_quote(int expiry, int lane, int address, int bid, int ask);
-@@ -1615,6 +1828,18 @@
+@@ -1617,6 +1830,18 @@
        start_ticks(1);
      endtask
  
@@ -372,7 +372,7 @@
      task automatic wait_transfers(int count, int limit = 20000);
        longint first;
        first = core_cycle;
-@@ -1788,7 +2013,13 @@
+@@ -1790,7 +2015,13 @@
      task automatic test_workload();
        setup_book(6);
        move_range = 3000;
@@ -387,7 +387,7 @@
        wait_results();
        $display("FIGURE tick_interval_cycles %0d", interval_max);
        $display("FIGURE tick_latency_cycles %0d", latency_worst);
-@@ -2004,6 +2235,7 @@
+@@ -2006,6 +2237,7 @@
      task automatic test_ring_writes();
        int exact;
        int counts [4];
@@ -395,7 +395,7 @@
        record_t tied;
        longint transfer;
        setup_book(6);
-@@ -2037,6 +2269,30 @@
+@@ -2039,6 +2271,30 @@
          fail($sformatf("%0d of 4 ticks were delayed by exactly the record writes in their sweep", exact));
        end
  
@@ -426,7 +426,7 @@
        // sixty quotes to one partition during a tick, and a tick right behind it
        start_ticks(2);
        wait_transfers(transfers + 1);
-@@ -2165,9 +2421,11 @@
+@@ -2167,9 +2423,11 @@
        longint reached;
        int cut;
        setup_book(6);
@@ -440,7 +440,7 @@
        start_ticks(-1);
        wait_transfers(2);
        for (int k = 0; k < 8; k++) begin
-@@ -2193,6 +2451,7 @@
+@@ -2195,6 +2453,7 @@
        // every port is used from the first cycle after the reset
        plan_quote(random_quote_for(random_loaded()), core_cycle);
        op = write_surface(3, 7, 321);
@@ -448,7 +448,7 @@
        wait_core(400);
        if (transfers > 0 && last_transfer > last_core_fall) begin
          fail("a tick was accepted after core reset before CONFIG was written");
-@@ -2407,6 +2666,22 @@
+@@ -2435,6 +2694,22 @@
        wait_core(60);
        send_ticks(2);
        wait_results();
@@ -471,7 +471,7 @@
      endtask
  
      // a surface write whose frame the book samples `offset` cycles before a tick's transfer (after it, where offset
-@@ -2553,6 +2828,110 @@
+@@ -2600,6 +2875,110 @@
        void'(read_setting('h07f, 16'(0), 0));
        void'(read_setting('h1ff, 16'h0));
        wait_ring_idle();
@@ -582,7 +582,7 @@
      endtask
  
      task automatic test_clear();
-@@ -2986,6 +3365,11 @@
+@@ -3033,6 +3412,11 @@
      return (at - core_half_ps + 2 * core_half_ps - 1) / (2 * core_half_ps);
    endfunction
  
@@ -594,7 +594,7 @@
    // from power-up the outputs are unknown until the first reset has acted, which takes up to
    // 8 core or 4 ring cycles after the reset input is sampled high. a random start state can
    // also start the bench's own reset inputs high, so each is first awaited low
-@@ -3038,6 +3422,12 @@
+@@ -3085,6 +3469,12 @@
      clear_ticks_ahead = 0;
      clear_ticks_behind = 0;
      clears_in_sweep = 0;
@@ -607,7 +607,7 @@
      verbose = $test$plusargs("verbose");
    end
  
-@@ -3120,6 +3510,7 @@
+@@ -3167,6 +3557,7 @@
          f.due = ring_cycle + RING_HOPS + 2;
          f.drive_edge = ring_cycle;
          f.sampled = ring_edge_cycle(ring_cycle + 1);
@@ -615,7 +615,7 @@
          in_flight.push_back(f);
        end
      end
-@@ -3359,6 +3750,17 @@
+@@ -3406,6 +3797,17 @@
      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
      void'(random_word());
      actions.start_run();

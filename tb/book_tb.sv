@@ -10,6 +10,8 @@ module book_tb;
   localparam int SETTING_LEAD = 6;
   // record events that start later than this after a transfer never reach the tick
   localparam int EVENT_REACH = 400;
+  // a record write acts in its partition's core within this many cycles of its node taking it
+  localparam int BUFFER_MARGIN = 8;
   localparam int RING_PERIOD_PS = 4000;
   // the ring clock's first rising edge; the odd phase walks its edges across the core cycle
   localparam int RING_FIRST_EDGE_PS = 3337;
@@ -2267,6 +2269,8 @@ module book_tb;
       ring_operation op;
       record_t word;
       int address;
+      int placed;
+      longint drive_edge;
       setup_book(6);
       start_ticks(-1);
       wait_transfers(1);
@@ -2274,14 +2278,17 @@ module book_tb;
         plan_quote(random_quote_for(random_loaded()), core_cycle + 60 * k);
       end
 
-      // record write in flight
+      // record write in flight, sampled by the book and not yet taken by its node
+      placed = 0;
       address = free_address(3, 0, 120);
       op = load_record(3, 0, address, random_record(80000, 2000, -20, 300));
       while (op.key == null || op.key.state != 1) begin
         @(posedge ring_clk);
       end
+      drive_edge = op.key.drive_edge;
       repeat (2) @(posedge ring_clk);
       ring_reset_pulse(5);
+      placed += ring_reset_between(drive_edge, 1, op.hop, "record write");
       void'(raw_frame(1, 1, ADDRESS_STAGE, 16'h0));
       void'(raw_frame(TOP_HOP, 1, ADDRESS_RDATA, 16'h0));
       void'(raw_frame(12, 0, ADDRESS_STAGE, 16'h5a5a));
@@ -2294,6 +2301,7 @@ module book_tb;
       op = load_record(4, LANES - 1, address, word);
       wait_operation(op);
       ring_reset_pulse(4);
+      placed += ring_reset_between(op.key.drive_edge, RING_HOPS + 1, RING_HOPS + 3, "acknowledged record write");
       read_back(word_index(4, LANES - 1, address));
 
       // staging and a core read cut by the reset
@@ -2301,13 +2309,21 @@ module book_tb;
       while (op.frames.size() == 0 || op.frames[0].state != 1) begin
         @(posedge ring_clk);
       end
+      drive_edge = op.frames[0].drive_edge;
       ring_reset_pulse(4);
+      placed += ring_reset_between(drive_edge, 1, op.hop, "staging write");
       op = read_setting(ADDRESS_SPOT_HIGH, 16'h000f);
       while (op.key == null || op.key.state != 1) begin
         @(posedge ring_clk);
       end
+      drive_edge = op.key.drive_edge;
       @(posedge ring_clk);
       ring_reset_pulse(6);
+      placed += ring_reset_between(drive_edge, 1, RING_HOPS, "core read");
+      $display("ring resets with a frame in the ring: %0d of 4 at their planned edges", placed);
+      if (placed != 4) begin
+        fail($sformatf("%0d of 4 ring resets met their frame in its planned stage", placed));
+      end
       wait_ring_idle();
       void'(read_setting(ADDRESS_SPOT, 16'h4240));
       void'(read_setting(ADDRESS_SPACING, 16'h0004));
@@ -2317,6 +2333,18 @@ module book_tb;
       stop_ticks();
       wait_results();
     endtask
+
+    // whether the last ring reset was first seen at one of the edges drive + first + 1 to drive + last + 1. the book
+    // samples a frame driven at edge drive one edge later, and node h takes it h edges after that
+    function automatic bit ring_reset_between(longint drive, int first, int last, string what);
+      bit met;
+      met = ring_reset_fall > drive + first && ring_reset_fall <= drive + 1 + last;
+      if (verbose || !met) begin
+        $display("ring reset before edge %0d, %0d edges after the %s frame was driven (planned %0d to %0d)",
+                 ring_reset_fall, ring_reset_fall - drive, what, first + 1, last + 1);
+      end
+      return met;
+    endfunction
 
     task automatic test_extremes();
       int prices [$];
@@ -2520,18 +2548,25 @@ module book_tb;
       configure();
       wait_transfers(transfers + 1);
 
-      // a ring record write removes a buffered quote to its record
+      // a ring record write removes a buffered quote to its record. the quote comes after the sweep has read the
+      // record, so it waits for the next sweep, and the write must reach its node before that sweep reads it
       begin
         int index;
+        int sent;
         record_t word;
+        longint accepted;
+        longint reached;
+        longint next_read;
         wait_transfers(transfers + 1);
         transfer = last_transfer;
         index = loaded_series[2];
         wait_until(transfer + 40 + index % RECORDS);
+        sent = quotes_sent;
         plan_quote(quote_for(index, 24'hfffff0, 1));
         wait_core(4);
+        accepted = (quotes_sent == sent + 1) ? last_quote_accept : 0;
         word = random_record(65000, 300, 3, 30);
-        void'(load_record(index / (RECORDS * LANES), (index / RECORDS) % LANES, index % RECORDS, word));
+        op = load_record(index / (RECORDS * LANES), (index / RECORDS) % LANES, index % RECORDS, word);
         wait_ring_idle();
         wait_core(30);
         plan_quote(quote_for(index, 64000, 66000));
@@ -2539,6 +2574,18 @@ module book_tb;
         stop_ticks();
         wait_results();
         read_back(index);
+        reached = ring_edge_cycle(op.key.drive_edge + 1 + op.hop);
+        next_read = 0;
+        foreach (board.tick_history[i]) begin
+          if (next_read == 0 && board.tick_history[i] > transfer) begin
+            next_read = board.tick_history[i] + 5 + index % RECORDS;
+          end
+        end
+        $display("record write on a buffered quote: quote taken %0d cycles after the sweep read its record, write at its node %0d cycles later and %0d cycles before the next sweep reads it",
+                 accepted - (transfer + 5 + index % RECORDS), reached - accepted, next_read - reached);
+        if (accepted <= transfer + 5 + index % RECORDS || reached <= accepted || reached + BUFFER_MARGIN > next_read) begin
+          fail("the record write did not reach its node while the quote to its record was buffered");
+        end
       end
       void'(core_write(TOP_HOP, ADDRESS_SPOT_HIGH, 16'h00ab));
       void'(core_write(TOP_HOP, 'h100, 16'h1234));
