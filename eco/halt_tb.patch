@@ -8,7 +8,7 @@
  
    // ticks offered from 3 cycles before the clear requests reach their nodes to 9 after
    localparam int CLEAR_OFFSET_FIRST = -3;
-@@ -41,6 +42,15 @@
+@@ -41,6 +42,18 @@
    localparam int APPLIED = 1;
    localparam int FREE = 2;
  
@@ -20,11 +20,14 @@
 +  // a list is taken 272 cycles after the tick's transfer, plus its write cycles; a tick that must take the new mask
 +  // within HALT_NEAR cycles of y tests the first bound closely
 +  localparam int HALT_TAKE = 272, HALT_NEAR = 32;
++  // a write that reaches the core while a tick transferred in y - 2 to y + 3 is interpolated waits for the
++  // interpolation to end
++  localparam int HALT_HELD_FIRST = -2, HALT_HELD_LAST = 3;
 +
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
    localparam int EVENT_CLEAR = 2;
-@@ -56,6 +66,7 @@
+@@ -56,6 +69,7 @@
    localparam int ADDRESS_SPOT_HIGH = 'h081;
    localparam int ADDRESS_SPACING = 'h082;
    localparam int ADDRESS_CONFIG = 'h083;
@@ -32,7 +35,7 @@
    localparam int ADDRESS_STAGE = 'h200;
    localparam int ADDRESS_RDATA = 'h201;
    localparam int ADDRESS_RECORD_WRITE = 'h000;
-@@ -156,6 +167,14 @@
+@@ -156,6 +170,15 @@
    int clear_ticks_ahead;
    int clear_ticks_behind;
    int clears_in_sweep;
@@ -44,10 +47,11 @@
 +  int halt_lead_ticks;
 +  int halt_bound_ticks;
 +  int halt_tight_ticks;
++  int halt_behind_ticks [3];
    bit verbose;
  
    function automatic void fail(string text);
-@@ -244,11 +263,21 @@
+@@ -244,11 +267,22 @@
      longint reset_falls[$];
      longint reset_rises[$];
      result_t outcomes[$];
@@ -61,6 +65,7 @@
 +    bit halt_near;
 +    bit halt_bound;
 +    bit halt_tight;
++    int halt_gap;
  
      function new();
        model = new();
@@ -69,7 +74,7 @@
      endfunction
  
      function bit touches_reset(longint first, longint last);
-@@ -440,6 +469,7 @@
+@@ -440,6 +474,7 @@
        end
        setting_log.delete();
        model.core_reset();
@@ -77,7 +82,7 @@
      endfunction
  
      function void core_reset_ended(longint rise);
-@@ -500,15 +530,115 @@
+@@ -500,15 +535,126 @@
        end
      endfunction
  
@@ -122,6 +127,17 @@
 +      halt_near = 0;
 +      halt_bound = 0;
 +      halt_tight = 0;
++
++      // cycles from the latest change of the mask up to the sell beat
++      halt_gap = -1;
++      halt_new = halt_mask;
++      foreach (halt_log[i]) begin
++        if (halt_log[i].data[7:0] != halt_new && halt_log[i].start <= t.result_cycle) begin
++          halt_gap = int'(t.result_cycle - halt_log[i].start);
++        end
++        halt_new = halt_log[i].data[7:0];
++      end
++
 +      first = 0;
 +      foreach (halt_log[i]) begin
 +        if (classify_halt(halt_log[i], t) == APPLIED) begin
@@ -193,7 +209,7 @@
          return;
        end
        foreach (events[i]) begin
-@@ -598,13 +728,16 @@
+@@ -598,13 +744,16 @@
            for (int index = 0; index < WORDS; index++) begin
              int x;
              x = index / (LANES * RECORDS);
@@ -211,7 +227,7 @@
              choice = new();
              choice.series = series_of_index(index);
              possible = touched[index];
-@@ -688,6 +821,7 @@
+@@ -688,6 +837,7 @@
                rest = rest / size;
              end
              outcomes.push_back(result);
@@ -219,7 +235,7 @@
            end
          end
        end
-@@ -888,6 +1022,7 @@
+@@ -888,6 +1038,7 @@
      longint due;
      longint drive_edge;
      longint sampled;
@@ -227,7 +243,7 @@
      logic [31:0] returned;
      bit once;
      ring_operation owner;
-@@ -922,6 +1057,7 @@
+@@ -922,6 +1073,7 @@
  
    accepted_tick accepted[$];
    accepted_tick observed[$];
@@ -235,7 +251,7 @@
  
    bit have_buy;
    logic [127:0] buy_beat;
-@@ -1079,6 +1215,13 @@
+@@ -1079,6 +1231,13 @@
  
      function automatic void log_setting(int address, logic [15:0] data, logic [15:0] stage, ring_frame key);
        setting_event s;
@@ -249,7 +265,7 @@
        if (key.start < last_core_fall) begin
          // sent before the latest core reset: wiped by the reset whether or not it was performed
          return;
-@@ -1291,6 +1434,9 @@
+@@ -1291,6 +1450,9 @@
        else if (op.kind == OPERATION_CORE_WRITE && op.hop != TOP_HOP && op.address == ADDRESS_CLEAR) begin
          fail("bench: a clear was lost in a ring reset");
        end
@@ -259,7 +275,7 @@
        else if ((op.kind == OPERATION_CORE_WRITE || op.kind == OPERATION_SPOT) && op.hop == TOP_HOP &&
                 op.address < ADDRESS_STAGE) begin
          setting_event s;
-@@ -1463,17 +1609,36 @@
+@@ -1463,17 +1625,39 @@
      // a result is checked once every ring frame that may touch its records has returned
      function automatic void check_result(accepted_tick t);
        bit matched;
@@ -283,6 +299,9 @@
 +        halt_bound_ticks += board.halt_bound;
 +        halt_tight_ticks += board.halt_tight;
 +      end
++      if (t.result_cycle == t.transfer + LATENCY && board.halt_gap >= halt_trail - 2 && board.halt_gap <= halt_trail) begin
++        halt_behind_ticks[board.halt_gap - halt_trail + 2]++;
++      end
 +      if (board.halt_masks.size() > 1) begin
 +        halt_window_ticks++;
 +        if (matched && matched_halt != board.halt_old && matched_halt != board.halt_new) begin
@@ -296,7 +315,7 @@
        if (verbose) begin
          $display("tick at %0d: buy%s, sell%s, %0d outcomes", t.transfer, side_text(side_of_beat(t.buy_beat)),
                   side_text(side_of_beat(t.sell_beat)), board.outcomes.size());
-@@ -1514,8 +1679,56 @@
+@@ -1514,8 +1698,56 @@
          latency_checked++;
        end
        board.settle(t.transfer);
@@ -353,7 +372,7 @@
      endfunction
  
      function automatic logic [63:0] make_quote(int expiry, int lane, int address, int bid, int ask);
-@@ -1617,6 +1830,18 @@
+@@ -1617,6 +1849,18 @@
        start_ticks(1);
      endtask
  
@@ -372,7 +391,7 @@
      task automatic wait_transfers(int count, int limit = 20000);
        longint first;
        first = core_cycle;
-@@ -1790,7 +2015,13 @@
+@@ -1790,7 +2034,13 @@
      task automatic test_workload();
        setup_book(6);
        move_range = 3000;
@@ -387,7 +406,7 @@
        wait_results();
        $display("FIGURE tick_interval_cycles %0d", interval_max);
        $display("FIGURE tick_latency_cycles %0d", latency_worst);
-@@ -2006,6 +2237,7 @@
+@@ -2006,6 +2256,7 @@
      task automatic test_ring_writes();
        int exact;
        int counts [4];
@@ -395,7 +414,7 @@
        record_t tied;
        longint transfer;
        setup_book(6);
-@@ -2039,6 +2271,30 @@
+@@ -2039,6 +2290,30 @@
          fail($sformatf("%0d of 4 ticks were delayed by exactly the record writes in their sweep", exact));
        end
  
@@ -426,7 +445,7 @@
        // sixty quotes to one partition during a tick, and a tick right behind it
        start_ticks(2);
        wait_transfers(transfers + 1);
-@@ -2167,9 +2423,11 @@
+@@ -2167,9 +2442,11 @@
        longint reached;
        int cut;
        setup_book(6);
@@ -440,7 +459,7 @@
        start_ticks(-1);
        wait_transfers(2);
        for (int k = 0; k < 8; k++) begin
-@@ -2195,6 +2453,7 @@
+@@ -2195,6 +2472,7 @@
        // every port is used from the first cycle after the reset
        plan_quote(random_quote_for(random_loaded()), core_cycle);
        op = write_surface(3, 7, 321);
@@ -448,7 +467,7 @@
        wait_core(400);
        if (transfers > 0 && last_transfer > last_core_fall) begin
          fail("a tick was accepted after core reset before CONFIG was written");
-@@ -2435,6 +2694,22 @@
+@@ -2435,6 +2713,22 @@
        wait_core(60);
        send_ticks(2);
        wait_results();
@@ -471,7 +490,7 @@
      endtask
  
      // a surface write whose frame the book samples `offset` cycles before a tick's transfer (after it, where offset
-@@ -2600,6 +2875,110 @@
+@@ -2600,6 +2894,204 @@
        void'(read_setting('h07f, 16'(0), 0));
        void'(read_setting('h1ff, 16'h0));
        wait_ring_idle();
@@ -579,10 +598,104 @@
 +      if (!shows_expiry(last_checked.buy_beat, 1)) begin
 +        fail("expiry 1 is not in the result after its HALT bit was cleared");
 +      end
++
++      halt_behind_sell_beat();
++      halt_held_by_interpolation();
++    endtask
++
++    // ticks whose sell beat comes in y + 11, y + 12 or y + 13, each sampling edge in another fifteenth of the core
++    // period. every list is taken in T + 272, so the first two must keep the old mask, and a mask that changes a
++    // cycle or two early shows in them
++    task automatic halt_behind_sell_beat();
++      int planned;
++      planned = 0;
++      halt_behind_ticks = '{0, 0, 0};
++      for (int trial = 0; trial < HALT_TRIALS; trial++) begin
++        ring_operation op;
++        longint sampling;
++        longint transfer;
++        sampling = ring_cycle;
++        do begin
++          sampling = edge_in_band(sampling + 1, trial, HALT_TRIALS);
++          transfer = ring_edge_cycle(sampling) + halt_trail - 2 + trial % 3 - LATENCY;
++        end while (transfer < core_cycle + 3);
++        offer_tick_at(transfer);
++        wait_transfers(transfers + 1);
++        tick_offer = 0;
++        ticks_to_send = 0;
++        before_ring_edge(sampling - 1);
++        op = core_write(TOP_HOP, ADDRESS_HALT, (trial % 2 == 0) ? 16'h0056 : 16'h0033);
++        wait_ring_idle();
++        planned += last_transfer == transfer && op.key.drive_edge == sampling - 1;
++      end
++      wait_results();
++      $display("halt writes behind the sell beat: %0d of %0d in their planned cycles, %0d, %0d and %0d ticks with their sell beat in y + %0d, y + %0d and y + %0d",
++               planned, HALT_TRIALS, halt_behind_ticks[0], halt_behind_ticks[1], halt_behind_ticks[2], halt_trail - 2,
++               halt_trail - 1, halt_trail);
++      if (planned < HALT_TRIALS || halt_behind_ticks[0] < HALT_TRIALS / 3 || halt_behind_ticks[1] < HALT_TRIALS / 3 ||
++          halt_behind_ticks[2] < HALT_TRIALS / 3) begin
++        fail($sformatf("%0d of %0d HALT writes came in their planned cycle behind a sell beat, with %0d, %0d and %0d sell beats in y + %0d to y + %0d, %0d of each needed",
++                       planned, HALT_TRIALS, halt_behind_ticks[0], halt_behind_ticks[1], halt_behind_ticks[2],
++                       halt_trail - 2, halt_trail, HALT_TRIALS / 3));
++      end
++    endtask
++
++    // writes held by the interpolation of a tick transferred in y - 2 to y + 3, so that the mask changes in T + 8,
++    // up to y + 11. the tick transferred in x - HALT_LEAD ahead of it still takes the new mask, and the list of
++    // expiry 0 is taken in y + 12 wherever x - y is least
++    task automatic halt_held_by_interpolation();
++      int planned;
++      int bound_before;
++      int tight_before;
++      planned = 0;
++      bound_before = halt_bound_ticks;
++      tight_before = halt_tight_ticks;
++      for (int trial = 0; trial < HALT_TRIALS; trial++) begin
++        ring_operation op;
++        longint sampling;
++        longint lead_transfer;
++        longint transfer;
++        bit lead_on_plan;
++        // the partitions drop sweep_ready while they hand over the last tick's lists, so the next tick comes after
++        // its result
++        sampling = ring_cycle;
++        do begin
++          sampling = edge_in_band(sampling + 1, trial, HALT_TRIALS);
++          lead_transfer = ring_edge_cycle(sampling + RING_HOPS) - halt_lead;
++          transfer = ring_edge_cycle(sampling) + HALT_HELD_FIRST + trial % (HALT_HELD_LAST - HALT_HELD_FIRST + 1);
++        end while (lead_transfer < core_cycle + 3 || lead_transfer < last_transfer + LATENCY);
++        offer_tick_at(lead_transfer);
++        wait_transfers(transfers + 1);
++        tick_offer = 0;
++        ticks_to_send = 0;
++        lead_on_plan = last_transfer == lead_transfer;
++        before_ring_edge(sampling - 1);
++        op = core_write(TOP_HOP, ADDRESS_HALT, (trial % 2 == 0) ? 16'h0033 : 16'h0056);
++        offer_tick_at(transfer);
++        wait_transfers(transfers + 1);
++        tick_offer = 0;
++        ticks_to_send = 0;
++        wait_ring_idle();
++        planned += lead_on_plan && last_transfer == transfer && op.key.drive_edge == sampling - 1;
++        if (verbose) begin
++          $display("held HALT write sampled in cycle %0d, ticks transferred in %0d and %0d", op.key.sampled,
++                   lead_transfer, last_transfer);
++        end
++      end
++      wait_results();
++      $display("halt writes held by an interpolation: %0d of %0d in their planned cycles, %0d ticks in x - %0d ahead of them held to the new mask, %0d of them with a list taken in y + %0d",
++               planned, HALT_TRIALS, halt_bound_ticks - bound_before, halt_lead, halt_tight_ticks - tight_before,
++               HALT_LATEST);
++      if (planned < HALT_TRIALS || halt_bound_ticks - bound_before < HALT_TRIALS ||
++          halt_tight_ticks - tight_before < HALT_TRIALS / 3) begin
++        fail($sformatf("%0d of %0d HALT writes held by an interpolation came in their planned cycles, with %0d ticks in x - %0d held to the new mask and %0d of them with a list taken in y + %0d, %0d needed",
++                       planned, HALT_TRIALS, halt_bound_ticks - bound_before, halt_lead, halt_tight_ticks - tight_before,
++                       HALT_LATEST, HALT_TRIALS / 3));
++      end
      endtask
  
      task automatic test_clear();
-@@ -3033,6 +3412,11 @@
+@@ -3033,6 +3525,11 @@
      return (at - core_half_ps + 2 * core_half_ps - 1) / (2 * core_half_ps);
    endfunction
  
@@ -594,7 +707,7 @@
    // from power-up the outputs are unknown until the first reset has acted, which takes up to
    // 8 core or 4 ring cycles after the reset input is sampled high. a random start state can
    // also start the bench's own reset inputs high, so each is first awaited low
-@@ -3085,6 +3469,12 @@
+@@ -3085,6 +3582,13 @@
      clear_ticks_ahead = 0;
      clear_ticks_behind = 0;
      clears_in_sweep = 0;
@@ -604,10 +717,11 @@
 +    halt_lead_ticks = 0;
 +    halt_bound_ticks = 0;
 +    halt_tight_ticks = 0;
++    halt_behind_ticks = '{0, 0, 0};
      verbose = $test$plusargs("verbose");
    end
  
-@@ -3167,6 +3557,7 @@
+@@ -3167,6 +3671,7 @@
          f.due = ring_cycle + RING_HOPS + 2;
          f.drive_edge = ring_cycle;
          f.sampled = ring_edge_cycle(ring_cycle + 1);
@@ -615,7 +729,7 @@
          in_flight.push_back(f);
        end
      end
-@@ -3406,6 +3797,17 @@
+@@ -3406,6 +3911,17 @@
      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
      void'(random_word());
      actions.start_run();
