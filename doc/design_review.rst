@@ -465,3 +465,17 @@ the trial. The faults found are these.
        result ports, columns 1 to 3 missed, the minimums are in the budget
        table, and the SLVT and hold figures are given.
      - this review
+   * - G8
+     - Interface, section "Halted expiries", gave the mask's change at
+       940 ps as 5 to 12 cycles after ``y`` or later by up to the 8 cycles
+       of an interpolation. In the RTL a write held by the interpolation of
+       a tick transferred in ``y - 2`` to ``y + 3`` loads the mask in
+       ``T + 8``, no later than ``y + 11``, and the bounds ``x - 298`` and
+       ``y + 13`` are derived from a change by ``y + 12``.
+     - minor
+     - The sentence now counts the held write inside the 5 to 12 cycles, as
+       the table for 870 ps does. The bounds of 26, 298 and 13 cycles are
+       unchanged.
+     - ``+test=settings``, the fifteen trials with the write held by an
+       interpolation and a tick in ``x - 298`` (``x - 301``), at both
+       periods

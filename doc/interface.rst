@@ -320,9 +320,10 @@ of the tick's eight lists is taken by 8 cycles, or later while
 ``result_ready`` is low.
 
 A taken ``HALT`` write changes the mask 5 to 12 ``core_clk`` cycles after the
-``ring_clk`` edge at which the frame is sampled on ``ring_in``, or later by up
-to the 8 cycles of an interpolation, and at least 26 cycles before the frame
-leaves ``ring_out``. For a write whose frame is sampled on ``ring_in`` in
+``ring_clk`` edge at which the frame is sampled on ``ring_in``, and at least 26
+cycles before the frame leaves ``ring_out``. A write that reaches the core
+while a tick is interpolated waits for the interpolation to end, and its
+change still comes within these 12 cycles. For a write whose frame is sampled on ``ring_in`` in
 cycle ``y`` and whose acknowledged frame is on ``ring_out`` from cycle ``x``
 (both counted in ``core_clk`` cycles):
 
