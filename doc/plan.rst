@@ -1435,8 +1435,9 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
        cut by core resets from 4 cycles before the frame is sampled to 17
        after, and the first record of lane 0 read back after a core reset
    * - ``ring_reset``
-     - a ring reset with a record write in flight and after an acknowledged
-       write
+     - ring resets with a record write in flight, just after an acknowledged
+       write, with a staging frame in the ring and with a core read taken by
+       the top's node, each first seen at a planned ring edge of its frame
    * - ``extremes``
      - saturated moves, the surface at its limits, moves that run off both
        ends of the nodes, saturated and empty entries, and equal edges
@@ -1444,8 +1445,8 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
    * - ``settings``
      - surface, spot and spacing writes around a tick's transfer, surface
        writes sampled from 9 cycles before the transfer to 6 after it,
-       ``CONFIG`` cleared during ticks, a record write after a buffered quote
-       and the register map
+       ``CONFIG`` cleared during ticks, a record write that reaches its node
+       while a quote to its record is buffered, and the register map
    * - ``clear``
      - clears during back-to-back ticks, ticks offered from 3 cycles before
        to 9 after the clear requests reach their nodes, and clears whose
@@ -1474,13 +1475,13 @@ period it runs at: ``x - 298`` and ``y + 13`` at 940 ps, ``x - 301`` and
 ``y + 13`` at 870 ps. Every run fails at any other period. Section "Window
 of the halt mask" gives the derivation, the trials and the late masks they
 refuse. ``make halt-window-cases`` runs ``+test=settings`` at 940 and 870 ps
-on six copies of the patched sources, each of which must fail at both
+on eight copies of the patched sources, each of which must fail at both
 periods with a result that differs from the model, while the unedited
 sources pass at both: the bench with its new-mask bound 32 cycles wider
 (``x - 330`` at 940 ps, ``x - 333`` at 870 ps), the bench with its old-mask
-bound 13 cycles wider (``y + 26``), and the RTL with every list taking the
-mask as it was 8, 12, 14 or 20 cycles earlier. All six are refused at both
-periods. A case may leave out a period only with a reason written in its
+bound 13 cycles wider (``y + 26``), the RTL with every list taking the
+mask as it was 8, 12, 14 or 20 cycles earlier, and the RTL with a mask that
+acts 1 or 2 cycles early. All eight are refused at both periods. A case may leave out a period only with a reason written in its
 file, and none does. The target also fails when a case changes nothing or
 fails for another reason, and when a run did not have the core period it
 was given, as reported by a probe bound to the book
@@ -1503,7 +1504,10 @@ cases join existing runs:
      - a write with data 15:8 set read back through ``RDATA``, fifteen ticks
        with the mask's earliest change stepped across the takes of late
        lists, fifteen transferred in ``x - 298`` (``x - 301`` at 870 ps)
-       exactly, where the new mask must apply, and a bit cleared again
+       exactly, where the new mask must apply, a bit cleared again, fifteen
+       ticks with their sell beat in ``y + 11`` to ``y + 13``, and fifteen
+       writes held by the interpolation of a tick, each behind a tick
+       transferred in ``x - 298`` (``x - 301``)
    * - ``ring_writes``
      - a halted expiry, and then all eight, that are late with 3 and 4
        record writes in the sweep, each tick delayed by exactly its writes
@@ -1624,7 +1628,7 @@ cycle in which the nodes sample the eight ``CLEAR`` frames):
      - 25 in their planned cycles (25), 12 of them reaching the core during
        the interpolation, ``T - y`` from -2 to 3 (at least 1)
    * - ``settings``
-     - 30 ``HALT`` trials
+     - 60 ``HALT`` trials
      - section "Window of the halt mask"
      - as given there
    * - ``core_reset``
@@ -1640,6 +1644,18 @@ cycle in which the nodes sample the eight ``CLEAR`` frames):
        with a halted expiry
      - queued 16 cycles after ``T``
      - 4 and 2 ticks delayed by exactly their writes (4 and 2)
+   * - ``settings``
+     - a record write to a record whose quote came after the sweep read it
+     - queued 4 cycles after the quote
+     - 1, the write at its node 130 (940 ps) or 125 (870 ps) cycles before
+       the next sweep reads the record (1)
+   * - ``ring_reset``
+     - 4 ring resets, with a record write sampled and not yet at its node,
+       after an acknowledged write, with a staging frame and with a core read
+       in the ring
+     - in ring edges after the frame was driven: 4, 12, 2 and 3 (allowed 2
+       to 5, 11 to 13, 2 to 7 and 2 to 10)
+     - 4 at their planned edges (4)
 
 A partition's node takes the next record write only once the core has
 completed the last one, about 12 ring cycles later, so no more than four
@@ -1710,7 +1726,7 @@ the mask changed in ``y + 5`` when no interpolation held the write and in
 and 41 or 42. With the first ring edge moved to 3.335 ns, where edges meet
 at 870 ps, the mask changed in ``y + 6`` at the meeting edges.
 
-``+test=settings`` places the sampling edge of each of its 30 trials in
+``+test=settings`` places the sampling edge of each of its 60 trials in
 another fifteenth of the core period, counted from the rising edge of
 ``y``, and transfers each tick in a planned cycle. The upper expiries
 rewrite their markers during the sweep, so the lists of expiries 2 to 7 are
@@ -1720,8 +1736,21 @@ The fifteen window trials place the mask's earliest change, ``y + 5``, from
 3 cycles after expiry 0's take to 6 before it, which keeps each tick between
 the bounds. The fifteen lead trials transfer their tick in ``x - 298``
 (``x - 301``) exactly, so that expiry 0's list is taken in ``x - 26``
-(``x - 29``), which is ``y + 12`` where ``x - y`` is least. The run fails
-below the bounds of this table:
+(``x - 29``), which is ``y + 12`` where ``x - y`` is least.
+
+Two further groups of fifteen follow, with no marker rewritten, so that all
+eight lists are taken in ``T + 272`` and the sell beat comes in ``T + 280``.
+The sell-beat trials put that beat in ``y + 11``, ``y + 12`` and
+``y + 13``, five of each. The first two must keep the old mask, and a mask
+that changes one cycle early reaches the takes of ``y + 12``, two cycles
+early those of ``y + 11`` as well. The held trials transfer a tick in
+``y - 2`` to ``y + 3``, whose interpolation holds the write until the mask
+changes in ``T + 8`` (``y + 6`` to ``y + 11``), and a tick ahead of it in
+``x - 298`` (``x - 301``) that must take the new mask. That tick comes at
+least 280 cycles after the one before, because the partitions drop
+``sweep_ready`` while they hand over a tick's lists. A probe on the RTL saw
+the change in ``y + 5`` in every sell-beat trial and in ``T + 8`` in every
+held trial, at both periods. The run fails below the bounds of this table:
 
 .. list-table::
    :header-rows: 1
@@ -1755,6 +1784,27 @@ below the bounds of this table:
      - 11
      - 9
      - 5
+   * - sell-beat trials in their planned cycles
+     - 15
+     - 15
+     - 15
+   * - ticks with their sell beat in ``y + 11``, ``y + 12`` and ``y + 13``
+     - 5, 5, 5
+     - 5, 5, 5
+     - 5 each
+   * - held trials in their planned cycles
+     - 15
+     - 15
+     - 15
+   * - ticks in ``x - 298`` (``x - 301``) ahead of a held write, on the new
+       mask
+     - 15
+     - 15
+     - 15
+   * - of these, ticks with expiry 0's list taken in ``y + 12``
+     - 11
+     - 10
+     - 5
 
 A copy of the patched ``merge_chain.sv`` in which every list takes the mask
 as it was ``N`` cycles earlier (the edit of
@@ -1762,7 +1812,12 @@ as it was ``N`` cycles earlier (the edit of
 fails ``+test=settings`` at both periods with results that differ from the
 model for ``N`` of 8, 12, 14 and 20. For ``N = 8`` these are the 11 and 9
 ticks whose list is taken in ``y + 12``. With ``N = 7`` the mask still
-changes by ``y + 12``, and the run passes.
+changes by ``y + 12``, and the run passes. Masks that act early are refused
+by the sell-beat trials: ``halt_window_mask_early_1`` (the lists take the
+mask register's next value) by the five sell beats in ``y + 12``, and
+``halt_window_mask_early_2`` (the register also loads from the captured
+operation, past the pending stage) by those in ``y + 11`` and ``y + 12``.
+Before these trials the bench accepted both at both periods.
 
 Status
 ------
