@@ -8,7 +8,7 @@
  
    // ticks offered from 3 cycles before the clear requests reach their nodes to 9 after
    localparam int CLEAR_OFFSET_FIRST = -3;
-@@ -41,6 +42,18 @@
+@@ -43,6 +44,18 @@
    localparam int APPLIED = 1;
    localparam int FREE = 2;
  
@@ -27,7 +27,7 @@
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
    localparam int EVENT_CLEAR = 2;
-@@ -56,6 +69,7 @@
+@@ -58,6 +71,7 @@
    localparam int ADDRESS_SPOT_HIGH = 'h081;
    localparam int ADDRESS_SPACING = 'h082;
    localparam int ADDRESS_CONFIG = 'h083;
@@ -35,7 +35,7 @@
    localparam int ADDRESS_STAGE = 'h200;
    localparam int ADDRESS_RDATA = 'h201;
    localparam int ADDRESS_RECORD_WRITE = 'h000;
-@@ -156,6 +170,15 @@
+@@ -158,6 +172,15 @@
    int clear_ticks_ahead;
    int clear_ticks_behind;
    int clears_in_sweep;
@@ -51,7 +51,7 @@
    bit verbose;
  
    function automatic void fail(string text);
-@@ -244,11 +267,22 @@
+@@ -246,11 +269,22 @@
      longint reset_falls[$];
      longint reset_rises[$];
      result_t outcomes[$];
@@ -74,7 +74,7 @@
      endfunction
  
      function bit touches_reset(longint first, longint last);
-@@ -440,6 +474,7 @@
+@@ -442,6 +476,7 @@
        end
        setting_log.delete();
        model.core_reset();
@@ -82,7 +82,7 @@
      endfunction
  
      function void core_reset_ended(longint rise);
-@@ -500,15 +535,126 @@
+@@ -502,15 +537,126 @@
        end
      endfunction
  
@@ -209,7 +209,7 @@
          return;
        end
        foreach (events[i]) begin
-@@ -598,13 +744,16 @@
+@@ -600,13 +746,16 @@
            for (int index = 0; index < WORDS; index++) begin
              int x;
              x = index / (LANES * RECORDS);
@@ -227,7 +227,7 @@
              choice = new();
              choice.series = series_of_index(index);
              possible = touched[index];
-@@ -688,6 +837,7 @@
+@@ -690,6 +839,7 @@
                rest = rest / size;
              end
              outcomes.push_back(result);
@@ -235,7 +235,7 @@
            end
          end
        end
-@@ -888,6 +1038,7 @@
+@@ -890,6 +1040,7 @@
      longint due;
      longint drive_edge;
      longint sampled;
@@ -243,7 +243,7 @@
      logic [31:0] returned;
      bit once;
      ring_operation owner;
-@@ -922,6 +1073,7 @@
+@@ -924,6 +1075,7 @@
  
    accepted_tick accepted[$];
    accepted_tick observed[$];
@@ -251,7 +251,7 @@
  
    bit have_buy;
    logic [127:0] buy_beat;
-@@ -1079,6 +1231,13 @@
+@@ -1081,6 +1233,13 @@
  
      function automatic void log_setting(int address, logic [15:0] data, logic [15:0] stage, ring_frame key);
        setting_event s;
@@ -265,7 +265,7 @@
        if (key.start < last_core_fall) begin
          // sent before the latest core reset: wiped by the reset whether or not it was performed
          return;
-@@ -1291,6 +1450,9 @@
+@@ -1293,6 +1452,9 @@
        else if (op.kind == OPERATION_CORE_WRITE && op.hop != TOP_HOP && op.address == ADDRESS_CLEAR) begin
          fail("bench: a clear was lost in a ring reset");
        end
@@ -275,7 +275,7 @@
        else if ((op.kind == OPERATION_CORE_WRITE || op.kind == OPERATION_SPOT) && op.hop == TOP_HOP &&
                 op.address < ADDRESS_STAGE) begin
          setting_event s;
-@@ -1463,17 +1625,39 @@
+@@ -1465,17 +1627,39 @@
      // a result is checked once every ring frame that may touch its records has returned
      function automatic void check_result(accepted_tick t);
        bit matched;
@@ -315,7 +315,7 @@
        if (verbose) begin
          $display("tick at %0d: buy%s, sell%s, %0d outcomes", t.transfer, side_text(side_of_beat(t.buy_beat)),
                   side_text(side_of_beat(t.sell_beat)), board.outcomes.size());
-@@ -1514,8 +1698,56 @@
+@@ -1516,8 +1700,56 @@
          latency_checked++;
        end
        board.settle(t.transfer);
@@ -372,7 +372,7 @@
      endfunction
  
      function automatic logic [63:0] make_quote(int expiry, int lane, int address, int bid, int ask);
-@@ -1617,6 +1849,18 @@
+@@ -1619,6 +1851,18 @@
        start_ticks(1);
      endtask
  
@@ -391,7 +391,7 @@
      task automatic wait_transfers(int count, int limit = 20000);
        longint first;
        first = core_cycle;
-@@ -1790,7 +2034,13 @@
+@@ -1792,7 +2036,13 @@
      task automatic test_workload();
        setup_book(6);
        move_range = 3000;
@@ -406,7 +406,7 @@
        wait_results();
        $display("FIGURE tick_interval_cycles %0d", interval_max);
        $display("FIGURE tick_latency_cycles %0d", latency_worst);
-@@ -2006,6 +2256,7 @@
+@@ -2008,6 +2258,7 @@
      task automatic test_ring_writes();
        int exact;
        int counts [4];
@@ -414,7 +414,7 @@
        record_t tied;
        longint transfer;
        setup_book(6);
-@@ -2039,6 +2290,30 @@
+@@ -2041,6 +2292,30 @@
          fail($sformatf("%0d of 4 ticks were delayed by exactly the record writes in their sweep", exact));
        end
  
@@ -445,9 +445,9 @@
        // sixty quotes to one partition during a tick, and a tick right behind it
        start_ticks(2);
        wait_transfers(transfers + 1);
-@@ -2167,9 +2442,11 @@
-       longint reached;
+@@ -2170,9 +2445,11 @@
        int cut;
+       int passed;
        setup_book(6);
 +      write_halt(8'h96);
 +      wait_ring_idle();
@@ -459,7 +459,7 @@
        start_ticks(-1);
        wait_transfers(2);
        for (int k = 0; k < 8; k++) begin
-@@ -2195,6 +2472,7 @@
+@@ -2198,6 +2475,7 @@
        // every port is used from the first cycle after the reset
        plan_quote(random_quote_for(random_loaded()), core_cycle);
        op = write_surface(3, 7, 321);
@@ -467,7 +467,7 @@
        wait_core(400);
        if (transfers > 0 && last_transfer > last_core_fall) begin
          fail("a tick was accepted after core reset before CONFIG was written");
-@@ -2435,6 +2713,22 @@
+@@ -2443,6 +2721,22 @@
        wait_core(60);
        send_ticks(2);
        wait_results();
@@ -490,7 +490,7 @@
      endtask
  
      // a surface write whose frame the book samples `offset` cycles before a tick's transfer (after it, where offset
-@@ -2600,6 +2894,204 @@
+@@ -2608,6 +2902,204 @@
        void'(read_setting('h07f, 16'(0), 0));
        void'(read_setting('h1ff, 16'h0));
        wait_ring_idle();
@@ -695,7 +695,7 @@
      endtask
  
      task automatic test_clear();
-@@ -3033,6 +3525,11 @@
+@@ -3041,6 +3533,11 @@
      return (at - core_half_ps + 2 * core_half_ps - 1) / (2 * core_half_ps);
    endfunction
  
@@ -707,7 +707,7 @@
    // from power-up the outputs are unknown until the first reset has acted, which takes up to
    // 8 core or 4 ring cycles after the reset input is sampled high. a random start state can
    // also start the bench's own reset inputs high, so each is first awaited low
-@@ -3085,6 +3582,13 @@
+@@ -3093,6 +3590,13 @@
      clear_ticks_ahead = 0;
      clear_ticks_behind = 0;
      clears_in_sweep = 0;
@@ -721,7 +721,7 @@
      verbose = $test$plusargs("verbose");
    end
  
-@@ -3167,6 +3671,7 @@
+@@ -3175,6 +3679,7 @@
          f.due = ring_cycle + RING_HOPS + 2;
          f.drive_edge = ring_cycle;
          f.sampled = ring_edge_cycle(ring_cycle + 1);
@@ -729,7 +729,7 @@
          in_flight.push_back(f);
        end
      end
-@@ -3406,6 +3911,17 @@
+@@ -3414,6 +3919,17 @@
      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
      void'(random_word());
      actions.start_run();

@@ -36,6 +36,8 @@ module book_tb;
   // core resets from 4 cycles before a CONFIG frame is sampled to 17 after, every 3 cycles
   localparam int CONFIG_CUT_FIRST = -4;
   localparam int CONFIG_CUT_LAST = 17;
+  // Interface, "Clocks and resets"
+  localparam int CORE_RESET_MIN = 24;
 
   localparam int NOT_APPLIED = 0;
   localparam int APPLIED = 1;
@@ -2166,6 +2168,7 @@ module book_tb;
       ring_operation op;
       longint reached;
       int cut;
+      int passed;
       setup_book(6);
 
       // ticks, quotes and ring writes in flight when the core reset begins, the later write taken by its node and
@@ -2184,12 +2187,12 @@ module book_tb;
       wait_until(reached + 1);
       plan_quote(random_quote_for(random_loaded()), core_cycle);
       plan_quote(random_quote_for(random_loaded()), core_cycle);
-      core_reset_pulse(12);
+      core_reset_pulse(CORE_RESET_MIN);
       $display("core reset with a record write in flight: its node took it %0d cycles before the reset",
                last_core_fall - reached);
-      if (last_core_fall != reached + 2 || op.done) begin
+      if (last_core_fall != reached + 2 || op.key.state == 2 && op.key.finish <= last_core_fall) begin
         fail($sformatf("the core reset began %0d cycles after the record write reached its node, planned for 2%s",
-                       last_core_fall - reached, op.done ? ", and the write had returned" : ""));
+                       last_core_fall - reached, op.key.state == 2 ? ", and the write had returned" : ""));
       end
 
       // every port is used from the first cycle after the reset
@@ -2208,9 +2211,10 @@ module book_tb;
 
       // a CONFIG write cut by a core reset is not replayed when the reset ends. the resets begin at stepped cycles
       // from before the node takes the frame to after the core has performed it
-      core_reset_pulse(6);
+      core_reset_pulse(CORE_RESET_MIN);
       start_ticks(-1);
       cut = 0;
+      passed = 0;
       for (int offset = CONFIG_CUT_FIRST; offset <= CONFIG_CUT_LAST; offset += 3) begin
         longint sampled;
 
@@ -2224,22 +2228,26 @@ module book_tb;
           op.frames[i].once = 1;
         end
         wait_until(ring_edge_cycle(sampled) + offset - 1);
-        core_reset_pulse(6);
+        core_reset_pulse(CORE_RESET_MIN);
         wait_operation(op);
         if (verbose) begin
           $display("config frame sampled at %0d, core reset from %0d to %0d, %s", op.key.sampled, last_core_fall,
                    last_core_rise, op.key.returned[31] ? "taken" : "passed on");
         end
-        if (op.key.drive_edge == sampled - 1 && last_core_fall == op.key.sampled + offset && op.key.returned[31]) begin
+
+        // a frame sampled after the reset began may be passed on by a node that has already learned of it
+        if (op.key.drive_edge == sampled - 1 && last_core_fall == op.key.sampled + offset &&
+            (op.key.returned[31] || offset < 0)) begin
           cut++;
+          passed += !op.key.returned[31];
         end
       end
       wait_core(150);
-      $display("config writes cut by a core reset: %0d of %0d taken, with the reset from %0d to %0d cycles after",
-               cut, (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1, CONFIG_CUT_FIRST, CONFIG_CUT_LAST);
+      $display("config writes cut by a core reset: %0d of %0d in their planned cycles, %0d of them passed on, with the reset from %0d to %0d cycles after",
+               cut, (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1, passed, CONFIG_CUT_FIRST, CONFIG_CUT_LAST);
       if (cut != (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1) begin
-        fail($sformatf("%0d of %0d CONFIG writes were taken and cut by a core reset at their planned cycle", cut,
-                       (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1));
+        fail($sformatf("%0d of %0d CONFIG writes met a core reset at their planned cycle and were taken, or passed on where the reset came first",
+                       cut, (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1));
       end
       stop_ticks();
       write_settings(1000000, 4, 1);
@@ -2254,7 +2262,7 @@ module book_tb;
       end
       wait_ring_idle();
       wait_core(40);
-      core_reset_pulse(24);
+      core_reset_pulse(CORE_RESET_MIN);
       write_settings(1000000, 4, 1);
       wait_ring_idle();
       configure();
