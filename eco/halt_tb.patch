@@ -18,7 +18,7 @@
 +  localparam int HALT_LEAD_940 = 298, HALT_TRAIL_940 = 13;
 +  localparam int HALT_LEAD_870 = 301, HALT_TRAIL_870 = 13;
 +  // a list is taken 272 cycles after the tick's transfer, plus its write cycles; a tick that must take the new mask
-+  // within HALT_NEAR cycles of y tests the first bound closely
++  // within HALT_NEAR cycles of the cycle in which the write's frame is driven tests the first bound closely
 +  localparam int HALT_TAKE = 272, HALT_NEAR = 32;
 +  // a write that reaches the core while a tick transferred in y - 2 to y + 3 is interpolated waits for the
 +  // interpolation to end
@@ -35,13 +35,22 @@
    localparam int ADDRESS_STAGE = 'h200;
    localparam int ADDRESS_RDATA = 'h201;
    localparam int ADDRESS_RECORD_WRITE = 'h000;
-@@ -158,6 +172,15 @@
+@@ -128,6 +142,7 @@
+   bit core_in_reset;
+   longint last_core_fall;
+   longint last_core_rise;
++  longint last_core_fall_edge;
+   bit ring_in_reset;
+   longint ring_reset_fall;
+   longint ring_quiet_until;
+@@ -158,6 +173,16 @@
    int clear_ticks_ahead;
    int clear_ticks_behind;
    int clears_in_sweep;
 +  int halt_lead;
 +  int halt_trail;
 +  int halted_ticks;
++  int halt_discarded;
 +  int halt_window_ticks;
 +  int halt_window_mixed;
 +  int halt_lead_ticks;
@@ -51,7 +60,15 @@
    bit verbose;
  
    function automatic void fail(string text);
-@@ -246,11 +269,22 @@
+@@ -201,6 +226,7 @@
+     logic [15:0] stage;
+     longint start;
+     longint finish;
++    longint driven;
+     bit unsure;
+   endclass
+ 
+@@ -246,11 +272,22 @@
      longint reset_falls[$];
      longint reset_rises[$];
      result_t outcomes[$];
@@ -74,27 +91,29 @@
      endfunction
  
      function bit touches_reset(longint first, longint last);
-@@ -442,6 +476,7 @@
+@@ -442,6 +479,8 @@
        end
        setting_log.delete();
        model.core_reset();
-+      add_halt('0, fall, fall, 0);
++      // a write sampled in the cycle of the fall was sampled before it, so the reset sorts after it
++      add_halt('0, fall, fall + 1, fall + 1, 0);
      endfunction
  
      function void core_reset_ended(longint rise);
-@@ -502,15 +537,126 @@
+@@ -502,15 +541,127 @@
        end
      endfunction
  
 +    // halt mask
 +
 +    // a core reset enters the log as a write of zero
-+    function void add_halt(bit [7:0] mask, longint start, longint finish, bit unsure);
++    function void add_halt(bit [7:0] mask, longint driven, longint start, longint finish, bit unsure);
 +      setting_event h;
 +      int position;
 +      h = new();
 +      h.address = ADDRESS_HALT;
 +      h.data = {8'h00, mask};
++      h.driven = driven;
 +      h.start = start;
 +      h.finish = finish;
 +      h.unsure = unsure;
@@ -144,7 +163,7 @@
 +
 +          // at the bound, a list taken without write cycles meets the mask's latest change where x - y is least
 +          if (halt_log[i].data[7:0] != halt_old) begin
-+            halt_near |= t.transfer + HALT_TAKE < halt_log[i].start + HALT_NEAR;
++            halt_near |= t.transfer + HALT_TAKE < halt_log[i].driven + HALT_NEAR;
 +            halt_bound |= t.transfer == halt_log[i].finish - halt_lead;
 +            halt_tight |= t.transfer == halt_log[i].finish - halt_lead &&
 +                          t.transfer + HALT_TAKE == halt_log[i].start + HALT_LATEST;
@@ -209,7 +228,7 @@
          return;
        end
        foreach (events[i]) begin
-@@ -600,13 +746,16 @@
+@@ -600,13 +751,16 @@
            for (int index = 0; index < WORDS; index++) begin
              int x;
              x = index / (LANES * RECORDS);
@@ -227,7 +246,7 @@
              choice = new();
              choice.series = series_of_index(index);
              possible = touched[index];
-@@ -690,6 +839,7 @@
+@@ -690,6 +844,7 @@
                rest = rest / size;
              end
              outcomes.push_back(result);
@@ -235,7 +254,7 @@
            end
          end
        end
-@@ -890,6 +1040,7 @@
+@@ -890,6 +1045,7 @@
      longint due;
      longint drive_edge;
      longint sampled;
@@ -243,7 +262,7 @@
      logic [31:0] returned;
      bit once;
      ring_operation owner;
-@@ -924,6 +1075,7 @@
+@@ -924,6 +1080,7 @@
  
    accepted_tick accepted[$];
    accepted_tick observed[$];
@@ -251,31 +270,36 @@
  
    bit have_buy;
    logic [127:0] buy_beat;
-@@ -1081,6 +1233,13 @@
+@@ -1081,6 +1238,18 @@
  
      function automatic void log_setting(int address, logic [15:0] data, logic [15:0] stage, ring_frame key);
        setting_event s;
 +
-+      // a HALT write sent before the latest core reset may still have acted on results delivered before it
++      // Interface, "Resets of one domain": a HALT write that the node took in the three ring cycles after a core
++      // reset began is discarded. one taken before the reset is overwritten by it, and one taken later is held to
++      // its bounds
 +      if (address == ADDRESS_HALT) begin
-+        board.add_halt(data[7:0], key.sampled, key.leaves,
-+                       key.start < last_core_fall || board.touches_reset(key.start, key.finish + 21));
++        if (key.drive_edge + 1 >= last_core_fall_edge && key.drive_edge + 1 < last_core_fall_edge + 3) begin
++          halt_discarded++;
++          return;
++        end
++        board.add_halt(data[7:0], key.start, key.sampled, key.leaves, 0);
 +        return;
 +      end
        if (key.start < last_core_fall) begin
          // sent before the latest core reset: wiped by the reset whether or not it was performed
          return;
-@@ -1293,6 +1452,9 @@
+@@ -1293,6 +1462,9 @@
        else if (op.kind == OPERATION_CORE_WRITE && op.hop != TOP_HOP && op.address == ADDRESS_CLEAR) begin
          fail("bench: a clear was lost in a ring reset");
        end
 +      else if (op.kind == OPERATION_CORE_WRITE && op.hop == TOP_HOP && op.address == ADDRESS_HALT) begin
-+        board.add_halt(op.data[7:0], f.start, core_cycle, 1);
++        board.add_halt(op.data[7:0], f.start, f.start, core_cycle, 1);
 +      end
        else if ((op.kind == OPERATION_CORE_WRITE || op.kind == OPERATION_SPOT) && op.hop == TOP_HOP &&
                 op.address < ADDRESS_STAGE) begin
          setting_event s;
-@@ -1465,17 +1627,39 @@
+@@ -1465,17 +1637,39 @@
      // a result is checked once every ring frame that may touch its records has returned
      function automatic void check_result(accepted_tick t);
        bit matched;
@@ -315,7 +339,7 @@
        if (verbose) begin
          $display("tick at %0d: buy%s, sell%s, %0d outcomes", t.transfer, side_text(side_of_beat(t.buy_beat)),
                   side_text(side_of_beat(t.sell_beat)), board.outcomes.size());
-@@ -1516,8 +1700,56 @@
+@@ -1516,8 +1710,56 @@
          latency_checked++;
        end
        board.settle(t.transfer);
@@ -372,7 +396,15 @@
      endfunction
  
      function automatic logic [63:0] make_quote(int expiry, int lane, int address, int bid, int ask);
-@@ -1619,6 +1851,18 @@
+@@ -1543,6 +1785,7 @@
+       core_rst_n = 1'b0;
+       core_in_reset = 1;
+       last_core_fall = core_cycle;
++      last_core_fall_edge = ring_cycle;
+       board.core_reset_began(core_cycle);
+       repeat (10) @(posedge core_clk);
+       accepted.delete();
+@@ -1619,6 +1862,18 @@
        start_ticks(1);
      endtask
  
@@ -391,7 +423,7 @@
      task automatic wait_transfers(int count, int limit = 20000);
        longint first;
        first = core_cycle;
-@@ -1792,7 +2036,13 @@
+@@ -1792,7 +2047,13 @@
      task automatic test_workload();
        setup_book(6);
        move_range = 3000;
@@ -406,7 +438,7 @@
        wait_results();
        $display("FIGURE tick_interval_cycles %0d", interval_max);
        $display("FIGURE tick_latency_cycles %0d", latency_worst);
-@@ -2008,6 +2258,7 @@
+@@ -2008,6 +2269,7 @@
      task automatic test_ring_writes();
        int exact;
        int counts [4];
@@ -414,7 +446,7 @@
        record_t tied;
        longint transfer;
        setup_book(6);
-@@ -2041,6 +2292,30 @@
+@@ -2041,6 +2303,30 @@
          fail($sformatf("%0d of 4 ticks were delayed by exactly the record writes in their sweep", exact));
        end
  
@@ -445,7 +477,7 @@
        // sixty quotes to one partition during a tick, and a tick right behind it
        start_ticks(2);
        wait_transfers(transfers + 1);
-@@ -2170,9 +2445,11 @@
+@@ -2170,9 +2456,11 @@
        int cut;
        int passed;
        setup_book(6);
@@ -459,7 +491,7 @@
        start_ticks(-1);
        wait_transfers(2);
        for (int k = 0; k < 8; k++) begin
-@@ -2198,6 +2475,7 @@
+@@ -2198,6 +2486,7 @@
        // every port is used from the first cycle after the reset
        plan_quote(random_quote_for(random_loaded()), core_cycle);
        op = write_surface(3, 7, 321);
@@ -467,7 +499,85 @@
        wait_core(400);
        if (transfers > 0 && last_transfer > last_core_fall) begin
          fail("a tick was accepted after core reset before CONFIG was written");
-@@ -2443,6 +2721,22 @@
+@@ -2271,6 +2560,77 @@
+       end
+       send_ticks(1);
+       wait_results();
++
++      halt_around_core_reset();
++    endtask
++
++    // HALT writes sampled at the first three ring edges after a core reset begins are discarded or passed on, and a
++    // write soon after the reset is held to its bounds
++    task automatic halt_around_core_reset();
++      int planned;
++      int halted_before;
++      planned = 0;
++      halt_discarded = 0;
++      for (int k = 0; k < 3; k++) begin
++        ring_operation op;
++        longint sampling;
++        wait_core(150);
++        sampling = ring_cycle + 4;
++
++        // the reset begins after edge sampling - k - 1 and runs on while the frame is driven
++        if (k > 0) begin
++          before_ring_edge(sampling - k);
++          fork
++            core_reset_pulse(CORE_RESET_MIN);
++          join_none
++        end
++        if (ring_cycle < sampling - 1) begin
++          before_ring_edge(sampling - 1);
++        end
++        op = core_write(TOP_HOP, ADDRESS_HALT, 16'h00ff);
++        op.once = 1;
++        foreach (op.frames[i]) begin
++          op.frames[i].once = 1;
++        end
++        if (k == 0) begin
++          before_ring_edge(sampling);
++          core_reset_pulse(CORE_RESET_MIN);
++        end
++        wait_operation(op);
++        wait_core(CORE_RESET_MIN);
++        planned += op.key.drive_edge == sampling - 1 && last_core_fall_edge == sampling - k;
++        if (verbose) begin
++          $display("halt frame sampled at ring edge %0d, core reset from edge %0d, %s", op.key.drive_edge + 1,
++                   last_core_fall_edge, op.key.returned[31] ? "taken" : "passed on");
++        end
++      end
++      wait_core(150);
++      void'(read_setting(ADDRESS_HALT, 16'h0000));
++      wait_ring_idle();
++      $display("halt writes met by a core reset: %0d of 3 sampled 0 to 2 ring edges after it began, %0d of them taken and discarded",
++               planned, halt_discarded);
++      if (planned != 3) begin
++        fail($sformatf("%0d of 3 HALT writes were sampled at their planned ring edge after a core reset began",
++                       planned));
++      end
++
++      // the first write after a reset holds every later tick to its mask
++      core_reset_pulse(CORE_RESET_MIN);
++      wait_core(20);
++      halted_before = halted_ticks;
++      write_halt(8'hff);
++      write_settings(1000000, 4, 1);
++      wait_ring_idle();
++      configure();
++      send_ticks(3);
++      wait_results();
++      $display("halt write after a core reset: %0d of 3 ticks held to its mask", halted_ticks - halted_before);
++      if (halted_ticks - halted_before != 3) begin
++        fail($sformatf("%0d of 3 ticks after a core reset were held to the HALT write that followed it",
++                       halted_ticks - halted_before));
++      end
++      write_halt(8'h00);
++      wait_ring_idle();
+     endtask
+ 
+     task automatic test_ring_reset();
+@@ -2443,6 +2803,22 @@
        wait_core(60);
        send_ticks(2);
        wait_results();
@@ -490,7 +600,7 @@
      endtask
  
      // a surface write whose frame the book samples `offset` cycles before a tick's transfer (after it, where offset
-@@ -2608,6 +2902,204 @@
+@@ -2608,6 +2984,204 @@
        void'(read_setting('h07f, 16'(0), 0));
        void'(read_setting('h1ff, 16'h0));
        wait_ring_idle();
@@ -695,7 +805,7 @@
      endtask
  
      task automatic test_clear();
-@@ -3041,6 +3533,11 @@
+@@ -3041,6 +3615,11 @@
      return (at - core_half_ps + 2 * core_half_ps - 1) / (2 * core_half_ps);
    endfunction
  
@@ -707,11 +817,13 @@
    // from power-up the outputs are unknown until the first reset has acted, which takes up to
    // 8 core or 4 ring cycles after the reset input is sampled high. a random start state can
    // also start the bench's own reset inputs high, so each is first awaited low
-@@ -3093,6 +3590,13 @@
+@@ -3093,6 +3672,15 @@
      clear_ticks_ahead = 0;
      clear_ticks_behind = 0;
      clears_in_sweep = 0;
 +    halted_ticks = 0;
++    halt_discarded = 0;
++    last_core_fall_edge = -4;
 +    halt_window_ticks = 0;
 +    halt_window_mixed = 0;
 +    halt_lead_ticks = 0;
@@ -721,7 +833,7 @@
      verbose = $test$plusargs("verbose");
    end
  
-@@ -3175,6 +3679,7 @@
+@@ -3175,6 +3763,7 @@
          f.due = ring_cycle + RING_HOPS + 2;
          f.drive_edge = ring_cycle;
          f.sampled = ring_edge_cycle(ring_cycle + 1);
@@ -729,7 +841,7 @@
          in_flight.push_back(f);
        end
      end
-@@ -3414,6 +3919,17 @@
+@@ -3414,6 +4003,17 @@
      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
      void'(random_word());
      actions.start_run();
