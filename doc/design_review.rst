@@ -395,12 +395,13 @@ the trial. The faults found are these.
        cycles are 46.0 core cycles at 870 ps against 42.6 at 940 ps. No
        result differs from the model.
      - serious
-     - None in the grade, because the testbench is locked. The run and the
-       coverage run stand in ``signoff/pending`` with their figure. The RTL
-       is release 1.1's, which passes the run at 940 ps, and the grade's
-       netlists are proven equal to it.
+     - None in the grade at first, because the testbench was locked. The
+       testbench now holds at both periods: it places its trials from the
+       ring edges, checks the window at ``x - 301`` and ``y + 13`` at
+       870 ps, and its twelve runs pass at 940 and 870 ps. The grade's
+       netlists are proven equal to release 1.1's RTL.
      - sign-off bench and coverage of ``expiry_1150`` and ``book_1150``;
-       ``make grade-eqcheck-final``
+       ``make halt-window-cases``; ``make grade-eqcheck-final``
    * - G2
      - The minimum output delay of -15 ps was argued from a list register
        clocked within 20 ps of the mean with 31 ps of clock-to-output, which
@@ -479,3 +480,87 @@ the trial. The faults found are these.
      - ``+test=settings``, the fifteen trials with the write held by an
        interpolation and a tick in ``x - 298`` (``x - 301``), at both
        periods
+
+Review of the testbench at both periods
+---------------------------------------
+
+The testbench change that made it hold at 940 and 870 ps was reviewed from
+the requirements, the specification and the bench diff, by concrete cases
+worked through it at both periods: one write one cycle before and one after
+each bound, a ring frame that meets a tick on the same edge, a core reset in
+the middle of the trials, and the ``CLEAR`` trials at 870 ps. The bound
+classification one cycle either side of each bound showed no fault. Nor did
+edges that meet, tried with the first ring edge moved to 3.330 ns and
+3.335 ns so that they meet at each period, where the ``settings``, ``clear``
+and ``core_reset`` runs pass and a ``HALT`` write sampled on a meeting edge
+changed the mask in ``y + 6``. A core reset during halted ticks and the
+``CLEAR`` trials at 870 ps (9 ticks on plan and 4 behind the clear, 80 of 80
+requests inside the sweep) were sound as well. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Nothing tested the old-mask bound ``y + 13``. An RTL that loads the
+       mask register from the captured operation, so that a list taken in
+       ``y + 4`` uses the new bit, passed ``+test=settings`` at both periods.
+     - serious
+     - Fifteen trials put the sell beat in ``y + 11``, ``y + 12`` and
+       ``y + 13``, five of each. That RTL fails them at both periods with
+       five results that differ from the model.
+     - ``+test=settings``; ``halt_window_mask_early_1``,
+       ``halt_window_mask_early_2`` and
+       ``halt_window_mask_early_capture``
+   * - B2
+     - No trial had a ``HALT`` write held by an interpolation. An RTL that
+       drops every held write passed five runs at both periods, and one that
+       loads held writes 2 cycles late (change in ``y + 13``) passed
+       ``+test=settings``.
+     - serious
+     - Fifteen trials hold the write behind a tick transferred in ``y - 2``
+       to ``y + 3``, with a tick in ``x - 298`` (``x - 301``) that must take
+       the new mask. Both RTLs fail them at both periods, with 8 and 2
+       results that differ from the model.
+     - ``+test=settings``; ``halt_window_held_dropped`` and
+       ``halt_window_held_late_2``
+   * - B3
+     - A ``HALT`` write acknowledged within about 40 cycles after a core
+       reset ended was marked unsure, which left every later tick free
+       until the next write applied. Three ticks behind a write of
+       ``8'hff`` 20 cycles after a reset were all window ticks, and an RTL
+       that ignores ``HALT`` writes for 150 cycles after a reset passed at
+       both periods. A write sampled in the three ring cycles after a reset
+       began was left free in the same way, though it is discarded.
+     - minor
+     - An acknowledged write sampled at one of the first three ring edges
+       after the reset began is discarded, and any other is held to its
+       bounds. ``+test=core_reset`` places three writes at those edges,
+       which must leave the mask at 0, and a write 20 cycles after a reset
+       whose three ticks must each be held to its mask (3 and 3 at both
+       periods).
+     - ``+test=core_reset``; ``halt_window_reset_quiet_150``
+   * - B4
+     - The ``CONFIG`` trials and the reset with traffic in flight used core
+       resets of 10 and 12 cycles, below the minimum of 24. At offsets -4
+       and -1 the frame is sampled after the reset began, yet the count
+       needed all eight frames taken, so a node that learns of the reset
+       sooner and passes the frame on would fail it.
+     - minor
+     - Every core reset of the testbench lasts 24 cycles. Where the reset
+       began first, a frame passed on counts as well as one taken and
+       discarded, and the count still fails when a trial misses its drive
+       edge or reset cycle.
+     - ``+test=core_reset``, 8 of 8 at both periods
+   * - B5
+     - ``HALT_NEAR`` was counted from ``y``, where release 1.1 counted it
+       from the cycle in which the frame is driven, 4 or 5 cycles earlier,
+       so the 32 cycles had become 36 or 37.
+     - minor
+     - It is counted from the cycle of the drive again, still 32 cycles.
+     - ``+test=settings``, 15 of 15 lead ticks at both periods

@@ -1433,7 +1433,8 @@ runs also pass from a random power-up state. It has twelve runs, each selected b
      - a core reset with ticks, quotes and ring writes in flight, the later
        write taken by its node 2 cycles before the reset, ``CONFIG`` frames
        cut by core resets from 4 cycles before the frame is sampled to 17
-       after, and the first record of lane 0 read back after a core reset
+       after, and the first record of lane 0 read back after a core reset.
+       Every core reset lasts the specified 24 cycles
    * - ``ring_reset``
      - ring resets with a record write in flight, just after an acknowledged
        write, with a staging frame in the ring and with a core read taken by
@@ -1471,25 +1472,27 @@ each changed expiry. The bench takes ``y`` and ``x`` as Interface, section
 "Halted expiries", defines them, from the ring edges at which the book
 samples the frame and drives the acknowledged frame (section "Ring timing in
 the testbench"), and checks the window at that section's bounds for the
-period it runs at: ``x - 298`` and ``y + 13`` at 940 ps, ``x - 301`` and
-``y + 13`` at 870 ps. Every run fails at any other period. Section "Window
-of the halt mask" gives the derivation, the trials and the late masks they
-refuse. ``make halt-window-cases`` runs ``+test=settings`` at 940 and 870 ps
-on eight copies of the patched sources, each of which must fail at both
-periods with a result that differs from the model, while the unedited
-sources pass at both: the bench with its new-mask bound 32 cycles wider
-(``x - 330`` at 940 ps, ``x - 333`` at 870 ps), the bench with its old-mask
-bound 13 cycles wider (``y + 26``), the RTL with every list taking the
-mask as it was 8, 12, 14 or 20 cycles earlier, and the RTL with a mask that
-acts 1 or 2 cycles early. All eight are refused at both periods. A case may leave out a period only with a reason written in its
-file, and none does. The target also fails when a case changes nothing or
-fails for another reason, and when a run did not have the core period it
-was given, as reported by a probe bound to the book
-(``tests/benches/clock_periods.sv``).
-The bench of release 1.1's run 15 counted ``y`` and
-``x`` at the ring edges next to the book's, so its window ended up to one
-``ring_clk`` period late, and it passed masks 8 and 12 cycles late. The
-cases join existing runs:
+period it runs at: ``x - 298`` and ``y + 13`` at 940 ps, ``x - 301`` and ``y
++ 13`` at 870 ps. Every run fails at any other period. Section "Window of
+the halt mask" gives the derivation, the trials and the late masks they
+refuse. ``make halt-window-cases`` runs ``+test=settings`` or
+``+test=core_reset`` at 940 and 870 ps on twelve copies of the patched
+sources, each of which must fail at both periods with a result that differs
+from the model, while the unedited sources pass at both: the bench with its
+new-mask bound 32 cycles wider (``x - 330`` at 940 ps, ``x - 333`` at 870
+ps), the bench with its old-mask bound 13 cycles wider (``y + 26``), the RTL
+with every list taking the mask as it was 8, 12, 14 or 20 cycles earlier,
+the RTL with a mask that acts 1 or 2 cycles early or that loads from the
+captured operation, the RTL that drops a write held by an interpolation or
+loads it 2 cycles late, and the RTL that ignores writes for 150 cycles after
+a core reset. All twelve are refused at both periods. A case may leave out a
+period only with a reason written in its file, and none does. The target
+also fails when a case changes nothing or fails for another reason, and when
+a run did not have the core period it was given, as reported by a probe
+bound to the book (``tests/benches/clock_periods.sv``). The bench of release
+1.1's run 15 counted ``y`` and ``x`` at the ring edges next to the book's,
+so its window ended up to one ``ring_clk`` period late, and it passed masks
+8 and 12 cycles late. The cases join existing runs:
 
 .. list-table::
    :header-rows: 1
@@ -1513,7 +1516,10 @@ cases join existing runs:
        record writes in the sweep, each tick delayed by exactly its writes
    * - ``core_reset``
      - a core reset in the middle of halted ticks, after which the mask reads
-       0 and every expiry is back in the result
+       0 and every expiry is back in the result, three writes sampled 0, 1
+       and 2 ring edges after a core reset begins, which leave the mask at
+       0, and a write 20 cycles after a reset that holds the next three
+       ticks to its mask
    * - ``extremes``
      - all eight bits set, with both beats empty for three ticks
 
@@ -1638,7 +1644,16 @@ cycle in which the nodes sample the eight ``CLEAR`` frames):
    * - ``core_reset``
      - 8 ``CONFIG`` writes cut by a core reset
      - reset from ``y - 4`` to ``y + 17``, every 3 cycles
-     - 8 taken and cut in their planned cycles (8)
+     - 8 in their planned cycles, taken, or passed on where the reset
+       began first (8)
+   * - ``core_reset``
+     - 3 ``HALT`` writes met by a core reset
+     - sampled 0, 1 and 2 ring edges after the reset began
+     - 3 in their planned edges (3), all 3 taken and discarded
+   * - ``core_reset``
+     - a ``HALT`` write of ``8'hff`` behind a core reset
+     - queued 20 cycles after the reset ends
+     - 3 ticks held to its mask alone (3)
    * - ``ring_writes``
      - 1 to 4 record writes in one sweep, and 3 and 4 in the sweep of a tick
        with a halted expiry
@@ -1772,7 +1787,8 @@ held trial, at both periods. The run fails below the bounds of this table:
      - 6
      - 6
      -
-   * - ticks held to a new mask within 32 cycles of ``y``
+   * - ticks held to a new mask within 32 cycles of the cycle in which the
+       write's frame is driven
      - 15
      - 15
      - 15
@@ -1818,6 +1834,25 @@ mask register's next value) by the five sell beats in ``y + 12``, and
 ``halt_window_mask_early_2`` (the register also loads from the captured
 operation, past the pending stage) by those in ``y + 11`` and ``y + 12``.
 Before these trials the bench accepted both at both periods.
+``halt_window_mask_early_capture`` loads the register from the captured
+operation without the bypass, and the sell beats in ``y + 12`` refuse it.
+The held trials refuse ``halt_window_held_dropped``, which drops a write
+held by an interpolation (8 results differ), and
+``halt_window_held_late_2``, which loads it 2 cycles late (2 results
+differ, from the trials with the tick in ``y + 3`` where ``x - y`` is
+least).
+
+A core reset clears the mask, and the bench enters it in the log one cycle
+after its fall, so that a write sampled in that cycle comes first. An
+acknowledged write sampled at one of the first three ring edges after the
+fall is discarded (Interface, section "Resets of one domain"), and any
+other acknowledged write is held to its bounds like one without a reset.
+The trials of ``+test=core_reset`` find all three writes sampled 0 to 2
+edges after the fall taken and discarded at both periods, and
+``halt_window_reset_quiet_150`` fails the three ticks behind the write that
+follows a reset. The bench before these trials marked every write within
+40 cycles of a reset as unsure, which left the mask free for the rest of
+the run, and it accepted that case at both periods.
 
 Status
 ------
