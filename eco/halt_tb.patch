@@ -684,7 +684,7 @@
 +      $display("halt trials: %0d of %0d ticks and writes in their planned cycles", planned, 2 * HALT_TRIALS);
 +      $display("halt writes around the list capture: %0d ticks in a window, %0d with lists on both masks",
 +               halt_window_ticks, halt_window_mixed);
-+      $display("halt writes before the list capture: %0d ticks held to the new mask within %0d cycles of y, %0d transferred in x - %0d, %0d of them with a list taken in y + %0d",
++      $display("halt writes before the list capture: %0d ticks held to the new mask within %0d cycles of the frame's drive, %0d transferred in x - %0d, %0d of them with a list taken in y + %0d",
 +               halt_lead_ticks, HALT_NEAR, halt_bound_ticks, halt_lead, halt_tight_ticks, HALT_LATEST);
 +      if (planned < 2 * HALT_TRIALS) begin
 +        fail($sformatf("%0d of %0d HALT trials came in their planned cycles", planned, 2 * HALT_TRIALS));
