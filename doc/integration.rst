@@ -437,9 +437,12 @@ Estimates and what was not run
   routed netlists of both levels, at zero delay, not by sign-off's runs.
 * In release 1.1 a fresh global route of the routed top leaves three spine
   gcells one track over, the same three as release 1.0's routed top.
-* The speed grade's sign-off runs the locked testbench at 870 ps, where its
-  run ``test=settings`` fails on its own count of ``HALT`` trials (10 of
-  15) with no result that differs from the model. The run, and the
-  coverage, mutant and gate-level runs that depend on it, are listed as
-  open, so the grade is not signed off.
-* The grade's global route leaves ten spine gcells one track over.
+* The speed grade's drc ran on three draws of windows at each level (run 20
+  and two further seeds), as the releases' did.
+* The grade's global route leaves four spine gcells one track over, against
+  ten before its merge was clocked early (runs record "Speed grade: the
+  merge's clock").
+* The grade's merge is clocked 10 to 45 ps early by its clock tree, so its
+  insertion spans 443.8 to 512.3 ps at the slow corner (skew 68.5 ps),
+  against 438.7 to 473.0 ps in release 1.2. A neighbour balanced to the
+  book should use the grade's insertion report.

@@ -1888,16 +1888,21 @@ and gives the same figures. The following are open:
   top's global route (run 12).
 * in release 1.1, three spine gcells one track over in a fresh global route
   of the changed top, the same three as on release 1.0's routed top (run 14).
-* the bench refuses ``HALT`` masks that act 14 to 40 cycles late (five
-  tried), but passes masks 8 and 12 cycles late (section "Verification").
 
 Release 1.2 adds the speed grade of section "Speed grade at 1.15 GHz". In
-run 18, a clean checkout's ``make signoff`` that also rebuilds releases 1.0
-and 1.1 unchanged, its levels give SIGNOFF OPEN: every check but the
-locked testbench's run ``test=settings`` and the checks that start from it
-passes, and that run fails at 870 ps on its own count of ``HALT`` trials
-(Design Review, G1). The grade's top also leaves ten spine gcells one track
-over at its global route.
+run 18 its levels gave SIGNOFF OPEN, because the testbench's run
+``test=settings`` failed at 870 ps on its own count of ``HALT`` trials
+(Design Review, G1). Release 1.3 makes the testbench hold at both core
+periods (section "Verification") and clocks the grade's merge early
+(section "Clock tree at 870 ps"). In run 20, a clean checkout's ``make
+signoff``, every level gives SIGNOFF PASS: the partition and top of release
+1.0, release 1.1's top, and both levels of the grade (setup +7.3 and +18.7
+ps at SS, hold +6.3 and +7.6 ps at FF). Releases 1.0 and 1.1 were rebuilt
+byte for byte. The following are open:
+
+* the spine overflow of section "Spine", four gcells one track over at the
+  top's global route (run 12), three in a fresh global route of release
+  1.1's top (run 14), and four at the grade's (run 19).
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of

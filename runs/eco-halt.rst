@@ -386,5 +386,8 @@ What was not done or stays open
   (318 gives a result that differs from the model). A mask 8 cycles late
   may therefore still meet that bound; one 12 cycles late was not shown to
   break it or to meet it.
+  Release 1.3 closes this: its bench takes ``y`` and ``x`` at the book's
+  own ring edges and refuses masks 8, 12, 14 and 20 cycles late at 940 and
+  870 ps (runs record "Release 1.3: the testbench at both clock ratios").
 * The surviving top mutant is release 1.0's (``block_count >= 3``), shown
   in Specification, section "Verification", to be invisible at the ports.

@@ -252,3 +252,16 @@ core, or the outline. The sign-off history of each level is in
      - 4 spine gcells, one track each (C2 21, C3 23)
      - 0 (router)
      - 70.2%
+   * - Release 1.3: the testbench at both clock ratios
+     - all levels, run 20 (make signoff from a clean checkout of 319dba8:
+       releases 1.0 and 1.1 and the grade's partition rebuilt as run 18,
+       the grade's top as run 19), and two further drc draws of the grade
+     - GDS and full sign-off: SIGNOFF PASS for expiry, book, book_eco,
+       expiry_1150 and book_1150
+     - 0 (grade sign-off +7.3 partition, +18.7 top; flat +7.2)
+     - 0
+     - +7.6 ps top, +6.3 ps partition (sign-off) at the grade; +8.2 ps flat
+     - 4 spine gcells at the grade, one track each (4 and 3 in releases
+       1.0 and 1.1)
+     - 0
+     - 58.3% partition, 70.2% top

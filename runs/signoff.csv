@@ -9,26 +9,26 @@ book,exceptions,8
 book,hold_slack_ns,0.006136
 book,max_delays_ns,0.94
 book,period_ns,0.94
-book,power_mw,213.122
+book,power_mw,213.152
 book,setup_slack_ns,0.046708
 book,synth_cells,33627
 book,timed_endpoints,37693
 book,wire_length_um,734931
 book_1150,bench_tick_interval_cycles,256
 book_1150,bench_tick_latency_cycles,280
-book_1150,cell_area_um2,6560.39
+book_1150,cell_area_um2,6573.36
 book_1150,core_area_um2,175262
 book_1150,die_area_um2,175762
 book_1150,excepted_endpoints,288
 book_1150,exceptions,8
-book_1150,hold_slack_ns,0.009475
+book_1150,hold_slack_ns,0.007551
 book_1150,max_delays_ns,0.87
 book_1150,period_ns,0.87
-book_1150,power_mw,224.884
-book_1150,setup_slack_ns,0.021318
+book_1150,power_mw,225.969
+book_1150,setup_slack_ns,0.018746
 book_1150,synth_cells,33911
 book_1150,timed_endpoints,37725
-book_1150,wire_length_um,725650
+book_1150,wire_length_um,729104
 book_eco,bench_tick_interval_cycles,256
 book_eco,bench_tick_latency_cycles,280
 book_eco,cell_area_um2,6555.45
@@ -39,7 +39,7 @@ book_eco,exceptions,8
 book_eco,hold_slack_ns,0.005758
 book_eco,max_delays_ns,0.94
 book_eco,period_ns,0.94
-book_eco,power_mw,213.14
+book_eco,power_mw,213.171
 book_eco,setup_slack_ns,0.04671
 book_eco,synth_cells,33822
 book_eco,timed_endpoints,37725
@@ -54,7 +54,7 @@ expiry,exceptions,6
 expiry,hold_slack_ns,0.007012
 expiry,max_delays_ns,0.94
 expiry,period_ns,0.94
-expiry,power_mw,26.2514
+expiry,power_mw,26.2546
 expiry,setup_slack_ns,0.009776
 expiry,synth_cells,22723
 expiry,timed_endpoints,21098
@@ -69,7 +69,7 @@ expiry_1150,exceptions,6
 expiry_1150,hold_slack_ns,0.006281
 expiry_1150,max_delays_ns,0.87
 expiry_1150,period_ns,0.87
-expiry_1150,power_mw,27.7104
+expiry_1150,power_mw,27.7137
 expiry_1150,setup_slack_ns,0.007265
 expiry_1150,synth_cells,22557
 expiry_1150,timed_endpoints,21098

@@ -14,11 +14,14 @@ while its market is halted, without stopping its sweep or its quote writes.
 Release 1.2 adds a speed grade of release 1.1 at 1.15 GHz (870 ps), laid out
 in full from synthesis as the levels `expiry_1150` and `book_1150`, with the
 outlines, placements and pins of release 1.0, so that it drops into the same
-slot of the chip.
+slot of the chip. Release 1.3 signs the grade off: the testbench holds at
+every ratio of the core clock to the ring clock and checks the `HALT`
+window at each period's bounds, and the grade's top clocks its merge early
+in place of hold buffers at the list capture registers.
 
 <img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns">
 
-The routed book, 662.9 x 265.1 um (run 18). The partition's layout, with
+The routed book, 662.9 x 265.1 um (release 1.0, run 20). The partition's layout, with
 its three SRAM banks, its logic and its pin strip, is in
 [doc/images/expiry_routed.png](doc/images/expiry_routed.png), the cells
 that release 1.1 added in [doc/images/book_eco_cells.png](doc/images/book_eco_cells.png),
@@ -37,80 +40,55 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 |---|---|---|---|
 | 1.0 | ff17aed | 12 (repeated as run 13 on 8a373b5, and rebuilt inside run 14) | first release: both levels to GDS, signed off |
 | 1.1 | e9614db | 14 (repeated as run 15 on e0f3afa, with the testbench's check of the `HALT` window tightened) | `HALT` at core address 0x084, made as a functional change on release 1.0's routed top: 341 cells added, 114 removed as dead, none moved or resized, 754 nets rerouted; the partition, its placements, the pin plan and the budgets are release 1.0's |
-| 1.2 | 212df50 | 18 | the speed grade at 1.15 GHz (870 ps), levels `expiry_1150` and `book_1150`, with release 1.1's function, laid out from synthesis with release 1.0's scripts; the partition's budgets derived again for 870 ps; releases 1.0 and 1.1 rebuilt unchanged in the same run; not signed off (below) |
+| 1.2 | 212df50 | 18 | the speed grade at 1.15 GHz (870 ps), levels `expiry_1150` and `book_1150`, with release 1.1's function, laid out from synthesis with release 1.0's scripts; the partition's budgets derived again for 870 ps; releases 1.0 and 1.1 rebuilt unchanged in the same run; not signed off |
+| 1.3 | 319dba8 | 20 | the testbench and model hold at both core periods, with ring-timed trials placed from the ring's edges, counted and bounded, and the `HALT` window checked at each period's bounds; the grade's top with its merge clocked early (run 19), its partition, pins and outline unchanged; every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte |
 
-The tags `v1.0`, `v1.1` and `v1.2` name these commits where they were made; a clone
+The tags `v1.0` to `v1.3` name these commits where they were made; a clone
 may come without them, and this table is the record. `rtl/` holds release
 1.0's RTL, and release 1.1's changes are the patches in `eco/`
 ([runs/eco-halt.rst](runs/eco-halt.rst)).
 
-Run 14 is `make signoff` from a clean checkout of e9614db with an empty build
-folder: synthesis and both layouts of release 1.0, their hand-off views and
-full sign-off, the project's own checks, and then the patched top's
-synthesis, the change on 1.0's routed top, its full sign-off and the same
-checks on it. Release 1.0 came out with every figure of run 12. Every step
-passed except the two spine counts (below). Run 15 is the same on a clean
-checkout of e0f3afa, whose testbench checks the `HALT` window at the
-specification's bounds and with writes early enough that the new mask must
-apply, on a replaced machine: every step passed but the same two, and every
-figure equals run 14's.
-
-Run 18 is `make signoff` from a clean checkout of 212df50 (release 1.2). It
-builds release 1.0's layouts first, then runs release 1.0's sign-off and
-checks, release 1.1's change and its checks, and the speed grade's two
-levels with their sign-off and checks side by side, and records each step's
-result, start, time and peak memory in `build/signoff-steps.txt`. Release
-1.0's synthesized netlists, routed DEF, netlist and SPEF of both levels are
-byte for byte run 15's, and the GDS the same layout, and the sign-off
-figures of `expiry`, `book` and `book_eco` equal run 15's
-([runs/grade-1150.rst](runs/grade-1150.rst), "Releases 1.0 and 1.1 in run
-18"). Besides the three spine counts, two steps failed on faults of the
-project's own rules, fixed after the run: release 1.1's top was signed off
-before release 1.0's partition run stood, so its levels check failed (the
-order is fixed in 98eee04, and the step was repeated in run 18's build,
-SIGNOFF PASS), and three cases of the port budget check no longer matched
-the constraints (fixed in f9bd546 and run again, all seven refused).
+Each release run is `make signoff` from a clean checkout with an empty
+build folder: synthesis and every layout, the hand-off views, sign-off of
+every level and the project's own checks, with each step's result, start,
+time and peak memory in `build/signoff-steps.txt`. Run 20
+([runs/release-1.3.rst](runs/release-1.3.rst)) rebuilt release 1.0's
+netlists and routed DEF, netlist and SPEF of both levels, release 1.1's
+change and the grade's partition byte for byte as run 18, and the grade's
+top as run 19. Every step passed but the three spine counts (below).
 
 ## Status
 
-Signed off: `signoff run` gives SIGNOFF PASS for the partition `expiry`,
-release 1.0's top `book` and release 1.1's top `book_eco` (with the frozen
-table against 1.0's routed top and the change's goals), in runs 14, 15 and
-18.
+Signed off: run 20 gives SIGNOFF PASS for every level, the partition
+`expiry`, release 1.0's top `book`, release 1.1's top `book_eco` (with the
+frozen table against 1.0's routed top and the change's goals), and the
+speed grade's `expiry_1150` and `book_1150`, and every own check passes
+but the spine counts.
 
-Not signed off: the speed grade. `expiry_1150` and `book_1150` give SIGNOFF
-OPEN in run 18. Every check of layout, timing, power, equivalence and drc
-passes, and so do the project's own checks of the grade but its spine
-count. The open items:
+Open, and listed in `signoff/pending`:
 
-- The locked testbench's run `test=settings` fails at 870 ps on its own
-  count of `HALT` trials, 10 of 15, with no result that differs from the
-  model. Its write offsets are core cycles tuned at 940 ps, and at 870 ps
-  five of them land in the window where either mask may apply. Coverage,
-  mutants and the gate-level runs of sign-off all start from this run, so
-  they stay open with it. The RTL is release 1.1's, which passes the run
-  at 940 ps, the grade's netlists are proven equal to it, and the grade's
-  netlists pass all twelve runs in the simulator at the 940 ps clock ratio
-  ([runs/grade-1150.rst](runs/grade-1150.rst), design review G1). The bench
-  is locked for the grade, so no change was made.
 - The top's global route leaves spine gcells one track over the router's
   derated capacity: 4 at release 1.0's own global route, 3 in a fresh
-  global route of either routed top of releases 1.0 and 1.1, and 10 at the
-  grade, whose top pads the list capture registers with hold buffers in the
-  spine (design review finding R8). No gcell edge is short of physical
-  tracks, and detailed routing and drc are clean there. Fourteen trials on
-  release 1.0 did not clear it (3 to 89 gcells). The three counts are
-  listed in `signoff/pending`.
-- The testbench refuses `HALT` masks that act 14, 16, 18, 20 or 40 cycles
-  late, but passes masks 8 and 12 cycles late: its window ends up to one
-  `ring_clk` period after the specification's ([runs/eco-halt.rst](runs/eco-halt.rst), "What
-  was not done or stays open").
-- The changed top's drc was run on three draws of 362 of its 1,809 windows,
-  and the grade's levels on one draw each, not on the whole die.
+  global route of release 1.1's routed top, and 4 at the grade, whose merge
+  is now clocked early so that no hold buffer pads the list capture
+  registers (10 before, [runs/grade-clock.rst](runs/grade-clock.rst)). No
+  gcell edge is short of physical tracks, and detailed routing and drc are
+  clean there. Fourteen trials on release 1.0 and three on the grade did
+  not clear it.
+
+Weaknesses that stay, with no failing check:
+
+- The drc deck runs on draws of windows, not on the whole die: three draws
+  at each level of every release (362 of 1,809 windows at the top, 36 of
+  168 in the partition).
+- The `HALT` trials cannot see at the ports that a write was held by an
+  interpolation; that rests on probes in a copy of the bench. The case of a
+  held write loaded 2 cycles late is refused by two trials at each period,
+  with no count that guards that pair.
 - The thinnest margins are at the fast corner. Release 1.1: hold +5.8 ps at
   the top in sign-off, and +1.6 ps on one ring hop against the pair of
-  partition budgets. The grade: hold +9.5 ps at the top and +6.3 ps in the
-  partition in sign-off, +8.9 ps in flat timing, and +6.7 ps at a list pin
+  partition budgets. The grade: hold +7.6 ps at the top and +6.3 ps in the
+  partition in sign-off, +8.2 ps in flat timing, and +3.8 ps at a quote pin
   against the partition's budget.
 
 SRAM timing rests on a typical-only view and SRAM power on an estimate of 3
@@ -118,14 +96,14 @@ mW each.
 
 ## Targets
 
-Release 1.1 is run 15 on commit e0f3afa (every sign-off and report figure
-also run 14's, and run 18's on 212df50); the `HALT` window cases, the
-further drc draws and CI are run 15's or later. The speed grade is run 18 on
-212df50, whose grade layouts are byte for byte run 17's. Release 1.0's
-figures are in [runs/eco-halt.rst](runs/eco-halt.rst), "Before and after",
-and a table of 940 ps against 870 ps in [runs/grade-1150.rst](runs/grade-1150.rst).
-Where the grade's specification differs, the specification column gives
-release 1.1's first and the grade's after the slash.
+Every figure is run 20 on commit 319dba8 unless another run is named;
+release 1.1's layout figures are also those of runs 14, 15 and 18, and the
+grade's top is byte for byte run 19's. Release 1.0's figures are in
+[runs/eco-halt.rst](runs/eco-halt.rst), "Before and after", and tables of
+940 ps against 870 ps in [runs/grade-1150.rst](runs/grade-1150.rst) and
+[runs/grade-clock.rst](runs/grade-clock.rst). Where the grade's
+specification differs, the specification column gives release 1.1's first
+and the grade's after the slash.
 
 | target | specification | release 1.1 | speed grade | where measured |
 |---|---|---|---|---|
@@ -133,38 +111,38 @@ release 1.1's first and the grade's after the slash.
 | I/O delays | tick 420 / 390, quote 380 / 355, result 470 / 435 ps; ring 2.0 ns | met | met | sign-off slack and sdc |
 | tick interval | 256 cycles | 256 | 256 | sign-off bench |
 | tick latency, no writes | at most 281 cycles | 280 | 280 | sign-off bench |
-| testbench | every run passes | 12 of 12 in Verilator, with the `HALT` cases in five of them; 24 of 24 gate-level runs at each level; a mask 20 cycles late and two windows narrower than the specification's refused | 11 of 12 at 870 ps: `test=settings` fails on its count of `HALT` trials (10 of 15), open; 22 of 24 gate-level runs at each level, the same run failing; 12 of 12 on both levels' synthesized and routed netlists in the simulator at 940 ps | sign-off bench and gatesim; `make halt-window-cases`; `make grade-interface-rules-netlists` |
-| coverage | 90% lines and branches | 100% and 100% at both levels | not judged: the bench's failing run stops it, open | sign-off coverage |
-| mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | not judged, open (same RTL as release 1.1) | sign-off mutants |
-| mutants, partition | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | not judged, open (same RTL) | sign-off mutants |
+| testbench | every run passes | 12 of 12 in Verilator, at 940 ps, with the `HALT` cases in six of them and every ring-timed trial counted; 24 of 24 gate-level runs at each level; 12 window cases refused (bounds widened, masks 8 to 20 cycles late and 1 or 2 early, held writes dropped or late, writes ignored after a reset) | 12 of 12 at 870 ps, the window at the grade's bounds (`x - 301`, `y + 13`); 24 of 24 gate-level runs at each level; the same 12 cases refused at 870 ps | sign-off bench and gatesim; `make halt-window-cases`; `make grade-interface-rules-netlists` |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | sign-off coverage |
+| mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off mutants |
+| mutants, partition | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
 | interface rules inside the book | hold in every run | 12 of 12 runs on the RTL, and on the synthesized and routed netlists of both levels, release 1.0's and 1.1's; the breaking cases refused | 12 of 12 on the grade's synthesized and routed netlists | `make interface-rules`, `interface-rules-netlists`, `interface-rules-netlists-eco`, their `-cases`; `make grade-interface-rules-netlists` |
 | size | about 224,500 cells | 215,606 as synthesized: 8 x 22,723 partition cells and 33,822 top cells, the top's count without the eight partition instances (sign-off's `synth_cells`; release 1.0: 33,627 top cells, 215,411 in all) | 214,367 as synthesized: 8 x 22,557 partition cells and 33,911 top cells, counted as for release 1.1 | sign-off figures |
 | partition outline | 53% utilization, at most 14,535 um2 | 130.032 x 111.780 um, 14,535 um2; 57.9% routed | the same outline; 58.3% routed | sign-off |
 | top outline | 2.5:1 | 662.904 x 265.140 um, 175,762 um2, 2.50:1; 70.2% | the same; 70.2% | sign-off |
 | pins of both levels | release 1.0's (name, layer, side, position) | release 1.0's | equal: 611 and 354 pins, no difference; a moved pin, a pin on another layer and a pin on another edge refused | `make grade-pins-equal`, `grade-pins-equal-cases` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +9.8 ps (SS), hold +7.0 ps (FF) | SIGNOFF OPEN, 23 checks passed, 4 open (the bench's run and the checks that start from it); setup +7.3 ps (SS), hold +6.3 ps (FF) | `signoff run signoff/expiry.toml`, `expiry_1150.toml` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, with the frozen table and goals; setup +46.7 ps (SS), hold +5.8 ps (FF) | SIGNOFF OPEN, 23 checks passed, 5 open (the bench's run, the checks that start from it, and levels, which follows the partition's OPEN); setup +21.3 ps (SS), hold +9.5 ps (FF) | `signoff run signoff/book_eco.toml`, `book_1150.toml` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +9.8 ps (SS), hold +7.0 ps (FF) | SIGNOFF PASS; setup +7.3 ps (SS), hold +6.3 ps (FF) | `signoff run signoff/expiry.toml`, `expiry_1150.toml` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, with the frozen table and goals; setup +46.7 ps (SS), hold +5.8 ps (FF) | SIGNOFF PASS; setup +18.7 ps (SS), hold +7.6 ps (FF) | `signoff run signoff/book_eco.toml`, `book_1150.toml` |
 | change on the routed top | no cell of 1.0 moved; at most 450 cells added and 1,600 nets rerouted | 0 moved, 0 resized, 341 added, 114 removed as dead, 754 nets rerouted | not an ECO: laid out from synthesis | sign-off frozen and goals |
 | equivalence | proven | sign-off equiv and rtl pass; EQUIVALENT with the patched RTL | sign-off equiv and rtl pass at both levels; EQUIVALENT for both routed netlists, the top's with the patched RTL | sign-off; `make eqcheck-book-eco`, `make grade-eqcheck-final` |
-| power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | 224.9 mW (book), 27.7 mW (partition) | sign-off |
+| power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | 224.9 mW (book), 27.7 mW (partition) | 226.0 mW (book), 27.7 mW (partition)
 | static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | 0.85% top, 0.72% partition | sign-off |
-| drc | clean | pass on one draw of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition); the changed top also on two further draws, and release 1.0 on two further draws at each level | pass on one draw of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition), no violation | sign-off; `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13) |
-| flat timing, func, setup | no negative slack | +11.3 ps slow (a pricing lane's weight to its vega register); +250.8 ps fast | +8.5 ps slow (the merge chain, `g_column[0]` to `g_chain[1]`); +225.0 ps fast | `make reports-eco`, `make grade-reports` |
-| flat timing, func, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +8.9 ps fast (a quote input), +23.7 ps slow | as above |
-| flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.2 ps fast | +328.9 ps slow, +540.7 ps fast | as above |
-| flat timing, shift, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +8.9 ps fast, +23.7 ps slow | as above |
-| partition port budgets at all eight placements | met | worst pin +43.7 ps (`u_expiry6/sweep_ready`, slow), +3.8 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +149.7 ps (slow), +1.6 ps (fast) | budgets of 870 ps: worst pin +16.0 ps (`u_expiry7/node_vector[100]`, slow), +6.7 ps (`u_expiry5/best_buy[96]`, fast hold); worst pair +63.9 ps (slow), +18.2 ps (fast) | as above |
-| insertion, port to every core flop and SRAM clock pin | at most 595 ps | 405.3 to 436.2 ps (slow); 238.3 to 271.5 ps (fast), at 45,740 pins | 438.7 to 473.0 ps (slow); 273.2 to 299.9 ps (fast), at 45,740 pins | as above |
-| skew across both levels | at most 100 ps | 30.9 ps (slow), 33.2 ps (fast) | 34.3 ps (slow), 26.7 ps (fast) | as above |
-| SLVT share, routed | at most 28% per level | 14.0% top, 6.8% partition | 15.0% top, 9.6% partition | as above |
-| spine global route | no overflow | 3 gcells one track over in a fresh global route, as on release 1.0's routed top; open | 10 gcells one track over; open | `make book-eco-spine-overflow`, `make grade-book-spine-overflow` |
+| drc | clean | pass on three draws of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition): the sign-off run's and seeds 2 and 3 | pass on three draws at each level, as release 1.1 | sign-off; `make drc-seeds-grade`, `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13)
+| flat timing, func, setup | no negative slack | +11.3 ps slow (a pricing lane's weight to its vega register); +250.8 ps fast | +7.2 ps slow (the tick port); +216.8 ps fast; the merge chain +35.7 ps | `make reports-eco`, `make grade-reports` |
+| flat timing, func, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +8.2 ps fast, +21.8 ps slow | as above |
+| flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.2 ps fast | +288.8 ps slow, +520.9 ps fast | as above |
+| flat timing, shift, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +8.2 ps fast, +21.8 ps slow | as above |
+| partition port budgets at all eight placements | met | worst pin +43.7 ps (`u_expiry6/sweep_ready`, slow), +3.8 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +149.7 ps (slow), +1.6 ps (fast) | budgets of 870 ps: worst pin +18.3 ps (`u_expiry6/node_vector[101]`, slow), +3.8 ps (`u_expiry0/quote_data[47]`, fast hold); worst pair +42.9 ps (slow), +17.4 ps (fast) | as above |
+| insertion, port to every core flop and SRAM clock pin | at most 595 ps | 405.3 to 436.2 ps (slow); 238.3 to 271.5 ps (fast), at 45,740 pins | 443.8 to 512.3 ps (slow); 266.3 to 324.1 ps (fast), at 45,740 pins; the merge clocked 10 to 45 ps early | as above |
+| skew across both levels | at most 100 ps | 30.9 ps (slow), 33.2 ps (fast) | 68.5 ps (slow), 57.8 ps (fast) | as above |
+| SLVT share, routed | at most 28% per level | 14.0% top, 6.8% partition | 16.0% top, 9.6% partition | as above |
+| spine global route | no overflow | 3 gcells one track over in a fresh global route, as on release 1.0's routed top; open | 4 gcells one track over (10 in release 1.2), with no hold buffer on the list capture registers; open | `make book-eco-spine-overflow`, `make grade-book-spine-overflow` |
 | floorplans | as planned | top pass, and its 9 bad cases refused | partition and top pass | `make book-check-floorplan`; `make grade-expiry-check-floorplan grade-book-check-floorplan` |
 | scan shift | every chain | 9 chains, 47,389 flops of the routed top | 9 chains, 47,389 flops of the routed top | `make scan-shift-book-eco`, `make grade-scan-shift-book` |
 | control outputs after reset | never unknown | known | known | `make reset-x-book-eco`, `make grade-reset-x` |
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests and the budgets at 870 ps | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
-| CI | passes within 20 minutes | 15 passed, 0 failed, in 18 min 54 s on a clean clone of 1c6a641 with no home folder, beside a running sign-off; the grade's configurations read (lock and design of both levels) | | `.ci/run` |
+| CI | passes within 20 minutes | 15 passed, 0 failed, in 15 min 43 s on a clean clone of efdab72 with no home folder, beside the end of a release run; the three releases' source sign-offs side by side, and the grade's bench and coverage at 870 ps | | `.ci/run` |
 
-Every own check has cases in `tests/cases` that it must refuse. Run 18 ran
+Every own check has cases in `tests/cases` that it must refuse. Run 20 ran
 those of flat timing, port budgets, the interface rules, the `HALT` window
 and the pin comparison; the cases of both floorplan checks, the scan shift
 and the reset check were run on release 1.0's layouts in run 12, and run in
@@ -200,6 +178,7 @@ equivalence run on the team's tools, which are named only in
     make handoff       # the hand-off folder of each level: views, SDC per mode, pin plan, budgets, reports, manifest
     make drc-seeds     # the drc check of each level on further draws of windows
     make drc-seeds-eco # release 1.1: the same draws on the changed top's GDS
+    make drc-seeds-grade  # the speed grade: the same draws on both levels' GDS
     make eco-sources   # release 1.1: the patches in eco/ applied to copies of rtl/ and tb/ in build/eco/src
     make synth-eco     # release 1.1: synthesis of the patched top
     make book-eco      # release 1.1: the change on release 1.0's routed top, to GDS
