@@ -1,5 +1,15 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../book/config.mk
 
+# placement
+# spare clusters, placed after the scan chains are stitched and before legalization, off the
+# spine band over the south row's list pins (Specification, section "Spare cells")
+export POST_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_1150_post_global_place.tcl
+export SPARE_REACH = 30
+export SPARE_MARGIN = 2
+export SPARE_PIN_BAND = 5
+export SPARE_LIST_BAND = best_* 15
+export POST_DETAIL_PLACE_TCL = $(BOOK_SCRIPTS)/spares_place_report.tcl
+
 # clock tree
 # the registers behind the capture gates (u_held_gate: the partitions' lists and the quote port)
 # and the merge nodes are clocked early, the capture registers most, so that hold from the
