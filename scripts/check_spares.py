@@ -1,0 +1,590 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import re
+import sys
+from collections import Counter, defaultdict
+
+SPARE_NAME = re.compile(r"spare_c(\d{2,})_([A-Za-z0-9]+)$")
+REGISTER_MASTER = re.compile(r"(SDFH|DFF)")
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|\S+')
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+MAX_FAULTS_SHOWN = 40
+
+
+class ParseError(Exception):
+    pass
+
+
+def split_tokens(line):
+    return TOKEN.findall(line) if '"' in line else line.split()
+
+
+def read_recipe(path):
+    recipe = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                raise ParseError(f"{path}:{number}: expected role, master and tie")
+            role, master, tie = fields
+            if role in recipe:
+                raise ParseError(f"{path}:{number}: role {role} given twice")
+            recipe[role] = (master, None if tie == "-" else tie)
+    ties = {role for role, (_, tie) in recipe.items() if tie is None}
+    if not ties:
+        raise ParseError(f"{path}: no tie role")
+    for role, (_, tie) in recipe.items():
+        if tie is not None and tie not in ties:
+            raise ParseError(f"{path}: role {role} names {tie}, which is not a tie role")
+    return recipe
+
+
+class Library:
+    def __init__(self):
+        self.macros = {}
+        self.layers = []
+        self.vias = {}
+
+    def read(self, path):
+        macro = pin = layer = via = skip = None
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split("#", 1)[0].split()
+                if not fields:
+                    continue
+                keyword = fields[0]
+                if skip is not None:
+                    if fields[:2] == ["END", skip]:
+                        skip = None
+                elif macro is not None:
+                    if keyword == "END" and len(fields) > 1 and fields[1] == macro["name"] and pin is None:
+                        self.macros[macro["name"]] = macro
+                        macro = None
+                    elif pin is not None:
+                        if keyword == "END" and len(fields) > 1 and fields[1] == pin:
+                            pin = None
+                        elif keyword in ("DIRECTION", "USE") and len(fields) > 1:
+                            macro["pins"][pin][keyword] = fields[1]
+                    elif keyword == "PIN" and len(fields) > 1:
+                        pin = fields[1]
+                        macro["pins"][pin] = {}
+                    elif keyword == "SIZE" and len(fields) >= 4 and fields[2] == "BY":
+                        macro["size"] = (float(fields[1]), float(fields[3]))
+                elif layer is not None:
+                    if keyword == "END" and len(fields) > 1 and fields[1] == layer:
+                        layer = None
+                    elif fields[:2] == ["TYPE", "ROUTING"] and layer not in self.layers:
+                        self.layers.append(layer)
+                elif via is not None:
+                    if keyword == "END" and len(fields) > 1 and fields[1] == via:
+                        via = None
+                    elif keyword == "LAYER" and len(fields) > 1:
+                        self.vias[via].add(fields[1])
+                elif keyword in ("VIARULE", "NONDEFAULTRULE", "SITE") and len(fields) > 1:
+                    skip = fields[1]
+                elif keyword in ("PROPERTYDEFINITIONS", "UNITS", "SPACING"):
+                    skip = keyword
+                elif keyword == "MACRO" and len(fields) > 1:
+                    macro = {"name": fields[1], "size": None, "pins": {}}
+                elif keyword == "LAYER" and len(fields) > 1:
+                    layer = fields[1]
+                elif keyword == "VIA" and len(fields) > 1:
+                    via = fields[1]
+                    self.vias[via] = set()
+        if macro is not None:
+            raise ParseError(f"{path}: macro {macro['name']} has no END")
+
+    def inputs(self, master):
+        return sorted(name for name, pin in self.macros[master]["pins"].items()
+                      if pin.get("DIRECTION") == "INPUT" and pin.get("USE") not in ("POWER", "GROUND"))
+
+    def outputs(self, master):
+        return sorted(name for name, pin in self.macros[master]["pins"].items()
+                      if pin.get("DIRECTION") in ("OUTPUT", "INOUT") and pin.get("USE") not in ("POWER", "GROUND"))
+
+    def signal_pins(self, master):
+        return sorted(name for name, pin in self.macros[master]["pins"].items()
+                      if pin.get("USE") not in ("POWER", "GROUND"))
+
+    def clock_pins(self, master):
+        return {name for name, pin in self.macros[master]["pins"].items() if pin.get("USE") == "CLOCK"}
+
+
+class Design:
+    def __init__(self):
+        self.name = None
+        self.scale = None
+        self.components = {}
+        self.vias = {}
+        self.pin_nets = defaultdict(list)
+        self.nets = {}
+        self.wired_nets = 0
+        self.sections = set()
+        self.ended = False
+
+
+def expect(tokens, position, value, where):
+    if position >= len(tokens) or tokens[position] != value:
+        found = tokens[position] if position < len(tokens) else "the end"
+        raise ParseError(f"{where}: expected '{value}', found '{found}'")
+
+
+def parse_component(tokens, where):
+    if len(tokens) < 3 or tokens[0] != "-":
+        raise ParseError(f"{where}: not a component")
+    name, master = tokens[1], tokens[2]
+    place = None
+    status = None
+    position = 3
+    while position < len(tokens):
+        expect(tokens, position, "+", where)
+        keyword = tokens[position + 1] if position + 1 < len(tokens) else ""
+        position += 2
+        if keyword in ("PLACED", "FIXED", "COVER"):
+            expect(tokens, position, "(", where)
+            expect(tokens, position + 3, ")", where)
+            try:
+                place = (int(tokens[position + 1]), int(tokens[position + 2]))
+            except ValueError:
+                raise ParseError(f"{where}: bad location of {name}") from None
+            orientation = tokens[position + 4] if position + 4 < len(tokens) else ""
+            if orientation not in ORIENTATIONS:
+                raise ParseError(f"{where}: bad orientation '{orientation}' of {name}")
+            place = place + (orientation,)
+            status = keyword
+            position += 5
+        elif keyword == "UNPLACED":
+            status = keyword
+        elif keyword in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT"):
+            position += 1
+        elif keyword == "HALO":
+            position += 5 if position < len(tokens) and tokens[position] == "SOFT" else 4
+        elif keyword == "ROUTEHALO":
+            position += 3
+        elif keyword == "PROPERTY":
+            while position < len(tokens) and tokens[position] != "+":
+                position += 1
+        else:
+            raise ParseError(f"{where}: unknown component keyword '{keyword}'")
+    if position != len(tokens):
+        raise ParseError(f"{where}: component {name} is cut short")
+    return name, {"master": master, "place": place, "status": status}
+
+
+def parse_wiring(tokens, position, layers, vias, where):
+    layers.add(tokens[position])
+    position += 1
+    while position < len(tokens) and tokens[position] != "+":
+        token = tokens[position]
+        if token == "(":
+            end = position + 1
+            while end < len(tokens) and tokens[end] != ")":
+                end += 1
+            if end == len(tokens) or not 3 <= end - position <= 4:
+                raise ParseError(f"{where}: bad point in the wiring")
+            position = end + 1
+        elif token == "NEW":
+            layers.add(tokens[position + 1])
+            position += 2
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            position += 2
+        elif token == "TAPER":
+            position += 1
+        elif token == "RECT":
+            expect(tokens, position + 1, "(", where)
+            expect(tokens, position + 6, ")", where)
+            position += 7
+        elif token == "VIRTUAL":
+            expect(tokens, position + 1, "(", where)
+            expect(tokens, position + 4, ")", where)
+            position += 5
+        else:
+            vias.add(token)
+            position += 1
+            if position < len(tokens) and tokens[position] in ORIENTATIONS:
+                position += 1
+    return position
+
+
+def parse_net(tokens, where):
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise ParseError(f"{where}: not a net")
+    name = tokens[1]
+    pins = []
+    position = 2
+    while position < len(tokens) and tokens[position] == "(":
+        end = position + 3
+        if end < len(tokens) and tokens[end] == "+":
+            expect(tokens, end + 1, "SYNTHESIZED", where)
+            end += 2
+        expect(tokens, end, ")", where)
+        instance, pin = tokens[position + 1], tokens[position + 2]
+        if instance == "*":
+            raise ParseError(f"{where}: net {name} connects pin {pin} of every instance, which the check does not handle")
+        pins.append((instance, pin))
+        position = end + 1
+    layers = set()
+    vias = set()
+    wired = False
+    while position < len(tokens):
+        expect(tokens, position, "+", where)
+        keyword = tokens[position + 1] if position + 1 < len(tokens) else ""
+        position += 2
+        if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            wired = True
+            position = parse_wiring(tokens, position, layers, vias, where)
+        elif keyword in ("USE", "SOURCE", "WEIGHT", "XTALK", "PATTERN", "ESTCAP", "ORIGINAL",
+                         "NONDEFAULTRULE", "FREQUENCY", "SHIELDNET"):
+            position += 1
+        elif keyword == "FIXEDBUMP":
+            pass
+        elif keyword == "PROPERTY":
+            while position < len(tokens) and tokens[position] != "+":
+                position += 1
+        else:
+            raise ParseError(f"{where}: unknown net keyword '{keyword}' in net {name}")
+    return name, pins, wired, layers, vias
+
+
+def parse_via(tokens, where):
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise ParseError(f"{where}: not a via")
+    layers = set()
+    position = 2
+    while position < len(tokens):
+        if tokens[position] == "LAYERS":
+            layers.update(tokens[position + 1:position + 4])
+            position += 4
+        elif tokens[position] == "RECT":
+            layers.add(tokens[position + 1])
+            position += 2
+        else:
+            position += 1
+    return tokens[1], layers
+
+
+def read_def(path, spare_instance):
+    design = Design()
+    section = None
+    declared = {}
+    read = Counter()
+    statement = []
+    start = 0
+
+    def finish(where):
+        if section == "COMPONENTS":
+            name, component = parse_component(statement, where)
+            if name in design.components:
+                raise ParseError(f"{where}: component {name} given twice")
+            design.components[name] = component
+        elif section == "NETS":
+            name, pins, wired, layers, vias = parse_net(statement, where)
+            design.wired_nets += wired
+            touched = False
+            for instance, pin in pins:
+                if spare_instance(instance):
+                    design.pin_nets[(instance, pin)].append(name)
+                    touched = True
+            if touched:
+                design.nets[name] = {"pins": pins, "wired": wired, "layers": layers, "vias": vias}
+            read["NETS"] += 1
+        elif section == "VIAS":
+            name, layers = parse_via(statement, where)
+            design.vias[name] = layers
+
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            where = f"{path}:{number}"
+            if section is None:
+                fields = stripped.split()
+                if fields[0] in ("COMPONENTS", "NETS", "VIAS"):
+                    if fields[0] in design.sections or len(fields) != 3 or not fields[1].isdigit():
+                        raise ParseError(f"{where}: bad {fields[0]} header")
+                    section = fields[0]
+                    design.sections.add(section)
+                    declared[section] = int(fields[1])
+                elif fields[0] == "DESIGN" and len(fields) >= 2:
+                    design.name = fields[1]
+                elif fields[:3] == ["UNITS", "DISTANCE", "MICRONS"] and len(fields) >= 4:
+                    design.scale = int(fields[3])
+                elif fields[:2] == ["END", "DESIGN"]:
+                    design.ended = True
+                continue
+            if stripped == f"END {section}":
+                if statement:
+                    raise ParseError(f"{where}: statement from line {start} has no ';'")
+                counts = {"COMPONENTS": len(design.components), "NETS": read["NETS"], "VIAS": len(design.vias)}
+                if counts[section] != declared[section]:
+                    raise ParseError(f"{where}: {section} declares {declared[section]}, {counts[section]} read")
+                section = None
+                continue
+            for token in split_tokens(stripped):
+                if not statement:
+                    if token != "-":
+                        raise ParseError(f"{where}: cannot parse '{stripped[:60]}'")
+                    start = number
+                if token == ";":
+                    finish(f"{path}:{start}")
+                    statement = []
+                else:
+                    statement.append(token)
+    if section is not None:
+        raise ParseError(f"{path}: section {section} has no END")
+    for required in ("COMPONENTS", "NETS"):
+        if required not in design.sections:
+            raise ParseError(f"{path}: no {required} section")
+    if design.scale is None or design.name is None or not design.ended:
+        raise ParseError(f"{path}: no UNITS, DESIGN or END DESIGN")
+    return design
+
+
+def box(component, library, scale):
+    x, y, orientation = component["place"]
+    width, height = library.macros[component["master"]]["size"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / scale, y / scale, x / scale + width, y / scale + height
+
+
+def check(arguments):
+    recipe = read_recipe(arguments.recipe)
+    library = Library()
+    for path in arguments.lef:
+        library.read(path)
+    design = read_def(arguments.def_file, lambda name: name.startswith("spare_"))
+    level = design.name
+    faults = []
+
+    # spares and their clusters
+    clusters = defaultdict(dict)
+    roles_of = {}
+    for name, component in sorted(design.components.items()):
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name.replace("\\", ""))
+        if not match or match.group(2) not in recipe:
+            faults.append(f"{name} is not named spare_cNN_ROLE with a role of the recipe")
+            continue
+        number, role = int(match.group(1)), match.group(2)
+        master = recipe[role][0]
+        if component["master"] != master:
+            faults.append(f"{name} is {component['master']}, not {master}")
+        if component["place"] is None:
+            faults.append(f"{name} is not placed")
+        if role in clusters[number]:
+            faults.append(f"cluster c{number:02d} holds {role} twice ({clusters[number][role]} and {name})")
+            continue
+        clusters[number][role] = name
+        roles_of[name] = (number, role)
+    if not roles_of:
+        faults.append("no spare cells")
+
+    masters = {component["master"] for component in design.components.values()}
+    for master, _ in recipe.values():
+        if master not in library.macros or library.macros[master]["size"] is None:
+            raise ParseError(f"master {master} of the recipe is in none of the LEFs")
+    for name in roles_of:
+        master = design.components[name]["master"]
+        if master not in library.macros:
+            raise ParseError(f"master {master} of {name} is in none of the LEFs")
+
+    complete = []
+    for number in sorted(clusters):
+        missing = [role for role in recipe if role not in clusters[number]]
+        for role in missing:
+            faults.append(f"cluster c{number:02d} lacks {role}")
+        if not missing and all(design.components[name]["place"] for name in clusters[number].values()):
+            complete.append(number)
+
+    # tie nets
+    tie_nets = {}
+    for number in sorted(clusters):
+        for role, name in clusters[number].items():
+            if recipe[role][1] is not None:
+                continue
+            outputs = library.signal_pins(design.components[name]["master"])
+            nets = [net for pin in outputs for net in design.pin_nets.get((name, pin), [])]
+            if len(outputs) != 1:
+                faults.append(f"{name} has {len(outputs)} signal pins, not one")
+            elif not nets:
+                faults.append(f"{name} drives no net")
+            elif len(nets) > 1:
+                faults.append(f"{name} {outputs[0]} is on {len(nets)} nets")
+            else:
+                tie_nets[(number, role)] = nets[0]
+
+    own_tie_nets = defaultdict(set)
+    for (number, _), net in tie_nets.items():
+        own_tie_nets[number].add(net)
+
+    # inputs on their own tie net, outputs free
+    for name, (number, role) in sorted(roles_of.items()):
+        tie = recipe[role][1]
+        if tie is None:
+            continue
+        master = design.components[name]["master"]
+        register = REGISTER_MASTER.match(master)
+        clocks = library.clock_pins(master)
+        tie_net = tie_nets.get((number, tie))
+        for pin in library.inputs(master):
+            nets = design.pin_nets.get((name, pin), [])
+            if not nets:
+                faults.append(f"{name} input {pin} is not tied")
+                continue
+            net = nets[0]
+            if net == tie_net:
+                continue
+            if tie_net is None:
+                faults.append(f"{name} input {pin} is on net {net}, and c{number:02d} has no net from its {tie}")
+            else:
+                faults.append(f"{name} input {pin} is on net {net}, not its tie net {tie_net}")
+            if register and net not in own_tie_nets[number]:
+                kind = "clock tree" if pin in clocks else "scan chain"
+                faults.append(f"{name} is in a {kind} ({pin} on net {net})")
+        for pin in library.outputs(master):
+            for net in design.pin_nets.get((name, pin), []):
+                others = [entry for entry in design.nets[net]["pins"] if entry != (name, pin)]
+                if not others:
+                    continue
+                if register:
+                    faults.append(f"{name} is in a scan chain ({pin} drives net {net})")
+                else:
+                    faults.append(f"{name} output {pin} drives net {net}")
+
+    for (number, role), net in sorted(tie_nets.items()):
+        for instance, pin in design.nets[net]["pins"]:
+            owner = roles_of.get(instance)
+            if owner is not None and owner[0] == number:
+                if owner[1] == role or pin in library.inputs(design.components[instance]["master"]):
+                    continue
+            faults.append(f"tie net {net} of c{number:02d} carries {instance} {pin}")
+
+    # wiring of the tie nets
+    wiring = []
+    if arguments.wires:
+        routing = library.layers
+        if not routing:
+            raise ParseError("no routing layers in the LEFs; --wires needs the technology LEF")
+        if arguments.tie_top_layer not in routing:
+            raise ParseError(f"--tie-top-layer {arguments.tie_top_layer} is not a routing layer of the LEFs")
+        if design.wired_nets == 0:
+            faults.append("the DEF holds no wiring, so it is not routed")
+        limit = routing.index(arguments.tie_top_layer)
+        for (number, role), net in sorted(tie_nets.items()):
+            entry = design.nets[net]
+            if not entry["wired"]:
+                faults.append(f"tie net {net} has no wiring")
+                continue
+            layers = set(entry["layers"])
+            for via in entry["vias"]:
+                if via in design.vias:
+                    layers |= design.vias[via]
+                elif via in library.vias:
+                    layers |= library.vias[via]
+                else:
+                    raise ParseError(f"via {via} of net {net} is defined in neither the DEF nor the LEFs")
+            used = [layer for layer in routing if layer in layers]
+            unknown = sorted(layer for layer in entry["layers"] if layer not in routing)
+            if unknown:
+                raise ParseError(f"net {net} is routed on {', '.join(unknown)}, no routing layer of the LEFs")
+            wiring.append((net, used))
+            for layer in used:
+                if routing.index(layer) > limit:
+                    faults.append(f"tie net {net} is routed on {layer}, above {arguments.tie_top_layer}")
+
+    # reach of the registers
+    centres = {}
+    for number in complete:
+        boxes = [box(design.components[name], library, design.scale) for name in clusters[number].values()]
+        centres[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                           (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    registers = 0
+    worst = None
+    far = []
+    for name, component in design.components.items():
+        if name.startswith("spare_") or not REGISTER_MASTER.match(component["master"]):
+            continue
+        registers += 1
+        if component["master"] not in library.macros:
+            raise ParseError(f"master {component['master']} of register {name} is in none of the LEFs")
+        if component["place"] is None:
+            faults.append(f"register {name} is not placed")
+            continue
+        if not centres:
+            continue
+        x0, y0, x1, y1 = box(component, library, design.scale)
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        distance, number = min((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items())
+        if worst is None or distance > worst[0]:
+            worst = (distance, name, number)
+        if distance > arguments.reach:
+            far.append((distance, name, number))
+    if registers == 0:
+        faults.append("no registers, so the reach cannot be measured")
+    elif not centres:
+        faults.append("no complete cluster, so the reach cannot be measured")
+    for distance, name, number in sorted(far, reverse=True):
+        faults.append(f"register {name} is out of reach, {distance:.2f} um from c{number:02d} "
+                      f"(reach {arguments.reach:g} um)")
+
+    # spare list
+    if arguments.list:
+        digits = len(str(design.scale)) - 1
+        with open(arguments.list, "w", newline="") as stream:
+            writer = csv.writer(stream, lineterminator="\n")
+            writer.writerow(["instance", "cell", "cluster", "x", "y"])
+            for name, (number, role) in sorted(roles_of.items(), key=lambda item: item[1]):
+                component = design.components[name]
+                if component["place"] is None:
+                    continue
+                x, y, _ = component["place"]
+                writer.writerow([name, component["master"], f"c{number:02d}",
+                                 f"{x / design.scale:.{digits}f}", f"{y / design.scale:.{digits}f}"])
+
+    # report
+    for fault in faults[:MAX_FAULTS_SHOWN]:
+        print(f"FAULT {fault}")
+    if len(faults) > MAX_FAULTS_SHOWN:
+        print(f"and {len(faults) - MAX_FAULTS_SHOWN} more faults")
+    counts = Counter(design.components[name]["master"] for name in roles_of)
+    print(f"spares {level}: {len(roles_of)} cells in {len(clusters)} clusters, {len(complete)} complete")
+    for master in sorted(counts):
+        print(f"spares {level}: {master} {counts[master]}")
+    for net, used in wiring:
+        print(f"spares {level}: tie net {net} on {' '.join(used) or 'no layer'}")
+    if worst is not None:
+        print(f"spares {level}: {registers} registers, worst {worst[1]} at {worst[0]:.2f} um "
+              f"from c{worst[2]:02d} (reach {arguments.reach:g} um)")
+    else:
+        print(f"spares {level}: {registers} registers, reach not measured")
+    verdict = "FAIL" if faults else "PASS"
+    print(f"spares {level}: {verdict}, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cell clusters of a placed or routed level")
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--recipe", required=True, help="roles of a cluster: role, master, tie")
+    parser.add_argument("--reach", type=float, required=True, help="um, Manhattan, register to cluster centre")
+    parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF, repeated")
+    parser.add_argument("--wires", action="store_true", help="check the tie nets' wiring of a routed DEF")
+    parser.add_argument("--tie-top-layer", default="M3")
+    parser.add_argument("--list", metavar="FILE", help="write the spares as CSV")
+    arguments = parser.parse_args()
+    try:
+        return check(arguments)
+    except (OSError, ParseError, ValueError, IndexError) as error:
+        print(f"FAULT cannot check: {error}")
+        print("spares: FAIL, the check did not run")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
