@@ -271,3 +271,66 @@ pins-equal-cases:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
+# spare cells of the speed grade's levels: names and masters after the cluster recipe, every
+# cluster complete, inputs on their own tie net, outputs free, the spare flops out of scan and
+# clock, and every register within reach of a cluster (20 um in the partition, 30 um at the top)
+SPARES_RECIPE = flow/spares/cluster.txt
+SPARES_EXPIRY_REACH = 20
+SPARES_BOOK_REACH = 30
+SPARES_EXPIRY_ROUTED_DEF ?= $(EXPIRY_RESULTS)/6_final.def
+SPARES_BOOK_ROUTED_DEF ?= $(BOOK_RESULTS)/6_final.def
+SPARES_EXPIRY_PLACED_DEF ?= $(EXPIRY_RESULTS)/3_5_place_dp.def
+SPARES_BOOK_PLACED_DEF ?= $(BOOK_RESULTS)/3_5_place_dp.def
+SPARES_CHECK = python3 scripts/check_spares.py --recipe $(SPARES_RECIPE) $(addprefix --lef ,$(EXPIRY_LEFS))
+SPARES_CASES_DIR = $(BUILD)/spares-cases
+.PHONY: spares-check spares-check-placed spares-check-cases spare-list
+spares-check:
+	@status=0; \
+	$(SPARES_CHECK) $(SPARES_EXPIRY_ROUTED_DEF) --reach $(SPARES_EXPIRY_REACH) --wires || status=1; \
+	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires || status=1; \
+	exit $$status
+
+spares-check-placed:
+	@status=0; \
+	$(SPARES_CHECK) $(SPARES_EXPIRY_PLACED_DEF) --reach $(SPARES_EXPIRY_REACH) || status=1; \
+	$(SPARES_CHECK) $(SPARES_BOOK_PLACED_DEF) --reach $(SPARES_BOOK_REACH) || status=1; \
+	exit $$status
+
+# each case edits a copy of the placed DEF of the level on its second line and must be refused
+# with the fault on its first; the unedited DEF of every level with a case must pass first
+spares-check-cases:
+	@mkdir -p $(SPARES_CASES_DIR); passed=0; failed=0; \
+	for level in expiry book; do \
+	  case $$level in \
+	    expiry) def=$(SPARES_EXPIRY_PLACED_DEF); reach=$(SPARES_EXPIRY_REACH);; \
+	    book) def=$(SPARES_BOOK_PLACED_DEF); reach=$(SPARES_BOOK_REACH);; \
+	  esac; \
+	  grep -qx "# level: $$level" tests/cases/check_spares_*.def.sed || continue; \
+	  if $(SPARES_CHECK) $$def --reach $$reach > $(SPARES_CASES_DIR)/$$level.log 2>&1; then \
+	    echo "$$level: the unedited DEF passes"; \
+	  else \
+	    echo "$$level: the unedited DEF fails, so its cases prove nothing"; failed=$$((failed + 1)); \
+	    grep '^FAULT' $(SPARES_CASES_DIR)/$$level.log | head -n 5; \
+	  fi; \
+	done; \
+	for case in tests/cases/check_spares_*.def.sed; do \
+	  name=$$(basename $$case .def.sed); expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  level=$$(sed -n '2s/^# level: //p' $$case); \
+	  case $$level in \
+	    expiry) def=$(SPARES_EXPIRY_PLACED_DEF); reach=$(SPARES_EXPIRY_REACH);; \
+	    book) def=$(SPARES_BOOK_PLACED_DEF); reach=$(SPARES_BOOK_REACH);; \
+	    *) echo "$$name: names no level (expiry or book)"; failed=$$((failed + 1)); continue;; \
+	  esac; \
+	  sed -f $$case $$def > $(SPARES_CASES_DIR)/$$name.def; \
+	  cmp -s $(SPARES_CASES_DIR)/$$name.def $$def && expect="the case changed nothing"; \
+	  if $(SPARES_CHECK) $(SPARES_CASES_DIR)/$$name.def --reach $$reach > $(SPARES_CASES_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: accepted, should fail"; failed=$$((failed + 1)); \
+	  elif [ -n "$$expect" ] && grep -qF "FAULT $$expect" $(SPARES_CASES_DIR)/$$name.log; then \
+	    echo "$$name: refused ($$expect)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: refused, but not for '$$expect'"; failed=$$((failed + 1)); \
+	  fi; \
+	  rm -f $(SPARES_CASES_DIR)/$$name.def; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -353,6 +354,9 @@ def box(component, library, scale):
 
 
 def check(arguments):
+    # a list left from an earlier run must not stand for a level that now fails
+    if arguments.list and os.path.exists(arguments.list):
+        os.remove(arguments.list)
     recipe = read_recipe(arguments.recipe)
     library = Library()
     for path in arguments.lef:
@@ -534,7 +538,7 @@ def check(arguments):
                       f"(reach {arguments.reach:g} um)")
 
     # spare list
-    if arguments.list:
+    if arguments.list and not faults:
         digits = len(str(design.scale)) - 1
         with open(arguments.list, "w", newline="") as stream:
             writer = csv.writer(stream, lineterminator="\n")
@@ -558,6 +562,10 @@ def check(arguments):
         print(f"spares {level}: {master} {counts[master]}")
     for net, used in wiring:
         print(f"spares {level}: tie net {net} on {' '.join(used) or 'no layer'}")
+    if arguments.wires:
+        layers = sorted({layer for _, used in wiring for layer in used}, key=library.layers.index)
+        print(f"spares {level}: {len(wiring)} tie nets routed on {' '.join(layers) or 'no layer'} "
+              f"(at most {arguments.tie_top_layer})")
     if worst is not None:
         print(f"spares {level}: {registers} registers, worst {worst[1]} at {worst[0]:.2f} um "
               f"from c{worst[2]:02d} (reach {arguments.reach:g} um)")
@@ -576,7 +584,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF, repeated")
     parser.add_argument("--wires", action="store_true", help="check the tie nets' wiring of a routed DEF")
     parser.add_argument("--tie-top-layer", default="M3")
-    parser.add_argument("--list", metavar="FILE", help="write the spares as CSV")
+    parser.add_argument("--list", metavar="FILE", help="write the spares as CSV, where the level passes")
     arguments = parser.parse_args()
     try:
         return check(arguments)
