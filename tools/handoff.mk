@@ -65,8 +65,11 @@ HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,\
 	flat_$(mode)_$(corner)_setup.rpt flat_$(mode)_$(corner)_hold.rpt port_budgets_$(mode)_$(corner).rpt)) \
 	insertion_slow.rpt insertion_fast.rpt
 handoff_views = $(1).gds $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib $(1).v $(1).spef
+# files that a derived level's folder holds besides these (the speed grade's spares.csv), written
+# into it after the views, which clear the folder
+HANDOFF_LEVEL_EXTRA ?=
 handoff_level = $(call handoff_views,$(1)) $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) \
-	$(1)_pins.rst expiry_port_budgets.rst
+	$(1)_pins.rst expiry_port_budgets.rst $(HANDOFF_LEVEL_EXTRA)
 
 # edges in the order of each level's pin plan
 EXPIRY_PIN_EDGES = north,east,south,west
