@@ -222,7 +222,7 @@ GRADE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=1150 BOOK_
 	RULES_BENCH_FILES="$(GRADE_BENCH_FILES) tb/interface_rules.sv tb/models/fakeram_256x128.sv" \
 	EXPIRY_IMAGE=$(CURDIR)/doc/images/expiry_1150_routed.png BOOK_IMAGE=$(CURDIR)/doc/images/book_1150_routed.png \
 	BOOK_CONGESTION_MAP=$(CURDIR)/doc/images/book_1150_congestion.png \
-	HANDOFF_BUDGETS_SECTION="Partition port budgets at 870 ps"
+	HANDOFF_BUDGETS_SECTION="Partition port budgets at 870 ps" HANDOFF_LEVEL_EXTRA=spares.csv
 
 grade-%:
 	$(GRADE) eco-sources
@@ -334,3 +334,14 @@ spares-check-cases:
 	  rm -f $(SPARES_CASES_DIR)/$$name.def; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
+# the spares of each routed level by cluster, for the hand-off folder; it is written after the
+# views, which clear the folder, and before the completion, which requires it in the grade's
+# folders, and only where the level passes the check
+spare-list:
+	@mkdir -p $(HANDOFF_DIR)/expiry $(HANDOFF_DIR)/book; status=0; \
+	$(SPARES_CHECK) $(SPARES_EXPIRY_ROUTED_DEF) --reach $(SPARES_EXPIRY_REACH) --wires \
+		--list $(HANDOFF_DIR)/expiry/spares.csv || status=1; \
+	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires \
+		--list $(HANDOFF_DIR)/book/spares.csv || status=1; \
+	test $$status -eq 0 && echo "spare-list: $(HANDOFF_DIR)/expiry/spares.csv and $(HANDOFF_DIR)/book/spares.csv"

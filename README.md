@@ -187,6 +187,9 @@ equivalence run on the team's tools, which are named only in
     make reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow handoff-eco eqcheck-book-eco  # the checks above, on the changed top
     make grade-TARGET  # speed grade at 1.15 GHz: TARGET built for expiry_1150 and book_1150 in build/1150, e.g. grade-signoff-book-run, grade-reports
     make grade-pins-equal grade-eqcheck-final  # speed grade: pins against release 1.0's, equivalence of both routed netlists
+    make grade-spares-check  # speed grade: the spare clusters of both routed levels, their tie nets' layers and the reach of every register
+    make grade-spares-check-placed grade-spares-check-cases  # speed grade: the same on the placed levels, and the cases it must refuse
+    make grade-spare-list  # speed grade: spares.csv in each level's hand-off folder, which the grade's hand-off must hold
     make signoff       # everything from a clean checkout, with each step's time and memory in build/signoff-steps.txt
 
 `build/` holds every result and is not committed; one `make` target rebuilds
@@ -202,8 +205,8 @@ each result from the committed files. `THREADS` sets the thread count
 | `eco/` | release 1.1's changes: the RTL patch and the testbench and model patch |
 | `design.json`, `designs/` | sign-off's design files: the top (`design.json`), the partition, the changed top and the grade's two levels |
 | `constraints/` | SDC for both levels, both modes, both speed grades (`SPEED_GRADE`) |
-| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`) and the grade's settings (`expiry_1150`, `book_1150`) |
-| `scripts/` | the floorplan checks, the spine count and congestion map, flat timing, port budgets, the reports and the hand-off generators |
+| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`), the grade's settings (`expiry_1150`, `book_1150`) and its spare cluster (`flow/spares/cluster.txt`) |
+| `scripts/` | the floorplan checks, the spine count and congestion map, flat timing, port budgets, the spare check, the reports and the hand-off generators |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `tests/cases/` | inputs that the project's own checks must refuse |
 | `runs/` | run table and records |
