@@ -389,7 +389,6 @@ def check(arguments):
     if not roles_of:
         faults.append("no spare cells")
 
-    masters = {component["master"] for component in design.components.values()}
     for master, _ in recipe.values():
         if master not in library.macros or library.macros[master]["size"] is None:
             raise ParseError(f"master {master} of the recipe is in none of the LEFs")
@@ -441,16 +440,18 @@ def check(arguments):
             if not nets:
                 faults.append(f"{name} input {pin} is not tied")
                 continue
-            net = nets[0]
-            if net == tie_net:
-                continue
-            if tie_net is None:
-                faults.append(f"{name} input {pin} is on net {net}, and c{number:02d} has no net from its {tie}")
-            else:
-                faults.append(f"{name} input {pin} is on net {net}, not its tie net {tie_net}")
-            if register and net not in own_tie_nets[number]:
-                kind = "clock tree" if pin in clocks else "scan chain"
-                faults.append(f"{name} is in a {kind} ({pin} on net {net})")
+            if len(nets) > 1:
+                faults.append(f"{name} input {pin} is on {len(nets)} nets ({', '.join(nets)})")
+            for net in nets:
+                if net == tie_net:
+                    continue
+                if tie_net is None:
+                    faults.append(f"{name} input {pin} is on net {net}, and c{number:02d} has no net from its {tie}")
+                else:
+                    faults.append(f"{name} input {pin} is on net {net}, not its tie net {tie_net}")
+                if register and net not in own_tie_nets[number]:
+                    kind = "clock tree" if pin in clocks else "scan chain"
+                    faults.append(f"{name} is in a {kind} ({pin} on net {net})")
         for pin in library.outputs(master):
             for net in design.pin_nets.get((name, pin), []):
                 others = [entry for entry in design.nets[net]["pins"] if entry != (name, pin)]
