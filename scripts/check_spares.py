@@ -503,7 +503,7 @@ def check(arguments):
                 if routing.index(layer) > limit:
                     faults.append(f"tie net {net} is routed on {layer}, above {arguments.tie_top_layer}")
 
-    # reach of the registers
+    # reach of the registers, each taken at its centre
     centres = {}
     for number in complete:
         boxes = [box(design.components[name], library, design.scale) for name in clusters[number].values()]
