@@ -278,6 +278,8 @@ pins-equal-cases:
 SPARES_RECIPE = flow/spares/cluster.txt
 SPARES_EXPIRY_REACH = 20
 SPARES_BOOK_REACH = 30
+# a metal-only fix changes M1 to M4 and V1 to V3, and the ties must be cut there
+SPARES_TIE_TOP_LAYER = M4
 SPARES_EXPIRY_ROUTED_DEF ?= $(EXPIRY_RESULTS)/6_final.def
 SPARES_BOOK_ROUTED_DEF ?= $(BOOK_RESULTS)/6_final.def
 SPARES_EXPIRY_PLACED_DEF ?= $(EXPIRY_RESULTS)/3_5_place_dp.def
@@ -287,8 +289,8 @@ SPARES_CASES_DIR = $(BUILD)/spares-cases
 .PHONY: spares-check spares-check-placed spares-check-cases spare-list
 spares-check:
 	@status=0; \
-	$(SPARES_CHECK) $(SPARES_EXPIRY_ROUTED_DEF) --reach $(SPARES_EXPIRY_REACH) --wires || status=1; \
-	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires || status=1; \
+	$(SPARES_CHECK) $(SPARES_EXPIRY_ROUTED_DEF) --reach $(SPARES_EXPIRY_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) || status=1; \
+	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) || status=1; \
 	exit $$status
 
 spares-check-placed:
@@ -340,8 +342,20 @@ spares-check-cases:
 # folders, and only where the level passes the check
 spare-list:
 	@mkdir -p $(HANDOFF_DIR)/expiry $(HANDOFF_DIR)/book; status=0; \
-	$(SPARES_CHECK) $(SPARES_EXPIRY_ROUTED_DEF) --reach $(SPARES_EXPIRY_REACH) --wires \
+	$(SPARES_CHECK) $(SPARES_EXPIRY_ROUTED_DEF) --reach $(SPARES_EXPIRY_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) \
 		--list $(HANDOFF_DIR)/expiry/spares.csv || status=1; \
-	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires \
+	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) \
 		--list $(HANDOFF_DIR)/book/spares.csv || status=1; \
 	test $$status -eq 0 && echo "spare-list: $(HANDOFF_DIR)/expiry/spares.csv and $(HANDOFF_DIR)/book/spares.csv"
+# the speed grade's layouts with their spare clusters marked
+SPARES_EXPIRY_IMAGE ?= $(CURDIR)/doc/images/expiry_1150_spares.png
+SPARES_BOOK_IMAGE ?= $(CURDIR)/doc/images/book_1150_spares.png
+.PHONY: spares-images
+spares-images:
+	mkdir -p $(dir $(SPARES_EXPIRY_IMAGE))
+	LAYOUT_IMAGE=$(SPARES_EXPIRY_IMAGE) LAYOUT_IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	$(EXPIRY_ORFS) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/spares_image.tcl RUN_LOG_NAME_STEM=spares_image
+	LAYOUT_IMAGE=$(SPARES_BOOK_IMAGE) LAYOUT_IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	$(BOOK_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/spares_image.tcl RUN_LOG_NAME_STEM=spares_image
