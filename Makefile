@@ -60,10 +60,10 @@ SIGNOFF_STEPS_1_0 = signoff-book-run \
 	interface-rules-netlists interface-rules-netlists-cases
 SIGNOFF_STEPS_1_1 = synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
 	book-eco-image handoff-eco interface-rules-netlists-eco eqcheck-book-eco halt-window-cases
-SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book signoff-expiry-run signoff-book-run \
+SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare-list signoff-expiry-run signoff-book-run \
 	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
 	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists eqcheck-final \
-	pins-equal pins-equal-cases)
+	pins-equal pins-equal-cases spares-check spares-images)
 SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE)
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
@@ -119,7 +119,9 @@ ci: SCAN_EXPIRY_NETLIST = $(EXPIRY_PLACED_NETLIST)
 ci: function function-grade sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
 	scan-shift-expiry scan-shift-cases reset-x reset-x-cases reset-x-book-eco halt-window-cases
 	$(MAKE) --no-print-directory early EXPIRY_VIEWS_FROM=place
-	@echo "ci: $(words $^ early) passed, 0 failed"
+	$(MAKE) --no-print-directory grade-expiry-place
+	$(MAKE) --no-print-directory grade-spares-check-cases
+	@echo "ci: $(words $^ early spares-check-cases) passed, 0 failed"
 
 # netlist of the placed and stitched partition, for the equivalence proof
 $(EXPIRY_PLACED_NETLIST): $(EXPIRY_PLACED_DEF)
@@ -347,6 +349,7 @@ spare-list:
 	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) \
 		--list $(HANDOFF_DIR)/book/spares.csv || status=1; \
 	test $$status -eq 0 && echo "spare-list: $(HANDOFF_DIR)/expiry/spares.csv and $(HANDOFF_DIR)/book/spares.csv"
+
 # the speed grade's layouts with their spare clusters marked
 SPARES_EXPIRY_IMAGE ?= $(CURDIR)/doc/images/expiry_1150_spares.png
 SPARES_BOOK_IMAGE ?= $(CURDIR)/doc/images/book_1150_spares.png

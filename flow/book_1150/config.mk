@@ -7,7 +7,7 @@ export POST_GLOBAL_PLACE_TCL = $(BOOK_SCRIPTS)/book_1150_post_global_place.tcl
 export SPARE_REACH = 30
 export SPARE_MARGIN = 2
 export SPARE_PIN_BAND = 5
-export SPARE_LIST_BAND = best_* 15
+export SPARE_LIST_BAND = best_* 9
 export POST_DETAIL_PLACE_TCL = $(BOOK_SCRIPTS)/spares_place_report.tcl
 
 # clock tree
