@@ -793,6 +793,219 @@ pitches, ``node_vector`` trunks moved off the spine's edges nor a second
 quote bus register for the north row took the count to zero ("Top: hold padding and the spine's last gcells"). The target
 of no overflow in the spine is not met.
 
+Spare cells
+~~~~~~~~~~~
+
+The speed grade's levels, ``expiry_1150`` and ``book_1150``, carry spare
+cells, so that a small functional fix found after tape-out can be made by
+changing metal and via masks only. Releases 1.0 and 1.1 have none. The
+spares stand in clusters, each a complete set of the cells that one fix
+needs, spread so that every register has a cluster within a fixed reach.
+
+The cluster is derived from the fixes that a metal-only change must be able
+to make in this design. Each fix below is built from the cells of one
+cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fix
+     - cells
+   * - gate a valid, ready or enable with a new condition
+     - NAND2 and INV for an AND term, NOR2 and INV for an OR term
+   * - invert a polarity
+     - INV
+   * - add a register on one bit
+     - scan flop, clocked from the leaf net of its neighbours
+   * - add a sticky status bit with a clear
+     - scan flop, NAND2 (set or hold, from QN and the inverted set), INV,
+       NOR2 (clear)
+   * - select between two values on a bit
+     - AOI22 and two INV (the select's complement and the output), or OAI22
+   * - change one bit of a comparison
+     - XOR2 or XNOR2 on that bit, NAND2 or NOR2 to join it to the result
+   * - repair a setup path
+     - BUFx4 to split a load or drive a long wire, or a gate of the cluster
+       in place of a weaker one
+   * - repair a hold path
+     - BUFx2, or a pair of INV, as a delay
+
+The largest fix, a sticky bit with a clear, takes one flop, one NAND2, one
+NOR2 and two INV. A cluster holds enough for that and one more small fix
+beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - role
+     - cell
+     - inputs tied to
+   * - ``inv0``, ``inv1``
+     - INVx1, LVT
+     - ``tie0``
+   * - ``inv2``
+     - INVx2, LVT
+     - ``tie0``
+   * - ``nand0``, ``nand1``
+     - NAND2x1, LVT
+     - ``tie0``
+   * - ``nor0``, ``nor1``
+     - NOR2x1, LVT
+     - ``tie0``
+   * - ``xor``, ``xnor``
+     - XOR2x1 and XNOR2x1, LVT
+     - ``tie0``
+   * - ``aoi``, ``oai``
+     - AOI22x1 and OAI22x1, LVT
+     - ``tie1``
+   * - ``buf0``, ``buf1``
+     - BUFx2 and BUFx4, LVT
+     - ``tie1``
+   * - ``flop0``, ``flop1``
+     - SDFHx1, RVT (D, SI, SE and CLK)
+     - ``tie1``
+   * - ``tie0``, ``tie1``
+     - TIELOx1, RVT
+     -
+
+The flops are the scan flop that every register of both levels uses, in the
+threshold flavour of most of them (RVT). The gates are LVT, because a fix
+adds a cell and two wires to a path at 870 ps. No cluster holds SLVT cells,
+so the SLVT share of each level does not grow, and no clock gate: a new
+gated branch of the clock tree cannot be balanced with metal alone, and an
+enable is made with the AOI22 as a hold multiplexer in front of the flop.
+The recipe stands in ``flow/spares/cluster.txt``, which the placement stage
+and the checks both read.
+
+Reach
+^^^^^
+
+Every standard-cell register of the partition must lie within 20 um
+(Manhattan, from the register's centre to the centre of the nearest complete
+cluster), and every register of the top within 30 um. A fix then needs at
+most two wires of that length, one from the net into the spare and one from
+the spare to its load. On M2 to M4 a wire of 20 um adds about 3.5 fF and one
+of 30 um about 5.2 fF (the kit's per-layer values, with a pin of 0.6 fF). At
+the slow corner this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - added to a path
+     - partition (20 um)
+     - top (30 um)
+   * - spare NAND2x1 or AOI22x1 driving its wire
+     - 37 ps
+     - 47 ps
+   * - spare XOR2x1 driving its wire
+     - 42 ps
+     - 52 ps
+   * - RC of the wire to the load
+     - 2 ps
+     - 3 ps
+   * - the existing driver's extra load
+     - about 10 ps
+     - about 12 ps
+   * - total, against the 870 ps period
+     - about 50 ps (6 %)
+     - about 65 ps (7.5 %)
+
+A fix on a path with less slack than this must also use the cluster's BUFx4
+or a gate of higher drive.
+
+The clusters are placed on a checkerboard lattice of the free rows whose
+pitch p is the reach less 2 um (18 um and 28 um). Nodes lie p apart along
+each row of nodes and the rows are offset by p, so that every point lies
+within p (Manhattan) of a node. The 2 um leave room for the legalizer, which
+moves clusters and registers by a fraction of a micron on average. A node
+that falls where no cluster fits moves to the nearest free place within p/2,
+or is dropped. Nodes that no register needs are dropped, and where a
+register still lies beyond p, a cluster is added at the free place within p
+of it that brings the most registers inside p.
+
+The free rows exclude:
+
+- the SRAMs and the partitions with their halos, where the rows end,
+- the channels under their placement blockages,
+- a band of 5 um along every edge that carries signal pins, where the port
+  wires reach their pins,
+- at the top, the spine band over the south row's list pins, from the
+  partitions' pin edge 15 um into the spine and 15 um beyond the pins on each
+  side, where the global route is tightest (section "Spine").
+
+The partition's strip of port registers is 25.6 um deep (section "Partition
+outline"), and its registers stand up to 0.3 um from the pin edge, farther
+than 20 um from any place below it. The clusters are therefore kept out of
+the 5 um band at the pins only, not out of the whole strip.
+
+Amount
+^^^^^^
+
+The reach sets the count. It is 1.8 % of each level's standard cells,
+inside the 1 % to 2 % that is usual for spares. The spares are reported
+beside the synthesized size and are not counted in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``expiry_1150``
+     - ``book_1150``
+   * - lattice nodes kept, clusters added for reach
+     - NODES_E, ADDED_E
+     - NODES_B, ADDED_B
+   * - clusters, spare cells
+     - 28, 476
+     - CLUSTERS_B, CELLS_B
+   * - standard cells of the routed level, spares included
+     - STD_E
+     - STD_B
+   * - spare share
+     - SHARE_E
+     - SHARE_B
+   * - registers, worst distance to a cluster
+     - 4,935, WORST_E
+     - 7,909, WORST_B
+
+Layers and ties
+^^^^^^^^^^^^^^^
+
+A metal-only fix is planned on M1 to M4 and the vias V1 to V3, at both
+levels. Cell pins are on M1, so every connection to a spare starts there,
+and M2 to M4 carry the new wires over the reach. M5 and M6 of the partition
+and M5 to M7 of the top, which carry the straps, the clock trunks and the
+long buses, stay unchanged, as do M8 and M9.
+
+Every spare input is tied to one of its cluster's two TIELO cells, never
+straight to a rail, and every output is left open. The tie nets are routed
+within the cluster, which is 4.3 um wide and two rows tall, on M1 to M4 only.
+A fix cuts the tie at the spare's pin on those layers and wires the pin to
+its new net. The spare flops have D, SI, SE and CLK on a tie net, so they
+are in no scan chain and no clock tree. The gates and the tie cells and
+nets are held by dont_touch through repair and placement. The flops are
+left free, since the tree builder stops on a flop held by dont_touch, and
+the spare check finds each of them complete in the routed level.
+
+Every spare is named ``spare_cNN_ROLE``, ``NN`` being the cluster and
+``ROLE`` the recipe's role, so that a fix script finds the nearest spare of
+a kind by query. The hand-off folder of each grade level holds the list of
+its spares (``spares.csv``: instance, cell, cluster, x and y of the cell's
+origin in um).
+
+The checks tell spares from functional cells by name and by their ties
+together. ``make grade-spares-check`` holds each routed level to this
+section: the count of each cell type, every cluster complete, every input on
+its own cluster's tie, every output open, no spare in a chain or tree, the
+reach of every register, and the tie nets on M1 to M4. Its cases in
+``tests/cases`` (a cluster short of a cell, a register out of reach, a
+floating spare input, a spare flop in a chain) must be refused. The
+placement report excuses from the unclocked registers only a spare flop
+whose clock is on its own cluster's tie.
+
 Pin plan
 --------
 
