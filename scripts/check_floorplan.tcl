@@ -80,6 +80,12 @@ foreach name {synthesized_cell_area_um2 macro_area_um2 core_width_um core_height
   }
 }
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+if { [catch { spare_flop_roles $spare_recipe_path } spare_roles] } {
+  puts "check_floorplan: $spare_roles"
+  exit 1
+}
+
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -418,9 +424,12 @@ proc clock_root { iterm } {
 }
 
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if { [string match SDF* $master] } {
+  if { [string match SDF* $master] && [is_spare_flop $inst] } {
+    incr spare_flops
+  } elseif { [string match SDF* $master] } {
     dict set scan_flops [$inst getName] 0
   } elseif { [regexp {^(DFF|DHL|DLL)} $master] } {
     fault "register [$inst getName] ($master) has no scan form"
@@ -460,7 +469,9 @@ foreach {clock ports} $chains {
         break
       }
       dict set scan_flops $last 1
-      if { [clock_root [$inst findITerm CLK]] != $clock } {
+      if { [spare_flop_name $last] != {} } {
+        fault "chain $port meets spare $last"
+      } elseif { [clock_root [$inst findITerm CLK]] != $clock } {
         fault "chain $port on $clock holds $last, clocked by [clock_root [$inst findITerm CLK]]"
       }
       incr length
@@ -484,6 +495,7 @@ dict for {name chained} $scan_flops {
   }
 }
 figure unchained_scan_flops $unchained
+figure spare_scan_flops $spare_flops
 if { $unchained > 0 } {
   fault "$unchained scan flops are on no chain"
 }
