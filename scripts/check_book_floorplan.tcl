@@ -9,6 +9,7 @@ set bottom_routing_layer M2
 set strap_layer M5
 set strap_reach 0.3
 set strap_clearance 0.1
+set chains {core_clk {0 1 2 3 4 5 6 7} ring_clk {8}}
 set pin_sides {
   tick_valid west
   tick_data* west
@@ -81,6 +82,12 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     puts "check_book_floorplan: the flow settings give no plain value for $name"
     exit 1
   }
+}
+
+source [file join [file dirname [info script]] spare_cells.tcl]
+if { [catch { spare_flop_roles $spare_recipe_path } spare_roles] } {
+  puts "check_book_floorplan: $spare_roles"
+  exit 1
 }
 
 foreach lef $::env(CHECK_LEFS) {
@@ -404,6 +411,186 @@ foreach pin $south_pins {
   }
 }
 figure south_pins_by_strap_ends $crowded
+
+# scan chains
+# each chain runs from scan_in through the top's own flops, enters the first partition through
+# the gate that holds its scan input low outside shift, and then passes every partition from
+# scan_in to scan_out before it reaches the port
+proc is_repeater { inst } {
+  set master [$inst getMaster]
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      incr inputs
+    } elseif { [$mterm getIoType] == "OUTPUT" } {
+      incr outputs
+    }
+  }
+  return [expr { $inputs == 1 && $outputs == 1 && ![$master isBlock] }]
+}
+
+proc drives_partition_scan_in { inst port } {
+  foreach out [$inst getITerms] {
+    if { ![$out isOutputSignal] || [$out getNet] == "NULL" } {
+      continue
+    }
+    foreach iterm [[$out getNet] getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] == $::partition_master
+        && [[$iterm getMTerm] getName] == "scan_in\[$port\]" } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc scan_sinks { net port } {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] == "scan_out\[$port\]" } {
+      lappend sinks $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { [[$inst getMaster] getName] == $::partition_master } {
+      if { $pin == "scan_in\[$port\]" } {
+        lappend sinks $iterm
+      }
+    } elseif { $pin == "SI" } {
+      lappend sinks $iterm
+    } elseif { [is_repeater $inst] || [drives_partition_scan_in $inst $port] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          lappend sinks {*}[scan_sinks [$out getNet] $port]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$driver findITerm A]
+    }
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set scan_flops [dict create]
+set spare_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if { [string match SDF* $master] && [is_spare_flop $inst] } {
+    incr spare_flops
+  } elseif { [string match SDF* $master] } {
+    dict set scan_flops [$inst getName] 0
+  } elseif { [regexp {^(DFF|DHL|DLL)} $master] } {
+    fault "register [$inst getName] ($master) has no scan form"
+  }
+}
+set chain_count 0
+foreach {clock ports} $chains {
+  foreach port $ports {
+    set head [$block findBTerm scan_in\[$port\]]
+    set tail [$block findBTerm scan_out\[$port\]]
+    if { $head == "NULL" || $tail == "NULL" || [$head getNet] == "NULL" } {
+      fault "chain $port has no scan_in or scan_out port"
+      continue
+    }
+    set net [$head getNet]
+    set length 0
+    set passed {}
+    set last ""
+    while { 1 } {
+      set sinks [scan_sinks $net $port]
+      if { [llength $sinks] != 1 } {
+        fault "chain $port breaks or forks: [llength $sinks] scan loads after [expr { $last == "" ? "scan_in" : $last }]"
+        break
+      }
+      set sink [lindex $sinks 0]
+      if { [string match "*dbBTerm*" $sink] } {
+        incr chain_count
+        break
+      }
+      set inst [$sink getInst]
+      set last [$inst getName]
+      if { [[$inst getMaster] getName] == $partition_master } {
+        if { $last in $passed } {
+          fault "chain $port enters $last twice"
+          break
+        }
+        lappend passed $last
+        set net [[$inst findITerm scan_out\[$port\]] getNet]
+        if { $net == "NULL" } {
+          fault "chain $port breaks at scan_out\[$port\] of $last"
+          break
+        }
+        continue
+      }
+      if { ![dict exists $scan_flops $last] || [dict get $scan_flops $last] } {
+        fault "chain $port meets $last twice or a cell that is no scan flop"
+        break
+      }
+      dict set scan_flops $last 1
+      if { [spare_flop_name $last] != {} } {
+        fault "chain $port meets spare $last"
+      } elseif { [clock_root [$inst findITerm CLK]] != $clock } {
+        fault "chain $port on $clock holds $last, clocked by [clock_root [$inst findITerm CLK]]"
+      }
+      incr length
+      set net [[$inst findITerm QN] getNet]
+      if { $net == "NULL" } {
+        fault "chain $port breaks at $last"
+        break
+      }
+    }
+    figure chain_${port}_flops $length
+    if { [llength $passed] != [llength $partitions] } {
+      fault "chain $port passes [llength $passed] of the [llength $partitions] partitions"
+    }
+  }
+}
+figure chains $chain_count
+set unchained 0
+dict for {name chained} $scan_flops {
+  if { !$chained } {
+    incr unchained
+  }
+}
+figure unchained_scan_flops $unchained
+figure spare_scan_flops $spare_flops
+if { $unchained > 0 } {
+  fault "$unchained scan flops are on no chain"
+}
 
 foreach entry $figures {
   puts [format "%-30s %s" {*}$entry]
