@@ -34,7 +34,9 @@ scan_shift = printf '%s\n' tb/scan_shift_tb.sv tb/models/fakeram_256x128.sv $(3)
 	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s, log $(CHECKS_DIR)/$(1).log"; \
 	test $$status -eq 0 && grep -qx 'SCAN SHIFT PASS' $(CHECKS_DIR)/$(1).log
 
-scan_flops = $$(grep -c '^ *SDFH[A-Za-z0-9_]* ' $(1))
+# spare flops stand in no chain, so they are left out of the length that the chains must hold
+scan_flops = $$(python3 scripts/scan_flops.py $(1))
+scan_spares = $$(python3 scripts/scan_flops.py --spares $(1))
 
 .PHONY: scan-shift-expiry scan-shift-book scan-shift-cases
 
@@ -42,7 +44,8 @@ scan_flops = $$(grep -c '^ *SDFH[A-Za-z0-9_]* ' $(1))
 scan-shift-expiry: $(CHECKS_DIR)/cells/models.f
 	@test -f $(SCAN_EXPIRY_NETLIST) || { echo "missing netlist $(SCAN_EXPIRY_NETLIST)"; exit 1; }
 	@cp $(SCAN_EXPIRY_NETLIST) $(CHECKS_DIR)/expiry.v
-	@flops=$(call scan_flops,$(CHECKS_DIR)/expiry.v); \
+	@flops=$(call scan_flops,$(CHECKS_DIR)/expiry.v) || exit 1; \
+	echo "spare flops left out: $(call scan_spares,$(CHECKS_DIR)/expiry.v)"; \
 	$(call scan_shift,scan_shift_expiry,expiry,$(CHECKS_DIR)/expiry.v,$$flops)
 
 # the top's chains run through its own flops and then through each partition instance
@@ -51,11 +54,12 @@ scan-shift-book: $(CHECKS_DIR)/cells/models.f
 	@test -f $(SCAN_EXPIRY_NETLIST) || { echo "missing netlist $(SCAN_EXPIRY_NETLIST)"; exit 1; }
 	@cp $(SCAN_BOOK_NETLIST) $(CHECKS_DIR)/book.v
 	@cp $(SCAN_EXPIRY_NETLIST) $(CHECKS_DIR)/expiry.v
-	@top=$(call scan_flops,$(CHECKS_DIR)/book.v); \
-	partition=$(call scan_flops,$(CHECKS_DIR)/expiry.v); \
+	@top=$(call scan_flops,$(CHECKS_DIR)/book.v) || exit 1; \
+	partition=$(call scan_flops,$(CHECKS_DIR)/expiry.v) || exit 1; \
 	instances=$$(grep -c '^ *expiry ' $(CHECKS_DIR)/book.v); \
 	flops=$$((top + instances * partition)); \
 	echo "scan flops: $$top in the top, $$instances x $$partition in the partitions"; \
+	echo "spare flops left out: $(call scan_spares,$(CHECKS_DIR)/book.v) in the top, $(call scan_spares,$(CHECKS_DIR)/expiry.v) in each partition"; \
 	$(call scan_shift,scan_shift_book,book,$(CHECKS_DIR)/book.v $(CHECKS_DIR)/expiry.v,$$flops)
 
 # each case edits a copy of the partition's netlist and must be refused with the fault named
