@@ -1027,6 +1027,22 @@ partition pins of its strip. At the top the flops behind each clock gate
 follow one another in a chain, since a hop between two gated branches of
 the tree needs hold buffers for their skew.
 
+The floorplan check of each level traces every chain from ``scan_in[j]`` to
+``scan_out[j]`` on the placed layout. Every scan flop of the level must lie on
+exactly one chain of its own clock, and at the top every chain must pass all
+eight partitions. The shift simulation expects the chains to hold all scan
+flops of the netlist.
+
+The speed grade's levels also hold spare clusters, placed after stitching.
+Each cluster has two spare scan flops, ``spare_cNN_flop0`` and
+``spare_cNN_flop1``, with D, SI, SE and CLK on the net of the cluster's tie
+cell and QN open, so they lie in no chain and no clock tree. Both floorplan
+checks and the shift simulation leave such flops out of the chained set and
+count them apart (``spare_scan_flops``). A flop is taken as a spare only by
+its name together with its tied inputs. A flop that has a spare's name but
+any input off its cluster's tie net is held to a chain like any other, and a
+spare met on a chain is a fault that names it.
+
 Halt mask
 ---------
 

@@ -167,7 +167,7 @@ equivalence run on the team's tools, which are named only in
     make expiry-signoff  # partition through clock tree, routing and GDS, then its full sign-off
     make book-grt      # top through placement and one global route
     make book-final    # top through scan, clock tree, routing and GDS
-    make book-check-floorplan  # the top's outline, partitions, channels and pin sides
+    make book-check-floorplan  # the top's outline, partitions, channels, pin sides and scan chains
     make book-spine-overflow   # congested spine gcells at the top's global route
     make book-congestion-map   # map of the global route's demand, from the router's guides
     make scan-shift-book  # shift through every chain of the routed top
