@@ -1004,6 +1004,39 @@ cells, because the drops of the two levels add. Each SRAM is counted at 3 mW,
 which is an estimate. Cell power comes from the workload run of the
 testbench.
 
+In the speed grade's partition every M2 rail is fed by vias within 1.0 um of
+both of its ends. Its rows end at the SRAM halos and at the core's east edge
+in the pin strip, and with the pairs of the pitch alone their rails ran up to
+5.15 um past the last via, so the drop at a cell depended on where it was
+placed along such a stub. Where no pair of the pitch lies within 1.0 um of a
+row end, the grade's grid adds an M5 pair of the same width and spacing at
+least 0.05 um inside the end, which drops a via stack to every rail it
+crosses and meets the M6 straps. The partition has five such pairs. After
+pdngen the flow measures each rail end against the vias on its M2 rail and
+stops if one lies farther than 1.0 um. The figures below are the sign-off's
+static drop on the grade's partition built without and with the pairs
+(record "Speed grade: rail ends of the partition's grid").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - pitch only
+     - with rail-end pairs
+   * - rail ends over 1.0 um from a via
+     - 1,359 of 1,454
+     - 0
+   * - longest stub
+     - 5.15 um
+     - 0.78 um
+   * - worst drop on VDD
+     - 0.72 % (5.02 mV) at ``clkbuf_leaf_0_core_clk``
+     - 0.33 % (2.28 mV) at ``clkbuf_leaf_92_core_clk``
+   * - worst drop on VSS
+     - 0.62 % (4.35 mV) at ``clkbuf_leaf_0_core_clk``
+     - 0.32 % (2.26 mV) at ``clkbuf_3_8__f_core_clk``
+
 Scan
 ----
 
@@ -1145,8 +1178,9 @@ and 1.1 stay as they are and are rebuilt from the same checkout.
 The constraints of both levels read the speed grade (``SPEED_GRADE``, 1064
 for releases 1.0 and 1.1, 1150 for the grade) and take from it the core
 period, the interface delays and the partition's budgets. Nothing else in
-the constraints differs. The partition's flow settings add only the outline
-of release 1.0, which the floorplan then takes as given.
+the constraints differs. The partition's flow settings add the outline of
+release 1.0, which the floorplan then takes as given, and the grid's rail-end
+pairs (section "Power grid").
 
 .. list-table::
    :header-rows: 1

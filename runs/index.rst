@@ -265,3 +265,14 @@ core, or the outline. The sign-off history of each level is in
        1.0 and 1.1)
      - 0
      - 58.3% partition, 70.2% top
+   * - Speed grade: rail ends of the partition's grid
+     - grade's partition, built from one netlist with and without the
+       rail-end pairs
+     - GDS, hand-off views and the floorplan check; sign-off layout and
+       timing groups
+     - 0 (sign-off +8.5; flow +10.4)
+     - 0
+     - +9.1 ps (sign-off); +9.5 ps (flow)
+     - not counted
+     - 0 (router)
+     - 57.7% partition
