@@ -19,7 +19,7 @@ foreach row [$block getRows] {
   lappend east_ends [expr { [ord::dbu_to_microns [[$row getBBox] xMax]] - $core_x }]
 }
 
-# west edges of the pitch's pairs; pdngen's offset is the centre line of a pair's first strap
+# west edges of the pitch's pairs, whose offset in pdngen is the centre line of the first strap
 set pairs {}
 for { set start [expr { $strap_offset - $strap_width / 2 }] } { $start < $core_width } \
   { set start [expr { $start + $strap_pitch }] } {
