@@ -392,6 +392,7 @@ namespace eval spares {
           }
         }
         dict set ties $role $net
+        $inst setDoNotTouch 1
       } else {
         lappend cells [list $inst $tie]
       }
