@@ -564,3 +564,107 @@ requests inside the sweep) were sound as well. The faults found are these.
      - minor
      - It is counted from the cycle of the drive again, still 32 cycles.
      - ``+test=settings``, 15 of 15 lead ticks at both periods
+
+Review of the spare cells
+-------------------------
+
+The spare cells of the speed grade (Specification, section "Spare cells")
+were reviewed from the requirements, the specification's floorplan and
+spare sections and the flow's diff, by fixes worked through the routed
+layouts of both grade levels: a valid gated at the partition's quote port,
+a sticky bit on a result bit of the top, and a hold repair in the spine.
+For each, the spares were connected in a copy of the database and timed
+with the level's constraints and parasitics, the new wires as capacitance
+only. The lattice's cover, the reach of every register at both levels, the
+spare flops' absence from chains and trees, the SLVT share and the tie
+nets' layers showed no fault. The hold repair worked: between
+``delivered_spine[1]`` and ``delivered_spine[0]`` (+20.4 ps at the fast
+corner), cluster ``c28`` stands 22.0 um away and its BUFx2 adds 24.8 ps, as
+does its pair of inverters. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A sticky bit on the top's result bit ``result_data[0]`` (615.1,
+       117.0 um) finds cluster ``c43`` 10.0 um away, but nothing can read
+       the spare flop. The only core read path is the ring's return data in
+       the west column, about 550 um away, and the top's unused core
+       addresses read as 0 with no multiplexer input left to rewire. The
+       spare flops are outside the scan chains, so scan cannot see the bit
+       either.
+     - serious
+     - Open. The RTL of the grade is frozen, so no observation point can be
+       added in this release. The specification now limits a sticky bit to
+       one whose value reaches a register that is already read, which at
+       the top means within reach of the ring's return data, and names a
+       reserved status address with tied read inputs as the change that a
+       future RTL revision must carry.
+     - not covered; listed under the README's weaknesses
+   * - S2
+     - Every clock leaf with a sink within 15 um of cluster ``c43`` is
+       behind a clock gate (the result register's and the merge's). The
+       nearest sink of an ungated leaf is 58.2 um away, beyond the top's
+       30 um reach. A flop added there captures only while that gate is
+       open, and the merge's leaves are clocked early.
+     - minor
+     - The specification and the integration notes say that a new register
+       takes a leaf whose gate is open in every cycle in which the register
+       must capture, or its set and clear also go into the gate's enable,
+       which takes a second cluster.
+     - not covered by a check
+   * - S3
+     - Gating the partition's ``quote_valid_in`` with
+       ``u_sweep_control.clear_running`` through ``spare_c07_nand0`` and
+       ``spare_c07_inv0`` takes its slack at the slow corner from +79.2 to
+       +23.2 ps, 56 ps where the plan gave about 50, because an AND term is
+       two cells. A gating fix needs three wires, and the condition's wire
+       is not bounded by the reach: ``u_ring_core_port.busy`` stands 44.8
+       um from the register, and its wire to ``c07`` runs about 62 um round
+       the middle bank.
+     - minor
+     - The specification costs an AND or OR term as two cells, gives the
+       measured 56 ps, and says that the wire from the condition's register
+       is bounded only by the distance between the two registers.
+     - the review's trial on the routed partition
+   * - S4
+     - The specification gave the spine band over the south row's list pins
+       as 15 um, and the flow keeps 9 um, so nine clusters stood 0.15 um
+       inside the band as written.
+     - minor
+     - The specification gives 9 um, with the trial of 15 um that left 14
+       spine gcells over capacity against 8. The spare check does not test
+       the band.
+     - ``runs/grade-spares.rst``
+   * - S5
+     - The specification's table of amounts held placeholders, and its one
+       filled figure (28 clusters, 476 cells) was out of date after the
+       partition's grid changed.
+     - minor
+     - The table is filled from the spare check of the routed levels.
+     - ``make grade-spares-check``
+   * - S6
+     - The specification says that the tie cells are held by dont_touch, and
+       the placement stage set it on the other spare gates and on the tie
+       nets only.
+     - minor
+     - The stage sets dont_touch on the tie cells as well.
+     - ``make grade-spares-check`` (every cluster complete)
+   * - S7
+     - A fix script that finds spares by name meets tie nets named
+       ``spare_cNN_low0`` and ``low1`` after roles ``tie0`` and ``tie1``,
+       finds no constant 1 in a cluster, so an OAI21 made from the OAI22
+       costs an inverter, and finds clusters that legalization spread to
+       5.35 um and five rows, beyond the 4.3 um and two rows written.
+     - minor
+     - The specification names the tie nets after their roles, states that
+       a constant 1 takes a tie cell and an inverter, and gives the
+       clusters' size after legalization. The spare list gives every cell's
+       origin.
+     - the hand-off folder's ``spares.csv``

@@ -421,6 +421,43 @@ grade's values. The partition's own constraints file is shared by all
 releases and takes the grade's values only with ``SPEED_GRADE=1150`` in the
 environment; without it, it gives release 1.0's.
 
+Spare cells for metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grade levels carry clusters of spare cells (Specification, section
+"Spare cells"), so that a small functional fix after tape-out changes only
+M1 to M4 and the vias V1 to V3. Each cluster holds INV, NAND2, NOR2, AOI22,
+OAI22, XOR2, XNOR2, two buffers, two scan flops and two tie cells. Every
+spare is named ``spare_cNN_ROLE``, and each grade level's hand-off folder
+holds ``spares.csv`` with the instance, cell, cluster and origin of every
+spare. Every register of the partition has a complete cluster within 20 um,
+and every register of the top one within 30 um.
+
+A fix is made on the routed database of the level, and every placed cell
+stays where it is:
+
+#. Pick the spares from the nearest cluster to the registers the fix
+   touches, by name or from ``spares.csv``.
+#. Disconnect each spare input that the fix uses from its cluster's tie net
+   (``spare_cNN_low0`` or ``low1``) and connect it to the functional net.
+   Inputs that the fix leaves unused stay on the tie.
+#. Connect the spare's output to the new load, which is disconnected from
+   its old driver.
+#. For a new register, connect the spare flop's ``CLK`` to the leaf clock
+   net that clocks its neighbours, so that the flop shares their insertion
+   delay, and leave ``SE`` and ``SI`` on the tie. The flop is then outside
+   the scan chains, and the fix must say so.
+#. Route only the changed nets, on M2 to M4, with every other net held, and
+   run sign-off with a frozen table of the routed level.
+
+A fix through one spare adds about 50 ps to a path in the partition and 65
+ps at the top at the slow corner, against the 870 ps period, so a path with
+less slack also needs the cluster's BUFx4. A change to the partition is
+made once and reaches all eight placements through the one GDS and its
+views. The spare flops' clock pins are tied low, and a timer's check of the
+constraints lists them as unclocked registers (88 at the top and 58 in the
+partition); they carry no path.
+
 Estimates and what was not run
 ------------------------------
 

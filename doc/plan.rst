@@ -813,14 +813,16 @@ cluster.
    * - fix
      - cells
    * - gate a valid, ready or enable with a new condition
-     - NAND2 and INV for an AND term, NOR2 and INV for an OR term
+     - NAND2 and INV for an AND term, NOR2 and INV for an OR term, two
+       cells in series
    * - invert a polarity
      - INV
    * - add a register on one bit
-     - scan flop, clocked from the leaf net of its neighbours
+     - scan flop, clocked from a leaf net whose clock gate is open in every
+       cycle in which the register must capture
    * - add a sticky status bit with a clear
      - scan flop, NAND2 (set or hold, from QN and the inverted set), INV,
-       NOR2 (clear)
+       NOR2 (clear), where the bit reaches a register that is already read
    * - select between two values on a bit
      - AOI22 and two INV (the select's complement and the output), or OAI22
    * - change one bit of a comparison
@@ -833,7 +835,17 @@ cluster.
 
 The largest fix, a sticky bit with a clear, takes one flop, one NAND2, one
 NOR2 and two INV. A cluster holds enough for that and one more small fix
-beside it.
+beside it. A sticky bit is of use only where its value can be read, and no
+spare path reaches a read port: the top reads its core registers over the
+ring from the return data in the west column, and its unused addresses read
+as 0 with no multiplexer input to rewire. A sticky bit at the top is
+therefore limited to bits within reach of that return data, and a reserved
+status address whose read inputs are tied is left to a future revision of
+the RTL (Design Review, row S1). A register added on a gated leaf captures
+only while its gate is open; at the top's east column every leaf within
+15 um of the result register is gated, and the nearest ungated sink is 58
+um away, so a new register there needs its set and clear in the gate's
+enable as well, which takes a second cluster.
 
 .. list-table::
    :header-rows: 1
@@ -888,7 +900,7 @@ cluster), and every register of the top within 30 um. A fix then needs at
 most two wires of that length, one from the net into the spare and one from
 the spare to its load. On M2 to M4 a wire of 20 um adds about 3.5 fF and one
 of 30 um about 5.2 fF (the kit's per-layer values, with a pin of 0.6 fF). At
-the slow corner this gives:
+the slow corner a fix through one spare adds:
 
 .. list-table::
    :header-rows: 1
@@ -913,8 +925,14 @@ the slow corner this gives:
      - about 50 ps (6 %)
      - about 65 ps (7.5 %)
 
-A fix on a path with less slack than this must also use the cluster's BUFx4
-or a gate of higher drive.
+An AND or OR term takes two cells in series. Gating the partition's
+``quote_valid_in`` with ``u_sweep_control.clear_running`` through
+``spare_c07_nand0`` and ``spare_c07_inv0`` took its slack from +79.2 to
++23.2 ps, 56 ps (Design Review, row S3). A gating fix also needs a wire from
+the condition's register, whose length is bounded only by the distance
+between the two registers, not by the reach. A fix on a path with less
+slack than this must also use the cluster's BUFx4 or a gate of higher
+drive.
 
 The clusters are placed on a checkerboard lattice of the free rows whose
 pitch p is the reach less 2 um (18 um and 28 um). Nodes lie p apart along
@@ -933,8 +951,10 @@ The free rows exclude:
 - a band of 5 um along every edge that carries signal pins, where the port
   wires reach their pins,
 - at the top, the spine band over the south row's list pins, from the
-  partitions' pin edge 15 um into the spine and 15 um beyond the pins on each
-  side, where the global route is tightest (section "Spine").
+  partitions' pin edge 9 um into the spine and 9 um beyond the pins on each
+  side, where the global route is tightest (section "Spine"). A band of
+  15 um left 14 spine gcells over capacity at global route against 8
+  (runs record "Speed grade: spare cells").
 
 The partition's strip of port registers is 25.6 um deep (section "Partition
 outline"), and its registers stand up to 0.3 um from the pin edge, farther
@@ -981,8 +1001,11 @@ and M5 to M7 of the top, which carry the straps, the clock trunks and the
 long buses, stay unchanged, as do M8 and M9.
 
 Every spare input is tied to one of its cluster's two TIELO cells, never
-straight to a rail, and every output is left open. The tie nets are routed
-within the cluster, which is 4.3 um wide and two rows tall, on M1 to M4 only.
+straight to a rail, and every output is left open. The tie nets (``spare_cNN_low0`` of ``tie0`` and
+``spare_cNN_low1`` of ``tie1``) are routed within the cluster, which is
+placed 4.3 um wide and two rows tall and after legalization spans at most
+5.4 um and five rows, on M1 to M4 only. Both tie cells give a constant 0,
+so a constant 1 costs a tie's output through a spare inverter.
 A fix cuts the tie at the spare's pin on those layers and wires the pin to
 its new net. The spare flops have D, SI, SE and CLK on a tie net, so they
 are in no scan chain and no clock tree. The gates and the tie cells and
