@@ -392,7 +392,6 @@ namespace eval spares {
           }
         }
         dict set ties $role $net
-        $inst setDoNotTouch 1
       } else {
         lappend cells [list $inst $tie]
       }
