@@ -654,7 +654,12 @@ does its pair of inverters. The faults found are these.
        the placement stage set it on the other spare gates and on the tie
        nets only.
      - minor
-     - The stage sets dont_touch on the tie cells as well.
+     - Open. With dont_touch on the tie cells the top's repair placed its
+       inverters differently and left ``u_expiry7/node_vector[99]`` 11.4 ps
+       over its budget, so the tie cells stay free, as in the layout that
+       met every budget. No repair step removed or changed a tie cell in
+       either layout, and the specification now says that only the gates
+       and the tie nets are held.
      - ``make grade-spares-check`` (every cluster complete)
    * - S7
      - A fix script that finds spares by name meets tie nets named
@@ -665,6 +670,7 @@ does its pair of inverters. The faults found are these.
      - minor
      - The specification names the tie nets after their roles, states that
        a constant 1 takes a tie cell and an inverter, and gives the
-       clusters' size after legalization. The spare list gives every cell's
+       clusters' size after legalization (at most 7.1 um and nine rows in
+       run 21). The spare list gives every cell's
        origin.
      - the hand-off folder's ``spares.csv``

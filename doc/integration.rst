@@ -455,7 +455,7 @@ ps at the top at the slow corner, against the 870 ps period, so a path with
 less slack also needs the cluster's BUFx4. A change to the partition is
 made once and reaches all eight placements through the one GDS and its
 views. The spare flops' clock pins are tied low, and a timer's check of the
-constraints lists them as unclocked registers (88 at the top and 58 in the
+constraints lists them as unclocked registers (90 at the top and 58 in the
 partition); they carry no path.
 
 Estimates and what was not run

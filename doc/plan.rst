@@ -964,9 +964,11 @@ the 5 um band at the pins only, not out of the whole strip.
 Amount
 ^^^^^^
 
-The reach sets the count. It is 1.8 % of each level's standard cells,
-inside the 1 % to 2 % that is usual for spares. The spares are reported
-beside the synthesized size and are not counted in it.
+The reach sets the count, which comes to 1.84 % of the partition's
+standard cells and 1.70 % of the top's, inside the 1 % to 2 % that is usual
+for spares. The spares are reported beside the synthesized size and are not
+counted in it. The figures are those of run 21 (runs record "Speed grade:
+spare cells").
 
 .. list-table::
    :header-rows: 1
@@ -975,21 +977,25 @@ beside the synthesized size and are not counted in it.
    * - figure
      - ``expiry_1150``
      - ``book_1150``
-   * - lattice nodes kept, clusters added for reach
-     - NODES_E, ADDED_E
-     - NODES_B, ADDED_B
-   * - clusters, spare cells
-     - 28, 476
-     - CLUSTERS_B, CELLS_B
+   * - lattice nodes, clusters added for reach, clusters kept
+     - 18, 12, 29
+     - 44, 12, 45
+   * - spare cells
+     - 493
+     - 765
    * - standard cells of the routed level, spares included
-     - STD_E
-     - STD_B
-   * - spare share
-     - SHARE_E
-     - SHARE_B
+     - 26,727
+     - 44,886
    * - registers, worst distance to a cluster
-     - 4,935, WORST_E
-     - 7,909, WORST_B
+     - 4,935, 18.25 um
+     - 7,909, 28.24 um
+
+The lattice over the partition's core has about 22 nodes, of which 18 find
+free rows within half a pitch, and over the top's core about 112, of which
+44 fall in the west column, the spine and the east column. The nodes serve
+an ideal plane, and the columns between the banks and the partitions are
+narrower than a pitch, so a further 12 clusters at each level bring every
+register within reach.
 
 Layers and ties
 ^^^^^^^^^^^^^^^
@@ -1001,15 +1007,17 @@ and M5 to M7 of the top, which carry the straps, the clock trunks and the
 long buses, stay unchanged, as do M8 and M9.
 
 Every spare input is tied to one of its cluster's two TIELO cells, never
-straight to a rail, and every output is left open. The tie nets (``spare_cNN_low0`` of ``tie0`` and
-``spare_cNN_low1`` of ``tie1``) are routed within the cluster, which is
-placed 4.3 um wide and two rows tall and after legalization spans at most
-5.4 um and five rows, on M1 to M4 only. Both tie cells give a constant 0,
+straight to a rail, and every output is left open. The tie nets
+(``spare_cNN_low0`` of ``tie0`` and ``spare_cNN_low1`` of ``tie1``) are
+routed within the cluster on M1 to M4 only. A cluster is placed 4.3 um wide
+and two rows tall, and after legalization spans at most 4.9 um and five
+rows in the partition and 7.1 um and nine rows at the top (run 21). Both tie cells give a constant 0,
 so a constant 1 costs a tie's output through a spare inverter.
 A fix cuts the tie at the spare's pin on those layers and wires the pin to
 its new net. The spare flops have D, SI, SE and CLK on a tie net, so they
-are in no scan chain and no clock tree. The gates and the tie cells and
-nets are held by dont_touch through repair and placement. The flops are
+are in no scan chain and no clock tree. The gates and the tie nets are
+held by dont_touch through repair and placement, and the tie cells, which
+no repair step touches, are not (Design Review, row S6). The flops are
 left free, since the tree builder stops on a flop held by dont_touch, and
 the spare check finds each of them complete in the routed level.
 

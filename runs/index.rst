@@ -276,3 +276,13 @@ core, or the outline. The sign-off history of each level is in
      - not counted
      - 0 (router)
      - 57.7% partition
+   * - Speed grade: spare cells
+     - both grade levels, with spares and the partition's rail-end pairs
+       (run 21)
+     - GDS, hand-off views with spare lists, sign-off of both levels
+     - +5.4 (partition) and +0.6 (top) at global route; flat +9.7
+     - 0
+     - flat +6.0 ps (fast)
+     - 1 spine gcell
+     - 0 (router)
+     - 493 and 765 spare cells, 58.5% and 70.3%
