@@ -81,6 +81,7 @@ foreach name {synthesized_cell_area_um2 macro_area_um2 core_width_um core_height
 }
 
 source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 if { [catch { spare_flop_roles $spare_recipe_path } spare_roles] } {
   puts "check_floorplan: $spare_roles"
   exit 1
@@ -396,45 +397,7 @@ proc scan_sinks { net } {
   return $sinks
 }
 
-proc clock_root { iterm } {
-  set net [$iterm getNet]
-  while { $net != "NULL" } {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver [$candidate getInst]
-      }
-    }
-    if { $driver == "NULL" } {
-      return ""
-    }
-    set input [$driver findITerm CLK]
-    if { $input == "NULL" } {
-      set input [$driver findITerm A]
-    }
-    if { $input == "NULL" } {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-set scan_flops [dict create]
-set spare_flops 0
-foreach inst $cells {
-  set master [[$inst getMaster] getName]
-  if { [string match SDF* $master] && [is_spare_flop $inst] } {
-    incr spare_flops
-  } elseif { [string match SDF* $master] } {
-    dict set scan_flops [$inst getName] 0
-  } elseif { [regexp {^(DFF|DHL|DLL)} $master] } {
-    fault "register [$inst getName] ($master) has no scan form"
-  }
-}
+lassign [chained_scan_flops $cells] scan_flops spare_flops
 set chain_count 0
 foreach {clock ports} $chains {
   foreach port $ports {
