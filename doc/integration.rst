@@ -476,10 +476,16 @@ Estimates and what was not run
   gcells one track over, the same three as release 1.0's routed top.
 * The speed grade's drc ran on three draws of windows at each level (run 20
   and two further seeds), as the releases' did.
-* The grade's global route leaves four spine gcells one track over, against
-  ten before its merge was clocked early (runs record "Speed grade: the
-  merge's clock").
+* The grade's top with its spare cells (run 21) misses hold by 2.6 ps at
+  the fast corner on one endpoint, ``tick_data[28]`` into the tick ingress,
+  in sign-off; a hold buffer on the routed top is still to be added, and
+  a neighbour's minimum delay on ``tick_data`` should not rely on that
+  path until then.
+* The grade's global route leaves one spine gcell one track over in run 21,
+  with the spare cells in, against four in run 20 and ten before its merge
+  was clocked early (runs records "Speed grade: spare cells" and "Speed
+  grade: the merge's clock").
 * The grade's merge is clocked 10 to 45 ps early by its clock tree, so its
-  insertion spans 443.8 to 512.3 ps at the slow corner (skew 68.5 ps),
-  against 438.7 to 473.0 ps in release 1.2. A neighbour balanced to the
+  insertion spans 462.1 to 519.6 ps at the slow corner in run 21 (skew
+  57.4 ps), against 438.7 to 473.0 ps in release 1.2. A neighbour balanced to the
   book should use the grade's insertion report.

@@ -842,9 +842,9 @@ as 0 with no multiplexer input to rewire. A sticky bit at the top is
 therefore limited to bits within reach of that return data, and a reserved
 status address whose read inputs are tied is left to a future revision of
 the RTL (Design Review, row S1). A register added on a gated leaf captures
-only while its gate is open; at the top's east column every leaf within
-15 um of the result register is gated, and the nearest ungated sink is 58
-um away, so a new register there needs its set and clear in the gate's
+only while its gate is open. In the top's east column every leaf within
+15 um of the result register is gated, and the nearest ungated sink was 58
+um away in the layout that the review read, so a new register there needs its set and clear in the gate's
 enable as well, which takes a second cluster.
 
 .. list-table::
@@ -896,9 +896,9 @@ Reach
 
 Every standard-cell register of the partition must lie within 20 um
 (Manhattan, from the register's centre to the centre of the nearest complete
-cluster), and every register of the top within 30 um. A fix then needs at
-most two wires of that length, one from the net into the spare and one from
-the spare to its load. On M2 to M4 a wire of 20 um adds about 3.5 fF and one
+cluster), and every register of the top within 30 um. A fix through one
+spare then needs two wires of that length, one from the net into the spare
+and one from the spare to its load. On M2 to M4 a wire of 20 um adds about 3.5 fF and one
 of 30 um about 5.2 fF (the kit's per-layer values, with a pin of 0.6 fF). At
 the slow corner a fix through one spare adds:
 
@@ -1011,9 +1011,9 @@ straight to a rail, and every output is left open. The tie nets
 (``spare_cNN_low0`` of ``tie0`` and ``spare_cNN_low1`` of ``tie1``) are
 routed within the cluster on M1 to M4 only. A cluster is placed 4.3 um wide
 and two rows tall, and after legalization spans at most 4.9 um and five
-rows in the partition and 7.1 um and nine rows at the top (run 21). Both tie cells give a constant 0,
-so a constant 1 costs a tie's output through a spare inverter.
-A fix cuts the tie at the spare's pin on those layers and wires the pin to
+rows in the partition and 7.1 um and nine rows at the top (run 21). Both
+tie cells give a constant 0, so a constant 1 costs a tie's output through a
+spare inverter. A fix cuts the tie at the spare's pin on those layers and wires the pin to
 its new net. The spare flops have D, SI, SE and CLK on a tie net, so they
 are in no scan chain and no clock tree. The gates and the tie nets are
 held by dont_touch through repair and placement, and the tie cells, which
@@ -2197,6 +2197,20 @@ byte for byte. The following are open:
 * the spine overflow of section "Spine", four gcells one track over at the
   top's global route (run 12), three in a fresh global route of release
   1.1's top (run 14), and four at the grade's (run 19).
+
+Run 21 adds the spare cells of section "Spare cells" to both grade levels
+and the rail-end pairs of section "Power grid" to the grade's partition,
+built and signed off level by level. The partition gives SIGNOFF PASS
+(setup +19.6 ps at SS, hold +8.3 ps at FF, IR drop 0.32 %). The top
+gives SIGNOFF FAIL on one hold endpoint and passes every other check
+(setup +16.7 ps at SS, hold -2.6 ps at FF, IR drop 0.85 %). The following
+are open:
+
+* one hold endpoint of the grade's top, ``tick_data[28]`` to
+  ``u_tick_ingress.sequence_number[4]``, 2.6 ps short at FF, which a hold
+  buffer added on the routed top must mend.
+* the grade's spine count, one gcell one track over (run 21).
+* release 1.4, a clean checkout's ``make signoff`` with the spares in.
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of

@@ -9,8 +9,9 @@ and before legalization. Run 21 is the grade's layout with the spares and
 with the partition's rail-end pairs (record "Speed grade: rail ends of the
 partition's grid"), built by ``make grade-handoff-expiry grade-handoff-book``
 on commit 0590dd8, and signed off at both levels. Releases 1.0 and 1.1 are
-not touched: their netlists and routed DEF, netlist and SPEF of both levels
-were rebuilt on the same commit and are byte-equal to run 20.
+not touched: their netlists and the routed DEF, netlist and SPEF of
+release 1.0's two levels and of release 1.1's top were rebuilt on commit
+eec1921 and are byte-equal to run 20.
 
 Spares
 ------
@@ -144,10 +145,10 @@ grade-reports``; sign-off figures from ``signoff run`` of each level.
      - run 21
    * - sign-off, partition, setup (SS) and hold (FF)
      - +7.3 / +6.3 ps
-     - PART_SIGNOFF
+     - +19.6 / +8.3 ps
    * - sign-off, top, setup (SS) and hold (FF)
      - +18.7 / +7.6 ps
-     - TOP_SIGNOFF
+     - +16.7 / -2.6 ps, SIGNOFF FAIL on that one hold endpoint
    * - flat timing, func, setup (slow) and hold (fast)
      - +7.2 / +8.2 ps
      - +9.7 / +6.0 ps
@@ -168,15 +169,16 @@ grade-reports``; sign-off figures from ``signoff run`` of each level.
      - 1
    * - partition IR drop, worst instance
      - 0.72 % (5.02 mV), ``clkbuf_leaf_0_core_clk``
-     - PART_IR
+     - 0.32 % (2.23 mV), ``clkbuf_3_5__f_core_clk`` at (99.7, 48.6) um, 11.4 um inside its row's end
    * - top IR drop
      - 0.85 %
-     - TOP_IR
+     - 0.85 % (5.92 mV), at ``u_expiry1``
    * - power, workload run, typical corner
      - 226.0 mW (book), 27.7 mW (partition)
-     - POWER
+     - 225.3 mW (book), 27.7 mW (partition)
 
-Two figures lost more than 2 ps, both at the fast corner:
+Besides the top's sign-off hold (below), two figures lost more than 2 ps,
+both at the fast corner:
 
 - Flat hold fell from +8.2 to +6.0 ps on one path, ``tick_data[28]`` into
   ``u_tick_ingress.sequence_number[4]``. The port's minimum path is two
@@ -187,6 +189,35 @@ Two figures lost more than 2 ps, both at the fast corner:
   ``u_expiry4`` on ``ring_out_data[19]``. Its wire is 6.6 ps (8.8 in run 20),
   and the top's ``ring_clk`` tree now reaches ``u_expiry3``'s ring registers
   8.0 ps before ``u_expiry4``'s (0.3 ps in run 20). The pair allows -15.0 ps.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/book_1150.toml`` on run 21 passed 28 checks and failed
+one item of slack, the same endpoint in both modes:
+
+::
+
+    FAIL  slack        34 of 36 items passed, 197 s
+            fail hold/func/FF: -0.002642 ns (at least 0), tick_data[28] to u_tick_ingress.sequence_number[4]$_SDFFE_PP0P_/D; 1 of 18680 endpoints miss, by 0.002642 ns in all
+            fail hold/shift/FF: -0.002642 ns (at least 0), tick_data[28] to u_tick_ingress.sequence_number[4]$_SDFFE_PP0P_/D; 1 of 18689 endpoints miss, by 0.002642 ns in all
+    SIGNOFF FAIL book_1150 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+It is the path that lost 2.2 ps in flat timing. The tick ports' input delay
+is referenced to the clock of a merge register (``u_merge_chain.list_buy[8]``,
+265.1 ps at the fast corner), and the capture register's leaf is reached at
+320.2 ps. The data takes 61.5 ps from the port through two repair inverters
+and an AO32, so the path misses by 2.6 ps once the 8 ps of uncertainty are
+added. The flow's own final report shows the same path at -6.0 ps: the hold
+repair before detailed routing pads only the endpoints that miss at that
+stage (``-hold_missed_only``), and this one met then and lost its margin
+in routing. In run 20 the path was not among the 42 worst of flat timing's
+hold report. The fix is a hold
+buffer on the routed top, made by an ECO stage as release 1.1's change
+made its hold repair; it was not made in this run, and the endpoint is
+listed in ``signoff/pending``.
+
+The top's setup slack fell from +18.7 to +16.7 ps, within 2 ps.
 
 Not run
 -------

@@ -16,19 +16,19 @@ book,timed_endpoints,37693
 book,wire_length_um,734931
 book_1150,bench_tick_interval_cycles,256
 book_1150,bench_tick_latency_cycles,280
-book_1150,cell_area_um2,6573.36
+book_1150,cell_area_um2,6771.32
 book_1150,core_area_um2,175262
 book_1150,die_area_um2,175762
 book_1150,excepted_endpoints,288
 book_1150,exceptions,8
-book_1150,hold_slack_ns,0.007551
+book_1150,hold_slack_ns,-0.002642
 book_1150,max_delays_ns,0.87
 book_1150,period_ns,0.87
-book_1150,power_mw,225.969
-book_1150,setup_slack_ns,0.018746
+book_1150,power_mw,225.344
+book_1150,setup_slack_ns,0.016714
 book_1150,synth_cells,33911
 book_1150,timed_endpoints,37725
-book_1150,wire_length_um,729104
+book_1150,wire_length_um,738682
 book_eco,bench_tick_interval_cycles,256
 book_eco,bench_tick_latency_cycles,280
 book_eco,cell_area_um2,6555.45
@@ -61,16 +61,16 @@ expiry,timed_endpoints,21098
 expiry,wire_length_um,212521
 expiry_1150,bench_tick_interval_cycles,256
 expiry_1150,bench_tick_latency_cycles,280
-expiry_1150,cell_area_um2,4118
+expiry_1150,cell_area_um2,4160.23
 expiry_1150,core_area_um2,14394.5
 expiry_1150,die_area_um2,14535
 expiry_1150,excepted_endpoints,1116
 expiry_1150,exceptions,6
-expiry_1150,hold_slack_ns,0.006281
+expiry_1150,hold_slack_ns,0.00831
 expiry_1150,max_delays_ns,0.87
 expiry_1150,period_ns,0.87
-expiry_1150,power_mw,27.7137
-expiry_1150,setup_slack_ns,0.007265
+expiry_1150,power_mw,27.6746
+expiry_1150,setup_slack_ns,0.019591
 expiry_1150,synth_cells,22557
 expiry_1150,timed_endpoints,21098
-expiry_1150,wire_length_um,212073
+expiry_1150,wire_length_um,213469
