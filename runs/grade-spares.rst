@@ -215,7 +215,9 @@ in routing. In run 20 the path was not among the 42 worst of flat timing's
 hold report. The fix is a hold
 buffer on the routed top, made by an ECO stage as release 1.1's change
 made its hold repair; it was not made in this run, and the endpoint is
-listed in ``signoff/pending``.
+listed in ``signoff/pending``. With that row, ``signoff run
+signoff/book_1150.toml --only slack`` on the same layout reports the item as
+open.
 
 The top's setup slack fell from +18.7 to +16.7 ps, within 2 ps.
 
