@@ -64,7 +64,30 @@ book-cts: book-place
 book-route: book-cts
 	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) route
 
-book-final: book-route
+# a hold repair on the routed top, when a level names its script in BOOK_HOLD_ECO: it reads
+# 5_3_fillcell.odb and writes 5_4_hold_eco.odb, which the flow's last stages then take as
+# 5_route.odb. It runs again when the content of its inputs changes, or when the flow has
+# copied a new routed top over its result.
+BOOK_HOLD_ECO ?=
+BOOK_HOLD_ECO_INPUTS = $(BOOK_RESULTS)/5_3_fillcell.odb $(BOOK_RESULTS)/5_route.sdc $(BOOK_HOLD_ECO) $(BOOK_SETTINGS) \
+	$(EXPIRY_VIEWS)/expiry_slow.lib $(EXPIRY_VIEWS)/expiry_fast.lib
+.PHONY: book-hold-eco
+book-hold-eco: book-route
+	@test -n "$(BOOK_HOLD_ECO)" || { echo "no hold repair script named in BOOK_HOLD_ECO"; exit 1; }
+	@sum=$$(cat $(BOOK_HOLD_ECO_INPUTS) | sha256sum | cut -c 1-64); \
+	if [ -f $(BOOK_RESULTS)/5_4_hold_eco.odb ] && [ "$$(cat $(BOOK_RESULTS)/5_4_hold_eco.sha256 2>/dev/null)" = "$$sum" ] \
+		&& cmp -s $(BOOK_RESULTS)/5_4_hold_eco.odb $(BOOK_RESULTS)/5_route.odb; then \
+		echo "inputs of the hold repair unchanged, its layout stands"; \
+	else \
+		rm -f $(BOOK_RESULTS)/5_4_hold_eco.odb $(BOOK_RESULTS)/5_4_hold_eco.sha256; \
+		$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) HOLD_ECO_STAGE=1 run \
+			RUN_SCRIPT=$(CURDIR)/$(BOOK_HOLD_ECO) RUN_LOG_NAME_STEM=5_4_hold_eco \
+		&& test -s $(BOOK_RESULTS)/5_4_hold_eco.odb \
+		&& cp $(BOOK_RESULTS)/5_4_hold_eco.odb $(BOOK_RESULTS)/5_route.odb \
+		&& echo "$$sum" > $(BOOK_RESULTS)/5_4_hold_eco.sha256; \
+	fi
+
+book-final: book-route $(if $(BOOK_HOLD_ECO),book-hold-eco)
 	@test -f $(EXPIRY_GDS) || { echo "missing partition layout $(EXPIRY_GDS)"; exit 1; }
 	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) finish
 
