@@ -224,7 +224,8 @@ GRADE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=1150 BOOK_
 	RULES_BENCH_FILES="$(GRADE_BENCH_FILES) tb/interface_rules.sv tb/models/fakeram_256x128.sv" \
 	EXPIRY_IMAGE=$(CURDIR)/doc/images/expiry_1150_routed.png BOOK_IMAGE=$(CURDIR)/doc/images/book_1150_routed.png \
 	BOOK_CONGESTION_MAP=$(CURDIR)/doc/images/book_1150_congestion.png \
-	HANDOFF_BUDGETS_SECTION="Partition port budgets at 870 ps" HANDOFF_LEVEL_EXTRA=spares.csv
+	HANDOFF_BUDGETS_SECTION="Partition port budgets at 870 ps" HANDOFF_LEVEL_EXTRA=spares.csv \
+	BOOK_HOLD_ECO=flow/scripts/book_1150_hold_eco.tcl
 
 grade-%:
 	$(GRADE) eco-sources
