@@ -1692,6 +1692,32 @@ levels can read less. In run 17 the worst flat hold slack is +8.9 ps at the
 fast corner, at a quote input (+13.4 ps in release 1.1), and the partition
 has 1,732 hold buffers (1,495 in release 1.0) and the top 494 (167).
 
+Hold repair on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's hold repair before detailed routing pads only the register inputs
+that miss its margin at that stage. An input that met it then can lose its
+margin to the routed wires, and at the grade's top the tick ingress's inputs
+from the ``tick_data`` ports did (runs record "Speed grade: spare cells"). The
+grade's top therefore has a stage of its own between routing and the final
+report (``flow/scripts/book_1150_hold_eco.tcl``):
+
+* it reads the routed and filled top, extracts it and reads the parasitics
+  for each corner on its own, as sign-off does;
+* each register input under 8 ps of hold slack at the fast corner gets a
+  buffer (``BUFx2`` in RVT) in front of its data pin, placed beside the pin,
+  if its setup slack at the slow corner is at least 50 ps; an output port
+  under the margin, or an input with less setup slack, stops the stage;
+* only the new buffers are legalized, every other cell is held, only the
+  nets that the buffers split are routed again, and the filler cells are
+  placed again;
+* an input still under the margin gets a second buffer in a second round, up
+  to three rounds; the stage fails if the router leaves a violation, a net
+  stays unrouted, or any hold is still missed at the end.
+
+The result is the routed top from which the final report, the GDS and the
+hand-off are made. Release 1.0's top has no such stage and does not change.
+
 Verification
 ------------
 

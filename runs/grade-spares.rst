@@ -210,14 +210,14 @@ is referenced to the clock of a merge register (``u_merge_chain.list_buy[8]``,
 and an AO32, so the path misses by 2.6 ps once the 8 ps of uncertainty are
 added. The flow's own final report shows the same path at -6.0 ps: the hold
 repair before detailed routing pads only the endpoints that miss at that
-stage (``-hold_missed_only``), and this one met then and lost its margin
-in routing. In run 20 the path was not among the 42 worst of flat timing's
-hold report. The fix is a hold
-buffer on the routed top, made by an ECO stage as release 1.1's change
-made its hold repair; it was not made in this run, and the endpoint is
-listed in ``signoff/pending``. With that row, ``signoff run
-signoff/book_1150.toml --only slack`` on the same layout reports the item as
-open.
+stage (the repair's settings, ``tools/layout/hold_repair.tcl``), and this
+one met then and lost its margin in routing. In run 20 the path was not
+among the 42 worst of flat timing's hold report. The fix is a hold buffer
+on the routed top, made by a stage of its own; it was not made in this run,
+and the endpoint was listed in ``signoff/pending``. With that row,
+``signoff run signoff/book_1150.toml --only slack`` on the same layout
+reported the item as open. Run 22 adds the stage (record "Speed grade: hold
+repair on the routed top").
 
 The top's setup slack fell from +18.7 to +16.7 ps, within 2 ps.
 

@@ -286,3 +286,13 @@ core, or the outline. The sign-off history of each level is in
      - 1 spine gcell
      - 0 (router)
      - 493 and 765 spare cells, 58.5% and 70.3%
+   * - Speed grade: hold repair on the routed top
+     - grade's top, run 21's layout with the stage (run 22)
+     - GDS, hand-off views, sign-off of the top
+     - 0 (sign-off +16.7; flat +9.7)
+     - 0
+     - +8.9 ps (sign-off), +8.9 ps flat, +8.2 ps (flow), from -2.6, +6.0
+       and -6.0 ps; 7 buffers
+     - 1 spine gcell
+     - 0 (router)
+     - 44,893 standard cells
