@@ -2224,19 +2224,20 @@ byte for byte. The following are open:
   top's global route (run 12), three in a fresh global route of release
   1.1's top (run 14), and four at the grade's (run 19).
 
-Run 21 adds the spare cells of section "Spare cells" to both grade levels
-and the rail-end pairs of section "Power grid" to the grade's partition,
-built and signed off level by level. The partition gives SIGNOFF PASS
-(setup +19.6 ps at SS, hold +8.3 ps at FF, IR drop 0.32 %). The top
-gives SIGNOFF FAIL on one hold endpoint and passes every other check
-(setup +16.7 ps at SS, hold -2.6 ps at FF, IR drop 0.85 %). The following
+Release 1.4 adds the spare cells of section "Spare cells" to both grade
+levels, the rail-end pairs of section "Power grid" to the grade's
+partition, and the hold repair of section "Hold repair on the routed top"
+to the grade's top. In run 21 the top missed hold by 2.6 ps at FF on one
+tick ingress input; the stage added 7 buffers on the routed top. In run 23,
+a clean checkout's ``make signoff``, every level gives SIGNOFF PASS, the
+grade's levels at setup +19.6 and +16.7 ps at SS and hold +8.3 and +8.9 ps
+at FF, and releases 1.0 and 1.1 were rebuilt byte for byte. The following
 are open:
 
-* one hold endpoint of the grade's top, ``tick_data[28]`` to
-  ``u_tick_ingress.sequence_number[4]``, 2.6 ps short at FF, which a hold
-  buffer added on the routed top must mend.
-* the grade's spine count, one gcell one track over (run 21).
-* release 1.4, a clean checkout's ``make signoff`` with the spares in.
+* the spine overflow of section "Spine", four gcells one track over at the
+  top's global route (run 12), three in a fresh global route of release
+  1.1's top (run 14), and one at the grade's (run 21).
+* the spare review's open rows (Design Review, rows S1, S4 and S6).
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of

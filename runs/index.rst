@@ -296,3 +296,14 @@ core, or the outline. The sign-off history of each level is in
      - 1 spine gcell
      - 0 (router)
      - 44,893 standard cells
+   * - Release 1.4: the speed grade with spare cells
+     - every level, from a clean checkout (run 23)
+     - GDS and full sign-off: SIGNOFF PASS for expiry, book, book_eco,
+       expiry_1150 and book_1150
+     - 0 (grade sign-off +19.6 partition, +16.7 top; flat +9.7)
+     - 0
+     - +8.9 ps top, +8.3 ps partition (sign-off) at the grade; +8.9 ps flat
+     - 1 spine gcell at the grade, one track (4 and 3 in releases 1.0 and
+       1.1)
+     - 0
+     - 493 and 765 spare cells; 44,893 standard cells at the grade's top

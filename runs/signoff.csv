@@ -16,19 +16,19 @@ book,timed_endpoints,37693
 book,wire_length_um,734931
 book_1150,bench_tick_interval_cycles,256
 book_1150,bench_tick_latency_cycles,280
-book_1150,cell_area_um2,6771.32
+book_1150,cell_area_um2,6771.83
 book_1150,core_area_um2,175262
 book_1150,die_area_um2,175762
 book_1150,excepted_endpoints,288
 book_1150,exceptions,8
-book_1150,hold_slack_ns,-0.002642
+book_1150,hold_slack_ns,0.008945
 book_1150,max_delays_ns,0.87
 book_1150,period_ns,0.87
 book_1150,power_mw,225.344
 book_1150,setup_slack_ns,0.016714
 book_1150,synth_cells,33911
 book_1150,timed_endpoints,37725
-book_1150,wire_length_um,738682
+book_1150,wire_length_um,738687
 book_eco,bench_tick_interval_cycles,256
 book_eco,bench_tick_latency_cycles,280
 book_eco,cell_area_um2,6555.45

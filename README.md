@@ -17,11 +17,11 @@ outlines, placements and pins of release 1.0, so that it drops into the same
 slot of the chip. Release 1.3 signs the grade off: the testbench holds at
 every ratio of the core clock to the ring clock and checks the `HALT`
 window at each period's bounds, and the grade's top clocks its merge early
-in place of hold buffers at the list capture registers. Since release 1.3
-both grade levels carry clusters of spare cells, so that a functional fix
-after tape-out needs new metal and vias only, and the grade's partition
-feeds every rail end of its grid (run 21); these changes are not yet part
-of a release.
+in place of hold buffers at the list capture registers. Release 1.4 gives
+both grade levels clusters of spare cells, so that a functional fix after
+tape-out needs new metal and vias only, feeds every rail end of the grade
+partition's grid, and pads the grade top's register inputs that lost their
+hold margin in routing by a stage on the routed top.
 
 <img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns">
 
@@ -49,8 +49,9 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 | 1.1 | e9614db | 14 (repeated as run 15 on e0f3afa, with the testbench's check of the `HALT` window tightened) | `HALT` at core address 0x084, made as a functional change on release 1.0's routed top: 341 cells added, 114 removed as dead, none moved or resized, 754 nets rerouted; the partition, its placements, the pin plan and the budgets are release 1.0's |
 | 1.2 | 212df50 | 18 | the speed grade at 1.15 GHz (870 ps), levels `expiry_1150` and `book_1150`, with release 1.1's function, laid out from synthesis with release 1.0's scripts; the partition's budgets derived again for 870 ps; releases 1.0 and 1.1 rebuilt unchanged in the same run; not signed off |
 | 1.3 | 319dba8 | 20 | the testbench and model hold at both core periods, with ring-timed trials placed from the ring's edges, counted and bounded, and the `HALT` window checked at each period's bounds; the grade's top with its merge clocked early (run 19), its partition, pins and outline unchanged; every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte |
+| 1.4 | 02655a9 | 23 | the grade's spare cells, 29 clusters (493 cells) in each partition and 45 (765) at the top; the grade partition's rail-end pairs; a hold repair stage on the grade's routed top (7 buffers); every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte as run 20 |
 
-The tags `v1.0` to `v1.3` name these commits where they were made; a clone
+The tags `v1.0` to `v1.4` name these commits where they were made; a clone
 may come without them, and this table is the record. `rtl/` holds release
 1.0's RTL, and release 1.1's changes are the patches in `eco/`
 ([runs/eco-halt.rst](runs/eco-halt.rst)).
@@ -58,43 +59,30 @@ may come without them, and this table is the record. `rtl/` holds release
 Each release run is `make signoff` from a clean checkout with an empty
 build folder: synthesis and every layout, the hand-off views, sign-off of
 every level and the project's own checks, with each step's result, start,
-time and peak memory in `build/signoff-steps.txt`. Run 20
-([runs/release-1.3.rst](runs/release-1.3.rst)) rebuilt release 1.0's
-netlists and routed DEF, netlist and SPEF of both levels, release 1.1's
-change and the grade's partition byte for byte as run 18, and the grade's
-top as run 19. Every step passed but the three spine counts (below).
+time and peak memory in `build/signoff-steps.txt`. Run 23
+([runs/release-1.4.rst](runs/release-1.4.rst)) rebuilt release 1.0's
+netlists and routed DEF, netlist and SPEF of both levels and release 1.1's
+change byte for byte as run 20, and the grade's levels byte for byte as run
+22. Every step passed but the three spine counts (below).
 
 ## Status
 
-The speed grade with its spare cells (run 21, levels built and signed off
-one by one on commit 0590dd8): the partition gives SIGNOFF PASS (setup
-+19.6 ps, hold +8.3 ps, IR drop 0.32%), and the top SIGNOFF FAIL on one
-hold endpoint, `tick_data[28]` to `u_tick_ingress.sequence_number[4]`, 2.6
-ps short at the fast corner, with every other check passed (setup +16.7
-ps); that endpoint is listed in `signoff/pending`, and a hold buffer added
-by an ECO stage on the routed top is still to be made. Every own check of the
-grade passes but the spine count: floorplans, pins equal to release 1.0's,
-scan shift, control outputs after reset, flat timing, port budgets in all
-eight placements, insertion and skew, SLVT share, the hand-off folders with
-their spare lists, equivalence of the routed netlists, the interface rules
-and the spare check with its cases. Release 1.4, the clean-checkout `make
-signoff` of every level with the spares in, has not been run, and releases
-1.0 and 1.1 were rebuilt byte for byte only as far as their netlists and
-routed layouts.
-
-Signed off: run 20 gives SIGNOFF PASS for every level, the partition
-`expiry`, release 1.0's top `book`, release 1.1's top `book_eco` (with the
-frozen table against 1.0's routed top and the change's goals), and the
-speed grade's `expiry_1150` and `book_1150`, and every own check passes
-but the spine counts.
+Signed off: run 23, release 1.4's `make signoff` from a clean checkout of
+02655a9, gives SIGNOFF PASS for every level, the partition `expiry`,
+release 1.0's top `book`, release 1.1's top `book_eco` (with the frozen
+table against 1.0's routed top and the change's goals), and the speed
+grade's `expiry_1150` and `book_1150` with their spare cells, and every own
+check passes but the spine counts. The grade's top signs off at setup +16.7
+ps and hold +8.9 ps, and its partition at +19.6 and +8.3 ps.
 
 Open, and listed in `signoff/pending`:
 
 - The top's global route leaves spine gcells one track over the router's
   derated capacity: 4 at release 1.0's own global route, 3 in a fresh
-  global route of release 1.1's routed top, and 4 at the grade, whose merge
-  is now clocked early so that no hold buffer pads the list capture
-  registers (10 before, [runs/grade-clock.rst](runs/grade-clock.rst)). No
+  global route of release 1.1's routed top, and 1 at the grade with its
+  spare cells (4 in release 1.3, 10 in release 1.2,
+  [runs/grade-clock.rst](runs/grade-clock.rst),
+  [runs/grade-spares.rst](runs/grade-spares.rst)). No
   gcell edge is short of physical tracks, and detailed routing and drc are
   clean there. Fourteen trials on release 1.0 and three on the grade did
   not clear it.
@@ -117,20 +105,21 @@ Weaknesses that stay, with no failing check:
   tie cells are not held by dont_touch (row S6).
 - The thinnest margins are at the fast corner. Release 1.1: hold +5.8 ps at
   the top in sign-off, and +1.6 ps on one ring hop against the pair of
-  partition budgets. The grade: hold +7.6 ps at the top and +6.3 ps in the
-  partition in sign-off in run 20 (-2.6 and +8.3 ps in run 21), +6.0 ps in flat
-  timing at the tick port and +13.6 ps on a ring hop against the pair of
-  partition budgets (run 21).
+  partition budgets. The grade: hold +8.9 ps at the top and +8.3 ps in the
+  partition in sign-off, +8.9 ps in flat timing, and +13.6 ps on a ring hop
+  against the pair of partition budgets (run 23).
+- The grade top's hold repair on the routed top pads register inputs only;
+  an output port under its margin would stop the stage, and none was
+  ([runs/grade-hold.rst](runs/grade-hold.rst)).
 
 SRAM timing rests on a typical-only view and SRAM power on an estimate of 3
 mW each.
 
 ## Targets
 
-Every figure is run 20 on commit 319dba8 unless another run is named, and
-run 21 is the speed grade with its spare cells, built on commit 0590dd8;
-release 1.1's layout figures are also those of runs 14, 15 and 18, and the
-grade's top is byte for byte run 19's. Release 1.0's figures are in
+Every figure is run 23 on commit 02655a9 (release 1.4) unless another run
+is named; release 1.1's layouts are byte for byte those of runs 14, 15, 18
+and 20, and the grade's those of run 22. Release 1.0's figures are in
 [runs/eco-halt.rst](runs/eco-halt.rst), "Before and after", and tables of
 940 ps against 870 ps in [runs/grade-1150.rst](runs/grade-1150.rst) and
 [runs/grade-clock.rst](runs/grade-clock.rst). Where the grade's
@@ -148,38 +137,40 @@ and the grade's after the slash.
 | mutants, top | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off mutants |
 | mutants, partition | 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | 30 of 30 and 17 of 20 | sign-off mutants |
 | interface rules inside the book | hold in every run | 12 of 12 runs on the RTL, and on the synthesized and routed netlists of both levels, release 1.0's and 1.1's; the breaking cases refused | 12 of 12 on the grade's synthesized and routed netlists | `make interface-rules`, `interface-rules-netlists`, `interface-rules-netlists-eco`, their `-cases`; `make grade-interface-rules-netlists` |
-| size | about 224,500 cells | 215,606 as synthesized: 8 x 22,723 partition cells and 33,822 top cells, the top's count without the eight partition instances (sign-off's `synth_cells`; release 1.0: 33,627 top cells, 215,411 in all) | 214,367 as synthesized: 8 x 22,557 partition cells and 33,911 top cells, counted as for release 1.1; beside them, not counted, 493 spare cells in 29 clusters per partition (1.84% of its 26,727 routed standard cells) and 765 in 45 clusters at the top (1.70% of 44,886) | sign-off figures; `make grade-spares-check` |
+| size | about 224,500 cells | 215,606 as synthesized: 8 x 22,723 partition cells and 33,822 top cells, the top's count without the eight partition instances (sign-off's `synth_cells`; release 1.0: 33,627 top cells, 215,411 in all) | 214,367 as synthesized: 8 x 22,557 partition cells and 33,911 top cells, counted as for release 1.1; beside them, not counted, 493 spare cells in 29 clusters per partition (1.84% of its 26,727 routed standard cells) and 765 in 45 clusters at the top (1.70% of 44,893) | sign-off figures; `make grade-spares-check` |
 | partition outline | 53% utilization, at most 14,535 um2 | 130.032 x 111.780 um, 14,535 um2; 57.9% routed | the same outline; 58.3% routed | sign-off |
 | top outline | 2.5:1 | 662.904 x 265.140 um, 175,762 um2, 2.50:1; 70.2% | the same; 70.2% | sign-off |
 | pins of both levels | release 1.0's (name, layer, side, position) | release 1.0's | equal: 611 and 354 pins, no difference; a moved pin, a pin on another layer and a pin on another edge refused | `make grade-pins-equal`, `grade-pins-equal-cases` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +9.8 ps (SS), hold +7.0 ps (FF) | SIGNOFF PASS; setup +19.6 ps (SS), hold +8.3 ps (FF) (run 21; +7.3 and +6.3 ps in run 20) | `signoff run signoff/expiry.toml`, `expiry_1150.toml` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, with the frozen table and goals; setup +46.7 ps (SS), hold +5.8 ps (FF) | SIGNOFF FAIL on one hold endpoint, -2.6 ps (FF), listed; setup +16.7 ps (SS) (run 21; SIGNOFF PASS, +18.7 and +7.6 ps in run 20) | `signoff run signoff/book_eco.toml`, `book_1150.toml` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +9.8 ps (SS), hold +7.0 ps (FF) | SIGNOFF PASS; setup +19.6 ps (SS), hold +8.3 ps (FF) (+7.3 and +6.3 ps in run 20) | `signoff run signoff/expiry.toml`, `expiry_1150.toml` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, with the frozen table and goals; setup +46.7 ps (SS), hold +5.8 ps (FF) | SIGNOFF PASS; setup +16.7 ps (SS), hold +8.9 ps (FF), with 7 hold buffers added on the routed top (+18.7 and +7.6 ps in run 20; -2.6 ps at FF in run 21, before the hold repair) | `signoff run signoff/book_eco.toml`, `book_1150.toml` |
 | change on the routed top | no cell of 1.0 moved; at most 450 cells added and 1,600 nets rerouted | 0 moved, 0 resized, 341 added, 114 removed as dead, 754 nets rerouted | not an ECO: laid out from synthesis | sign-off frozen and goals |
 | equivalence | proven | sign-off equiv and rtl pass; EQUIVALENT with the patched RTL | sign-off equiv and rtl pass at both levels; EQUIVALENT for both routed netlists, the top's with the patched RTL | sign-off; `make eqcheck-book-eco`, `make grade-eqcheck-final` |
-| power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | 225.3 mW (book), 27.7 mW (partition) (run 21; 226.0 and 27.7 mW in run 20) | sign-off power |
-| static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | 0.85% top, 0.32% partition (run 21; 0.85% and 0.72% in run 20) | sign-off |
-| drc | clean | pass on three draws of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition): the sign-off run's and seeds 2 and 3 | pass on three draws at each level, as release 1.1 | sign-off; `make drc-seeds-grade`, `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13)
-| flat timing, func, setup | no negative slack | +11.3 ps slow (a pricing lane's weight to its vega register); +250.8 ps fast | +9.7 ps slow; +221.0 ps fast (run 21) | `make reports-eco`, `make grade-reports` |
-| flat timing, func, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +6.0 ps fast (the tick port, 2.2 ps below run 20, runs record "Speed grade: spare cells"), +26.2 ps slow (run 21) | as above |
-| flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.2 ps fast | +288.8 ps slow, +520.9 ps fast | as above |
-| flat timing, shift, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +6.0 ps fast (the tick port, 2.2 ps below run 20, runs record "Speed grade: spare cells"), +26.2 ps slow (run 21) | as above |
-| partition port budgets at all eight placements | met | worst pin +43.7 ps (`u_expiry6/sweep_ready`, slow), +3.8 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +149.7 ps (slow), +1.6 ps (fast) | budgets of 870 ps: worst pin +32.8 ps (`u_expiry6/node_vector[99]`, slow), +14.8 ps (`u_expiry1/node_vector[92]`, fast hold); worst pair +86.3 ps (slow), +13.6 ps (fast, a ring hop, 3.8 ps below run 20) (run 21) | as above |
-| insertion, port to every core flop and SRAM clock pin | at most 595 ps | 405.3 to 436.2 ps (slow); 238.3 to 271.5 ps (fast), at 45,740 pins | 462.1 to 519.6 ps (slow); 280.8 to 325.3 ps (fast), at 45,740 pins; the merge clocked 10 to 45 ps early (run 21) | as above |
-| skew across both levels | at most 100 ps | 30.9 ps (slow), 33.2 ps (fast) | 57.4 ps (slow), 44.5 ps (fast) (run 21) | as above |
-| SLVT share, routed | at most 28% per level | 14.0% top, 6.8% partition | 15.2% top, 9.2% partition (run 21) | as above |
-| spine global route | no overflow | 3 gcells one track over in a fresh global route, as on release 1.0's routed top; open | 1 gcell one track over (run 21; 4 in run 20, 10 in release 1.2); open | `make book-eco-spine-overflow`, `make grade-book-spine-overflow` |
+| power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | 225.3 mW (book), 27.7 mW (partition) (226.0 and 27.7 mW in run 20) | sign-off power |
+| static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | 0.85% top, 0.32% partition (0.85% and 0.72% in run 20) | sign-off |
+| drc | clean | pass on three draws of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition): the sign-off run's and seeds 2 and 3 | pass on the sign-off run's draw at each level (362 of 1,809 windows at the top, 36 of 168 in the partition); further draws in [runs/release-1.4.rst](runs/release-1.4.rst) | sign-off; `make drc-seeds-grade`, `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13)
+| flat timing, func, setup | no negative slack | +11.3 ps slow (a pricing lane's weight to its vega register); +250.8 ps fast | +9.7 ps slow; +221.0 ps fast | `make reports-eco`, `make grade-reports` |
+| flat timing, func, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +8.9 ps fast, +26.2 ps slow | as above |
+| flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.2 ps fast | +294.7 ps slow, +519.8 ps fast | as above |
+| flat timing, shift, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +8.9 ps fast, +26.2 ps slow | as above |
+| partition port budgets at all eight placements | met | worst pin +43.7 ps (`u_expiry6/sweep_ready`, slow), +3.8 ps (`u_expiry0/best_buy[95]`, fast hold); worst pair +149.7 ps (slow), +1.6 ps (fast) | budgets of 870 ps: worst pin +32.8 ps (`u_expiry6/node_vector[99]`, slow), +14.8 ps (`u_expiry1/node_vector[92]`, fast hold); worst pair +86.3 ps (slow), +13.6 ps (fast, a ring hop, 3.8 ps below run 20, runs record "Speed grade: spare cells") | as above |
+| insertion, port to every core flop and SRAM clock pin | at most 595 ps | 405.3 to 436.2 ps (slow); 238.3 to 271.5 ps (fast), at 45,740 pins | 462.1 to 519.6 ps (slow); 280.8 to 325.3 ps (fast), at 45,740 pins; the merge clocked 10 to 45 ps early | as above |
+| skew across both levels | at most 100 ps | 30.9 ps (slow), 33.2 ps (fast) | 57.4 ps (slow), 44.5 ps (fast) | as above |
+| SLVT share, routed | at most 28% per level | 14.0% top, 6.8% partition | 15.2% top, 9.2% partition | as above |
+| spine global route | no overflow | 3 gcells one track over in a fresh global route, as on release 1.0's routed top; open | 1 gcell one track over (4 in run 20, 10 in release 1.2); open | `make book-eco-spine-overflow`, `make grade-book-spine-overflow` |
 | floorplans | as planned | top pass, and its 9 bad cases refused | partition and top pass | `make book-check-floorplan`; `make grade-expiry-check-floorplan grade-book-check-floorplan` |
-| scan shift | every chain | 9 chains, 47,389 flops of the routed top | 9 chains, 47,389 flops of the routed top, the 90 spare flops of the top and 58 of each partition left out (run 21) | `make scan-shift-book-eco`, `make grade-scan-shift-book` |
+| scan shift | every chain | 9 chains, 47,389 flops of the routed top | 9 chains, 47,389 flops of the routed top, the 90 spare flops of the top and 58 of each partition left out | `make scan-shift-book-eco`, `make grade-scan-shift-book` |
 | control outputs after reset | never unknown | known | known | `make reset-x-book-eco`, `make grade-reset-x` |
-| hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests, the budgets at 870 ps and the spare list `spares.csv` (run 21) | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
-| spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused (run 21) | `make grade-spares-check`, `grade-spares-check-cases` |
-| CI | passes within 20 minutes | 16 passed, 0 failed, in 15 min 55 s on a clean clone of 49bfa46 with no home folder, beside the grade's top sign-off; the three releases' source sign-offs side by side, the grade's bench and coverage at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
+| hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests, the budgets at 870 ps and the spare list `spares.csv` | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
+| spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused | `make grade-spares-check`, `grade-spares-check-cases` |
+| CI | passes within 20 minutes | 16 passed, 0 failed, in 14 min 27 s on a clean clone of d0c6a75 with no home folder, beside run 23's last steps; the three releases' source sign-offs side by side, the grade's bench and coverage at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
 
-Every own check has cases in `tests/cases` that it must refuse. Run 20 ran
+Every own check has cases in `tests/cases` that it must refuse. Run 23 ran
 those of flat timing, port budgets, the interface rules, the `HALT` window
 and the pin comparison; the cases of both floorplan checks, the scan shift
 and the reset check were run on release 1.0's layouts in run 12, and run in
-CI. The run records are in [runs/](runs/index.rst).
+CI, as are the spare check's. The grade top's hold repair stage refused three
+bad settings on run 21's routed top ([runs/grade-hold.rst](runs/grade-hold.rst)).
+The run records are in [runs/](runs/index.rst).
 
 ## Tools
 
@@ -224,6 +215,7 @@ equivalence run on the team's tools, which are named only in
     make grade-spares-check-placed grade-spares-check-cases  # speed grade: the same on the placed levels, and the cases it must refuse
     make grade-spare-list  # speed grade: spares.csv in each level's hand-off folder, which the grade's hand-off must hold
     make grade-spares-images  # speed grade: both routed levels with their spare cells marked, in doc/images
+    make grade-book-hold-eco  # speed grade: the hold repair on the routed top, which grade-book-final runs before the final report
     make signoff       # everything from a clean checkout, with each step's time and memory in build/signoff-steps.txt
 
 `build/` holds every result and is not committed; one `make` target rebuilds
@@ -239,7 +231,7 @@ each result from the committed files. `THREADS` sets the thread count
 | `eco/` | release 1.1's changes: the RTL patch and the testbench and model patch |
 | `design.json`, `designs/` | sign-off's design files: the top (`design.json`), the partition, the changed top and the grade's two levels |
 | `constraints/` | SDC for both levels, both modes, both speed grades (`SPEED_GRADE`) |
-| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`), the grade's settings (`expiry_1150`, `book_1150`) and its spare cluster (`flow/spares/cluster.txt`) |
+| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`), the grade's settings (`expiry_1150`, `book_1150`), its spare cluster (`flow/spares/cluster.txt`) and its top's hold repair on the routed top (`flow/scripts/book_1150_hold_eco.tcl`) |
 | `scripts/` | the floorplan checks, the spine count and congestion map, flat timing, port budgets, the spare check, the reports and the hand-off generators |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `tests/cases/` | inputs that the project's own checks must refuse |
