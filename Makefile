@@ -63,7 +63,7 @@ SIGNOFF_STEPS_1_1 = synth-eco book-eco signoff-book-eco-run reports-eco scan-shi
 SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare-list signoff-expiry-run signoff-book-run \
 	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
 	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists eqcheck-final \
-	pins-equal pins-equal-cases spares-check spares-images)
+	pins-equal pins-equal-cases spares-check spares-check-band spares-images)
 SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE)
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
@@ -289,12 +289,22 @@ SPARES_EXPIRY_PLACED_DEF ?= $(EXPIRY_RESULTS)/3_5_place_dp.def
 SPARES_BOOK_PLACED_DEF ?= $(BOOK_RESULTS)/3_5_place_dp.def
 SPARES_CHECK = python3 scripts/check_spares.py --recipe $(SPARES_RECIPE) $(addprefix --lef ,$(EXPIRY_LEFS))
 SPARES_CASES_DIR = $(BUILD)/spares-cases
-.PHONY: spares-check spares-check-placed spares-check-cases spare-list
+.PHONY: spares-check spares-check-placed spares-check-cases spare-list spares-check-band
 spares-check:
 	@status=0; \
 	$(SPARES_CHECK) $(SPARES_EXPIRY_ROUTED_DEF) --reach $(SPARES_EXPIRY_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) || status=1; \
 	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) || status=1; \
 	exit $$status
+
+# the top's spine band over the south row's list pins, which no spare may enter, from the
+# top's settings (SPARE_LIST_BAND: the partition's pins and the depth in um); the partition's
+# abstract gives the pins' places
+SPARES_BOOK_LIST_BAND = $(shell sed -n 's/^export SPARE_LIST_BAND *= *//p' $(BOOK_CONFIG))
+SPARES_BOOK_PARTITION_LEF ?= $(EXPIRY_VIEWS_DIR)/expiry.lef
+spares-check-band:
+	@test "$(words $(SPARES_BOOK_LIST_BAND))" = 2 || { echo "no SPARE_LIST_BAND of a pattern and a depth in $(BOOK_CONFIG)"; exit 1; }
+	$(SPARES_CHECK) --lef $(SPARES_BOOK_PARTITION_LEF) --list-band '$(word 1,$(SPARES_BOOK_LIST_BAND))' $(word 2,$(SPARES_BOOK_LIST_BAND)) \
+		$(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER)
 
 spares-check-placed:
 	@status=0; \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -69,6 +70,15 @@ class Library:
                             pin = None
                         elif keyword in ("DIRECTION", "USE") and len(fields) > 1:
                             macro["pins"][pin][keyword] = fields[1]
+                        elif keyword == "RECT" and len(fields) >= 5:
+                            # the pin's extent, the union of its shapes on every layer
+                            values = fields[3:7] if fields[1] == "MASK" else fields[1:5]
+                            x0, y0, x1, y1 = (float(value) for value in values)
+                            old = macro["pins"][pin].get("box")
+                            if old is not None:
+                                x0, y0 = min(x0, old[0]), min(y0, old[1])
+                                x1, y1 = max(x1, old[2]), max(y1, old[3])
+                            macro["pins"][pin]["box"] = (x0, y0, x1, y1)
                     elif keyword == "PIN" and len(fields) > 1:
                         pin = fields[1]
                         macro["pins"][pin] = {}
@@ -538,6 +548,34 @@ def check(arguments):
         faults.append(f"register {name} is out of reach, {distance:.2f} um from c{number:02d} "
                       f"(reach {arguments.reach:g} um)")
 
+    # the band over the list pins of each unmirrored block instance (the top's south row), whose
+    # global route is tight: no spare may lie in it (Specification, section "Spare cells")
+    bands = []
+    if arguments.list_band:
+        pattern, depth = arguments.list_band[0], float(arguments.list_band[1])
+        for name, component in sorted(design.components.items()):
+            macro = library.macros.get(component["master"])
+            if macro is None or component["place"] is None or component["place"][2] != "N":
+                continue
+            boxes = [pin["box"] for pin_name, pin in macro["pins"].items()
+                     if fnmatch.fnmatchcase(pin_name, pattern) and "box" in pin]
+            if not boxes:
+                continue
+            x, y, _ = component["place"]
+            x0 = x / design.scale + min(b[0] for b in boxes) - depth
+            x1 = x / design.scale + max(b[2] for b in boxes) + depth
+            edge = y / design.scale + macro["size"][1]
+            bands.append((name, (x0, edge, x1, edge + depth)))
+        if not bands:
+            faults.append(f"no unmirrored block instance has pins matching {pattern}, so the list band "
+                          f"cannot be measured")
+        for name in sorted(roles_of):
+            sx0, sy0, sx1, sy1 = box(design.components[name], library, design.scale)
+            for instance, (bx0, by0, bx1, by1) in bands:
+                if sx0 < bx1 and bx0 < sx1 and sy0 < by1 and by0 < sy1:
+                    faults.append(f"{name} lies in the list band over {instance}, "
+                                  f"{min(sy1, by1) - max(sy0, by0):.3f} um deep")
+
     # spare list
     if arguments.list and not faults:
         digits = len(str(design.scale)) - 1
@@ -567,6 +605,9 @@ def check(arguments):
         layers = sorted({layer for _, used in wiring for layer in used}, key=library.layers.index)
         print(f"spares {level}: {len(wiring)} tie nets routed on {' '.join(layers) or 'no layer'} "
               f"(at most {arguments.tie_top_layer})")
+    if arguments.list_band:
+        print(f"spares {level}: list band of {arguments.list_band[1]} um over the {arguments.list_band[0]} "
+              f"pins of {len(bands)} block instances: {' '.join(name for name, _ in bands) or 'none'}")
     if worst is not None:
         print(f"spares {level}: {registers} registers, worst {worst[1]} at {worst[0]:.2f} um "
               f"from c{worst[2]:02d} (reach {arguments.reach:g} um)")
@@ -585,6 +626,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF, repeated")
     parser.add_argument("--wires", action="store_true", help="check the tie nets' wiring of a routed DEF")
     parser.add_argument("--tie-top-layer", default="M3")
+    parser.add_argument("--list-band", nargs=2, metavar=("PATTERN", "DEPTH"),
+                        help="pins of the unmirrored block instances and the depth in um of the band "
+                             "above them that no spare may enter")
     parser.add_argument("--list", metavar="FILE", help="write the spares as CSV, where the level passes")
     arguments = parser.parse_args()
     try:
