@@ -639,9 +639,14 @@ does its pair of inverters. The faults found are these.
        inside the band as written.
      - minor
      - The specification gives 9 um, with the trial of 15 um that left 14
-       spine gcells over capacity against 8. The spare check does not test
-       the band.
-     - ``runs/grade-spares.rst``
+       spine gcells over capacity against 8. The spare check now tests the
+       band (``make grade-spares-check-band``): on release 1.4's top it
+       finds 7 cells of clusters c22 and c42 0.090 um inside it, in the row
+       across its edge, since the placement stage blocks bins and the
+       legalizer moves cells into that row. Open: the stage must block
+       whole rows up to the band's edge in the next layout.
+     - ``runs/grade-spares.rst``; ``runs/release-1.4.rst``, "The spine
+       band in the spare check"
    * - S5
      - The specification's table of amounts held placeholders, and its one
        filled figure (28 clusters, 476 cells) was out of date after the

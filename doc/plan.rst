@@ -954,7 +954,9 @@ The free rows exclude:
   partitions' pin edge 9 um into the spine and 9 um beyond the pins on each
   side, where the global route is tightest (section "Spine"). A band of
   15 um left 14 spine gcells over capacity at global route against 8
-  (runs record "Speed grade: spare cells").
+  (runs record "Speed grade: spare cells"). The spare check holds every
+  spare out of this band; in release 1.4, 7 spare cells stand 0.090 um
+  inside it, in the row across its edge (Design Review, row S4).
 
 The partition's strip of port registers is 25.6 um deep (section "Partition
 outline"), and its registers stand up to 0.3 um from the pin edge, farther
@@ -2237,7 +2239,9 @@ are open:
 * the spine overflow of section "Spine", four gcells one track over at the
   top's global route (run 12), three in a fresh global route of release
   1.1's top (run 14), and one at the grade's (run 21).
-* the spare review's open rows (Design Review, rows S1, S4 and S6).
+* 7 spare cells of the grade's top 0.090 um inside the spine band of
+  section "Spare cells" (Design Review, row S4).
+* the spare review's open rows S1 and S6.
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of

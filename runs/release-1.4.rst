@@ -125,6 +125,39 @@ CI
 of run 22) with no home folder passed, 16 of 16, in 867 s (14 min 27 s),
 while run 23's last steps ran beside it.
 
+The spine band in the spare check
+---------------------------------
+
+After run 23 the spare check learnt the top's spine band over the south
+row's list pins (Specification, section "Spare cells"): from the grade top's
+``SPARE_LIST_BAND`` (``best_*`` pins, 9 um) and the partition's abstract, it
+measures the band over each unmirrored partition and refuses a spare that
+enters it. ``make grade-spares-check-band`` on run 22's routed top, byte for
+byte run 23's, fails:
+
+::
+
+    FAULT spare_c22_aoi lies in the list band over u_expiry0, 0.090 um deep
+    FAULT spare_c22_buf0 lies in the list band over u_expiry0, 0.090 um deep
+    FAULT spare_c22_buf1 lies in the list band over u_expiry0, 0.090 um deep
+    FAULT spare_c22_flop0 lies in the list band over u_expiry0, 0.090 um deep
+    FAULT spare_c42_buf0 lies in the list band over u_expiry6, 0.090 um deep
+    FAULT spare_c42_buf1 lies in the list band over u_expiry6, 0.090 um deep
+    FAULT spare_c42_flop0 lies in the list band over u_expiry6, 0.090 um deep
+    spares book: list band of 9 um over the best_* pins of 4 block instances: u_expiry0 u_expiry2 u_expiry4 u_expiry6
+    spares book: FAIL, 7 faults
+
+The band ends at 121.05 um, 9 um above the south partitions' top edge at
+112.05 um, inside the row from 120.96 to 121.23 um. The placement stage
+blocks the bins that the band touches, and the legalizer put these cells of
+two clusters into the row across its edge. The same check passes with a
+depth of 8.9 um, and with the seven cells moved one row up in a copy of the
+DEF; without the partition's abstract it fails, since the band cannot be
+measured. The spine's one overfull gcell lies at x 308.9 um, away from both
+clusters (x 167 to 172 um and 575 to 578 um). The miss is listed as
+``top_1150_spare_band``; the fix, blocking whole rows up to the band's edge,
+needs a new layout of the grade's top and was not made in this release.
+
 What failed or stays open
 -------------------------
 
@@ -133,6 +166,7 @@ What failed or stays open
   1.0 and 1.1 have two further draws each from earlier runs, on the same
   GDS; the grade's GDS of release 1.4 had only the sign-off run's draw when
   this record was written.
-* The open rows of the spare review (Design Review, rows S1, S4 and S6): a
-  spare flop at the top cannot be read as a sticky bit, the spare check
-  does not test the spine band, and the tie cells are not dont_touch.
+* 7 spare cells 0.090 um inside the top's spine band (above), listed.
+* The open rows of the spare review (Design Review, rows S1 and S6): a
+  spare flop at the top cannot be read as a sticky bit, and the tie cells
+  are not dont_touch.

@@ -86,6 +86,13 @@ Open, and listed in `signoff/pending`:
   gcell edge is short of physical tracks, and detailed routing and drc are
   clean there. Fourteen trials on release 1.0 and three on the grade did
   not clear it.
+- 7 spare cells of the grade's top, in clusters c22 and c42, stand 0.090 um
+  inside the 9 um spine band over the south row's list pins that spares
+  must keep out of, in the row across the band's edge: `make
+  grade-spares-check-band` fails on release 1.4's routed top (checked
+  after run 23, on its byte-equal layout). The placement stage blocks bins,
+  not rows; it is to block whole rows in the next layout (Design Review,
+  row S4).
 
 Weaknesses that stay, with no failing check:
 
@@ -100,9 +107,8 @@ Weaknesses that stay, with no failing check:
   top's core registers are read over the ring from the west column, and
   its unused addresses read as 0 with no input left to rewire (Design
   Review, row S1). A register added far from an ungated clock leaf must
-  take a gated one (row S2). The spare check does not test the spine band
-  that keeps spares off the south row's list pins (row S4), and the spare
-  tie cells are not held by dont_touch (row S6).
+  take a gated one (row S2). The spare tie cells are not held by
+  dont_touch (row S6).
 - The thinnest margins are at the fast corner. Release 1.1: hold +5.8 ps at
   the top in sign-off, and +1.6 ps on one ring hop against the pair of
   partition budgets. The grade: hold +8.9 ps at the top and +8.3 ps in the
@@ -161,7 +167,7 @@ and the grade's after the slash.
 | scan shift | every chain | 9 chains, 47,389 flops of the routed top | 9 chains, 47,389 flops of the routed top, the 90 spare flops of the top and 58 of each partition left out | `make scan-shift-book-eco`, `make grade-scan-shift-book` |
 | control outputs after reset | never unknown | known | known | `make reset-x-book-eco`, `make grade-reset-x` |
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests, the budgets at 870 ps and the spare list `spares.csv` | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
-| spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused | `make grade-spares-check`, `grade-spares-check-cases` |
+| spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused; 7 cells 0.090 um inside the top's spine band, open (checked after run 23) | `make grade-spares-check`, `grade-spares-check-cases`, `grade-spares-check-band` |
 | CI | passes within 20 minutes | 16 passed, 0 failed, in 14 min 27 s on a clean clone of d0c6a75 with no home folder, beside run 23's last steps; the three releases' source sign-offs side by side, the grade's bench and coverage at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
 
 Every own check has cases in `tests/cases` that it must refuse. Run 23 ran
@@ -212,6 +218,7 @@ equivalence run on the team's tools, which are named only in
     make grade-TARGET  # speed grade at 1.15 GHz: TARGET built for expiry_1150 and book_1150 in build/1150, e.g. grade-signoff-book-run, grade-reports
     make grade-pins-equal grade-eqcheck-final  # speed grade: pins against release 1.0's, equivalence of both routed netlists
     make grade-spares-check  # speed grade: the spare clusters of both routed levels, their tie nets' layers and the reach of every register
+    make grade-spares-check-band  # speed grade: the same on the routed top, with no spare in the spine band over the south row's list pins
     make grade-spares-check-placed grade-spares-check-cases  # speed grade: the same on the placed levels, and the cases it must refuse
     make grade-spare-list  # speed grade: spares.csv in each level's hand-off folder, which the grade's hand-off must hold
     make grade-spares-images  # speed grade: both routed levels with their spare cells marked, in doc/images
