@@ -125,6 +125,16 @@ CI
 of run 22) with no home folder passed, 16 of 16, in 867 s (14 min 27 s),
 while run 23's last steps ran beside it.
 
+Further drc draws of the grade
+------------------------------
+
+``make drc-seeds-grade`` (seeds 2 and 3) ran sign-off's drc on run 22's GDS
+of both grade levels, which equals run 23's in every record but the dates
+of the library and its cells. Every draw passed: the partition on 36 of its
+168 windows (433 s and 463 s), the top on 362 of its 1,809 (5,674 s and
+5,547 s). The draws may overlap each other and the sign-off run's, and the
+other windows were not run.
+
 The spine band in the spare check
 ---------------------------------
 
@@ -162,10 +172,9 @@ What failed or stays open
 -------------------------
 
 * The three spine counts, listed with their figures.
-* The drc deck ran on the sign-off runs' own draws of windows. Releases
-  1.0 and 1.1 have two further draws each from earlier runs, on the same
-  GDS; the grade's GDS of release 1.4 had only the sign-off run's draw when
-  this record was written.
+* The drc deck ran on draws of windows, not on the whole die: three draws at
+  each level (above for the grade; releases 1.0 and 1.1 from earlier runs
+  on the same layouts).
 * 7 spare cells 0.090 um inside the top's spine band (above), listed.
 * The open rows of the spare review (Design Review, rows S1 and S6): a
   spare flop at the top cannot be read as a sticky bit, and the tie cells

@@ -153,7 +153,7 @@ and the grade's after the slash.
 | equivalence | proven | sign-off equiv and rtl pass; EQUIVALENT with the patched RTL | sign-off equiv and rtl pass at both levels; EQUIVALENT for both routed netlists, the top's with the patched RTL | sign-off; `make eqcheck-book-eco`, `make grade-eqcheck-final` |
 | power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | 225.3 mW (book), 27.7 mW (partition) (226.0 and 27.7 mW in run 20) | sign-off power |
 | static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | 0.85% top, 0.32% partition (0.85% and 0.72% in run 20) | sign-off |
-| drc | clean | pass on three draws of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition): the sign-off run's and seeds 2 and 3 | pass on the sign-off run's draw at each level (362 of 1,809 windows at the top, 36 of 168 in the partition); further draws in [runs/release-1.4.rst](runs/release-1.4.rst) | sign-off; `make drc-seeds-grade`, `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13)
+| drc | clean | pass on three draws of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition): the sign-off run's and seeds 2 and 3 | pass on three draws at each level, as release 1.1: the sign-off run's and seeds 2 and 3 on the same layouts ([runs/release-1.4.rst](runs/release-1.4.rst)) | sign-off; `make drc-seeds-grade`, `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13)
 | flat timing, func, setup | no negative slack | +11.3 ps slow (a pricing lane's weight to its vega register); +250.8 ps fast | +9.7 ps slow; +221.0 ps fast | `make reports-eco`, `make grade-reports` |
 | flat timing, func, hold | no negative slack | +9.2 ps fast, +22.2 ps slow | +8.9 ps fast, +26.2 ps slow | as above |
 | flat timing, shift, setup | no negative slack | +260.3 ps slow, +544.2 ps fast | +294.7 ps slow, +519.8 ps fast | as above |
