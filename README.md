@@ -168,7 +168,7 @@ and the grade's after the slash.
 | control outputs after reset | never unknown | known | known | `make reset-x-book-eco`, `make grade-reset-x` |
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests, the budgets at 870 ps and the spare list `spares.csv` | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
 | spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused; 7 cells 0.090 um inside the top's spine band, open (checked after run 23) | `make grade-spares-check`, `grade-spares-check-cases`, `grade-spares-check-band` |
-| CI | passes within 20 minutes | 16 passed, 0 failed, in 14 min 27 s on a clean clone of d0c6a75 with no home folder, beside run 23's last steps; the three releases' source sign-offs side by side, the grade's bench and coverage at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
+| CI | passes within 20 minutes | 16 passed, 0 failed, in 16 min 45 s on a clean clone of 2ea8be3 with no home folder, beside the grade top's drc draws (14 min 27 s on d0c6a75 beside run 23's last steps); the three releases' source sign-offs side by side, the grade's bench and coverage at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
 
 Every own check has cases in `tests/cases` that it must refuse. Run 23 ran
 those of flat timing, port budgets, the interface rules, the `HALT` window
