@@ -1,10 +1,10 @@
 EQCHECK_WALL ?= 3600
 
 # the netlist under proof: synthesis's by default, or a placed and stitched one given on the command line
-EXPIRY_EQCHECK_NETLIST ?= $(EXPIRY_SYNTH)/expiry.v
-EXPIRY_EQCHECK_HINTS ?= $(EXPIRY_SYNTH)/stages
-BOOK_EQCHECK_NETLIST ?= $(BOOK_SYNTH)/book.v
-BOOK_EQCHECK_HINTS ?= $(BOOK_SYNTH)/stages
+EXPIRY_EQUIV_NETLIST ?= $(EXPIRY_SYNTH)/expiry.v
+EXPIRY_EQUIV_HINTS ?= $(EXPIRY_SYNTH)/stages
+BOOK_EQUIV_NETLIST ?= $(BOOK_SYNTH)/book.v
+BOOK_EQUIV_HINTS ?= $(BOOK_SYNTH)/stages
 
 eqcheck_comma := ,
 eqcheck_space := $(eqcheck_comma:,=) $(eqcheck_comma:,=)
@@ -34,22 +34,22 @@ define eqcheck_run
 	@grep -h 'Verdict' $(BUILD)/$(or $(6),$(1))/eqcheck/run.log
 endef
 
-.PHONY: eqcheck eqcheck-expiry eqcheck-book
+.PHONY: equiv equiv-expiry equiv-book
 
-eqcheck: eqcheck-expiry eqcheck-book
+equiv: equiv-expiry equiv-book
 
-eqcheck-expiry: $(EXPIRY_EQCHECK_NETLIST)
-	$(call eqcheck_run,expiry,$(EXPIRY_EQCHECK_NETLIST),$(EXPIRY_EQCHECK_HINTS),$(EXPIRY_RTL),-G LANES=$(LANES))
+equiv-expiry: $(EXPIRY_EQUIV_NETLIST)
+	$(call eqcheck_run,expiry,$(EXPIRY_EQUIV_NETLIST),$(EXPIRY_EQUIV_HINTS),$(EXPIRY_RTL),-G LANES=$(LANES))
 
-eqcheck-book: $(BOOK_EQCHECK_NETLIST)
-	$(call eqcheck_run,book,$(BOOK_EQCHECK_NETLIST),$(BOOK_EQCHECK_HINTS),$(BOOK_RTL),--blackbox expiry)
+equiv-book: $(BOOK_EQUIV_NETLIST)
+	$(call eqcheck_run,book,$(BOOK_EQUIV_NETLIST),$(BOOK_EQUIV_HINTS),$(BOOK_RTL),--blackbox expiry)
 
 # the placed and stitched partition against the RTL
 .PHONY: equivalence-placed
 equivalence-placed: $(EXPIRY_PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck-expiry EXPIRY_EQCHECK_NETLIST=$(EXPIRY_PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv-expiry EXPIRY_EQUIV_NETLIST=$(EXPIRY_PLACED_NETLIST)
 
 # the changed top of release 1.1, as routed, against the patched RTL
-.PHONY: eqcheck-book-eco
-eqcheck-book-eco: eco-sources
+.PHONY: equiv-book-eco
+equiv-book-eco: eco-sources
 	$(call eqcheck_run,book,$(BOOK_ECO_RESULTS)/6_final.v,,$(ECO_BOOK_RTL),--blackbox expiry,eco)
