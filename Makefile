@@ -59,10 +59,10 @@ SIGNOFF_STEPS_1_0 = signoff-book-run \
 	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete \
 	interface-rules-netlists interface-rules-netlists-cases
 SIGNOFF_STEPS_1_1 = synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
-	book-eco-image handoff-eco interface-rules-netlists-eco eqcheck-book-eco halt-window-cases
+	book-eco-image handoff-eco interface-rules-netlists-eco equiv-book-eco halt-window-cases
 SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare-list signoff-expiry-run signoff-book-run \
 	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
-	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists eqcheck-final \
+	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists equiv-final \
 	pins-equal pins-equal-cases spares-check spares-check-band spares-images)
 SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE)
 SIGNOFF_JOBS ?= 4
@@ -233,10 +233,10 @@ grade-%:
 
 # equivalence of the routed netlists with the RTL, the top's patched where the level has the
 # function of release 1.1
-.PHONY: eqcheck-final
-eqcheck-final: eco-sources
-	$(MAKE) --no-print-directory eqcheck-expiry EXPIRY_EQCHECK_NETLIST=$(EXPIRY_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory eqcheck-book BOOK_EQCHECK_NETLIST=$(BOOK_RESULTS)/6_final.v
+.PHONY: equiv-final
+equiv-final: eco-sources
+	$(MAKE) --no-print-directory equiv-expiry EXPIRY_EQUIV_NETLIST=$(EXPIRY_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory equiv-book BOOK_EQUIV_NETLIST=$(BOOK_RESULTS)/6_final.v
 
 # the pins of a derived level against release 1.0's routed layouts (RELEASED_BUILD): name,
 # direction, layer, side and position

@@ -401,7 +401,7 @@ the trial. The faults found are these.
        870 ps, and its twelve runs pass at 940 and 870 ps. The grade's
        netlists are proven equal to release 1.1's RTL.
      - sign-off bench and coverage of ``expiry_1150`` and ``book_1150``;
-       ``make halt-window-cases``; ``make grade-eqcheck-final``
+       ``make halt-window-cases``; ``make grade-equiv-final``
    * - G2
      - The minimum output delay of -15 ps was argued from a list register
        clocked within 20 ps of the mean with 31 ps of clock-to-output, which

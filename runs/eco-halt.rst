@@ -148,7 +148,7 @@ reports equal to run 12's.
      - pass, 12 of 12 runs on the synthesized and on the routed netlist
      - 32
      - 595
-   * - eqcheck-book-eco
+   * - equiv-book-eco
      - EQUIVALENT
      - 1,278
      - 5,372
@@ -274,7 +274,7 @@ made on that database.
      - 256, 280 cycles
    * - equivalence with the RTL
      - ``equiv`` and ``rtl`` pass
-     - ``equiv`` and ``rtl`` pass; ``make eqcheck-book-eco`` EQUIVALENT
+     - ``equiv`` and ``rtl`` pass; ``make equiv-book-eco`` EQUIVALENT
 
 The spine count of release 1.0 in this table comes from the same fresh
 global route of its routed top: ``make book-eco-spine-overflow`` with
@@ -336,7 +336,7 @@ with the new cases, ``gatesim`` 24 of 24, ``mutants`` 2 of 2). Sign-off's
 ``--record`` left ``signoff.csv`` unchanged: every figure it records for
 the three levels equals run 14's. The project's reports of the changed top
 equal run 14's as well (flat timing, port budgets, insertion and skew, SLVT
-share, scan shift of 47,389 flops in 9 chains), ``eqcheck-book-eco`` gave
+share, scan shift of 47,389 flops in 9 chains), ``equiv-book-eco`` gave
 EQUIVALENT, ``interface-rules-netlists-eco`` passed its twelve runs on both
 netlists with the new bench, and the committed pictures were redrawn
 unchanged. ``signoff-book-eco-run`` took 3,299 s, since the two drc draws

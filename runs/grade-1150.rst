@@ -239,8 +239,8 @@ ran at once for about an hour, and the machine's memory peaked at 42 GB of
    grade-signoff-expiry-run         grade  pass   03:04:33     1362     5306
    signoff-book-run                 1.0    pass   03:22:55     4937    13174
    grade-signoff-book-run           grade  pass   03:27:15     4628    12465
-   eqcheck-book-eco                 1.1    pass   04:27:52     1472     3064
-   grade-eqcheck-final              grade  pass   04:48:18       29     1247
+   equiv-book-eco                   1.1    pass   04:27:52     1472     3064
+   grade-equiv-final                grade  pass   04:48:18       29     1247
 
 Every other step took under 200 s. Five steps failed:
 

@@ -207,7 +207,7 @@ The longest steps:
    signoff-book-run           pass    08:23:20     5186    12617
    signoff-book-eco-run       pass    08:24:38     5232    13064
    grade-signoff-book-run     pass    08:29:27     5154    12429
-   eqcheck-book-eco           pass    09:55:19     1181     3194
+   equiv-book-eco             pass    09:55:19     1181     3194
 
 Every other step took under 130 s. Of the 57 steps only the three spine
 counts failed, the listed items ``top_spine_overflow`` (4 gcells),

@@ -40,7 +40,7 @@ The longest steps:
    signoff-book-run           1.0    pass   17:31:02     5325    12639
    signoff-book-eco-run       1.1    pass   17:32:53     5346    13409
    grade-signoff-book-run     grade  pass   17:44:39     5050    12227
-   eqcheck-book-eco           1.1    pass   19:05:32     1372     3178
+   equiv-book-eco             1.1    pass   19:05:32     1372     3178
    grade-handoff-book         grade  pass   17:07:22      308     1894
 
 Every other step took under 180 s. Of the 57 steps only the three spine

@@ -150,7 +150,7 @@ and the grade's after the slash.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +9.8 ps (SS), hold +7.0 ps (FF) | SIGNOFF PASS; setup +19.6 ps (SS), hold +8.3 ps (FF) (+7.3 and +6.3 ps in run 20) | `signoff run signoff/expiry.toml`, `expiry_1150.toml` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, with the frozen table and goals; setup +46.7 ps (SS), hold +5.8 ps (FF) | SIGNOFF PASS; setup +16.7 ps (SS), hold +8.9 ps (FF), with 7 hold buffers added on the routed top (+18.7 and +7.6 ps in run 20; -2.6 ps at FF in run 21, before the hold repair) | `signoff run signoff/book_eco.toml`, `book_1150.toml` |
 | change on the routed top | no cell of 1.0 moved; at most 450 cells added and 1,600 nets rerouted | 0 moved, 0 resized, 341 added, 114 removed as dead, 754 nets rerouted | not an ECO: laid out from synthesis | sign-off frozen and goals |
-| equivalence | proven | sign-off equiv and rtl pass; EQUIVALENT with the patched RTL | sign-off equiv and rtl pass at both levels; EQUIVALENT for both routed netlists, the top's with the patched RTL | sign-off; `make eqcheck-book-eco`, `make grade-eqcheck-final` |
+| equivalence | proven | sign-off equiv and rtl pass; EQUIVALENT with the patched RTL | sign-off equiv and rtl pass at both levels; EQUIVALENT for both routed netlists, the top's with the patched RTL | sign-off; `make equiv-book-eco`, `make grade-equiv-final` |
 | power, workload run, typical corner | | 213.1 mW (book), 26.3 mW (partition) | 225.3 mW (book), 27.7 mW (partition) (226.0 and 27.7 mW in run 20) | sign-off power |
 | static IR drop | 2% top, 1% partition | 0.80% top, 0.46% partition | 0.85% top, 0.32% partition (0.85% and 0.72% in run 20) | sign-off |
 | drc | clean | pass on three draws of windows at each level (362 of 1,809 at the top, 36 of 168 in the partition): the sign-off run's and seeds 2 and 3 | pass on three draws at each level, as release 1.1: the sign-off run's and seeds 2 and 3 on the same layouts ([runs/release-1.4.rst](runs/release-1.4.rst)) | sign-off; `make drc-seeds-grade`, `make drc-seeds-eco` (run 15's build), `make drc-seeds` (release 1.0, runs 12 and 13)
@@ -214,9 +214,9 @@ equivalence run on the team's tools, which are named only in
     make book-eco      # release 1.1: the change on release 1.0's routed top, to GDS
     make signoff-book-eco-run  # release 1.1: full sign-off of the changed top (signoff/book_eco.toml)
     make halt-window-cases     # release 1.1: at 940 and 870 ps, the bench must refuse a HALT mask that acts late, and windows narrower than the specification's
-    make reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow handoff-eco eqcheck-book-eco  # the checks above, on the changed top
+    make reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow handoff-eco equiv-book-eco  # the checks above, on the changed top
     make grade-TARGET  # speed grade at 1.15 GHz: TARGET built for expiry_1150 and book_1150 in build/1150, e.g. grade-signoff-book-run, grade-reports
-    make grade-pins-equal grade-eqcheck-final  # speed grade: pins against release 1.0's, equivalence of both routed netlists
+    make grade-pins-equal grade-equiv-final  # speed grade: pins against release 1.0's, equivalence of both routed netlists
     make grade-spares-check  # speed grade: the spare clusters of both routed levels, their tie nets' layers and the reach of every register
     make grade-spares-check-band  # speed grade: the same on the routed top, with no spare in the spine band over the south row's list pins
     make grade-spares-check-placed grade-spares-check-cases  # speed grade: the same on the placed levels, and the cases it must refuse
