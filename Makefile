@@ -158,21 +158,32 @@ $(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO) $(DRC_SEED_RUNS_GRADE): drc-seed-%:
 		status=$$?; tail -n 4 $(BUILD)/signoff/drc-seed-$*.log; \
 		grep -q '^PASS *drc' $(BUILD)/signoff/drc-seed-$*.log && test $$status -eq 0
 
-# release 1.1: the patches in eco/ applied to copies of the released RTL and testbench
+# release 1.1: its patches in eco/ applied to copies of the released RTL and testbench;
+# release 1.5 applies its own patches after them, into a folder of its own
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/halt_rtl.patch eco/halt_tb.patch
+INDICATIVE_SRC := $(BUILD)/indicative/src
+INDICATIVE_PATCHES = $(ECO_PATCHES) eco/indicative_rtl.patch eco/indicative_tb.patch
 
-.PHONY: eco-sources
-# the copy is made in a folder of its own process, so that makes side by side do not meet
-eco-sources:
-	@new=$(ECO_SRC).new.$$$$; rm -rf $$new; mkdir -p $$new; \
+# $(1) folder, $(2) patches; the copy is made in a folder of its own process, so that makes
+# side by side do not meet
+define patched_sources
+	@new=$(1).new.$$$$; rm -rf $$new; mkdir -p $$new; \
 	cp -r rtl tb $$new/; \
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; done; \
-	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $$new > /dev/null; then \
+	for patch in $(2); do patch -s -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; done; \
+	if [ -d $(1) ] && diff -r -q $(1) $$new > /dev/null; then \
 		rm -rf $$new; echo "patched sources unchanged"; \
 	else \
-		rm -rf $(ECO_SRC); mv $$new $(ECO_SRC); echo "patched sources written to $(ECO_SRC)"; \
+		rm -rf $(1); mv $$new $(1); echo "patched sources written to $(1)"; \
 	fi
+endef
+
+.PHONY: eco-sources indicative-sources
+eco-sources:
+	$(call patched_sources,$(ECO_SRC),$(ECO_PATCHES))
+
+indicative-sources:
+	$(call patched_sources,$(INDICATIVE_SRC),$(INDICATIVE_PATCHES))
 
 # the checks of the top, run again on the changed top of release 1.1, each in a folder of its own
 ECO_REPORTS_DIR := $(BUILD)/reports-eco

@@ -123,7 +123,9 @@ A transfer on the tick, quote and result ports takes place on a rising edge of
 ``core_clk`` at which both valid and ready are high. Once ``result_valid`` is
 high, it and ``result_data`` hold until the beat is transferred. The ready
 outputs do not depend on the valid inputs in the same cycle. The book ignores
-the tick flags and all sequence bits above those that the result carries.
+the tick flags and all sequence bits above those that the result carries,
+except flag bit 0 (``tick_data[56]``) from release 1.5 on (see `Indicative
+ticks`_).
 
 ``tick_ready`` is high only when all of these hold: the book is out of core
 reset, the configured bit is set, every partition can start the tick's sweep
@@ -364,6 +366,47 @@ and 41 or 42 at 870 ps. For the speed grade's 870 ps:
 A read of ``HALT`` returns the mask in data 7:0 and zero in data 15:8. Data
 bits 15:8 of a write are ignored.
 
+Indicative ticks
+~~~~~~~~~~~~~~~~
+
+From release 1.5 (the speed grade's top, level ``book_1150_eco``), a tick
+with flag bit 0 set (``tick_data[56]`` = 1) is indicative: a price published
+during an opening or closing auction, which must not be quoted against. The
+book accepts it and drops it. Releases 1.0 to 1.4 ignore the bit and price
+such a tick as any other.
+
+An indicative tick is offered and transferred exactly as an ordinary one.
+``tick_ready`` follows the rule of `Top ports`_ unchanged and does not
+depend on ``tick_data``, so an indicative tick waits for ``tick_ready`` as
+an ordinary tick does, although it needs no sweep. Once transferred, it:
+
+* starts no sweep, produces no result beat and does not count among the
+  accepted ticks that await their result, so any number of indicative ticks
+  in a row never holds ``tick_ready`` low on that count;
+* restarts the spacing: ``tick_ready`` is low for the 8 cycles that follow
+  every transfer, indicative or not, so two transfers of either kind are at
+  least 9 cycles apart;
+* holds a core write of ``SURFACE``, ``SPOT``, ``SPACING`` or ``HALT`` that
+  arrives in the 6 cycles after its transfer until those cycles end, as an
+  ordinary tick's transfer does;
+* leaves no trace in any result or read. The tick register takes the price
+  and sequence of every transfer, but the move, the square, the
+  interpolation and the sequence that travels with the result are taken from
+  it only in the cycle after an ordinary transfer, and the next ordinary
+  tick overwrites it first.
+
+An ordinary tick (``tick_data[56]`` = 0) is handled exactly as in release
+1.4: the same result, a latency of 280 cycles without writes and an interval
+of 256 cycles with nothing stalled. Flag bits 1 to 7 stay ignored. The
+ordinary ticks' sequence numbers in the results are those of the ordinary
+ticks alone, in order.
+
+A core reset that reaches the tick register in the cycle of an indicative
+tick's transfer drops the tick, as it drops an ordinary one in that cycle,
+and clears the spacing with the other core registers. Because a tick that
+the reset drops leaves nothing to clear, an indicative tick transferred at
+any time before or during the reset has no effect after it.
+
 Ring frames
 -----------
 
@@ -577,6 +620,20 @@ Requests that meet
        halted expiry's banks, so its list can be taken late and the result
        waits for it, and the list taken is replaced by the empty list if the
        bit is set in the cycle in which it is taken.
+   * - an indicative and an ordinary tick
+     - Each transfer restarts the 8-cycle spacing, so an ordinary tick can
+       follow an indicative one, or an indicative tick an ordinary one, 9
+       cycles after its transfer at the earliest. The ordinary tick's result,
+       latency and sequence are those it has with the indicative tick absent,
+       in either order, and the indicative tick gives nothing.
+   * - an indicative tick and a ``SURFACE``, ``SPOT``, ``SPACING`` or
+       ``HALT`` write
+     - The write waits as for an ordinary tick's transfer, at most 6 cycles.
+       The next ordinary tick uses the values that the rows above give for
+       it.
+   * - an indicative tick while four ticks await their results
+     - ``tick_ready`` is low, as for an ordinary tick. Indicative ticks never
+       add to the four.
    * - a core reset and ``HALT``
      - The reset clears the mask with the other core registers. A result in
        flight is lost as with any core reset, whatever its mask. The ring
