@@ -154,3 +154,33 @@ book-eco-image:
 	LAYOUT_IMAGE=$(BOOK_ECO_IMAGE) ECO_CHANGE_REPORT=$(BOOK_WORK)/reports/asap7/book/eco/eco_change.txt \
 		QT_QPA_PLATFORM=offscreen $(BOOK_ECO_FLOW) OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_image.tcl RUN_LOG_NAME_STEM=book_eco_image
+
+# release 1.5: the change for indicative ticks, made with spare cells on the grade's routed top
+# of release 1.4 in the flow's variant eco: the edit, a session of its own that routes only the
+# change's nets with every other wire held, the splice of those nets into the edited top, and
+# the flow's final report and GDS
+BOOK_1150_ECO_RESULTS = $(BOOK_WORK)/results/asap7/book/eco
+BOOK_1150_ECO_FLOW = $(BOOK_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/book_1150_eco/config.mk
+.PHONY: book-1150-eco-edit book-1150-eco-route book-1150-eco-splice book-1150-eco-final
+book-1150-eco-edit:
+	mkdir -p $(BOOK_1150_ECO_RESULTS)
+	$(BOOK_1150_ECO_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_1150_eco.tcl RUN_LOG_NAME_STEM=5_9_eco_edit
+
+book-1150-eco-route:
+	$(BOOK_1150_ECO_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_held.tcl RUN_LOG_NAME_STEM=5_9_eco_route
+
+book-1150-eco-splice:
+	$(BOOK_1150_ECO_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_splice.tcl RUN_LOG_NAME_STEM=5_9_eco_splice
+
+book-1150-eco-final:
+	cp $(BOOK_1150_ECO_RESULTS)/6_1_fill.sdc $(BOOK_1150_ECO_RESULTS)/6_final.sdc
+	$(BOOK_1150_ECO_FLOW) OPENROAD_EXE=$(LAYPNR) do-6_report do-gds
+
+# the frozen table's exceptions, from the change's lists of routed and cut-back nets
+.PHONY: book-1150-eco-except
+book-1150-eco-except:
+	python3 scripts/frozen_except.py signoff/book_1150_eco.toml $(BOOK_1150_ECO_RESULTS)/5_9_eco_nets.txt \
+		$(BOOK_1150_ECO_RESULTS)/5_9_eco_pruned.txt

@@ -123,3 +123,12 @@ ECO_BOOK_RTL = $(patsubst %,$(BUILD)/eco/src/%,$(BOOK_RTL))
 .PHONY: synth-eco
 synth-eco: eco-sources
 	$(MAKE) --no-print-directory $(ECO_SYNTH)/book.v BOOK_SYNTH=$(ECO_SYNTH) BOOK_RTL="$(ECO_BOOK_RTL)"
+
+# the grade's top of release 1.5: the copy patched for indicative ticks that make
+# indicative-sources writes
+INDICATIVE_SYNTH ?= $(BUILD)/indicative/synth
+INDICATIVE_BOOK_RTL = $(patsubst %,$(BUILD)/indicative/src/%,$(patsubst $(BUILD)/eco/src/%,%,$(BOOK_RTL)))
+
+.PHONY: synth-indicative
+synth-indicative: indicative-sources
+	$(MAKE) --no-print-directory $(INDICATIVE_SYNTH)/book.v BOOK_SYNTH=$(INDICATIVE_SYNTH) BOOK_RTL="$(INDICATIVE_BOOK_RTL)"

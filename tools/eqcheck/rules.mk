@@ -53,3 +53,8 @@ equivalence-placed: $(EXPIRY_PLACED_NETLIST)
 .PHONY: equiv-book-eco
 equiv-book-eco: eco-sources
 	$(call eqcheck_run,book,$(BOOK_ECO_RESULTS)/6_final.v,,$(ECO_BOOK_RTL),--blackbox expiry,eco)
+
+# the grade's top after the change for indicative ticks, as routed, against its patched RTL
+.PHONY: equiv-book-1150-eco
+equiv-book-1150-eco: indicative-sources
+	$(call eqcheck_run,book,$(BOOK_1150_ECO_RESULTS)/6_final.v,,$(INDICATIVE_BOOK_RTL),--blackbox expiry,indicative)
