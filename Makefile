@@ -219,7 +219,7 @@ interface-rules-netlists-eco: eco-sources
 
 # the frozen table's exceptions, from the cells that the change removed
 book-eco-except:
-	python3 scripts/frozen_except.py signoff/book_eco.toml $(BOOK_WORK)/reports/asap7/book/eco/eco_removed.txt
+	python3 scripts/frozen_except.py signoff/book_eco.toml $(BOOK_WORK)/reports/asap7/book/eco/eco_removed.txt --also 'u_surface_interp.halt*'
 
 # the 1.15 GHz speed grade, levels expiry_1150 and book_1150: release 1.0's rules in a build
 # folder of its own, at the grade's period and interface delays, with release 1.1's patched top

@@ -1,15 +1,24 @@
+import argparse
 import re
 import sys
 
-# rewrites the frozen table's except list of signoff/book_eco.toml from the cells that the
-# change removed (the change's report eco_removed.txt), beside the new flops of the clock tree
-config_path, removed_path = sys.argv[1], sys.argv[2]
-removed = sorted(line.strip() for line in open(removed_path) if line.strip())
-names = ["u_surface_interp.halt*"] + removed
+# rewrites the frozen table's except list of a sign-off configuration from a list of names
+# that a change wrote (one a line), after the names given with --also
+parser = argparse.ArgumentParser()
+parser.add_argument("config")
+parser.add_argument("names", nargs="+")
+parser.add_argument("--also", action="append", default=[])
+arguments = parser.parse_args()
+
+listed = []
+for path in arguments.names:
+    listed += [line.strip() for line in open(path) if line.strip()]
+listed = sorted(set(listed))
+names = arguments.also + listed
 items = ",\n".join(f'  "{name}"' for name in names)
-text = open(config_path).read()
-text, count = re.subn(r"except = \[[^\]]*\]", f"except = [\n{items},\n]", text)
+text = open(arguments.config).read()
+text, count = re.subn(r"except = \[[^\]]*\]", lambda match: f"except = [\n{items},\n]", text)
 if count != 1:
-    sys.exit(f"{config_path}: no single except list to rewrite")
-open(config_path, "w").write(text)
-print(f"{config_path}: {len(removed)} removed cells and the new flops excepted")
+    sys.exit(f"{arguments.config}: no single except list to rewrite")
+open(arguments.config, "w").write(text)
+print(f"{arguments.config}: {len(listed)} names from the change and {len(arguments.also)} more excepted")
