@@ -372,7 +372,8 @@ Indicative ticks
 From release 1.5 (the speed grade's top, level ``book_1150_eco``), a tick
 with flag bit 0 set (``tick_data[56]`` = 1) is indicative: a price published
 during an opening or closing auction, which must not be quoted against. The
-book accepts it and drops it. Releases 1.0 to 1.4 ignore the bit and price
+book transfers it at the port and then drops it. In the rest of this
+document an accepted tick is an ordinary tick that was transferred. Releases 1.0 to 1.4 ignore the bit and price
 such a tick as any other.
 
 An indicative tick is offered and transferred exactly as an ordinary one.
@@ -397,15 +398,22 @@ an ordinary tick does, although it needs no sweep. Once transferred, it:
 
 An ordinary tick (``tick_data[56]`` = 0) is handled exactly as in release
 1.4: the same result, a latency of 280 cycles without writes and an interval
-of 256 cycles with nothing stalled. Flag bits 1 to 7 stay ignored. The
-ordinary ticks' sequence numbers in the results are those of the ordinary
-ticks alone, in order.
+of 256 cycles between two ordinary ticks with nothing stalled and no
+indicative tick between them. Flag bits 1 to 7 stay ignored. The ordinary
+ticks' sequence numbers in the results are those of the ordinary ticks
+alone, in order. Because ``tick_ready`` does not look at the flag, an
+indicative tick takes a slot in which an ordinary tick could have been
+transferred, and under sustained traffic the next ordinary tick then follows
+it by 9 cycles, 265 cycles after the ordinary tick before.
 
-A core reset that reaches the tick register in the cycle of an indicative
-tick's transfer drops the tick, as it drops an ordinary one in that cycle,
-and clears the spacing with the other core registers. Because a tick that
-the reset drops leaves nothing to clear, an indicative tick transferred at
-any time before or during the reset has no effect after it.
+The core reset reaches the tick register in the cycle after the fifth
+``core_clk`` edge at which ``core_rst_n`` is sampled low, counting the first
+such edge. ``tick_ready`` is registered and can still be high in that cycle.
+A tick transferred in it, indicative or ordinary, is dropped, and the reset
+clears the spacing with the other core registers. ``tick_ready`` is low from
+the next cycle until ``CONFIG`` is set again. A tick transferred earlier is
+lost with the rest of the core's work if it is ordinary, and leaves nothing
+to clear if it is indicative.
 
 Ring frames
 -----------

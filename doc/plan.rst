@@ -1720,6 +1720,152 @@ report (``flow/scripts/book_1150_hold_eco.tcl``):
 The result is the routed top from which the final report, the GDS and the
 hand-off are made. Release 1.0's top has no such stage and does not change.
 
+Indicative ticks
+----------------
+
+Release 1.5 makes the change of Interface, section "Indicative ticks", on
+release 1.4's routed top of the speed grade, as a metal-only change. The
+partition, its placements, the pins, the budgets, every cell and fill, the
+base layers and every shape above M4 stay as in release 1.4. The spare cells
+that release 1.4 placed (section "Spare cells") are wired in on M1 to M4 and
+the vias V1 to V3. The level is ``book_1150_eco``, and its start is release
+1.4's routed top after its hold repair and fill, which make rebuilds byte
+for byte.
+
+Logic
+~~~~~
+
+The RTL patch applies after release 1.1's. It adds the port
+``tick_indicative`` to the tick ingress and an ``accepted`` term, the
+transfer of an ordinary tick. Only two registers get a new next state:
+``sequence_valid``, which starts the sweep and carries the sequence to the
+result, takes ``accepted`` in place of the transfer, and the in-flight count
+``in_flight[2:0]`` counts accepted ticks. The spacing count, ``tick_ready``
+and the capture of price and sequence keep the transfer. The capture stays
+for timing: its enable lies on the path from ``tick_valid``, whose slack at
+``price[23]`` was +22.7 ps at SS in release 1.4, and an AND term of spares
+in that enable costs two cells, about 100 ps with their wires (section
+"Reach").
+
+The patch is mapped onto the routed top by hand, since no tool computes a
+functional patch. The transfer net (``u_tick_ingress._0413_``) runs on M5
+and M6 from the AND gate of ``tick_valid`` and ``tick_ready`` to the count,
+so the change neither adds a load to it nor takes one away. Its complement
+(``net6096``, one INVx1) also drives the capture's hold terms, and a wire of
+20 um from it to a cluster left ``price[7]`` 4.1 ps short at SS in a first
+trial. The flag therefore enters the count where the transfer meets another
+input:
+
+* each term of the count that takes the transfer also takes the delivery,
+  so its delivery input becomes ``delivered & !flag``;
+* each term that takes the transfer's complement takes ``accepted_n``, made
+  from the transfer behind its first hold buffer (``hold11085``);
+* bit 0 is a full adder's sum of the count, the delivery's complement and the
+  transfer, whose input from the transfer also runs on M5, so an indicative
+  transfer is cancelled in the other input:
+  ``carry_in = !delivered ^ (transfer & flag)``;
+* ``sequence_valid`` takes ``start = held & !flag`` between its two hold
+  buffers, which keep their delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - net
+     - function
+     - spare
+     - cluster
+   * - ``eco_flag_port``
+     - ``tick_data[56]``, the port's first cell
+     - ``buf0`` (BUFx2)
+     - c04
+   * - ``eco_flag``
+     - the flag, delayed by an inverter pair for hold at FF and driven over
+       about 50 um to c15
+     - ``inv0``, ``inv1``, ``buf1`` (BUFx4)
+     - c04
+   * - ``eco_flag_n``
+     - ``!flag``
+     - ``inv0``
+     - c15
+   * - ``eco_delivered_ordinary``
+     - ``delivered & !flag`` = NOR2(``!delivered``, ``flag``)
+     - ``nor0``
+     - c15
+   * - ``eco_accepted_n``
+     - ``!(transfer & !flag)`` = NAND2(held transfer, ``!flag``)
+     - ``nand0``
+     - c15
+   * - ``eco_dropped``
+     - ``transfer & flag``, the AOI22 used as a NAND2 with B1 and B2 on
+       its tie, then an inverter
+     - ``aoi``, ``inv2``
+     - c15
+   * - ``eco_carry_in``
+     - ``!delivered ^ dropped``
+     - ``xor``
+     - c15
+   * - ``eco_start``
+     - ``held & !flag`` = INV(NAND2(held, ``!flag``))
+     - ``nand1``, ``inv1``
+     - c15
+
+Cluster c04 stands at (11.0, 144.1) um, 11 um from the ``tick_data[56]``
+pin on the west edge, and c15 at (54.6, 126.2) um, 12 um from the transfer's
+AND gate and 22 um from the count. The cluster's XNOR2 would have saved the
+inverter, but its output has no access point that the held wires leave
+free, so the XOR2 and ``inv2`` do its work. Twelve of the 34 cells of the
+two clusters are used. The resynthesized netlist of the patched RTL is the
+reference of the equivalence proof, and the change is proven against it
+and against the RTL (section "Verification").
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The change touches 22 nets: the port's net, eleven new nets, the four tie
+nets of c04 and c15, ``net6096``, ``net8464`` (the delivery's complement),
+``net10999`` (the held transfer), ``net13142`` (between ``sequence_valid``'s
+hold buffers), all routed again, and ``net9722`` (the delivery), which runs
+on M5 from the east and only loses its two pins at the count. A net whose
+wires lie on M1 to M4 loses them and is routed again. A net with wires
+above M4 may only lose pins, and keeps its wires but for the branches that
+led to those pins, which lie on M2 to M4. The goal ``nets_rerouted`` is at
+most 30, ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` are 0, and the frozen table holds every layer from M1 to
+M9 with the 22 nets excepted.
+
+The router moves neighbours and rips up what it likes among regular nets.
+The change is therefore routed in a session of its own, read from the DEF,
+in which every other net becomes a special net with its own shapes, which
+the router keeps as they are. Only the 21 nets of the change are routed, on
+M2 to M4 with V1 to V3, and their wiring is spliced into the edited top's
+DEF, whose other lines stay as they are. The flow's final report and GDS
+merge then run on the result.
+
+Timing
+~~~~~~
+
+At SS the flag arrives at the port at 390 ps after the clock's mean arrival
+and passes five cells to ``sequence_valid`` and to the count, well inside
+the period. At FF it arrives with no delay, and the shortest path, through
+the adder of bit 0, needs the inverter pair in c04 for its 8 ps of hold.
+The paths from ``tick_valid`` gain a spare NAND2 behind a hold buffer into
+the count, and an INV and a NAND2 before ``sequence_valid``'s second hold
+buffer. The path from the delivery to the count gains a NOR2, or a XOR2
+with its 22 um wires. ``net6096`` loses two loads, so the capture's paths
+from ``tick_valid`` are no slower than in release 1.4. The measured figures
+are in the runs record "Release 1.5: indicative ticks as a metal-only
+change".
+
+Spare cells after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clusters c04 and c15 are no longer complete, so registers that were within
+30 um of c15 only may now lie beyond the reach of a complete cluster. The
+spare check counts the used cells out of their clusters and reports the
+clusters consumed and the registers beyond the reach as figures, and the
+hand-off's spare list holds only the free spares.
+
 Verification
 ------------
 
