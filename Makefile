@@ -307,6 +307,53 @@ spares-check:
 	$(SPARES_CHECK) $(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER) || status=1; \
 	exit $$status
 
+# the top after release 1.5's metal-only change: the spares wired into the logic leave their
+# clusters and must have every input driven, and the registers beyond the reach of a complete
+# cluster are counted; only the free spares go to the changed top's hand-off folder
+SPARES_BOOK_ECO_ROUTED_DEF ?= $(BOOK_1150_ECO_RESULTS)/6_final.def
+SPARES_CHECK_ECO = $(SPARES_CHECK) --used $(SPARES_BOOK_ECO_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) \
+	--wires --tie-top-layer $(SPARES_TIE_TOP_LAYER)
+ECO_1150_HANDOFF_DIR ?= $(BUILD)/handoff-eco
+SPARES_ECO_CASES_DIR = $(BUILD)/spares-eco-cases
+.PHONY: spares-check-eco spare-list-eco spares-check-eco-cases
+spares-check-eco:
+	$(SPARES_CHECK_ECO)
+
+spare-list-eco:
+	mkdir -p $(ECO_1150_HANDOFF_DIR)/book
+	$(SPARES_CHECK_ECO) --list $(ECO_1150_HANDOFF_DIR)/book/spares.csv
+	@echo "spare-list-eco: $$(($$(wc -l < $(ECO_1150_HANDOFF_DIR)/book/spares.csv) - 1)) free spares in $(ECO_1150_HANDOFF_DIR)/book/spares.csv"
+
+# each case edits a copy of the changed top's routed DEF and must be refused with the fault on
+# its first line; the unedited DEF must pass first
+spares-check-eco-cases:
+	@mkdir -p $(SPARES_ECO_CASES_DIR); passed=0; failed=0; \
+	def=$(SPARES_BOOK_ECO_ROUTED_DEF); \
+	if $(SPARES_CHECK_ECO) > $(SPARES_ECO_CASES_DIR)/book.log 2>&1; then \
+	  echo "book: the unedited DEF passes"; \
+	else \
+	  echo "book: the unedited DEF fails, so its cases prove nothing"; failed=$$((failed + 1)); \
+	  grep '^FAULT' $(SPARES_ECO_CASES_DIR)/book.log | head -n 5; \
+	fi; \
+	for case in tests/cases/spares_used_*.def.sed; do \
+	  test -f $$case || { echo "no case in tests/cases/spares_used_*.def.sed"; failed=$$((failed + 1)); break; }; \
+	  name=$$(basename $$case .def.sed); expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  level=$$(sed -n '2s/^# level: //p' $$case); \
+	  if [ "$$level" != book ]; then echo "$$name: names no level book"; failed=$$((failed + 1)); continue; fi; \
+	  sed -f $$case $$def > $(SPARES_ECO_CASES_DIR)/$$name.def; \
+	  cmp -s $(SPARES_ECO_CASES_DIR)/$$name.def $$def && expect="the case changed nothing"; \
+	  if $(SPARES_CHECK) --used $(SPARES_ECO_CASES_DIR)/$$name.def --reach $(SPARES_BOOK_REACH) --wires \
+	      --tie-top-layer $(SPARES_TIE_TOP_LAYER) > $(SPARES_ECO_CASES_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: accepted, should fail"; failed=$$((failed + 1)); \
+	  elif [ -n "$$expect" ] && grep -qF "FAULT $$expect" $(SPARES_ECO_CASES_DIR)/$$name.log; then \
+	    echo "$$name: refused ($$expect)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: refused, but not for '$$expect'"; failed=$$((failed + 1)); \
+	  fi; \
+	  rm -f $(SPARES_ECO_CASES_DIR)/$$name.def; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+
 # the top's spine band over the south row's list pins, which no spare may enter, from the
 # top's settings (SPARE_LIST_BAND: the partition's pins and the depth in um); the partition's
 # abstract gives the pins' places

@@ -132,6 +132,7 @@ class Design:
         self.vias = {}
         self.pin_nets = defaultdict(list)
         self.nets = {}
+        self.ports = {}
         self.wired_nets = 0
         self.sections = set()
         self.ended = False
@@ -277,8 +278,19 @@ def parse_via(tokens, where):
     return tokens[1], layers
 
 
-def read_def(path, spare_instance):
+def parse_port(tokens, where):
+    if len(tokens) < 2 or tokens[0] != "-":
+        raise ParseError(f"{where}: not a pin")
+    direction = None
+    for position in range(2, len(tokens) - 2):
+        if tokens[position] == "+" and tokens[position + 1] == "DIRECTION":
+            direction = tokens[position + 2]
+    return tokens[1], direction
+
+
+def read_def(path, spare_instance, ports=False):
     design = Design()
+    sections = ("COMPONENTS", "NETS", "VIAS", "PINS") if ports else ("COMPONENTS", "NETS", "VIAS")
     section = None
     declared = {}
     read = Counter()
@@ -305,6 +317,11 @@ def read_def(path, spare_instance):
         elif section == "VIAS":
             name, layers = parse_via(statement, where)
             design.vias[name] = layers
+        elif section == "PINS":
+            name, direction = parse_port(statement, where)
+            if name in design.ports:
+                raise ParseError(f"{where}: pin {name} given twice")
+            design.ports[name] = direction
 
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -314,7 +331,7 @@ def read_def(path, spare_instance):
             where = f"{path}:{number}"
             if section is None:
                 fields = stripped.split()
-                if fields[0] in ("COMPONENTS", "NETS", "VIAS"):
+                if fields[0] in sections:
                     if fields[0] in design.sections or len(fields) != 3 or not fields[1].isdigit():
                         raise ParseError(f"{where}: bad {fields[0]} header")
                     section = fields[0]
@@ -330,7 +347,8 @@ def read_def(path, spare_instance):
             if stripped == f"END {section}":
                 if statement:
                     raise ParseError(f"{where}: statement from line {start} has no ';'")
-                counts = {"COMPONENTS": len(design.components), "NETS": read["NETS"], "VIAS": len(design.vias)}
+                counts = {"COMPONENTS": len(design.components), "NETS": read["NETS"], "VIAS": len(design.vias),
+                          "PINS": len(design.ports)}
                 if counts[section] != declared[section]:
                     raise ParseError(f"{where}: {section} declares {declared[section]}, {counts[section]} read")
                 section = None
@@ -347,7 +365,7 @@ def read_def(path, spare_instance):
                     statement.append(token)
     if section is not None:
         raise ParseError(f"{path}: section {section} has no END")
-    for required in ("COMPONENTS", "NETS"):
+    for required in ("COMPONENTS", "NETS", "PINS") if ports else ("COMPONENTS", "NETS"):
         if required not in design.sections:
             raise ParseError(f"{path}: no {required} section")
     if design.scale is None or design.name is None or not design.ended:
@@ -371,7 +389,7 @@ def check(arguments):
     library = Library()
     for path in arguments.lef:
         library.read(path)
-    design = read_def(arguments.def_file, lambda name: name.startswith("spare_"))
+    design = read_def(arguments.def_file, lambda name: name.startswith("spare_"), ports=arguments.used)
     level = design.name
     faults = []
 
@@ -436,10 +454,64 @@ def check(arguments):
     for (number, _), net in tie_nets.items():
         own_tie_nets[number].add(net)
 
+    # spares wired into the logic, and the clusters they leave. an output alone on its net counts
+    # as open, as it does for a free spare. a used spare may keep inputs on its own tie as a
+    # constant (release 1.5 takes the AOI22 of c15 as a NAND2 with B1 and B2 at 0)
+    used_spares = set()
+    if arguments.used:
+        for name, (number, role) in roles_of.items():
+            if recipe[role][1] is None:
+                continue
+            for pin in library.signal_pins(design.components[name]["master"]):
+                for net in design.pin_nets.get((name, pin), []):
+                    if net in own_tie_nets[number]:
+                        continue
+                    if any(entry != (name, pin) for entry in design.nets[net]["pins"]):
+                        used_spares.add(name)
+    consumed = sorted({roles_of[name][0] for name in used_spares})
+    complete = [number for number in complete if number not in consumed]
+
+    def driven(net):
+        unknown = []
+        for instance, pin in design.nets[net]["pins"]:
+            if instance == "PIN":
+                if pin not in design.ports:
+                    raise ParseError(f"net {net} holds pin {pin}, which is not in the PINS section")
+                if design.ports[pin] in ("INPUT", "INOUT"):
+                    return True
+                continue
+            component = design.components.get(instance)
+            if component is None:
+                raise ParseError(f"net {net} holds {instance}, which is not a component")
+            macro = library.macros.get(component["master"])
+            if macro is None:
+                unknown.append(f"{instance} ({component['master']})")
+                continue
+            if pin not in macro["pins"]:
+                raise ParseError(f"net {net} holds {instance} {pin}, which {component['master']} does not have")
+            if macro["pins"][pin].get("DIRECTION") in ("OUTPUT", "INOUT"):
+                return True
+        if unknown:
+            raise ParseError(f"net {net} has no known driver, and the master of {', '.join(unknown)} "
+                             f"is in none of the LEFs")
+        return False
+
+    # inputs of the used spares on driven nets
+    for name in sorted(used_spares):
+        for pin in library.inputs(design.components[name]["master"]):
+            nets = design.pin_nets.get((name, pin), [])
+            if not nets:
+                faults.append(f"used spare {name} input {pin} is on no driven net (on no net)")
+            elif len(nets) > 1:
+                faults.append(f"{name} input {pin} is on {len(nets)} nets ({', '.join(nets)})")
+            for net in nets:
+                if not driven(net):
+                    faults.append(f"used spare {name} input {pin} is on no driven net ({net} has no driver)")
+
     # inputs on their own tie net, outputs free
     for name, (number, role) in sorted(roles_of.items()):
         tie = recipe[role][1]
-        if tie is None:
+        if tie is None or name in used_spares:
             continue
         master = design.components[name]["master"]
         register = REGISTER_MASTER.match(master)
@@ -478,7 +550,8 @@ def check(arguments):
             if owner is not None and owner[0] == number:
                 if owner[1] == role or pin in library.inputs(design.components[instance]["master"]):
                     continue
-            faults.append(f"tie net {net} of c{number:02d} carries {instance} {pin}")
+            kind = "used spare " if instance in used_spares else ""
+            faults.append(f"tie net {net} of c{number:02d} carries {kind}{instance} {pin}")
 
     # wiring of the tie nets
     wiring = []
@@ -544,9 +617,11 @@ def check(arguments):
         faults.append("no registers, so the reach cannot be measured")
     elif not centres:
         faults.append("no complete cluster, so the reach cannot be measured")
+    # a changed level is counted instead, as its consumed clusters leave registers beyond the reach
     for distance, name, number in sorted(far, reverse=True):
-        faults.append(f"register {name} is out of reach, {distance:.2f} um from c{number:02d} "
-                      f"(reach {arguments.reach:g} um)")
+        if not arguments.used:
+            faults.append(f"register {name} is out of reach, {distance:.2f} um from c{number:02d} "
+                          f"(reach {arguments.reach:g} um)")
 
     # the band over the list pins of each unmirrored block instance (the top's south row), whose
     # global route is tight: no spare may lie in it (Specification, section "Spare cells")
@@ -584,7 +659,7 @@ def check(arguments):
             writer.writerow(["instance", "cell", "cluster", "x", "y"])
             for name, (number, role) in sorted(roles_of.items(), key=lambda item: item[1]):
                 component = design.components[name]
-                if component["place"] is None:
+                if component["place"] is None or name in used_spares:
                     continue
                 x, y, _ = component["place"]
                 writer.writerow([name, component["master"], f"c{number:02d}",
@@ -597,6 +672,10 @@ def check(arguments):
         print(f"and {len(faults) - MAX_FAULTS_SHOWN} more faults")
     counts = Counter(design.components[name]["master"] for name in roles_of)
     print(f"spares {level}: {len(roles_of)} cells in {len(clusters)} clusters, {len(complete)} complete")
+    if arguments.used:
+        names = " ".join(f"c{number:02d}" for number in consumed)
+        print(f"spares {level}: used {len(used_spares)} cells{' of clusters ' + names if names else ''} "
+              f"({len(consumed)} clusters consumed), {len(complete)} complete")
     for master in sorted(counts):
         print(f"spares {level}: {master} {counts[master]}")
     for net, used in wiring:
@@ -608,7 +687,10 @@ def check(arguments):
     if arguments.list_band:
         print(f"spares {level}: list band of {arguments.list_band[1]} um over the {arguments.list_band[0]} "
               f"pins of {len(bands)} block instances: {' '.join(name for name, _ in bands) or 'none'}")
-    if worst is not None:
+    if worst is not None and arguments.used:
+        print(f"spares {level}: {registers} registers, {len(far)} beyond {arguments.reach:g} um of a complete "
+              f"cluster, worst {worst[1]} at {worst[0]:.2f} um from c{worst[2]:02d}")
+    elif worst is not None:
         print(f"spares {level}: {registers} registers, worst {worst[1]} at {worst[0]:.2f} um "
               f"from c{worst[2]:02d} (reach {arguments.reach:g} um)")
     else:
@@ -630,6 +712,9 @@ def main():
                         help="pins of the unmirrored block instances and the depth in um of the band "
                              "above them that no spare may enter")
     parser.add_argument("--list", metavar="FILE", help="write the spares as CSV, where the level passes")
+    parser.add_argument("--used", action="store_true",
+                        help="a level after a metal-only change: spares on other nets than their ties are "
+                             "used, and registers beyond the reach are counted, not refused")
     arguments = parser.parse_args()
     try:
         return check(arguments)
