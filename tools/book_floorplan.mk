@@ -89,3 +89,22 @@ book-eco-spine-overflow:
 	fi; \
 	CHECK_DEF=$(BOOK_ECO_RESULTS)/6_final.def CHECK_CONGESTION=$(BOOK_ECO_CONGESTION) CHECK_NO_CONGESTION=$$none \
 	  $(BOOK_CHECK_RUN) scripts/spine_overflow.tcl
+
+# the spine count of the grade's top after release 1.5's change, from a fresh global route of
+# its layout
+.PHONY: book-1150-eco-spine-overflow
+book-1150-eco-spine-overflow:
+	@test -f $(BOOK_1150_ECO_RESULTS)/6_final.odb || { echo "missing changed top $(BOOK_1150_ECO_RESULTS)/6_final.odb"; exit 1; }
+	rm -f $(BOOK_1150_ECO_CONGESTION)
+	$(BOOK_1150_ECO_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_eco_congestion.tcl RUN_LOG_NAME_STEM=5_9_eco_congestion > /dev/null
+	@none=0; \
+	if [ ! -f $(BOOK_1150_ECO_CONGESTION) ]; then \
+	  last=$$(grep 'GRT-9038' $(BOOK_WORK)/logs/asap7/book/eco/5_9_eco_congestion.log | tail -n 1); \
+	  case "$$last" in \
+	    *"Overflow"*": 0 tracks"*) none=1; echo "no congestion report, and global routing ended with: $$last";; \
+	    *) echo "missing $(BOOK_1150_ECO_CONGESTION), and global routing ended with: $${last:-no overflow line}"; exit 1;; \
+	  esac; \
+	fi; \
+	CHECK_DEF=$(BOOK_1150_ECO_RESULTS)/6_final.def CHECK_CONGESTION=$(BOOK_1150_ECO_CONGESTION) CHECK_NO_CONGESTION=$$none \
+	  $(BOOK_CHECK_RUN) scripts/spine_overflow.tcl

@@ -184,3 +184,31 @@ book-1150-eco-final:
 book-1150-eco-except:
 	python3 scripts/frozen_except.py signoff/book_1150_eco.toml $(BOOK_1150_ECO_RESULTS)/5_9_eco_nets.txt \
 		$(BOOK_1150_ECO_RESULTS)/5_9_eco_pruned.txt
+
+# the whole change, run again only when the content of its inputs changes
+BOOK_1150_ECO_INPUTS = flow/scripts/book_1150_eco.tcl flow/scripts/eco_prune.tcl flow/scripts/eco_route_held.tcl \
+	flow/scripts/eco_splice.tcl flow/book_1150_eco/config.mk $(BOOK_SETTINGS) \
+	$(BOOK_RESULTS)/6_final.odb $(BOOK_RESULTS)/6_final.sdc
+.PHONY: book-1150-eco
+book-1150-eco:
+	@test -f $(BOOK_RESULTS)/6_final.odb || { echo "missing start $(BOOK_RESULTS)/6_final.odb"; exit 1; }
+	@mkdir -p $(BOOK_1150_ECO_RESULTS)
+	@sum=$$(cat $(BOOK_1150_ECO_INPUTS) | sha256sum | cut -c 1-64); \
+	if [ -f $(BOOK_1150_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(BOOK_1150_ECO_RESULTS)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
+		echo "the change's inputs are unchanged"; \
+	else \
+		rm -f $(BOOK_1150_ECO_RESULTS)/*; \
+		$(MAKE) --no-print-directory book-1150-eco-edit book-1150-eco-route book-1150-eco-splice book-1150-eco-final \
+			&& echo "$$sum" > $(BOOK_1150_ECO_RESULTS)/inputs.sha256; \
+	fi
+
+# the spine count of the changed grade top, from a fresh global route of its layout
+BOOK_1150_ECO_CONGESTION = $(BOOK_WORK)/reports/asap7/book/eco/eco_congestion.rpt
+
+# the change's spares and nets, drawn from the DEF, since laypnr draws no pictures
+BOOK_1150_ECO_IMAGE ?= $(CURDIR)/doc/images/book_1150_eco_spares.png
+.PHONY: book-1150-eco-image
+book-1150-eco-image:
+	mkdir -p $(dir $(BOOK_1150_ECO_IMAGE))
+	LAYOUT_IMAGE=$(BOOK_1150_ECO_IMAGE) QT_QPA_PLATFORM=offscreen $(BOOK_1150_ECO_FLOW) OPENROAD_EXE=$(shell command -v openroad) \
+		OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_spares_image.tcl RUN_LOG_NAME_STEM=book_1150_eco_image

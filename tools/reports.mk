@@ -134,3 +134,13 @@ reports: $(FLAT_INPUTS) $(REPORTS_INPUTS)/expiry.odb $(REPORTS_BOOK_ODB)
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# the worst setup at the slow corner and hold at the fast corner on the paths that a change
+# names, timed flat as above
+CHANGED_PATHS ?= flow/book_1150_eco/changed_paths.txt
+.PHONY: changed-paths
+changed-paths: $(FLAT_INPUTS)
+	@mkdir -p $(REPORTS_DIR); status=0; \
+	$(call report_run,changed_paths_slow,scripts/changed_paths.tcl,changed,$(call flat_settings,func,slow) CHANGED_PATHS=$(CHANGED_PATHS)); \
+	$(call report_run,changed_paths_fast,scripts/changed_paths.tcl,changed,$(call flat_settings,func,fast) CHANGED_PATHS=$(CHANGED_PATHS)); \
+	exit $$status
