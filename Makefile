@@ -25,13 +25,15 @@ function: eco-sources
 	$(MAKE) --no-print-directory -j 3 function-book function-expiry function-book_eco
 
 # the speed grade's levels: the same bench at 870 ps and its coverage; their mutants run in
-# make signoff, on the RTL whose mutants function-book_eco judges at 940 ps
+# make signoff, on the RTL whose mutants function-book_eco judges at 940 ps. Release 1.5's top
+# runs its own bench, with the indicative ticks, beside them
 function-grade:
 	$(GRADE) eco-sources
+	$(GRADE) indicative-sources
 	@mkdir -p $(BUILD)/signoff
-	$(MAKE) --no-print-directory -j 2 function-expiry_1150 function-book_1150
+	$(MAKE) --no-print-directory -j 3 function-expiry_1150 function-book_1150 function-book_1150_eco
 
-function-expiry_1150 function-book_1150: FUNCTION_CHECKS = lock,design,bench,coverage
+function-expiry_1150 function-book_1150 function-book_1150_eco: FUNCTION_CHECKS = lock,design,bench,coverage
 
 # each run's lines are printed whole once it ends, so that runs side by side stay readable
 function-%:
@@ -64,7 +66,13 @@ SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare
 	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
 	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists equiv-final \
 	pins-equal pins-equal-cases spares-check spares-check-band spares-images)
-SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE)
+# release 1.5 starts from the grade's routed top and reads its partition's sign-off, so it
+# follows the grade
+SIGNOFF_STEPS_1_5 = $(addprefix grade-,book-1150-eco synth-indicative signoff-book-1150-eco-run reports-1150-eco \
+	changed-paths-1150-eco scan-shift-book-1150-eco reset-x-book-1150-eco book-1150-eco-spine-overflow \
+	equiv-book-1150-eco spares-check-eco spares-check-eco-cases handoff-1150-eco book-1150-eco-image)
+SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE) \
+	$(SIGNOFF_STEPS_1_5)
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -93,7 +101,7 @@ endef
 signoff:
 	@mkdir -p $(BUILD)
 	@$(call signoff_part,1.0,$(SIGNOFF_LAYOUTS)); \
-	( $(call signoff_part,grade,$(SIGNOFF_STEPS_GRADE)) ) & \
+	( $(call signoff_part,grade,$(SIGNOFF_STEPS_GRADE)); $(call signoff_part,1.5,$(SIGNOFF_STEPS_1_5)) ) & \
 	( $(call signoff_part,1.0-partition,$(SIGNOFF_PARTITION_1_0)); \
 	  ( $(call signoff_part,1.0-checks,$(SIGNOFF_STEPS_1_0)) ) & \
 	  ( $(call signoff_part,1.1,$(SIGNOFF_STEPS_1_1)) ) & \
@@ -101,7 +109,7 @@ signoff:
 	wait; \
 	{ printf '%-32s %-6s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
 	  cat $(BUILD)/signoff-steps-1.0.txt $(BUILD)/signoff-steps-1.0-partition.txt $(BUILD)/signoff-steps-1.0-checks.txt \
-	    $(BUILD)/signoff-steps-1.1.txt $(BUILD)/signoff-steps-grade.txt; } > $(SIGNOFF_RECORD); \
+	    $(BUILD)/signoff-steps-1.1.txt $(BUILD)/signoff-steps-grade.txt $(BUILD)/signoff-steps-1.5.txt; } > $(SIGNOFF_RECORD); \
 	cat $(SIGNOFF_RECORD); \
 	failed=$$(awk 'NR > 1 && $$3 != "pass" { printf " %s", $$1 }' $(SIGNOFF_RECORD)); \
 	steps=$$(( $$(wc -l < $(SIGNOFF_RECORD)) - 1 )); \
@@ -241,6 +249,38 @@ GRADE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SPEED_GRADE=1150 BOOK_
 grade-%:
 	$(GRADE) eco-sources
 	$(GRADE) $*
+
+# release 1.5: indicative ticks, a metal-only change on the grade's routed top of release 1.4
+# (level book_1150_eco), each target run under the grade's settings as grade-TARGET; its
+# checks and hand-off folder stand beside the grade's own in folders of their own
+ECO_1150_ON_TOP = BOOK_RESULTS=$(BOOK_1150_ECO_RESULTS) REPORTS_DIR=$(BUILD)/reports-eco
+ECO_1150_CHECKS_DIR = $(BUILD)/checks-eco
+ECO_1150_HANDOFF_DIR ?= $(BUILD)/handoff-eco
+.PHONY: signoff-book-1150-eco-run reports-1150-eco changed-paths-1150-eco scan-shift-book-1150-eco reset-x-book-1150-eco \
+	handoff-1150-eco
+signoff-book-1150-eco-run: indicative-sources
+	signoff run signoff/book_1150_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/book_1150_eco
+
+reports-1150-eco:
+	$(MAKE) --no-print-directory reports $(ECO_1150_ON_TOP)
+
+changed-paths-1150-eco:
+	$(MAKE) --no-print-directory changed-paths $(ECO_1150_ON_TOP)
+
+scan-shift-book-1150-eco:
+	$(MAKE) --no-print-directory scan-shift-book SCAN_BOOK_NETLIST=$(BOOK_1150_ECO_RESULTS)/6_final.v CHECKS_DIR=$(ECO_1150_CHECKS_DIR)
+
+reset-x-book-1150-eco: indicative-sources
+	$(MAKE) --no-print-directory reset-x-book RESET_X_DESIGN=designs/book_1150_eco.json CHECKS_DIR=$(ECO_1150_CHECKS_DIR)
+
+# the top's views are written again from the changed layout, its LEF must equal release 1.4's,
+# and the spare list holds the spares still free
+handoff-1150-eco:
+	$(MAKE) --no-print-directory handoff-book $(ECO_1150_ON_TOP) HANDOFF_DIR=$(ECO_1150_HANDOFF_DIR) HANDOFF_BOOK_LAYOUT=
+	cmp $(HANDOFF_DIR)/book/book.lef $(ECO_1150_HANDOFF_DIR)/book/book.lef
+	$(MAKE) --no-print-directory spare-list-eco ECO_1150_HANDOFF_DIR=$(ECO_1150_HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-complete-book $(ECO_1150_ON_TOP) HANDOFF_DIR=$(ECO_1150_HANDOFF_DIR)
+	@echo "handoff: book.lef equal to release 1.4's in $(HANDOFF_DIR)/book"
 
 # equivalence of the routed netlists with the RTL, the top's patched where the level has the
 # function of release 1.1
