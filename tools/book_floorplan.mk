@@ -108,3 +108,16 @@ book-1150-eco-spine-overflow:
 	fi; \
 	CHECK_DEF=$(BOOK_1150_ECO_RESULTS)/6_final.def CHECK_CONGESTION=$(BOOK_1150_ECO_CONGESTION) CHECK_NO_CONGESTION=$$none \
 	  $(BOOK_CHECK_RUN) scripts/spine_overflow.tcl
+
+# the same fresh global route of release 1.4's routed grade top, the change's start, so that the
+# two counts compare alike
+BOOK_1150_ROUTED_CONGESTION = $(BOOK_WORK)/reports/asap7/book/base/eco_congestion.rpt
+.PHONY: book-1150-routed-spine-overflow
+book-1150-routed-spine-overflow:
+	@test -f $(BOOK_RESULTS)/6_final.odb || { echo "missing routed top $(BOOK_RESULTS)/6_final.odb"; exit 1; }
+	rm -f $(BOOK_1150_ROUTED_CONGESTION)
+	$(BOOK_FLOW) OPENROAD_EXE=$(LAYPNR) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/book_eco_congestion.tcl RUN_LOG_NAME_STEM=5_9_routed_congestion > /dev/null
+	@test -f $(BOOK_1150_ROUTED_CONGESTION) || { echo "missing $(BOOK_1150_ROUTED_CONGESTION)"; exit 1; }
+	CHECK_DEF=$(BOOK_RESULTS)/6_final.def CHECK_CONGESTION=$(BOOK_1150_ROUTED_CONGESTION) CHECK_NO_CONGESTION=0 \
+	  $(BOOK_CHECK_RUN) scripts/spine_overflow.tcl
