@@ -1,5 +1,12 @@
-# the routed nets of the change replace their unrouted entries in the edited top's DEF, and
-# every other line of that DEF stays as it is
+# the wires that the router gave the nets of the change are copied into the edited top, whose
+# other wires are those of the start; a round trip of the whole top through DEF would lose
+# what only the database holds, such as the supply nets' pins of its abstract
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_9_eco_edit.odb 5_9_eco_edit.sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
 proc read_text { path } {
   set file [open $path]
   set text [read $file]
@@ -7,59 +14,76 @@ proc read_text { path } {
   return $text
 }
 
-proc net_section { text } {
-  set start [string first "\nNETS " $text]
-  set end [string first "\nEND NETS" $text]
-  if { $start < 0 || $end < 0 } {
-    utl::error FLW 975 "no NETS section"
-  }
-  set body_start [expr { [string first "\n" $text [expr { $start + 1 }]] + 1 }]
-  return [list $body_start $end]
-}
-
-proc net_name { entry } {
-  return [lindex [split [string trim $entry] " "] 1]
-}
-
-set edited [read_text $::env(RESULTS_DIR)/5_9_eco_edit.def]
 set routed [read_text $::env(RESULTS_DIR)/5_9_eco_route.def]
 set names [split [string trim [read_text $::env(RESULTS_DIR)/5_9_eco_nets.txt]] "\n"]
-
-lassign [net_section $routed] routed_start routed_end
-foreach entry [split [string map [list "\n    - " "\x01    - "] [string range $routed $routed_start $routed_end]] "\x01"] {
-  set routed_entry([net_name $entry]) [string trimright $entry "\n"]
+set start [string first "\nNETS " $routed]
+set end [string first "\nEND NETS" $routed]
+if { $start < 0 || $end < 0 } {
+  utl::error FLW 975 "no NETS section in the routed DEF"
+}
+set body [string range $routed [expr { [string first "\n" $routed [expr { $start + 1 }]] + 1 }] $end]
+foreach entry [split [string map [list "\n    - " "\x01    - "] $body] "\x01"] {
+  set routed_entry([lindex [string trim $entry] 1]) $entry
 }
 
-lassign [net_section $edited] edited_start edited_end
-set entries {}
-set spliced 0
-foreach entry [split [string map [list "\n    - " "\x01    - "] [string range $edited $edited_start [expr { $edited_end - 1 }]]] "\x01"] {
-  set name [net_name $entry]
-  if { [lsearch -exact $names $name] >= 0 } {
-    if { ![info exists routed_entry($name)] } {
-      utl::error FLW 976 "net $name has no entry in the routed DEF"
+# each element of a net's wiring, a segment, a via or a patch, becomes a path of its own, as
+# the DEF writes it
+proc copy_wiring { net entry } {
+  global tech block
+  set wiring [string range $entry [string first "+ ROUTED" $entry] end]
+  set wiring [string map {"+ ROUTED" "\x01" "NEW" "\x01" ";" ""} $wiring]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin $wire
+  set count 0
+  foreach element [split $wiring "\x01"] {
+    set element [string trim $element]
+    if { $element eq "" } {
+      continue
     }
-    set entry $routed_entry($name)
-    incr spliced
+    if { [regexp {^(\S+) \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)$} $element match layer x y x2 y2] } {
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addPoint [expr { $x2 eq "*" ? $x : $x2 }] [expr { $y2 eq "*" ? $y : $y2 }]
+    } elseif { [regexp {^(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $element match layer x y x1 y1 x2 y2] } {
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect $x1 $y1 $x2 $y2
+    } elseif { [regexp {^(\S+) \( (-?\d+) (-?\d+) \) (\S+)$} $element match layer x y name] } {
+      $encoder newPath [$tech findLayer $layer] ROUTED
+      $encoder addPoint $x $y
+      set via [$tech findVia $name]
+      if { $via != "NULL" } {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia $name]
+        if { $via == "NULL" } {
+          utl::error FLW 976 "via $name of net [$net getName] is unknown"
+        }
+        $encoder addVia $via
+      }
+    } else {
+      utl::error FLW 977 "net [$net getName]: cannot read the wiring element '$element'"
+    }
+    incr count
   }
-  lappend entries [string trimright $entry "\n"]
-}
-if { $spliced != [llength $names] } {
-  utl::error FLW 977 "$spliced of [llength $names] nets spliced"
+  $encoder end
+  return $count
 }
 
-set file [open $::env(RESULTS_DIR)/5_9_eco.def w]
-puts -nonewline $file [string range $edited 0 [expr { $edited_start - 1 }]]
-puts $file [join $entries "\n"]
-puts -nonewline $file [string range $edited $edited_end end]
-close $file
-utl::info FLW 978 "$spliced nets spliced into the edited top"
+set elements 0
+foreach name $names {
+  set net [$block findNet $name]
+  if { $net == "NULL" || ![info exists routed_entry($name)] } {
+    utl::error FLW 978 "net $name is missing from the edited top or the routed DEF"
+  }
+  if { [$net getWire] != "NULL" } {
+    utl::error FLW 979 "net $name is already wired in the edited top"
+  }
+  incr elements [copy_wiring $net $routed_entry($name)]
+}
+utl::info FLW 974 "[llength $names] nets copied, $elements wiring elements"
 
 # the flow's last stages start from the filled database
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(RESULTS_DIR)/5_9_eco.def
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_9_eco_edit.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
