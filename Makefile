@@ -69,8 +69,8 @@ SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare
 # release 1.5 starts from the grade's routed top and reads its partition's sign-off, so it
 # follows the grade
 SIGNOFF_STEPS_1_5 = $(addprefix grade-,book-1150-eco synth-indicative signoff-book-1150-eco-run reports-1150-eco \
-	changed-paths-1150-eco scan-shift-book-1150-eco reset-x-book-1150-eco book-1150-eco-spine-overflow \
-	equiv-book-1150-eco spares-check-eco spares-check-eco-cases handoff-1150-eco book-1150-eco-image)
+	changed-paths-1150-eco scan-shift-book-1150-eco reset-x-book-1150-eco book-1150-routed-spine-overflow \
+	book-1150-eco-spine-overflow equiv-book-1150-eco spares-check-eco spares-check-eco-cases handoff-1150-eco book-1150-eco-image)
 SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE) \
 	$(SIGNOFF_STEPS_1_5)
 SIGNOFF_JOBS ?= 4
