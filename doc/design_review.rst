@@ -679,3 +679,97 @@ does its pair of inverters. The faults found are these.
        run 21). The spare list gives every cell's
        origin.
      - the hand-off folder's ``spares.csv``
+
+Review of the indicative ticks
+------------------------------
+
+Release 1.5's change (Specification, section "Indicative ticks"; Interface,
+section "Indicative ticks") was reviewed by a reviewer who took no part in it
+and had the requirements, the plan and the change's description. The review
+evaluated the changed netlist's next state of ``in_flight[2:0]`` and
+``sequence_valid`` for every input case against release 1.4's with the
+transfer replaced by ``transfer & !flag``, and found no difference. It worked
+four and more indicative ticks in a row against the four awaited results,
+the 8-cycle spacing, an indicative tick after a core reset, the settings
+hold and the ``HALT`` window, the reach and layers of the change's wires and
+the spare check after the change. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - ``core_rst_n`` is sampled low at edge E1, and ``west_reset`` is high
+       from E5. ``tick_ready`` is a register that the reset clears at E6, so
+       in the cycle from E5 to E6 it can still be high, and a tick offered
+       then is transferred at E6 and dropped, while the logic behind the
+       port is in reset. ``quote_ready`` and ``result_valid`` are registers
+       reset in the same way. This holds in every release.
+     - serious
+     - Open. Release 1.5 keeps ``tick_ready`` exactly as release 1.4, so the
+       change does not touch it. The interface now states the cycle and
+       what a transfer in it does. The next revision of the RTL is to clear
+       the ready and valid outputs from the region's first reset stage
+       (``west_reset_early``), and a bench case is to land a transfer in
+       that cycle.
+     - none yet: no bench case lands a transfer in that cycle
+   * - I2
+     - After the change 92 of the top's 7,909 registers lie beyond 30 um of
+       a complete cluster, the worst ``u_tick_ingress.sequence_valid`` at
+       38.83 um from c16, so a second fix to the tick ingress has no
+       complete cluster within reach. c15 alone accounts for 91 of them.
+       The specification promised figures and gave none.
+     - serious
+     - The specification gives the figures and says that the reach rule no
+       longer holds for release 1.5's top. The spare check counts used
+       cells out of their clusters and reports the registers beyond reach.
+       Open: the next layout of the grade's top is to place a cluster for
+       the tick ingress again.
+     - ``make grade-spares-check-eco``
+   * - I3
+     - The specification said that the flag passes five cells and that its
+       shortest hold path runs through the adder of bit 0. It passes eight
+       cells to ``sequence_valid`` and ten to ``in_flight[1]``, and by the
+       per-spare cost of section "Reach" the six spares to the count would
+       miss setup. The shortest hold path is the one to ``sequence_valid``.
+     - minor
+     - The specification gives the cell counts and the measured slack of
+       each changed path at SS and FF against release 1.4's.
+     - ``make grade-changed-paths-1150-eco``; sign-off slack
+   * - I4
+     - The specification cited a runs record that did not exist yet and an
+       equivalence proof that was still running.
+     - minor
+     - The runs record is written, with the proofs' results.
+     - ``runs/release-1.5.rst``; ``make grade-equiv-book-1150-eco``;
+       sign-off equiv and rtl
+   * - I5
+     - The specification counted eleven new nets (there are twelve), put c04
+       11 um from the flag's pin (13.2 um) and the flag's wire at about 50
+       um (it is routed at 63.9 um).
+     - minor
+     - Figures corrected from the DEF.
+     - the runs record's net list
+   * - I6
+     - A row of "Requests that meet" let an indicative tick follow an
+       ordinary one by 9 cycles. ``tick_ready`` stays low until every
+       partition can start another sweep, 256 cycles after the ordinary
+       tick with nothing stalled.
+     - minor
+     - The row gives the two orders apart.
+     - ``+test=workload`` (an indicative tick 256 cycles after an ordinary
+       one, and an ordinary one 9 cycles after it)
+   * - I7
+     - "Accepted" was defined after its first uses, and the two sentences
+       that give ticks every 256 cycles are false once indicative ticks are
+       offered (the next ordinary tick then comes after 265 cycles).
+     - minor
+     - "Accepted" is defined in "Top ports", and both sentences are limited
+       to traffic without indicative ticks.
+     - ``+test=workload`` (the interval over ordinary ticks with no
+       indicative tick between)

@@ -130,8 +130,10 @@ ticks`_).
 ``tick_ready`` is high only when all of these hold: the book is out of core
 reset, the configured bit is set, every partition can start the tick's sweep
 without waiting, fewer than four accepted ticks still await their result, and
-no tick was transferred in the last 8 cycles. When nothing stalls, ticks are
-accepted every 256 cycles.
+no tick was transferred in the last 8 cycles. An accepted tick is an ordinary
+tick that was transferred. From release 1.5 an indicative tick is transferred
+but not accepted (see `Indicative ticks`_). When nothing stalls and no
+indicative tick is offered, ticks are accepted every 256 cycles.
 
 ``quote_ready`` is high when the book is out of core reset and its quote input
 register is empty. A quote waits in that register until its partition has a
@@ -297,8 +299,8 @@ sweep still running, delays nothing. Write cycles in the last reads of the
 previous sweep count for the new tick, because they delay its sweep. The
 limit is 281 cycles for ticks without writes.
 
-With ``tick_valid`` and ``result_ready`` held high and no record writes, ticks
-are accepted every 256 cycles.
+With ``tick_valid`` and ``result_ready`` held high, no record writes and no
+indicative ticks, ticks are accepted every 256 cycles.
 
 Halted expiries
 ~~~~~~~~~~~~~~~
@@ -372,8 +374,8 @@ Indicative ticks
 From release 1.5 (the speed grade's top, level ``book_1150_eco``), a tick
 with flag bit 0 set (``tick_data[56]`` = 1) is indicative: a price published
 during an opening or closing auction, which must not be quoted against. The
-book transfers it at the port and then drops it. In the rest of this
-document an accepted tick is an ordinary tick that was transferred. Releases 1.0 to 1.4 ignore the bit and price
+book transfers it at the port and then drops it, so it is never an accepted
+tick. Releases 1.0 to 1.4 ignore the bit and price
 such a tick as any other.
 
 An indicative tick is offered and transferred exactly as an ordinary one.
@@ -629,11 +631,14 @@ Requests that meet
        waits for it, and the list taken is replaced by the empty list if the
        bit is set in the cycle in which it is taken.
    * - an indicative and an ordinary tick
-     - Each transfer restarts the 8-cycle spacing, so an ordinary tick can
-       follow an indicative one, or an indicative tick an ordinary one, 9
-       cycles after its transfer at the earliest. The ordinary tick's result,
-       latency and sequence are those it has with the indicative tick absent,
-       in either order, and the indicative tick gives nothing.
+     - Each transfer restarts the 8-cycle spacing. An ordinary tick can
+       follow an indicative one 9 cycles after its transfer. An indicative
+       tick offered behind an ordinary one waits, as an ordinary tick would,
+       until every partition can start another sweep, which is 256 cycles
+       after the ordinary tick's transfer when nothing stalls. The ordinary
+       tick's result, latency and sequence are those it has with the
+       indicative tick absent, in either order, and the indicative tick gives
+       nothing.
    * - an indicative tick and a ``SURFACE``, ``SPOT``, ``SPACING`` or
        ``HALT`` write
      - The write waits as for an ordinary tick's transfer, at most 6 cycles.
@@ -677,7 +682,12 @@ handshake. Ticks, quotes and results continue.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``tick_ready`` and ``quote_ready`` are low and ``result_valid`` is low during
-core reset, and no frame is taken or returned during ring reset.
+core reset, and no frame is taken or returned during ring reset. The ready
+and valid outputs are registers that the reset clears at the end of its
+first cycle at their register, so in that one cycle each can still be high,
+and a tick transferred then is dropped (see `Indicative ticks`_). This
+breaks the rule above for that cycle in every release, and is listed in the
+Design Review, row I1.
 
 Partition ports
 ---------------

@@ -1810,23 +1810,27 @@ input:
      - ``nand1``, ``inv1``
      - c15
 
-Cluster c04 stands at (11.0, 144.1) um, 11 um from the ``tick_data[56]``
-pin on the west edge, and c15 at (54.6, 126.2) um, 12 um from the transfer's
-AND gate and 22 um from the count. The cluster's XNOR2 would have saved the
+Cluster c04 stands at (11.0, 144.1) um, 13 um (Manhattan) from the
+``tick_data[56]`` pin on the west edge, and c15 at (54.6, 126.2) um, 62 um
+from c04, 11 um from the transfer's AND gate and 22 to 24 um from the count.
+The flag's wire from c04 to c15 is 64 um long, twice the wire of the fix
+that section "Reach" costs, which is why the BUFx4 drives it. The cluster's XNOR2 would have saved the
 inverter, but its output has no access point that the held wires leave
 free, so the XOR2 and ``inv2`` do its work. Twelve of the 34 cells of the
-two clusters are used. The resynthesized netlist of the patched RTL is the
-reference of the equivalence proof, and the change is proven against it
-and against the RTL (section "Verification").
+two clusters are used. The routed netlist is proven equal to the patched
+RTL by sign-off's equiv and rtl checks, against the resynthesized netlist
+and the RTL, and by the project's own equivalence run (runs record
+"Release 1.5: indicative ticks as a metal-only change").
 
 Nets and layers
 ~~~~~~~~~~~~~~~
 
-The change touches 22 nets: the port's net, eleven new nets, the four tie
-nets of c04 and c15, ``net6096``, ``net8464`` (the delivery's complement),
-``net10999`` (the held transfer), ``net13142`` (between ``sequence_valid``'s
-hold buffers), all routed again, and ``net9722`` (the delivery), which runs
-on M5 from the east and only loses its two pins at the count. A net whose
+The change touches 22 nets: the port's net, twelve new nets, the four tie
+nets of c04 and c15, and four nets of release 1.4, ``net6096``, ``net8464``
+(the delivery's complement), ``net10999`` (the held transfer) and
+``net13142`` (between ``sequence_valid``'s hold buffers), all 21 routed
+again, and ``net9722`` (the delivery), which runs on M5 to M7 from the east
+and only loses its two pins at the count. A net whose
 wires lie on M1 to M4 loses them and is routed again. A net with wires
 above M4 may only lose pins, and keeps its wires but for the branches that
 led to those pins, which lie on M2 to M4. The goal ``nets_rerouted`` is at
@@ -1845,26 +1849,107 @@ merge then run on the result.
 Timing
 ~~~~~~
 
-At SS the flag arrives at the port at 390 ps after the clock's mean arrival
-and passes five cells to ``sequence_valid`` and to the count, well inside
-the period. At FF it arrives with no delay, and the shortest path, through
-the adder of bit 0, needs the inverter pair in c04 for its 8 ps of hold.
-The paths from ``tick_valid`` gain a spare NAND2 behind a hold buffer into
-the count, and an INV and a NAND2 before ``sequence_valid``'s second hold
-buffer. The path from the delivery to the count gains a NOR2, or a XOR2
-with its 22 um wires. ``net6096`` loses two loads, so the capture's paths
-from ``tick_valid`` are no slower than in release 1.4. The measured figures
-are in the runs record "Release 1.5: indicative ticks as a metal-only
-change".
+At SS the flag arrives at the port 390 ps after the clock's mean arrival at
+the registers, and the tick ingress is clocked early, so its paths are the
+tightest that the change makes. To ``sequence_valid`` it passes eight cells
+(the four of c04, then ``inv0``, ``nand1`` and ``inv1`` of c15 and the
+second hold buffer), and to ``in_flight[1]`` ten (the four of c04, ``inv0``
+and ``nand0`` of c15, and four cells of the count). By the 50 to 65 ps per
+spare of section "Reach" the six spares on the path to the count would take
+300 to 390 ps and miss setup, but the measured cost is less, because the
+flag's wire is driven by the BUFx4 and the spares of c15 drive short wires.
+At FF the flag arrives with no delay. The tick ingress is clocked some 54 ps
+after the clock's mean arrival at FF, so hold at its registers needs the
+inverter pair in c04, and the shortest path is the one to
+``sequence_valid``.
+
+The paths from ``tick_valid`` gain ``nand0`` behind a hold buffer into the
+count, and ``inv1`` and ``nand1`` before ``sequence_valid``'s second hold
+buffer. The path from the delivery to the count gains ``nor0``, or
+``xor`` with the inverter and their wires of 22 um each way. ``net6096``
+loses two loads, so the capture's paths from ``tick_valid`` gain 4 ps.
+Flat timing of both levels on these paths, in run 24 (release 1.5) against
+release 1.4's routed top (``make grade-changed-paths-1150-eco``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 10 10 10 10
+
+   * - from
+     - to
+     - setup SS, 1.4
+     - setup SS, 1.5
+     - hold FF, 1.4
+     - hold FF, 1.5
+   * - ``tick_data[56]``
+     - ``sequence_valid``
+     - no path
+     - +155.5
+     - no path
+     - +25.4
+   * - ``tick_data[56]``
+     - ``in_flight[1]``
+     - no path
+     - +19.4
+     - no path
+     - +61.7
+   * - ``tick_data[56]``
+     - ``in_flight[0]``
+     - no path
+     - +58.8
+     - no path
+     - +46.2
+   * - ``tick_valid``
+     - ``sequence_valid``
+     - +135.9
+     - +71.2
+     - +45.7
+     - +74.2
+   * - ``tick_valid``
+     - ``in_flight[1]``
+     - +92.9
+     - +37.6
+     - +27.7
+     - +31.5
+   * - ``tick_valid``
+     - ``in_flight[0]``
+     - +138.0
+     - +49.1
+     - +27.6
+     - +34.4
+   * - ``delivered_spine``
+     - ``in_flight[1]``
+     - +171.6
+     - +81.4
+     - +172.4
+     - +197.9
+   * - ``tick_valid``
+     - ``price[7]``
+     - +9.7
+     - +13.8
+     - +89.4
+     - +86.0
+
+The figures are ps. The worst setup of the top stays elsewhere, and sign-off
+of the changed top gives +19.6 ps at SS and +8.9 ps at FF, against +16.7 and
++8.9 ps for release 1.4.
 
 Spare cells after the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clusters c04 and c15 are no longer complete, so registers that were within
-30 um of c15 only may now lie beyond the reach of a complete cluster. The
-spare check counts the used cells out of their clusters and reports the
-clusters consumed and the registers beyond the reach as figures, and the
-hand-off's spare list holds only the free spares.
+Clusters c04 and c15 are no longer complete. The spare check counts the used
+cells out of their clusters (``make grade-spares-check-eco``) and reports 43
+complete clusters of 45, and 92 of the 7,909 registers beyond 30 um of a
+complete cluster, the worst ``u_tick_ingress.sequence_valid`` at 38.83 um
+from c16. Taking c15 alone out costs 91 of them (the tick ingress, the
+surface interpolator's spot, spacing and pair registers, and node vector
+registers of the spine), and c04 alone one. The rule of section "Reach"
+therefore holds for release 1.4's top and not for release 1.5's: a second
+fix to the tick ingress has no complete cluster within 30 um, and must use
+the free cells of c15 and c04 or a cluster farther away. The next layout of
+the grade's top is to place a cluster for the tick ingress again (Design
+Review, row I2). The hand-off's spare list holds only the 753 free spares,
+the 22 free cells of c04 and c15 among them.
 
 Verification
 ------------
