@@ -2128,6 +2128,27 @@ bound to every partition and every bank macro, and all pass on the RTL.
 the RTL, and the checkers refuse both in the ``workload`` run. The checkers
 do not run on the netlists, and the rules stay open as a sign-off item.
 
+From release 1.5 the testbench and the model are patched for indicative ticks
+(``eco/indicative_tb.patch``, applied after release 1.1's patches). Ordinary
+ticks keep flag bit 0 clear and draw bits 1 to 7 at random. The model treats
+a transfer with the bit set as indicative: it is held to the same ready
+rules, restarts the spacing, gives no result and never counts among the ticks
+that await their result, and a result beat with a recent indicative tick's
+sequence, or an ordinary tick priced from an indicative tick's move, fails.
+The cases join existing runs. ``workload`` has five indicative ticks in a row
+9 cycles apart, an indicative tick 256 cycles after every third ordinary tick
+with a large move and its own sequence, an ordinary tick with flags ``0xFE``
+behind one, and indicative ticks accepted while ``result_ready`` is low with
+three ordinary ticks waiting, a third one held while four wait.
+``core_reset`` has an indicative tick transferred 2 cycles before
+``core_rst_n`` falls in mid-traffic and one offered from the first cycle
+after the reset ends. ``random`` mixes indicative ticks into its traffic.
+The interval figure counts only pairs of ordinary ticks with no indicative
+tick between them. Seven broken copies of the change were each refused by a
+new check (runs record "Release 1.5: indicative ticks as a metal-only
+change"). No run lands a transfer in the cycle in which a core reset reaches
+the tick register (Design Review, row I1).
+
 Ring timing in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,4 +1,4 @@
-include = ["signoff/book_1150.limits.toml", "signoff/book_common.toml"]
+include = ["signoff/book_1150.limits.toml", "signoff/book_common.toml", "signoff/book_tick_flags.toml"]
 design = "designs/book_1150.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/book_1150_eco.limits.toml", "signoff/book_common.toml"]
+include = ["signoff/book_1150_eco.limits.toml", "signoff/book_common.toml", "signoff/book_tick_flags_indicative.toml"]
 design = "designs/book_1150_eco.json"
 
 [files]

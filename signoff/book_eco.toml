@@ -1,4 +1,4 @@
-include = ["signoff/book_eco.limits.toml", "signoff/book_common.toml", "signoff/book_1064_common.toml"]
+include = ["signoff/book_eco.limits.toml", "signoff/book_common.toml", "signoff/book_tick_flags.toml", "signoff/book_1064_common.toml"]
 design = "designs/book_eco.json"
 
 [files]
