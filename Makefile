@@ -137,6 +137,18 @@ $(EXPIRY_PLACED_NETLIST): $(EXPIRY_PLACED_DEF)
 	NETLIST_LEFS="$(EXPIRY_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
 		openroad -exit -no_splash -threads 1 flow/scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
+# the drc windows that hold wiring of release 1.5's change, against its start, and the draws of
+# the changed top that checked them: its sign-off run's and the further seeds. The deck cuts the
+# top's die into 67 x 27 windows (1,809)
+DRC_WINDOW_DRAWS ?= $(GRADE_BUILD)/signoff/book_1150_eco/drc $(wildcard $(BUILD)/signoff/drc-seed-book_1150_eco-*/drc)
+.PHONY: drc-windows-1150-eco
+drc-windows-1150-eco:
+	$(PYTHON_EXE) scripts/drc_windows.py $(GRADE_BUILD)/book/flow/results/asap7/book/base/6_final.def \
+		$(GRADE_BUILD)/book/flow/results/asap7/book/eco/6_final.def \
+		$(GRADE_BUILD)/book/flow/results/asap7/book/eco/5_9_eco_nets.txt \
+		$(GRADE_BUILD)/book/flow/results/asap7/book/eco/5_9_eco_pruned.txt \
+		$(addprefix --draw ,$(DRC_WINDOW_DRAWS)) --columns 67 --rows 27
+
 # the drc deck samples the die's windows; further draws cover others
 DRC_SEEDS ?= 2 3
 DRC_JOBS ?= 3
@@ -145,7 +157,10 @@ DRC_SEED_RUNS = $(foreach seed,$(DRC_SEEDS),drc-seed-expiry-$(seed) drc-seed-boo
 DRC_SEED_RUNS_ECO = $(foreach seed,$(DRC_SEEDS),drc-seed-book_eco-$(seed))
 # the speed grade's levels, whose configurations read build/1150
 DRC_SEED_RUNS_GRADE = $(foreach seed,$(DRC_SEEDS),drc-seed-expiry_1150-$(seed) drc-seed-book_1150-$(seed))
-.PHONY: drc-seeds drc-seeds-eco drc-seeds-grade $(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO) $(DRC_SEED_RUNS_GRADE)
+# release 1.5: the changed grade top's GDS
+DRC_SEED_RUNS_1_5 = $(foreach seed,$(DRC_SEEDS),drc-seed-book_1150_eco-$(seed))
+.PHONY: drc-seeds drc-seeds-eco drc-seeds-grade drc-seeds-1150-eco $(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO) \
+	$(DRC_SEED_RUNS_GRADE) $(DRC_SEED_RUNS_1_5)
 drc-seeds: $(DRC_SEED_RUNS)
 	@grep -H '^\(PASS\|FAIL\) *drc\|note:.*windows' $(foreach run,$(DRC_SEED_RUNS),$(BUILD)/signoff/$(run).log)
 
@@ -157,9 +172,14 @@ drc-seeds-grade: $(DRC_SEED_RUNS_GRADE)
 
 $(DRC_SEED_RUNS_ECO): eco-sources
 
+drc-seeds-1150-eco: $(DRC_SEED_RUNS_1_5)
+	@grep -H '^\(PASS\|FAIL\) *drc\|note:.*windows' $(foreach run,$(DRC_SEED_RUNS_1_5),$(BUILD)/signoff/$(run).log)
+
+$(DRC_SEED_RUNS_1_5): grade-indicative-sources
+
 $(DRC_SEED_RUNS_GRADE): grade-eco-sources
 
-$(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO) $(DRC_SEED_RUNS_GRADE): drc-seed-%:
+$(DRC_SEED_RUNS) $(DRC_SEED_RUNS_ECO) $(DRC_SEED_RUNS_GRADE) $(DRC_SEED_RUNS_1_5): drc-seed-%:
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(word 1,$(subst -, ,$*)).toml --only drc --seed $(word 2,$(subst -, ,$*)) \
 		-j $(DRC_JOBS) --out $(BUILD)/signoff/drc-seed-$* > $(BUILD)/signoff/drc-seed-$*.log 2>&1; \

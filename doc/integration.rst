@@ -254,6 +254,16 @@ hold or drop ticks for that time. ``quote_ready`` falls when the quote
 buffer of the addressed partition is full, and quotes to any partition then
 wait behind it.
 
+From release 1.5 (the grade's top ``book_1150_eco``), a tick with
+``tick_data[56]`` set is indicative. The book transfers it on the usual
+handshake, with ``tick_ready`` computed as before, and drops it: it gives no
+result, does not count among the four ticks that await their results, and
+changes no later result. Each transfer restarts the 8-cycle spacing, so an
+indicative tick takes the slot of an ordinary one, and the next ordinary
+tick follows it by 9 cycles. Releases 1.0 to 1.4 ignore the bit, so the
+decoder must not send indicative ticks to them (Interface, section
+"Indicative ticks").
+
 Results
 -------
 
@@ -454,7 +464,16 @@ A fix through one spare adds about 50 ps to a path in the partition and 65
 ps at the top at the slow corner, against the 870 ps period, so a path with
 less slack also needs the cluster's BUFx4. A change to the partition is
 made once and reaches all eight placements through the one GDS and its
-views. The spare flops' clock pins are tied low, and a timer's check of the
+views.
+
+Release 1.5 used 12 spares of clusters c04 and c15 at the top for the
+indicative ticks. Its hand-off folder's ``spares.csv`` lists only the 753
+spares still free, the 22 free cells of those two clusters among them, and
+43 of the 45 clusters remain complete. After it, 92 registers of the top,
+the tick ingress among them, have no complete cluster within 30 um (worst
+38.83 um), so a further fix there must take the free cells of c04 and c15
+or a farther cluster (Specification, section "Indicative ticks"). The pins,
+the LEF and the budgets of release 1.5's top are release 1.4's. The spare flops' clock pins are tied low, and a timer's check of the
 constraints lists them as unclocked registers (90 at the top and 58 in the
 partition); they carry no path.
 
