@@ -2495,6 +2495,19 @@ are open:
   section "Spare cells" (Design Review, row S4).
 * the spare review's open rows S1 and S6.
 
+Release 1.5 adds section "Indicative ticks" as a metal-only change on release
+1.4's routed grade top (level ``book_1150_eco``): 12 spare cells wired in, 22
+nets changed on M1 to M4, nothing else changed. In run 24 the changed top gives SIGNOFF PASS with its frozen table and
+goals, setup +19.6 ps at SS and hold +8.9 ps at FF. The following
+are open:
+
+* 2 spine gcells one track over in a fresh global route of the changed top,
+  the same 2 as release 1.4's routed top.
+* the first cycle of a core reset at the tick register, and the spare reach
+  after the change (Design Review, rows I1 and I2).
+* the 7 spare cells inside the spine band, which stand in release 1.5's top
+  as in release 1.4's.
+
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of
 both levels, not by sign-off's bench, which sees only the top's ports

@@ -307,3 +307,14 @@ core, or the outline. The sign-off history of each level is in
        1.1)
      - 0
      - 493 and 765 spare cells; 44,893 standard cells at the grade's top
+   * - Release 1.5: indicative ticks as a metal-only change
+     - the grade's top after the change (run 24 in the main build, run 25 from
+       a clean checkout, stopped by a full disk after its layouts)
+     - GDS, hand-off views and sign-off of ``book_1150_eco``; frozen table
+       and goals
+     - 0 (sign-off +19.6; flat +12.1)
+     - 0
+     - +8.9 ps (sign-off), +8.9 ps flat
+     - 2 spine gcells in a fresh global route, as release 1.4's routed top
+     - 0 (router, the change's 21 nets)
+     - 44,893 standard cells, none added; 12 spares used

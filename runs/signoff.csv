@@ -29,6 +29,21 @@ book_1150,setup_slack_ns,0.016714
 book_1150,synth_cells,33911
 book_1150,timed_endpoints,37725
 book_1150,wire_length_um,738687
+book_1150_eco,bench_tick_interval_cycles,256
+book_1150_eco,bench_tick_latency_cycles,280
+book_1150_eco,cell_area_um2,6771.83
+book_1150_eco,core_area_um2,175262
+book_1150_eco,die_area_um2,175762
+book_1150_eco,excepted_endpoints,288
+book_1150_eco,exceptions,8
+book_1150_eco,hold_slack_ns,0.008945
+book_1150_eco,max_delays_ns,0.87
+book_1150_eco,period_ns,0.87
+book_1150_eco,power_mw,225.231
+book_1150_eco,setup_slack_ns,0.01964
+book_1150_eco,synth_cells,34094
+book_1150_eco,timed_endpoints,37725
+book_1150_eco,wire_length_um,738910
 book_eco,bench_tick_interval_cycles,256
 book_eco,bench_tick_latency_cycles,280
 book_eco,cell_area_um2,6555.45

@@ -21,7 +21,12 @@ in place of hold buffers at the list capture registers. Release 1.4 gives
 both grade levels clusters of spare cells, so that a functional fix after
 tape-out needs new metal and vias only, feeds every rail end of the grade
 partition's grid, and pads the grade top's register inputs that lost their
-hold margin in routing by a stage on the routed top.
+hold margin in routing by a stage on the routed top. Release 1.5 accepts and
+drops indicative ticks (flag bit 0, `tick_data[56]`, set by the market-data
+decoder during auctions): a metal-only change on release 1.4's routed grade
+top, level `book_1150_eco`, that wires 12 of its spare cells into the tick
+ingress on M1 to M4 and leaves every cell, the base layers and every shape
+above M4 as they were.
 
 <img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns">
 
@@ -50,11 +55,14 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 | 1.2 | 212df50 | 18 | the speed grade at 1.15 GHz (870 ps), levels `expiry_1150` and `book_1150`, with release 1.1's function, laid out from synthesis with release 1.0's scripts; the partition's budgets derived again for 870 ps; releases 1.0 and 1.1 rebuilt unchanged in the same run; not signed off |
 | 1.3 | 319dba8 | 20 | the testbench and model hold at both core periods, with ring-timed trials placed from the ring's edges, counted and bounded, and the `HALT` window checked at each period's bounds; the grade's top with its merge clocked early (run 19), its partition, pins and outline unchanged; every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte |
 | 1.4 | 02655a9 | 23 | the grade's spare cells, 29 clusters (493 cells) in each partition and 45 (765) at the top; the grade partition's rail-end pairs; a hold repair stage on the grade's routed top (7 buffers); every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte as run 20 |
+| 1.5 | aee2871 | 25 (the change first built and checked in run 24) | indicative ticks dropped, as a metal-only change on release 1.4's routed grade top: 12 spare cells of clusters c04 and c15 wired in, 22 nets changed on M1 to M4 and V1 to V3, no cell added, removed, moved or resized, nothing above M4 changed; the RTL and bench patches in `eco/` after release 1.1's; release 1.4's levels rebuilt byte for byte as its start |
 
-The tags `v1.0` to `v1.4` name these commits where they were made; a clone
+The tags `v1.0` to `v1.5` name these commits where they were made; a clone
 may come without them, and this table is the record. `rtl/` holds release
-1.0's RTL, and release 1.1's changes are the patches in `eco/`
-([runs/eco-halt.rst](runs/eco-halt.rst)).
+1.0's RTL, release 1.1's changes are the patches `eco/halt_*.patch`
+([runs/eco-halt.rst](runs/eco-halt.rst)), and release 1.5's are
+`eco/indicative_*.patch`, applied after them
+([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 Each release run is `make signoff` from a clean checkout with an empty
 build folder: synthesis and every layout, the hand-off views, sign-off of
@@ -75,6 +83,15 @@ grade's `expiry_1150` and `book_1150` with their spare cells, and every own
 check passes but the spine counts. The grade's top signs off at setup +16.7
 ps and hold +8.9 ps, and its partition at +19.6 and +8.3 ps.
 
+Release 1.5, the grade's top with indicative ticks (`book_1150_eco`), is the
+change of [runs/release-1.5.rst](runs/release-1.5.rst): run 24's sign-off of the level gives SIGNOFF PASS (30 checks passed, with
+the frozen table against release 1.4's routed top and the change's goals),
+setup +19.6 ps at SS and hold +8.9 ps at FF, and every own check of the
+changed top passes but the spine count, which is listed. Run 25, the
+release run from a clean checkout of aee2871, stopped when the disk filled
+after its layouts; it rebuilt every layout of releases 1.0 to 1.4 byte for
+byte as run 23, and release 1.5's change byte for byte as run 24.
+
 Open, and listed in `signoff/pending`:
 
 - The top's global route leaves spine gcells one track over the router's
@@ -86,15 +103,35 @@ Open, and listed in `signoff/pending`:
   gcell edge is short of physical tracks, and detailed routing and drc are
   clean there. Fourteen trials on release 1.0 and three on the grade did
   not clear it.
+- A fresh global route of release 1.5's changed top leaves 2 spine gcells
+  one track over, the same 2 as the same global route of release 1.4's
+  routed top, so the change adds none.
 - 7 spare cells of the grade's top, in clusters c22 and c42, stand 0.090 um
   inside the 9 um spine band over the south row's list pins that spares
   must keep out of, in the row across the band's edge: `make
   grade-spares-check-band` fails on release 1.4's routed top (checked
   after run 23, on its byte-equal layout). The placement stage blocks bins,
   not rows; it is to block whole rows in the next layout (Design Review,
-  row S4).
+  row S4). Release 1.5's top keeps every cell of release 1.4, so the miss
+  stands there too: metal cannot mend it, and it is fixed in the next
+  layout of the grade's top, not in this change.
 
 Weaknesses that stay, with no failing check:
+
+- In the first cycle in which a core reset reaches the tick register,
+  `tick_ready` (and `quote_ready` and `result_valid`) can still be high,
+  because they are registers that the reset clears at the end of that
+  cycle; a tick transferred then is dropped. This holds in every release,
+  no bench run lands a transfer in that cycle, and release 1.5 keeps
+  `tick_ready` as it was (Design Review, row I1).
+- One mutant of release 1.5's top survives (29 of 30 caught): bit 0 of the
+  constant in the tick ingress's settings hold (`block_count >= 3'd2`)
+  inverted, which shortens the hold of a settings write by one cycle; the
+  code is release 1.4's, and no bench run lands a write in that cycle.
+- After release 1.5's change, 92 registers of the grade's top, the tick
+  ingress among them, have no complete spare cluster within 30 um (worst
+  38.83 um), so a further fix there must use the free cells of clusters
+  c04 and c15 or a farther cluster (Design Review, row I2).
 
 - The drc deck runs on draws of windows, not on the whole die: three draws
   at each level of every release (362 of 1,809 windows at the top, 36 of
@@ -170,6 +207,31 @@ and the grade's after the slash.
 | spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused; 7 cells 0.090 um inside the top's spine band, open (checked after run 23) | `make grade-spares-check`, `grade-spares-check-cases`, `grade-spares-check-band` |
 | CI | passes within 20 minutes | 16 passed, 0 failed, in 16 min 45 s on a clean clone of 2ea8be3 with no home folder, beside the grade top's drc draws (14 min 27 s on d0c6a75 beside run 23's last steps); the three releases' source sign-offs side by side, the grade's bench and coverage at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
 
+### Release 1.5
+
+Every figure is run 24 (the change built and checked in the main build
+folder, on the content of commits 1e69c77 to 0a15c9c) unless another run is
+named; release 1.4's are run 23's
+([runs/release-1.5.rst](runs/release-1.5.rst)).
+
+| target | specification | release 1.5 (`book_1150_eco`) | where measured |
+|---|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; setup +19.6 ps (SS), hold +8.9 ps (FF), against +16.7 and +8.9 ps in release 1.4 | `signoff run signoff/book_1150_eco.toml` |
+| metal-only change | 0 cells added, removed, resized or moved; at most 30 nets rerouted; only M1 to M4 and V1 to V3 change | 12 spares of clusters c04 and c15 used; cells added, removed, resized and moved 0, nets rerouted 22 (goals 8 of 8); frozen passes on every layer up to M9 with the 22 nets excepted | sign-off frozen and goals; `make grade-book-1150-eco` |
+| function | indicative ticks dropped; ordinary ticks as in release 1.4 | 12 of 12 bench runs pass at 870 ps with the indicative cases; interval 256, latency 280 cycles; 7 broken copies of the change refused | sign-off bench; `runs/release-1.5.rst` |
+| equivalence | the final netlist equals the patched RTL | sign-off equiv and rtl pass; EQUIVALENT | sign-off; `make grade-equiv-book-1150-eco` |
+| the flag's input, 390 ps budget | met at SS and FF | +19.4 ps setup (SS, into `in_flight[1]`), +25.4 ps hold (FF, into `sequence_valid`) | `make grade-changed-paths-1150-eco` |
+| flat timing, func | no negative slack | +12.1 ps setup (SS), +8.9 ps hold (FF) | `make grade-reports-1150-eco` |
+| flat timing, shift | no negative slack | +294.9 ps setup (SS), +8.9 ps hold (FF) | as above |
+| port budgets at all eight placements | met | worst pin +32.8 ps (SS), +14.8 ps (FF hold); worst pair +86.3 ps (SS), +13.6 ps (FF), as release 1.4 | as above |
+| insertion and skew | at most 595 ps and 100 ps | 462.1 to 519.6 ps, 57.4 ps (SS), as release 1.4 | as above |
+| SLVT share | at most 28% | 15.2% top, 9.2% partition | as above |
+| spine global route | no overflow | 2 gcells one track over in a fresh global route, the same 2 as release 1.4's routed top; open | `make grade-book-1150-eco-spine-overflow`, `grade-book-1150-routed-spine-overflow` |
+| scan shift, control outputs after reset | every chain; never unknown | 9 chains, 47,389 flops; known | `make grade-scan-shift-book-1150-eco`, `grade-reset-x-book-1150-eco` |
+| spare cells after the change | used cells counted out of their clusters | 43 of 45 clusters complete; 92 of 7,909 registers beyond 30 um of a complete cluster (worst 38.83 um); 753 free spares in the hand-off list; 4 bad cases refused | `make grade-spares-check-eco`, `grade-spares-check-eco-cases` |
+| hand-off folder | complete, LEF unchanged | written with its manifest; LEF byte-equal to release 1.4's | `make grade-handoff-1150-eco` |
+| drc | clean | pass on the sign-off draw (362 of 1,809 windows), which holds 13 of the 14 windows with changed wiring; DRC_SEED2 | sign-off; `make drc-windows-1150-eco` |
+
 Every own check has cases in `tests/cases` that it must refuse. Run 23 ran
 those of flat timing, port budgets, the interface rules, the `HALT` window
 and the pin comparison; the cases of both floorplan checks, the scan shift
@@ -223,6 +285,12 @@ equivalence run on the team's tools, which are named only in
     make grade-spare-list  # speed grade: spares.csv in each level's hand-off folder, which the grade's hand-off must hold
     make grade-spares-images  # speed grade: both routed levels with their spare cells marked, in doc/images
     make grade-book-hold-eco  # speed grade: the hold repair on the routed top, which grade-book-final runs before the final report
+    make grade-indicative-sources  # release 1.5: the patches in eco/, release 1.1's and then its own, applied to copies in build/1150/indicative/src
+    make grade-book-1150-eco  # release 1.5: the change for indicative ticks on release 1.4's routed grade top, to GDS
+    make grade-signoff-book-1150-eco-run  # release 1.5: full sign-off of the changed top (signoff/book_1150_eco.toml)
+    make grade-reports-1150-eco grade-changed-paths-1150-eco  # release 1.5: flat timing, budgets, insertion, SLVT, and the changed paths
+    make grade-spares-check-eco grade-handoff-1150-eco grade-equiv-book-1150-eco  # release 1.5: spare check, hand-off folder, equivalence
+    make drc-windows-1150-eco drc-seeds-1150-eco  # release 1.5: the drc windows that hold changed wiring, and further draws
     make signoff       # everything from a clean checkout, with each step's time and memory in build/signoff-steps.txt
 
 `build/` holds every result and is not committed; one `make` target rebuilds
@@ -235,10 +303,10 @@ each result from the committed files. `THREADS` sets the thread count
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, wrappers, ring node), `expiry/`, `book/` |
 | `tb/` | the reference model, the top-level testbench and the SRAM simulation model |
-| `eco/` | release 1.1's changes: the RTL patch and the testbench and model patch |
+| `eco/` | release 1.1's changes (`halt_*`) and release 1.5's (`indicative_*`): the RTL patches and the testbench and model patches |
 | `design.json`, `designs/` | sign-off's design files: the top (`design.json`), the partition, the changed top and the grade's two levels |
 | `constraints/` | SDC for both levels, both modes, both speed grades (`SPEED_GRADE`) |
-| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`), the grade's settings (`expiry_1150`, `book_1150`), its spare cluster (`flow/spares/cluster.txt`) and its top's hold repair on the routed top (`flow/scripts/book_1150_hold_eco.tcl`) |
+| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`), the grade's settings (`expiry_1150`, `book_1150`), its spare cluster (`flow/spares/cluster.txt`) and its top's hold repair on the routed top (`flow/scripts/book_1150_hold_eco.tcl`), and release 1.5's change (`flow/book_1150_eco`, `flow/scripts/book_1150_eco.tcl` and the scripts that route its nets with every other net held) |
 | `scripts/` | the floorplan checks, the spine count and congestion map, flat timing, port budgets, the spare check, the reports and the hand-off generators |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `tests/cases/` | inputs that the project's own checks must refuse |
