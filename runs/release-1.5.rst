@@ -10,7 +10,7 @@ with the spare cells that release 1.4 placed (Specification, section
 their sources, scripts and layouts, do not change.
 
 Run 24 built the change step by step in the main build folder on the content
-of commits 1e69c77 to 0a15c9c, starting from a grade top byte-equal to run
+of commits 1e69c77 to b2c0590, starting from a grade top byte-equal to run
 23's (DEF and netlist), and ran the level's sign-off and every own check on
 it. Run 25 is the release run (section "Run 25").
 
@@ -340,7 +340,18 @@ flag's pin and c04 (column 0, row 14) is not in it:
     drc windows: column 5 row 12 at (49.5, 117.8) um, 14 nets: checked by book_1150_eco
     drc windows: 14 windows hold changed wiring, 13 checked, 1 unchecked
 
-On release 1.4's top, seed 2 drew that window. DRC_SEED2_RECORD
+On release 1.4's top, seed 2 drew that window, so the changed top's GDS was
+drawn again with seed 2 (``make drc-seed-book_1150_eco-2``, 84 minutes beside
+run 25's steps). It passes, and with both draws every window that holds
+changed wiring is checked:
+
+::
+
+    PASS  drc          3 of 3 items passed, 5028 s
+    drc windows: column 0 row 14 at (0.0, 137.5) um, 2 nets: checked by drc-seed-book_1150_eco-2
+    drc windows: 14 windows hold changed wiring, 14 checked, 0 unchecked
+
+The rest of the die is checked on two draws, not whole.
 
 Testbench
 ---------
@@ -410,10 +421,28 @@ signoff`` runs them, with each step's result in
 
 .. code-block:: text
 
-   PART15_STEPS
+   grade-book-1150-eco              1.5    pass   00:15:35       35     1227
+   grade-synth-indicative           1.5    pass   00:16:11       14      584
+   grade-signoff-book-1150-eco-run  1.5    pass   00:16:24     4810    13172
+   grade-reports-1150-eco           1.5    pass   01:36:34      163     1487
+   grade-changed-paths-1150-eco     1.5    pass   01:39:18       28     1381
+   grade-scan-shift-book-1150-eco   1.5    pass   01:39:46       12      563
+   grade-reset-x-book-1150-eco      1.5    pass   01:39:57        1       96
+   grade-book-1150-routed-spine-overflow 1.5    fail   01:39:58       10      868
+   grade-book-1150-eco-spine-overflow 1.5    fail   01:40:09       13     1128
+   grade-equiv-book-1150-eco        1.5    pass   01:40:22     1669     3503
+   grade-spares-check-eco           1.5    pass   02:08:11        5      171
+   grade-spares-check-eco-cases     1.5    pass   02:08:16       24      171
+   grade-handoff-1150-eco           1.5    pass   02:08:39       27      939
+   grade-book-1150-eco-image        1.5    pass   02:09:06        6      441
 
-The change's DEF, netlist and SPEF, its route DEF and net list, and the
-patched top's synthesized netlist are byte for byte run 24's.
+Every step passed but the two spine counts, which give the listed 2 gcells.
+The sign-off of ``book_1150_eco`` gives ``SIGNOFF PASS book_1150_eco: 29
+passed; not applicable: lock, antenna, rebuilt, faults, record``; the lock
+check has nothing to compare in a clone, which has no lock folder beside it,
+and passes in the main build. The change's DEF, netlist and SPEF, its route
+DEF and net list, and the patched top's synthesized netlist are byte for byte
+run 24's, and the equivalence run gives EQUIVALENT again.
 
 
 Not run, and open

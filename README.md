@@ -205,13 +205,14 @@ and the grade's after the slash.
 | control outputs after reset | never unknown | known | known | `make reset-x-book-eco`, `make grade-reset-x` |
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests, the budgets at 870 ps and the spare list `spares.csv` | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
 | spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused; 7 cells 0.090 um inside the top's spine band, open (checked after run 23) | `make grade-spares-check`, `grade-spares-check-cases`, `grade-spares-check-band` |
-| CI | passes within 20 minutes | 16 passed, 0 failed, in 16 min 45 s on a clean clone of 2ea8be3 with no home folder, beside the grade top's drc draws (14 min 27 s on d0c6a75 beside run 23's last steps); the three releases' source sign-offs side by side, the grade's bench and coverage at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
+| CI | passes within 20 minutes | 16 passed, 0 failed, in 15 min 2 s on a clean clone of b2c0590 with no home folder, beside run 25's steps; the three releases' source sign-offs side by side, the bench and coverage of the grade's levels and of release 1.5's top at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
 
 ### Release 1.5
 
 Every figure is run 24 (the change built and checked in the main build
-folder, on the content of commits 1e69c77 to 0a15c9c) unless another run is
-named; release 1.4's are run 23's
+folder, on the content of commits 1e69c77 to b2c0590) unless another run is
+named, and run 25 (a clean clone of aee2871) gave the same layout byte for
+byte and the same verdicts; release 1.4's are run 23's
 ([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 | target | specification | release 1.5 (`book_1150_eco`) | where measured |
@@ -230,7 +231,7 @@ named; release 1.4's are run 23's
 | scan shift, control outputs after reset | every chain; never unknown | 9 chains, 47,389 flops; known | `make grade-scan-shift-book-1150-eco`, `grade-reset-x-book-1150-eco` |
 | spare cells after the change | used cells counted out of their clusters | 43 of 45 clusters complete; 92 of 7,909 registers beyond 30 um of a complete cluster (worst 38.83 um); 753 free spares in the hand-off list; 4 bad cases refused | `make grade-spares-check-eco`, `grade-spares-check-eco-cases` |
 | hand-off folder | complete, LEF unchanged | written with its manifest; LEF byte-equal to release 1.4's | `make grade-handoff-1150-eco` |
-| drc | clean | pass on the sign-off draw (362 of 1,809 windows), which holds 13 of the 14 windows with changed wiring; DRC_SEED2 | sign-off; `make drc-windows-1150-eco` |
+| drc | clean | pass on the sign-off draw (362 of 1,809 windows), which holds 13 of the 14 windows with changed wiring; seed 2 (`make drc-seed-book_1150_eco-2`) passes and checks the 14th, at the flag's pin, so all 14 are checked; the rest of the die on two draws | sign-off; `make drc-windows-1150-eco` |
 
 Every own check has cases in `tests/cases` that it must refuse. Run 23 ran
 those of flat timing, port budgets, the interface rules, the `HALT` window
