@@ -39,6 +39,14 @@ ifeq ($(BOOK_PATCHED),1)
 BOOK_RTL := $(patsubst %,$(BUILD)/eco/src/%,$(BOOK_RTL))
 endif
 
+# a level of a later release synthesizes both levels from the patched copy of the sources in
+# RTL_SOURCES
+RTL_SOURCES ?=
+ifneq ($(RTL_SOURCES),)
+EXPIRY_RTL := $(patsubst %,$(RTL_SOURCES)/%,$(EXPIRY_RTL))
+BOOK_RTL := $(patsubst %,$(RTL_SOURCES)/%,$(BOOK_RTL))
+endif
+
 EXPIRY_SYNTH ?= $(BUILD)/expiry/synth
 BOOK_SYNTH ?= $(BUILD)/book/synth
 
