@@ -51,10 +51,13 @@ by the difference.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Either may
 be asserted and released at any time, and each acts on its domain only. The
-book synchronizes the release inside, so the chip needs no reset synchronizer
-in front of it. The shortest assertion and the release latency are given in
-Interface, section "Clocks and resets". While a reset is active, the ports
-behind it accept nothing.
+book synchronizes both edges of each reset inside, so the chip needs no reset
+synchronizer in front of it. Both clocks must run while their reset is held.
+Each reset takes effect only after its own clock has sampled it low
+(Interface, section "Clocks and resets"), and until then the ports keep
+their power-up or previous state. The shortest assertion and the release
+latency are given in the same section. Once a reset has taken effect, the
+ports behind it accept nothing.
 
 In shift mode both clocks run at 10 ns, with ``test_mode`` and ``scan_en``
 high. The chip holds both low in functional mode.
@@ -186,8 +189,9 @@ given in Interface, section "Ring frames". A frame that returns with
 acknowledge 0 was not taken, and the master sends it again unchanged. The
 master may send frames to other nodes meanwhile, because frames keep their
 order and the nodes work independently. A node is busy from taking a core
-operation until the core has completed it, so frames to a busy node come back
-unacknowledged until it is done.
+operation until shortly after the core has completed it (Interface, section
+"Ring frames"), so frames to a busy node come back unacknowledged until it
+is idle again.
 
 Setup after power-up
 ~~~~~~~~~~~~~~~~~~~~
@@ -260,8 +264,8 @@ handshake, with ``tick_ready`` computed as before, and drops it: it gives no
 result, does not count among the four ticks that await their results, and
 changes no later result. Each transfer restarts the 8-cycle spacing, so an
 indicative tick takes the slot of an ordinary one, and the next ordinary
-tick follows it by 9 cycles. Releases 1.0 to 1.4 ignore the bit, so the
-decoder must not send indicative ticks to them (Interface, section
+tick follows it by at least 9 cycles. Releases 1.0 to 1.4 ignore the bit, so
+the decoder must not send indicative ticks to them (Interface, section
 "Indicative ticks").
 
 Results

@@ -34,6 +34,14 @@ most 4 ``ring_clk`` cycles after ``ring_rst_n`` is sampled high.
 covers the ring nodes' view of it, which arrives up to three ring cycles late
 (see `Resets of one domain`_).
 
+The ring reset reaches the ring logic in the cycle after the fourth
+``ring_clk`` edge at which ``ring_rst_n`` is sampled low, counting the first
+such edge, and ``ring_out_valid`` is low from the end of that cycle. After
+the release, a frame sampled on ``ring_in`` at the ninth ``ring_clk`` edge
+at which ``ring_rst_n`` is sampled high, counting the first, or later finds
+its node idle, unless the core is still completing an operation that the
+node had taken. An earlier frame can return with acknowledge 0.
+
 The SRAMs are not reset. They power up with random contents, so the book must
 be cleared (``CLEAR`` in every partition) before records are loaded.
 
@@ -405,8 +413,15 @@ indicative tick between them. Flag bits 1 to 7 stay ignored. The ordinary
 ticks' sequence numbers in the results are those of the ordinary ticks
 alone, in order. Because ``tick_ready`` does not look at the flag, an
 indicative tick takes a slot in which an ordinary tick could have been
-transferred, and under sustained traffic the next ordinary tick then follows
-it by 9 cycles, 265 cycles after the ordinary tick before.
+transferred.
+
+An ordinary tick can follow an indicative one 9 cycles after its transfer at
+the earliest. Another condition of ``tick_ready`` can hold it longer. The
+hand-over of an ordinary tick's lists holds ``tick_ready`` low up to cycle
+``T + 276`` of that tick, plus its write cycles. Behind an ordinary tick
+transferred in ``T`` and indicative ticks transferred in ``T + 256`` and
+``T + 265``, the next ordinary tick is therefore transferred in ``T + 277``
+at the earliest.
 
 The core reset reaches the tick register in the cycle after the fifth
 ``core_clk`` edge at which ``core_rst_n`` is sampled low, counting the first
@@ -444,15 +459,16 @@ after it enters. Frames keep their order.
 
 Every node decrements the hop count by one (modulo 16). A node acts on a frame
 that reaches it with a hop count of 0, so the top's node is hop 0 and partition
-``u_expiryN`` is hop N+1. A frame with a hop count above 8 returns untouched.
+``u_expiryN`` is hop N+1. A frame with a hop count above 8 is taken by no
+node and returns with its hop count decreased by 9 (modulo 16).
 
 Addresses below 0x200 are core registers, which are reached through a
 request and acknowledge crossing into ``core_clk``. Addresses from 0x200 up
 are ring registers, in the node itself.
 
 A node is busy from the moment it takes a core operation until the core has
-completed it and the handshake has returned to idle. This is a few ring cycles
-for most operations and about 70 for ``CLEAR``.
+completed it and the handshake has returned to idle. It is idle again at
+most 10 ``ring_clk`` cycles after the core has completed the operation.
 
 .. list-table::
    :header-rows: 1
@@ -473,13 +489,15 @@ for most operations and about 70 for ``CLEAR``.
      - data replaced by the register, acknowledge set
      - passed on with acknowledge 0
 
-A frame that returns with acknowledge 0 was not taken, and the ring master
-sends it again. A taken write is complete in the core at the latest
-20 ``core_clk`` cycles after its frame leaves ``ring_out``. A ``CLEAR`` first
-waits for a running sweep to end, which can take up to 270 cycles, and then
-runs for 256 cycles. A core read is complete when a read of ``RDATA``
-(or of the ``STAGE`` registers after ``RECORD_READ``) is acknowledged, because
-the node stays busy until the value has arrived.
+Apart from the hop count, the acknowledge bit and the data of a ring register
+read, a frame returns as it was sent. A frame that returns with acknowledge 0
+was not taken, and the ring master sends it again. A taken write other than
+``CLEAR`` is complete in the core at the latest 20 ``core_clk`` cycles after
+its frame leaves ``ring_out``. A ``CLEAR`` first waits for a running sweep to
+end, which can take up to 270 cycles, and then runs for 256 cycles. A core
+read is complete when a read of ``RDATA`` (or of the ``STAGE`` registers
+after ``RECORD_READ``) is acknowledged, because the node stays busy until the
+value has arrived.
 
 Top registers (hop 0)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -524,8 +542,10 @@ Top registers (hop 0)
      - ring, R
      - the value of the last core read
 
-Other core addresses of the top read as 0 and ignore writes. Read data is
-zero-extended to 16 bits. All core registers reset to 0.
+Other core addresses of the top read as 0 and ignore writes. Other ring
+addresses, and writes to ``RDATA``, are taken: reads return 0 and writes have
+no effect. Read data is zero-extended to 16 bits. All core registers reset
+to 0.
 
 Partition registers (hop 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,7 +577,8 @@ Partition registers (hop 1 to 8)
      - record staging, ``STAGE7`` holds bits 127:112 and ``STAGE0`` bits 15:0
 
 A core read of a partition, a write to another core address, and a record
-operation whose lane is ``LANES`` or more are taken and have no effect.
+operation whose lane is ``LANES`` or more are taken and have no effect. Other
+ring addresses are taken: reads return 0 and writes have no effect.
 
 Requests that meet
 ------------------
@@ -569,20 +590,22 @@ Requests that meet
      - outcome
    * - a quote and the sweep on one series
      - A quote transferred at least 8 cycles before a tick's transfer is used
-       by that tick, provided that its partition had fewer than four quotes
-       waiting when it arrived. A quote transferred after a tick's transfer
-       is used by that tick if it reaches the partition before the sweep
-       reads the record. Otherwise the order is free, and every later tick
+       by that tick, provided that, at its transfer, fewer than four earlier
+       quotes to its partition still held their credits. A quote transferred
+       after a tick's transfer is used by that tick, under the same proviso,
+       if it is transferred at least 13 cycles before the sweep reads its
+       record (cycle ``T + 5 + address``, plus that partition's write cycles
+       before the read). Otherwise the order is free, and every later tick
        uses the quote.
    * - two quotes to one series
      - The later one wins. A newer quote replaces an older one that is still
        buffered, and the older one's credit is returned.
    * - a quote and a ring record write on one record
      - The later one wins. The record write removes any buffered quote for
-       its record. A quote transferred before the record write's frame enters
-       ``ring_in`` is lost; one transferred more than 20 cycles after the
-       acknowledged frame leaves ``ring_out`` is applied to the new record.
-       In between the order is free.
+       its record. A quote transferred before the cycle ``y`` in which the
+       record write's frame is sampled on ``ring_in`` is lost; one transferred
+       more than 20 cycles after the acknowledged frame leaves ``ring_out`` is
+       applied to the new record. In between the order is free.
    * - a quote and a ``CLEAR`` of its partition
      - The clear discards every quote that its partition holds when it starts
        or receives while it runs, and returns their credits. A quote
@@ -600,21 +623,22 @@ Requests that meet
        transfer. A write that the core performs during a tick's interpolation
        is held until the interpolation ends. A write whose acknowledged frame
        left ``ring_out`` at least 20 cycles before a tick's transfer is used
-       by that tick, and a write whose frame entered ``ring_in`` fewer than
-       6 cycles before the transfer is not.
+       by that tick, and a write whose frame was sampled on ``ring_in`` fewer
+       than 4 cycles before the transfer (cycle ``y``, counted as in
+       `Halted expiries`_) is not.
    * - a tick while the parameter copies are full
      - ``tick_ready`` stays low until every partition can start the tick's
        sweep without waiting.
    * - a result while ``result_ready`` is low
-     - The result waits. Lists wait in the merge and in the partitions, and
-       ``tick_ready`` falls once four accepted ticks await their results.
-       No result is lost or mixed with another tick.
+     - The result waits. Lists wait in the merge chain and the result
+       register, and ``tick_ready`` falls once four accepted ticks await their
+       results. No result is lost or mixed with another tick.
    * - a ``RECORD_READ`` and a buffered quote to its record
      - The order is free. The read returns the record either with or without
        the buffered quote's prices.
    * - two ring operations to one node
-     - The node is busy with the first until the core has completed it, and
-       passes the second on with acknowledge 0.
+     - The node is busy with the first until it is idle again (see `Ring
+       frames`_), and passes the second on with acknowledge 0.
    * - ``CONFIG`` cleared
      - ``tick_ready`` falls. Ticks already accepted give their results.
    * - a ``HALT`` write and a tick
@@ -632,13 +656,14 @@ Requests that meet
        bit is set in the cycle in which it is taken.
    * - an indicative and an ordinary tick
      - Each transfer restarts the 8-cycle spacing. An ordinary tick can
-       follow an indicative one 9 cycles after its transfer. An indicative
-       tick offered behind an ordinary one waits, as an ordinary tick would,
-       until every partition can start another sweep, which is 256 cycles
-       after the ordinary tick's transfer when nothing stalls. The ordinary
-       tick's result, latency and sequence are those it has with the
-       indicative tick absent, in either order, and the indicative tick gives
-       nothing.
+       follow an indicative one 9 cycles after its transfer at the earliest,
+       and later where another condition of ``tick_ready`` holds it (see
+       `Indicative ticks`_). An indicative tick offered behind an ordinary
+       one waits, as an ordinary tick would, until every partition can start
+       another sweep, which is 256 cycles after the ordinary tick's transfer
+       when nothing stalls. The ordinary tick's result, latency and sequence
+       are those it has with the indicative tick absent, in either order, and
+       the indicative tick gives nothing.
    * - an indicative tick and a ``SURFACE``, ``SPOT``, ``SPACING`` or
        ``HALT`` write
      - The write waits as for an ordinary tick's transfer, at most 6 cycles.
@@ -666,19 +691,20 @@ ring write sets the configured bit, so the ring master repeats the setup,
 before it sets ``CONFIG``. On the ring side, frames for core registers pass
 with acknowledge 0 while the core is in reset. A core operation that was taken
 but not completed when the core reset began is discarded (a discarded read
-returns 0), and is not performed when the core leaves reset. A ring node
-learns of a core reset up to three ring cycles after it begins, and an
+returns 0), and is not performed when the core leaves reset. A ``CLEAR``
+cut by a core reset leaves any part of its partition's words cleared. A ring
+node learns of a core reset up to three ring cycles after it begins, and an
 operation that it takes in that time is discarded in the same way, provided
 that the reset lasts its minimum of 24 cycles. Ring registers keep their
 values.
 
 A ring reset alone clears every ring register, ``STAGE`` and ``RDATA``
 included, and every frame in the ring. ``ring_out_valid`` is low during the
-reset. The core completes an operation that it had already taken. A taken
-operation is never half done, and an operation whose acknowledged frame left
-``ring_out`` before the reset began is always completed. After the reset a
-node takes no core operation until the core has finished the previous
-handshake. Ticks, quotes and results continue.
+reset. The core completes an operation that it had already taken. A ring
+reset leaves no taken operation half done, and an operation whose
+acknowledged frame left ``ring_out`` before the reset began is always
+completed. After the reset a node takes no core operation until the core has
+finished the previous handshake. Ticks, quotes and results continue.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``tick_ready`` and ``quote_ready`` are low and ``result_valid`` is low during

@@ -525,8 +525,9 @@ reset.
 
 The limit of four accepted ticks without a result (Interface, section "Top
 ports") matches the sequence FIFO. With ``result_ready`` low, the ticks in
-flight wait in the result register, the merge chain, the list output
-registers and the running sweep, and none is overwritten.
+flight wait in the result register and the merge chain, which hold the four
+that the book admits, so every list is still taken on time and none is
+overwritten.
 
 Ring
 ----
@@ -2251,14 +2252,16 @@ completed the last one, about 12 ring cycles later, so no more than four
 writes to one partition fit in a sweep from ``T + 16`` at either period.
 Release 1.0's run wrote up to six, and the sixth fell after the sweep.
 
-Settings are taken for a tick once every frame that entered the ring up to
-``SETTING_LEAD`` (6) cycles before its transfer has returned, and a result
-is checked once every frame that entered the ring by ``T + 400`` has
-returned, in place of fixed waits of 60 and 460 cycles. The bounds that the
-bench keeps in core cycles hold at both periods: a frame is sampled 4 or 5
-cycles after it is driven at either period, and a setting is performed 4
-cycles after ``y`` and never during an interpolation, so a write that
-entered the ring fewer than 6 cycles before a transfer is not seen by it.
+Settings are taken for a tick once every frame driven on ``ring_in`` up to
+``SETTING_LEAD`` (6) cycles before its transfer has returned, and a result is
+checked once every frame driven up to ``T + 400`` has returned, in place of
+fixed waits of 60 and 460 cycles. The bounds that the bench keeps in core
+cycles hold at both periods. A setting is performed 4 cycles after ``y`` and
+never during an interpolation, so a write sampled on ``ring_in`` fewer than 4
+cycles before a transfer is not seen by it (Interface, section "Requests that
+meet"). A frame is sampled 4 or 5 cycles after it is driven at either period,
+so a write driven fewer than 6 cycles before a transfer is sampled within that
+bound, and the bench counts it as not seen.
 
 Window of the halt mask
 ~~~~~~~~~~~~~~~~~~~~~~~

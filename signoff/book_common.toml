@@ -22,13 +22,13 @@ reason = "the request and acknowledge strobes of the four-phase handshake each e
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset_control.u_core_sync.stage1"]
-reason = "the asynchronous core reset is asserted at once and released through its own sync_2ff on core_clk"
+reason = "the asynchronous core reset is synchronized on both edges by its own sync_2ff on core_clk; no register has an asynchronous clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_control.u_ring_sync.stage1"]
-reason = "the asynchronous ring reset is asserted at once and released through its own sync_2ff on ring_clk"
+reason = "the asynchronous ring reset is synchronized on both edges by its own sync_2ff on ring_clk; no register has an asynchronous clear"
 
 [[crossing]]
 scheme = "reset"
