@@ -1,7 +1,9 @@
 # every testbench run of design.json in the four-state simulator
 SIM_DIR := $(BUILD)/sim
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+# the design whose bench runs: release 1.0's, or a later release's design file
+SIM_DESIGN ?= design.json
+SIM_FILES = $(shell python3 -c "import json; d = json.load(open('$(SIM_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
 
 .PHONY: sim
 sim:
@@ -25,31 +27,38 @@ sim:
 # reads at each SRAM macro's pins, checked by tb/interface_rules.sv in every run
 # sign-off's bench may not bind into the design, so these runs stand in for it
 RULES_DIR := $(BUILD)/interface-rules
+# the checkers bound into the RTL runs, and the core period of those runs
+RULES_RTL_FILES ?= tb/interface_rules.sv
+RULES_PERIOD ?= 0.94
+# runs of the RTL beyond the design file's, for tests that read the design's probes
+RULES_RTL_RUNS ?=
 
-# $(1) file list, $(2) log folder; ends at the first failing run when $(3) is 1
+# $(1) file list, $(2) log folder; ends at the first failing run when $(3) is 1; $(4) the list of
+# runs where it is not runs.txt
 define rules_runs
 	passed=0; failed=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  poppy sim -f $(1) --top book_tb --seed 1 $$args +period_ns=0.94 > $(2)/$$name.log 2>&1; \
+	  poppy sim -f $(1) --top book_tb --seed 1 $$args +period_ns=$(RULES_PERIOD) > $(2)/$$name.log 2>&1; \
 	  if [ "$$(tail -n 1 $(2)/$$name.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2)/$$name.log; then \
 	    passed=$$((passed + 1)); echo "pass $$name"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$name (see $(2)/$$name.log)"; \
 	    [ "$(3)" = 1 ] && break; \
 	  fi; \
-	done < $(RULES_DIR)/runs.txt
+	done < $(or $(4),$(RULES_DIR)/runs.txt)
 endef
 
-$(RULES_DIR)/runs.txt: design.json
+$(RULES_DIR)/runs.txt: $(SIM_DESIGN)
 	@mkdir -p $(@D)
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $@
+	@python3 -c "import json; print('\n'.join(json.load(open('$(SIM_DESIGN)'))['bench']['plusargs']))" > $@
 
 .PHONY: interface-rules interface-rules-cases
 interface-rules: $(RULES_DIR)/runs.txt
 	@mkdir -p $(RULES_DIR)/rtl
-	@printf '%s\n' $(SIM_FILES) tb/interface_rules.sv tb/models/fakeram_256x128.sv $(SIM_CELLS) > $(RULES_DIR)/rtl/files.f
-	@$(call rules_runs,$(RULES_DIR)/rtl/files.f,$(RULES_DIR)/rtl,0); \
+	@printf '%s\n' $(SIM_FILES) $(RULES_RTL_FILES) tb/models/fakeram_256x128.sv $(SIM_CELLS) > $(RULES_DIR)/rtl/files.f
+	@{ cat $(RULES_DIR)/runs.txt; $(if $(RULES_RTL_RUNS),printf '%s\n' $(RULES_RTL_RUNS);) } > $(RULES_DIR)/rtl/runs.txt
+	@$(call rules_runs,$(RULES_DIR)/rtl/files.f,$(RULES_DIR)/rtl,0,$(RULES_DIR)/rtl/runs.txt); \
 	echo "interface rules: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
@@ -106,7 +115,7 @@ RULES_FINAL_FILES ?= tests/benches/scan_out_inserted.sv
 # one run, in the shell that xargs starts: $1 is the set's folder, $2 the run's plusargs
 rules_netlist_run = name=$$(echo "$$2" | tr -d + | tr " " ,); start=$$(date +%s); \
 	timeout $(RULES_TIMEOUT) poppy sim -f $$1/files.f --top book_tb --seed 1 -nospecify \
-	  --threads $(RULES_THREADS) --build-threads $(RULES_THREADS) $$2 +period_ns=0.94 > $$1/$$name.log 2>&1; \
+	  --threads $(RULES_THREADS) --build-threads $(RULES_THREADS) $$2 +period_ns=$(RULES_PERIOD) > $$1/$$name.log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$1/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$1/$$name.log; then \
 	  echo "pass $$name, $$seconds s"; \
