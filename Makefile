@@ -71,8 +71,13 @@ SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare
 SIGNOFF_STEPS_1_5 = $(addprefix grade-,book-1150-eco synth-indicative signoff-book-1150-eco-run reports-1150-eco \
 	changed-paths-1150-eco scan-shift-book-1150-eco reset-x-book-1150-eco book-1150-routed-spine-overflow \
 	book-1150-eco-spine-overflow equiv-book-1150-eco spares-check-eco spares-check-eco-cases handoff-1150-eco book-1150-eco-image)
+# release 1.6 lays the grade out again from its own sources, with release 1.0's pins
+SIGNOFF_STEPS_1_6 = $(addprefix repair-,synth handoff-expiry handoff-book spare-list signoff-expiry-run signoff-book-run \
+	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
+	expiry-image book-image book-congestion-map handoff-complete interface-rules interface-rules-netlists equiv-final \
+	pins-equal spares-check spares-check-band spares-images)
 SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE) \
-	$(SIGNOFF_STEPS_1_5)
+	$(SIGNOFF_STEPS_1_5) $(SIGNOFF_STEPS_1_6)
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -270,6 +275,41 @@ grade-%:
 	$(GRADE) eco-sources
 	$(GRADE) $*
 
+# release 1.6: the grade laid out again from a copy of the sources that carries release 1.5's
+# function and the repairs after it (levels expiry_1150_repair and book_1150_repair), under
+# the grade's settings in a build folder of its own; make repair-TARGET builds TARGET of it
+REPAIR_BUILD := $(BUILD)/repair
+REPAIR_SRC := $(BUILD)/repair-src
+REPAIR_PATCHES = $(INDICATIVE_PATCHES) eco/repair_rtl.patch eco/repair_tb.patch
+# the runs that read the design's probes (tb/case_probes.sv), which only the RTL has, so they
+# stand outside the design file's runs, which sign-off also runs on the netlists
+REPAIR_PROBE_RUNS = +test=quote_write_order +test=record_read_reset +test=rdata_read_reset
+REPAIR_DESIGN = designs/book_1150_repair.json
+REPAIR_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REPAIR_DESIGN)'))['bench']['files']))")
+REPAIR = $(MAKE) --no-print-directory BUILD=$(REPAIR_BUILD) SPEED_GRADE=1150 RTL_SOURCES=$(REPAIR_SRC) \
+	EXPIRY_LEVEL=expiry_1150_repair BOOK_LEVEL=book_1150_repair RELEASED_BUILD=$(BUILD) \
+	EXPIRY_CONFIG=flow/expiry_1150/config.mk EXPIRY_SETTINGS="flow/expiry/config.mk flow/expiry_1150/config.mk" \
+	BOOK_CONFIG=flow/book_1150_repair/config.mk \
+	BOOK_SETTINGS="flow/book/config.mk flow/book_1150/config.mk flow/book_1150_repair/config.mk" \
+	RESET_X_DESIGN=$(REPAIR_DESIGN) \
+	SIM_DESIGN=$(REPAIR_DESIGN) RULES_PERIOD=0.87 RULES_RTL_RUNS="$(REPAIR_PROBE_RUNS)" \
+	RULES_RTL_FILES="$(REPAIR_SRC)/tb/interface_rules.sv $(REPAIR_SRC)/tb/handshake_rules.sv $(REPAIR_SRC)/tb/case_probes.sv" \
+	RULES_BENCH_FILES="$(REPAIR_BENCH_FILES) $(REPAIR_SRC)/tb/interface_rules.sv $(REPAIR_SRC)/tb/handshake_rules.sv tb/models/fakeram_256x128.sv" \
+	BOOK_IMAGE=$(CURDIR)/doc/images/book_1150_repair_routed.png EXPIRY_IMAGE=$(CURDIR)/$(REPAIR_BUILD)/images/expiry_routed.png \
+	BOOK_CONGESTION_MAP=$(CURDIR)/$(REPAIR_BUILD)/images/book_congestion.png \
+	SPARES_EXPIRY_IMAGE=$(CURDIR)/$(REPAIR_BUILD)/images/expiry_spares.png \
+	SPARES_BOOK_IMAGE=$(CURDIR)/$(REPAIR_BUILD)/images/book_spares.png \
+	HANDOFF_BUDGETS_SECTION="Partition port budgets at 870 ps" HANDOFF_LEVEL_EXTRA=spares.csv \
+	BOOK_HOLD_ECO=flow/scripts/book_1150_hold_eco.tcl
+
+.PHONY: repair-sources
+repair-sources:
+	$(call patched_sources,$(REPAIR_SRC),$(REPAIR_PATCHES))
+
+repair-%:
+	$(MAKE) --no-print-directory repair-sources
+	$(REPAIR) $*
+
 # release 1.5: indicative ticks, a metal-only change on the grade's routed top of release 1.4
 # (level book_1150_eco), each target run under the grade's settings as grade-TARGET; its
 # checks and hand-off folder stand beside the grade's own in folders of their own
@@ -417,10 +457,10 @@ spares-check-eco-cases:
 # the top's spine band over the south row's list pins, which no spare may enter, from the
 # top's settings (SPARE_LIST_BAND: the partition's pins and the depth in um); the partition's
 # abstract gives the pins' places
-SPARES_BOOK_LIST_BAND = $(shell sed -n 's/^export SPARE_LIST_BAND *= *//p' $(BOOK_CONFIG))
+SPARES_BOOK_LIST_BAND = $(shell cat $(BOOK_SETTINGS) | sed -n 's/^export SPARE_LIST_BAND *= *//p' | tail -n 1)
 SPARES_BOOK_PARTITION_LEF ?= $(EXPIRY_VIEWS_DIR)/expiry.lef
 spares-check-band:
-	@test "$(words $(SPARES_BOOK_LIST_BAND))" = 2 || { echo "no SPARE_LIST_BAND of a pattern and a depth in $(BOOK_CONFIG)"; exit 1; }
+	@test "$(words $(SPARES_BOOK_LIST_BAND))" = 2 || { echo "no SPARE_LIST_BAND of a pattern and a depth in $(BOOK_SETTINGS)"; exit 1; }
 	$(SPARES_CHECK) --lef $(SPARES_BOOK_PARTITION_LEF) --list-band '$(word 1,$(SPARES_BOOK_LIST_BAND))' $(word 2,$(SPARES_BOOK_LIST_BAND)) \
 		$(SPARES_BOOK_ROUTED_DEF) --reach $(SPARES_BOOK_REACH) --wires --tie-top-layer $(SPARES_TIE_TOP_LAYER)
 
