@@ -26,14 +26,17 @@ function: eco-sources
 
 # the speed grade's levels: the same bench at 870 ps and its coverage; their mutants run in
 # make signoff, on the RTL whose mutants function-book_eco judges at 940 ps. Release 1.5's top
-# runs its own bench, with the indicative ticks, beside them
+# runs its own bench, with the indicative ticks, and release 1.6's levels theirs, beside them
 function-grade:
 	$(GRADE) eco-sources
 	$(GRADE) indicative-sources
+	$(MAKE) --no-print-directory repair-sources
 	@mkdir -p $(BUILD)/signoff
-	$(MAKE) --no-print-directory -j 3 function-expiry_1150 function-book_1150 function-book_1150_eco
+	$(MAKE) --no-print-directory -j 5 function-expiry_1150 function-book_1150 function-book_1150_eco \
+		function-expiry_1150_repair function-book_1150_repair
 
-function-expiry_1150 function-book_1150 function-book_1150_eco: FUNCTION_CHECKS = lock,design,bench,coverage
+function-expiry_1150 function-book_1150 function-book_1150_eco function-expiry_1150_repair function-book_1150_repair: \
+	FUNCTION_CHECKS = lock,design,bench,coverage
 
 # each run's lines are printed whole once it ends, so that runs side by side stay readable
 function-%:
@@ -71,7 +74,8 @@ SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare
 SIGNOFF_STEPS_1_5 = $(addprefix grade-,book-1150-eco synth-indicative signoff-book-1150-eco-run reports-1150-eco \
 	changed-paths-1150-eco scan-shift-book-1150-eco reset-x-book-1150-eco book-1150-routed-spine-overflow \
 	book-1150-eco-spine-overflow equiv-book-1150-eco spares-check-eco spares-check-eco-cases handoff-1150-eco book-1150-eco-image)
-# release 1.6 lays the grade out again from its own sources, with release 1.0's pins
+# release 1.6 lays the grade out again from its own sources, with release 1.0's pins, after
+# release 1.1, so that at most three sign-offs of a top run at once
 SIGNOFF_STEPS_1_6 = $(addprefix repair-,synth handoff-expiry handoff-book spare-list signoff-expiry-run signoff-book-run \
 	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
 	expiry-image book-image book-congestion-map handoff-complete interface-rules interface-rules-netlists equiv-final \
@@ -109,12 +113,13 @@ signoff:
 	( $(call signoff_part,grade,$(SIGNOFF_STEPS_GRADE)); $(call signoff_part,1.5,$(SIGNOFF_STEPS_1_5)) ) & \
 	( $(call signoff_part,1.0-partition,$(SIGNOFF_PARTITION_1_0)); \
 	  ( $(call signoff_part,1.0-checks,$(SIGNOFF_STEPS_1_0)) ) & \
-	  ( $(call signoff_part,1.1,$(SIGNOFF_STEPS_1_1)) ) & \
+	  ( $(call signoff_part,1.1,$(SIGNOFF_STEPS_1_1)); $(call signoff_part,1.6,$(SIGNOFF_STEPS_1_6)) ) & \
 	  wait ) & \
 	wait; \
 	{ printf '%-32s %-6s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
 	  cat $(BUILD)/signoff-steps-1.0.txt $(BUILD)/signoff-steps-1.0-partition.txt $(BUILD)/signoff-steps-1.0-checks.txt \
-	    $(BUILD)/signoff-steps-1.1.txt $(BUILD)/signoff-steps-grade.txt $(BUILD)/signoff-steps-1.5.txt; } > $(SIGNOFF_RECORD); \
+	    $(BUILD)/signoff-steps-1.1.txt $(BUILD)/signoff-steps-grade.txt $(BUILD)/signoff-steps-1.5.txt \
+	    $(BUILD)/signoff-steps-1.6.txt; } > $(SIGNOFF_RECORD); \
 	cat $(SIGNOFF_RECORD); \
 	failed=$$(awk 'NR > 1 && $$3 != "pass" { printf " %s", $$1 }' $(SIGNOFF_RECORD)); \
 	steps=$$(( $$(wc -l < $(SIGNOFF_RECORD)) - 1 )); \
@@ -129,7 +134,7 @@ signoff:
 # would take the landing past its time
 # the scan shift runs on the placed and stitched partition, the last netlist that CI builds
 ci: SCAN_EXPIRY_NETLIST = $(EXPIRY_PLACED_NETLIST)
-ci: function function-grade sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
+ci: function function-grade repair-interface-rules sim interface-rules interface-rules-cases expiry-check-floorplan expiry-check-floorplan-cases equivalence-placed \
 	scan-shift-expiry scan-shift-cases reset-x reset-x-cases reset-x-book-eco halt-window-cases
 	$(MAKE) --no-print-directory early EXPIRY_VIEWS_FROM=place
 	$(MAKE) --no-print-directory grade-expiry-place
@@ -281,9 +286,11 @@ grade-%:
 REPAIR_BUILD := $(BUILD)/repair
 REPAIR_SRC := $(BUILD)/repair-src
 REPAIR_PATCHES = $(INDICATIVE_PATCHES) eco/repair_rtl.patch eco/repair_tb.patch
-# the runs that read the design's probes (tb/case_probes.sv), which only the RTL has, so they
-# stand outside the design file's runs, which sign-off also runs on the netlists
-REPAIR_PROBE_RUNS = +test=quote_write_order +test=record_read_reset +test=rdata_read_reset
+# runs beyond the design file's twelve, which sign-off also runs on the netlists: three that read
+# the design's probes (tb/case_probes.sv), which only the RTL has, and reset_ready, whose cases
+# core_reset runs too; the handshake checker (tb/handshake_rules.sv) binds to the RTL's
+# registers, and runs in every run on the RTL
+REPAIR_RTL_RUNS = +test=quote_write_order +test=record_read_reset +test=rdata_read_reset +test=reset_ready
 REPAIR_DESIGN = designs/book_1150_repair.json
 REPAIR_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(REPAIR_DESIGN)'))['bench']['files']))")
 REPAIR = $(MAKE) --no-print-directory BUILD=$(REPAIR_BUILD) SPEED_GRADE=1150 RTL_SOURCES=$(REPAIR_SRC) \
@@ -292,9 +299,9 @@ REPAIR = $(MAKE) --no-print-directory BUILD=$(REPAIR_BUILD) SPEED_GRADE=1150 RTL
 	BOOK_CONFIG=flow/book_1150_repair/config.mk \
 	BOOK_SETTINGS="flow/book/config.mk flow/book_1150/config.mk flow/book_1150_repair/config.mk" \
 	RESET_X_DESIGN=$(REPAIR_DESIGN) \
-	SIM_DESIGN=$(REPAIR_DESIGN) RULES_PERIOD=0.87 RULES_RTL_RUNS="$(REPAIR_PROBE_RUNS)" \
+	SIM_DESIGN=$(REPAIR_DESIGN) RULES_PERIOD=0.87 RULES_RTL_RUNS="$(REPAIR_RTL_RUNS)" \
 	RULES_RTL_FILES="$(REPAIR_SRC)/tb/interface_rules.sv $(REPAIR_SRC)/tb/handshake_rules.sv $(REPAIR_SRC)/tb/case_probes.sv" \
-	RULES_BENCH_FILES="$(REPAIR_BENCH_FILES) $(REPAIR_SRC)/tb/interface_rules.sv $(REPAIR_SRC)/tb/handshake_rules.sv tb/models/fakeram_256x128.sv" \
+	RULES_BENCH_FILES="$(REPAIR_BENCH_FILES) $(REPAIR_SRC)/tb/interface_rules.sv tb/models/fakeram_256x128.sv" \
 	BOOK_IMAGE=$(CURDIR)/doc/images/book_1150_repair_routed.png EXPIRY_IMAGE=$(CURDIR)/$(REPAIR_BUILD)/images/expiry_routed.png \
 	BOOK_CONGESTION_MAP=$(CURDIR)/$(REPAIR_BUILD)/images/book_congestion.png \
 	SPARES_EXPIRY_IMAGE=$(CURDIR)/$(REPAIR_BUILD)/images/expiry_spares.png \

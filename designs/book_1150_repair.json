@@ -68,7 +68,6 @@
       "+test=clear",
       "+test=sorter",
       "+test=lanes",
-      "+test=reset_ready",
       "+test=random +seed=2",
       "+test=random +seed=3"
     ]

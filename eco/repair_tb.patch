@@ -1,7 +1,7 @@
 diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 --- a/tb/book_tb.sv
 +++ b/tb/book_tb.sv
-@@ -56,6 +56,33 @@
+@@ -56,6 +56,36 @@
    // interpolation to end
    localparam int HALT_HELD_FIRST = -2, HALT_HELD_LAST = 3;
  
@@ -16,6 +16,9 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 +  localparam int RECORD_CUT_LAST = 30;
 +  localparam int RDATA_CUT_FIRST = -6;
 +  localparam int RDATA_CUT_LAST = 16;
++
++  // a lane that no partition has
++  localparam int MISSING_LANE = 3;
 +
 +  // what the case probes report of a ring node and its core side
 +  localparam int HANDSHAKE_RESET = 0;
@@ -35,7 +38,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
    localparam int EVENT_CLEAR = 2;
-@@ -205,6 +232,21 @@
+@@ -205,6 +235,21 @@
    int halt_behind_ticks [3];
    bit verbose;
  
@@ -57,7 +60,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    function automatic void fail(string text);
      errors++;
      if (errors <= 40) begin
-@@ -212,6 +254,28 @@
+@@ -212,6 +257,28 @@
      end
    endfunction
  
@@ -86,7 +89,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    // the bench keeps its own generator so that every simulator draws the same stream
    function automatic int unsigned random_word();
      random_state ^= random_state << 13;
-@@ -947,6 +1011,19 @@
+@@ -947,6 +1014,19 @@
        end
      endfunction
  
@@ -106,7 +109,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
      // record writes that a partition may, or must, perform while a tick is in flight
      function void write_bounds(longint transfer, output int low, output int high);
        int partition_low [EXPIRIES];
-@@ -967,7 +1044,8 @@
+@@ -967,7 +1047,8 @@
            // a merge in the last reads of the previous sweep, after sweep_ready rose, delays this sweep's start
            if (e.start <= transfer + 330 && !merged_before(e, transfer - 8)) begin
              partition_high[e.expiry]++;
@@ -116,7 +119,18 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
                int key;
                key = word_index(e.expiry, e.lane, e.address);
                if (!counted.exists(key)) begin
-@@ -3796,6 +3874,463 @@
+@@ -2744,6 +2825,10 @@
+ 
+       halt_around_core_reset();
+       indicative_around_core_reset();
++
++      // the ports in the first cycle of a core reset, as +test=reset_ready
++      ready_at_reset(0, "idle book");
++      ready_at_reset(1, "buy beat waiting");
+     endtask
+ 
+     // an indicative tick transferred just before a core reset reaches the logic, and one offered from the first cycle
+@@ -3796,6 +3881,513 @@
        wait_results();
      endtask
  
@@ -412,6 +426,55 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 +      end
 +    endfunction
 +
++    // Interface, "Partition registers": a RECORD_READ of a lane that the partition lacks is taken and leaves STAGE0
++    // to STAGE7 as they were, also where a core reset discards it. lane 1 holds a record at the same address, which
++    // shows a partition that drops the upper lane bit
++    task automatic missing_lane_reads();
++      ring_operation op;
++      int counts [6];
++      int planned;
++
++      // no reset
++      stage_word(3, 8, {8{16'ha5a5}});
++      op = read_record(2, MISSING_LANE, 59);
++      wait_operation(op);
++      if (op.key.returned[31] !== 1'b1 || op.word !== {8{16'ha5a5}}) begin
++        fail($sformatf("RECORD_READ of lane %0d %s, and STAGE0 to STAGE7 hold %032h after it, expected them unchanged",
++                       MISSING_LANE, (op.key.returned[31] === 1'b1) ? "taken" : "passed on", op.word));
++      end
++
++      // stepped core resets
++      foreach (counts[i]) begin
++        counts[i] = 0;
++      end
++      planned = 0;
++      for (int offset = RECORD_CUT_FIRST; offset <= RECORD_CUT_LAST; offset++) begin
++        logic [127:0] staged;
++        int outcome;
++        bit on_plan;
++        stage_word(3, 8, {8{16'ha5a5}});
++        cut_read(3, 0, ADDRESS_RECORD_READ, 16'((MISSING_LANE << 8) | 59), offset, outcome, on_plan);
++        read_ring_registers(3, 0, 8, staged);
++        counts[outcome]++;
++        planned += on_plan;
++        if (staged !== {8{16'ha5a5}}) begin
++          fail($sformatf("RECORD_READ of lane %0d with core_rst_n low from %0d cycles after its frame (cut %0d): STAGE0 to STAGE7 hold %032h, expected them unchanged",
++                         MISSING_LANE, offset, outcome, staged));
++        end
++      end
++      $display("RECORD_READ of lane %0d cut by a core reset: %0d passed on, %0d before the core took it, %0d while the core ran it, %0d acknowledged before core_rst_n fell and not yet copied, %0d acknowledged later, %0d copied",
++               MISSING_LANE, counts[CUT_PASSED], counts[CUT_UNTAKEN], counts[CUT_RUNNING], counts[CUT_ACKNOWLEDGED],
++               counts[CUT_LATE], counts[CUT_COPIED]);
++      if (counts[CUT_UNTAKEN] + counts[CUT_RUNNING] == 0) begin
++        fail($sformatf("no RECORD_READ of lane %0d was discarded by a core reset before the core performed it",
++                       MISSING_LANE));
++      end
++      if (planned != RECORD_CUT_LAST - RECORD_CUT_FIRST + 1) begin
++        fail($sformatf("%0d of %0d RECORD_READ frames of lane %0d met their core reset in the planned cycle", planned,
++                       RECORD_CUT_LAST - RECORD_CUT_FIRST + 1, MISSING_LANE));
++      end
++    endtask
++
 +    // Interface, "Resets of one domain": a RECORD_READ cut by a core reset leaves STAGE0 to STAGE7 at 0 where it
 +    // was discarded and at the record where the core had completed it, never at the staging written before
 +    task automatic test_record_read_reset();
@@ -446,6 +509,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 +        fail($sformatf("%0d of %0d RECORD_READ frames met their core reset in the planned cycle", planned,
 +                       RECORD_CUT_LAST - RECORD_CUT_FIRST + 1));
 +      end
++      missing_lane_reads();
 +      write_settings(1000000, 4, 1);
 +      wait_ring_idle();
 +      configure();
@@ -580,7 +644,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    endclass
  
    bench_actions actions;
-@@ -3907,6 +4442,21 @@
+@@ -3907,6 +4499,21 @@
      halt_bound_ticks = 0;
      halt_tight_ticks = 0;
      halt_behind_ticks = '{0, 0, 0};
@@ -602,7 +666,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
      verbose = $test$plusargs("verbose");
    end
  
-@@ -4105,6 +4655,12 @@
+@@ -4105,6 +4712,12 @@
      end
    end
  
@@ -615,7 +679,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    function automatic bit frame_in_ring_from(longint cycle);
      foreach (in_flight[i]) begin
        if (in_flight[i].start <= cycle) begin
-@@ -4295,6 +4851,10 @@
+@@ -4295,6 +4908,10 @@
        "random": actions.test_random();
        "sorter": actions.test_sorter();
        "lanes": actions.test_lanes();
