@@ -69,7 +69,9 @@ book-route: book-cts
 # 5_route.odb. It runs again when the content of its inputs changes, or when the flow has
 # copied a new routed top over its result.
 BOOK_HOLD_ECO ?=
-BOOK_HOLD_ECO_INPUTS = $(BOOK_RESULTS)/5_3_fillcell.odb $(BOOK_RESULTS)/5_route.sdc $(BOOK_HOLD_ECO) $(BOOK_SETTINGS) \
+# further scripts that the stage's script sources
+BOOK_HOLD_ECO_SOURCES ?=
+BOOK_HOLD_ECO_INPUTS = $(BOOK_RESULTS)/5_3_fillcell.odb $(BOOK_RESULTS)/5_route.sdc $(BOOK_HOLD_ECO) $(BOOK_HOLD_ECO_SOURCES) $(BOOK_SETTINGS) \
 	$(EXPIRY_VIEWS)/expiry_slow.lib $(EXPIRY_VIEWS)/expiry_fast.lib
 .PHONY: book-hold-eco
 book-hold-eco: book-route
