@@ -307,7 +307,7 @@ REPAIR = $(MAKE) --no-print-directory BUILD=$(REPAIR_BUILD) SPEED_GRADE=1150 RTL
 	SPARES_EXPIRY_IMAGE=$(CURDIR)/$(REPAIR_BUILD)/images/expiry_spares.png \
 	SPARES_BOOK_IMAGE=$(CURDIR)/$(REPAIR_BUILD)/images/book_spares.png \
 	HANDOFF_BUDGETS_SECTION="Partition port budgets at 870 ps" HANDOFF_LEVEL_EXTRA=spares.csv \
-	BOOK_HOLD_ECO=flow/scripts/book_1150_hold_eco.tcl
+	BOOK_HOLD_ECO=flow/scripts/book_1150_repair_eco.tcl BOOK_HOLD_ECO_SOURCES=flow/scripts/book_1150_hold_eco.tcl
 
 .PHONY: repair-sources
 repair-sources:
