@@ -644,7 +644,9 @@ does its pair of inverters. The faults found are these.
        finds 7 cells of clusters c22 and c42 0.090 um inside it, in the row
        across its edge, since the placement stage blocks bins and the
        legalizer moves cells into that row. Open: the stage must block
-       whole rows up to the band's edge in the next layout.
+       whole rows up to the band's edge. Release 1.6, which carries only
+       its four repairs, places its spares with the same stage, and 3 cells
+       of clusters c26 and c34 stand 0.090 um inside the band.
      - ``runs/grade-spares.rst``; ``runs/release-1.4.rst``, "The spine
        band in the spare check"
    * - S5
@@ -709,15 +711,14 @@ the spare check after the change. The faults found are these.
        in the cycle from E5 to E6 it can still be high, and a tick offered
        then is transferred at E6 and dropped, while the logic behind the
        port is in reset. ``quote_ready`` and ``result_valid`` are registers
-       reset in the same way. This holds in every release.
+       reset in the same way. This holds in releases 1.0 to 1.5.
      - serious
-     - Open. Release 1.5 keeps ``tick_ready`` exactly as release 1.4, so the
-       change does not touch it. The interface now states the cycle and
-       what a transfer in it does. The next revision of the RTL is to clear
-       the ready and valid outputs from the region's first reset stage
-       (``west_reset_early``), and a bench case is to land a transfer in
-       that cycle.
-     - none yet: no bench case lands a transfer in that cycle
+     - Fixed in release 1.6: the region's first reset stage
+       (``west_reset_early``, ``east_reset_early``) clears all three as
+       well (Specification, section "Repairs of release 1.6"). Releases 1.0
+       to 1.5 keep the fault.
+     - ``+test=reset_ready`` (a tick, a quote and a waiting result beat in
+       that cycle)
    * - I2
      - After the change 92 of the top's 7,909 registers lie beyond 30 um of
        a complete cluster, the worst ``u_tick_ingress.sequence_valid`` at
@@ -728,8 +729,8 @@ the spare check after the change. The faults found are these.
      - The specification gives the figures and says that the reach rule no
        longer holds for release 1.5's top. The spare check counts used
        cells out of their clusters and reports the registers beyond reach.
-       Open: the next layout of the grade's top is to place a cluster for
-       the tick ingress again.
+       Release 1.5 keeps the miss. Release 1.6's top is placed afresh, with
+       every register within 27.22 um of a complete cluster.
      - ``make grade-spares-check-eco``
    * - I3
      - The specification said that the flag passes five cells and that its
@@ -773,3 +774,58 @@ the spare check after the change. The faults found are these.
        to traffic without indicative ticks.
      - ``+test=workload`` (the interval over ordinary ticks with no
        indicative tick between)
+
+Faults of releases 1.0 to 1.5
+-----------------------------
+
+The faults below lie in code that every release up to 1.5 shares. They were
+shown on release 1.5's top at 870 ps and 940 ps, and release 1.6 mends them
+(Specification, section "Repairs of release 1.6"), with row I1 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A quote to record R waits in the quote input register for a credit
+       while four earlier quotes fill its partition's buffer. A
+       ``RECORD_WRITE`` frame for R is sampled on ``ring_in`` after it. The
+       write removes only the buffered quotes, the waiting quote enters the
+       buffer after the write and is merged into the new record, so later
+       ticks price R with the old quote's prices on the new record. This
+       breaks the rule of Interface, "Requests that meet", for a quote and a
+       record write.
+     - serious
+     - The top marks each ``RECORD_WRITE`` frame that it samples, and the
+       quote router drops a waiting quote to that record. Quotes forwarded
+       before the drop reach the buffer before the write searches it.
+     - ``+test=quote_write_order``
+   * - R2
+     - A ``RECORD_READ`` is taken and a core reset reaches the core side
+       before the read completes, or after it has raised acknowledge but
+       before the node has copied the record. ``STAGE0`` to ``STAGE7`` keep
+       their old contents, since the core side acknowledges the request
+       after the reset with its load flag cleared. A discarded read must
+       return 0, and a read that the core completed returns its record.
+     - serious
+     - The core side acknowledges a request pending at the reset with data
+       0 and the operation's load flag, and keeps a raised acknowledge and
+       its data through the reset until the node's request falls.
+     - ``+test=record_read_reset``, ``+test=rdata_read_reset``
+   * - R3
+     - A core reset that reaches the core side in the cycle before the ring
+       node first sees its acknowledge clears the acknowledge, the returned
+       data and the load flag at once, while the node can still see the
+       acknowledge through its synchronizer and copies the data. Each bit
+       copied can be the old value, the read value or 0, or go metastable.
+       The crossing's waiver in the sign-off configuration assumes the data
+       stable while the acknowledge is high.
+     - serious
+     - The returned data and load flag change only while the acknowledge
+       is low, and a raised acknowledge is kept until the request falls.
+     - ``tb/handshake_rules.sv``, bound into every run on the RTL

@@ -425,12 +425,12 @@ at the earliest.
 
 The core reset reaches the tick register in the cycle after the fifth
 ``core_clk`` edge at which ``core_rst_n`` is sampled low, counting the first
-such edge. ``tick_ready`` is registered and can still be high in that cycle.
-A tick transferred in it, indicative or ordinary, is dropped, and the reset
-clears the spacing with the other core registers. ``tick_ready`` is low from
-the next cycle until ``CONFIG`` is set again. A tick transferred earlier is
-lost with the rest of the core's work if it is ordinary, and leaves nothing
-to clear if it is indicative.
+such edge. ``tick_ready`` is low from that cycle until ``CONFIG`` is set
+again, and the reset clears the spacing with the other core registers. A
+tick transferred earlier is lost with the rest of the core's work if it is
+ordinary, and leaves nothing to clear if it is indicative. In releases 1.0
+to 1.5 ``tick_ready`` can still be high in that cycle, and a tick transferred
+in it, indicative or ordinary, is dropped (see `Resets of one domain`_).
 
 Ring frames
 -----------
@@ -605,7 +605,12 @@ Requests that meet
        its record. A quote transferred before the cycle ``y`` in which the
        record write's frame is sampled on ``ring_in`` is lost; one transferred
        more than 20 cycles after the acknowledged frame leaves ``ring_out`` is
-       applied to the new record. In between the order is free.
+       applied to the new record. In between the order is free. A quote that
+       still waits for its credit in cycle ``y`` is lost even if the node
+       passes that frame on with acknowledge 0. Releases 1.0 to 1.5 break
+       this rule: a quote transferred before ``y`` that is still waiting for
+       a credit at the top can be applied after the write (Design Review,
+       row R1).
    * - a quote and a ``CLEAR`` of its partition
      - The clear discards every quote that its partition holds when it starts
        or receives while it runs, and returns their credits. A quote
@@ -691,7 +696,11 @@ ring write sets the configured bit, so the ring master repeats the setup,
 before it sets ``CONFIG``. On the ring side, frames for core registers pass
 with acknowledge 0 while the core is in reset. A core operation that was taken
 but not completed when the core reset began is discarded (a discarded read
-returns 0), and is not performed when the core leaves reset. A ``CLEAR``
+returns 0), and is not performed when the core leaves reset. A read that
+the core completed before the reset returns its data. In releases 1.0 to 1.5
+a discarded ``RECORD_READ`` leaves ``STAGE0`` to ``STAGE7`` as they were, and a
+core reset while a node copies returned data can change the data under the
+copy (Design Review, rows R2 and R3). A ``CLEAR``
 cut by a core reset leaves any part of its partition's words cleared. A ring
 node learns of a core reset up to three ring cycles after it begins, and an
 operation that it takes in that time is discarded in the same way, provided
@@ -708,12 +717,11 @@ finished the previous handshake. Ticks, quotes and results continue.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``tick_ready`` and ``quote_ready`` are low and ``result_valid`` is low during
-core reset, and no frame is taken or returned during ring reset. The ready
-and valid outputs are registers that the reset clears at the end of its
-first cycle at their register, so in that one cycle each can still be high,
-and a tick transferred then is dropped (see `Indicative ticks`_). This
-breaks the rule above for that cycle in every release, and is listed in the
-Design Review, row I1.
+core reset, from the first cycle in which the reset reaches their registers,
+and no frame is taken or returned during ring reset. In releases 1.0 to 1.5
+the three outputs are registers that the reset clears at the end of that
+first cycle, so in that one cycle each can still be high, and a tick or
+quote transferred then is dropped (Design Review, row I1).
 
 Partition ports
 ---------------
