@@ -235,7 +235,10 @@ control must tell the master of it. The master then does the following.
    ``HALT`` mask again, and then sets ``CONFIG``.
 
 Ticks, quotes and results that were in the book are lost, and a core read in
-progress returns 0.
+progress returns 0. In releases 1.0 to 1.5 a ``RECORD_READ`` in progress
+leaves ``STAGE0`` to ``STAGE7`` as they were, so the master must not take
+them for the record or write them back (Design Review, row R2); it repeats
+the read.
 
 After a ring reset
 ~~~~~~~~~~~~~~~~~~
@@ -256,7 +259,12 @@ book cannot start a sweep at once or already has four ticks waiting for
 their results (Interface, section "Top ports"). The decoder must be able to
 hold or drop ticks for that time. ``quote_ready`` falls when the quote
 buffer of the addressed partition is full, and quotes to any partition then
-wait behind it.
+wait behind it. A quote that waits there for a record to which the ring
+master writes a record is lost from release 1.6 on, as the interface's rule
+for a quote and a record write requires. In releases 1.0 to 1.5 it can
+reach the record after the write (Design Review, row R1), so a master that
+rewrites records under a quote stream writes the record again after the
+quotes to it have drained.
 
 From release 1.5 (the grade's top ``book_1150_eco``), a tick with
 ``tick_data[56]`` set is indicative. The book transfers it on the usual

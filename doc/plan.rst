@@ -161,17 +161,21 @@ in shift mode.
 Crossings
 ~~~~~~~~~
 
-The two clocks are asynchronous. Only three kinds of signal cross between
+The two clocks are asynchronous. Only these signals cross between
 them, each through the ``sync_2ff`` wrapper:
 
 * the request of a core operation, from a ring node to its core side,
 * the acknowledge, from the core side back to the ring node,
 * the core reset, which each ring node must see to know whether its core is
-  out of reset.
+  out of reset,
+* from release 1.6, a toggle that marks each ``RECORD_WRITE`` frame that the
+  top samples on ``ring_in``, to the quote router (section "Repairs of
+  release 1.6").
 
-The operation's address, data and staged record, and the read data that
-returns, are held stable while the request or acknowledge that goes with them
-is high. These held paths are constrained to one ``core_clk`` period in both
+The operation's address, data and staged record are held stable while the
+request is high, and the read data that returns while the acknowledge is
+high. From release 1.6 each copy of a record write's record is held for two
+ring cycles after the toggle selects it. These held paths are constrained to one ``core_clk`` period in both
 directions, which from core to ring is tighter than the receiving clock's
 period, and the remaining paths between the clocks are cut as asynchronous.
 The bound only has to keep the data from arriving later than the synchronized
@@ -189,6 +193,8 @@ core reset net that runs along the die. That register feeds one register for
 each partition's ``core_reset`` pin and a first stage for each of six regions
 of the top (the west column, the four columns and the east column). Each
 region's first stage drives a second one, which resets the region's logic.
+From release 1.6 the first stage also clears ``tick_ready``, ``quote_ready``
+and ``result_valid``, so that they are low in the first cycle of the reset.
 Each partition registers its reset pin once more, so the top and all
 partitions leave reset in the same cycle. The synchronized ring reset drives
 the partitions' ``ring_reset`` pins through one register and the top's ring
@@ -566,7 +572,10 @@ The core side works as follows.
 
 After a core reset the core side is not armed. A request that is already high
 is acknowledged without being performed (read data 0), and the core side
-becomes armed once it has seen the request low. This keeps an operation that
+becomes armed once it has seen the request low. Releases 1.0 to 1.5 return
+the read data 0 without the load flag, so ``STAGE0`` to ``STAGE7`` keep their
+contents after a discarded ``RECORD_READ`` (section "Repairs of release
+1.6"). This keeps an operation that
 was taken before the reset from being replayed after it.
 
 Floorplan
@@ -1952,6 +1961,123 @@ the grade's top is to place a cluster for the tick ingress again (Design
 Review, row I2). The hand-off's spare list holds only the 753 free spares,
 the 22 free cells of c04 and c15 among them.
 
+Repairs of release 1.6
+----------------------
+
+Release 1.6 lays the speed grade out again from synthesis, with release
+1.5's function and the four repairs below, which mend code that releases 1.0
+to 1.5 share (Design Review, section "Faults of releases 1.0 to 1.5"). Its
+levels are ``expiry_1150_repair`` and ``book_1150_repair``. The RTL and
+testbench patches apply after release 1.5's. The grade's floorplan, pins,
+budgets, clock tree and spare recipe are used as they are, so the ports and
+pins are release 1.0's. The top has two settings of its own (section
+"Layout of release 1.6").
+
+Quotes against record writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record write removes the buffered quotes for its record when it writes
+the bank. A quote that was still in the quote input register, waiting for a
+credit, when the write's frame was sampled on ``ring_in`` entered the buffer
+after the write and was merged into the new record. In release 1.6 the top
+marks each ``RECORD_WRITE`` frame for a partition (hop 1 to 8) that it
+samples on ``ring_in``. A toggle changes, and the frame's expiry, lane and
+address go into one of two copies, written in turn, so that each copy holds
+still for two ring cycles. The quote router synchronizes the toggle, copies
+the record in the cycle after the synchronized toggle has changed, and in
+the next cycle drops the quote in its input register if it is to that
+record. The dropped quote is never forwarded and takes no credit. A ring
+reset clears the toggle and both copies, and the change of the toggle that
+it may cause carries no record.
+
+A quote that the router forwarded before the drop is in the partition's
+buffer before the partition's core searches it, so the write removes it
+there. Let ``e1`` be the first core edge after the ring edge at which the
+top samples the frame, and ``ek = e1 + (k - 1) T`` with ``T`` the core
+period. The synchronized toggle changes at ``e2`` or ``e3``, so the router
+drops the quote in the cycle from ``e4`` at the latest. A quote forwarded
+in an earlier cycle, from ``e3`` at the latest, passes the quote bus
+register, the partition's input register and the buffer's insert, and is in
+the buffer from ``e1 + 5T``. The partition's node samples the frame at a
+ring edge at least 4 ns later. Its request passes the core side's
+``sync_2ff`` by the second core edge after that ring edge (``f2``, with
+``f1`` the first), the operation register by ``f3`` and the write's waiting
+register by ``f4``, and the write searches the buffer in the cycle from
+``f4``. Since ``f1`` lies more than ``4 ns - T`` after ``e1``, and ``4 ns -
+T`` exceeds ``3T`` at 870 ps and at 940 ps, ``f1`` is at least ``e1 + 4T``
+and ``f4`` at least ``e1 + 7T``, two cycles after the quote's arrival. The
+run ``+test=quote_write_order`` checks the outcome in both cases, with the
+quote held for a credit and with a credit returned just before the write.
+
+A quote still waiting for its credit when the frame is sampled is dropped
+also where the partition's node is busy and passes the frame on with
+acknowledge 0. The ring master then sends the write again, and the quote,
+transferred before that frame too, is lost in either case.
+
+Core operations across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side of the ring handshake (``ring_core_port``) cleared its
+acknowledge, returned data and load flag with the core reset, and
+acknowledged a request that was pending at the reset with the
+load flag cleared. A ring node then kept its old ``STAGE0`` to ``STAGE7``
+after a discarded ``RECORD_READ``, and a reset that came while the node was
+copying the returned data changed the data under the copy. In release 1.6:
+
+* the core reset keeps a raised acknowledge until the node's request falls,
+  since the node may be copying the data,
+* the returned data and load flag change only while the acknowledge is low,
+  so they are stable whenever the node can see the acknowledge high,
+* a request pending when the core leaves reset is acknowledged with the
+  returned data 0 and the load flag that the operation would have had
+  (set for a ``RECORD_READ`` to an existing lane), so the node loads 0 into
+  ``STAGE0`` to ``STAGE7``, and ``RDATA`` takes 0 as before,
+* a read that the core completed before the reset returns its data.
+
+The crossing's waiver in both levels' sign-off configuration rests on the
+second point. The testbench's ``tb/handshake_rules.sv`` asserts it in every
+run on the RTL.
+
+Ready and valid in the first reset cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tick_ready``, ``quote_ready`` and ``result_valid`` are registers that the
+region's second reset stage cleared at the end of the first cycle in which
+the reset reaches their logic, so each could be high in that cycle. In
+release 1.6 the region's first stage (``west_reset_early`` and
+``east_reset_early``) clears them as well, so they are low from that cycle
+on. A transfer in the cycle before is taken and then discarded by the
+reset, like any other work in flight.
+
+Layout of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are synthesized from the patched copy of the sources (``make
+repair-synth``) and laid out with the grade's settings in a build folder of
+their own (``make repair-TARGET``). The top's own settings
+(``flow/book_1150_repair``) differ from the grade's in two points:
+
+* the spare lattice keeps 3 um of the 30 um reach for the moves after
+  global placement, not 2 um (section "Reach"). With 2 um, one register of
+  the repaired netlist moved 2.02 um after the spare stage and ended 30.02
+  um from its nearest cluster,
+* the stage on the routed top after the hold repair also repairs the
+  electrical limits of the nets that case analysis holds constant
+  (``scan_en`` and ``test_mode``), which the flow does not judge and
+  sign-off does. A buffer that timing-driven placement had added drove
+  61 um of wire to ``u_expiry7/scan_en`` from a BUFx2, a slew of 395 ps
+  against the pin's limit of 172 ps. The stage lifts the case analysis,
+  runs the design repair with every other cell held, and routes the
+  changed nets anew. It added one buffer and resized two cells.
+
+The hold repair added one buffer (``u_tick_ingress.sequence_number[6]``,
+5.1 ps at FF before it). The partition's cells and the top's spares are
+placed afresh, so the clusters and the figures of section "Spare cells
+after the change" do not apply to release 1.6: every cluster is complete,
+and the worst register lies 18.63 um (partition) and 27.22 um (top) from
+one. The runs record "Release 1.6: four faults of the book mended in a new
+layout of the grade" gives the figures of run 26.
+
 Verification
 ------------
 
@@ -2147,8 +2273,55 @@ after the reset ends. ``random`` mixes indicative ticks into its traffic.
 The interval figure counts only pairs of ordinary ticks with no indicative
 tick between them. Seven broken copies of the change were each refused by a
 new check (runs record "Release 1.5: indicative ticks as a metal-only
-change"). No run lands a transfer in the cycle in which a core reset reaches
-the tick register (Design Review, row I1).
+change"). In the testbench of release 1.5 no run lands a transfer in the
+cycle in which a core reset reaches the tick register (Design Review, row
+I1).
+
+From release 1.6 the testbench is patched once more (``eco/repair_tb.patch``,
+applied after release 1.5's). The design files keep their twelve runs, since
+sign-off's design check allows no more, and ``core_reset`` also offers a
+tick, a quote and a waiting result beat in the first cycle in which a core
+reset reaches their registers. Four runs stand beside them, which ``make
+repair-interface-rules`` runs on the RTL at 870 ps with the rule checkers
+bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - exercises
+   * - ``quote_write_order``
+     - the quote held for a credit when a ``RECORD_WRITE`` frame for its
+       record is sampled (Design Review, row R1), and 11 trials in which the
+       merge that returns the credit lands from 10 cycles before to 5 after
+       the partition's write, so that on release 1.5's RTL the quote is on
+       its way to the partition at the write; each written record is read
+       back as the write alone, and the next tick prices it so
+   * - ``record_read_reset``
+     - a ``RECORD_READ`` of lane 1 with ``core_rst_n`` falling at stepped
+       offsets after the frame, sorted by the probes into cuts before the
+       core took the read, while it ran, after it raised acknowledge and
+       after the node copied the record; ``STAGE0`` to ``STAGE7`` must read
+       0 or the record, never the old staging (row R2), and a read of lane
+       3, which no partition has, must leave them as they were
+   * - ``rdata_read_reset``
+     - a core read of ``SPOT`` cut the same way, read back from ``RDATA``
+   * - ``reset_ready``
+     - the ports' first reset cycle (row I1) on an idle book and with a buy
+       beat waiting, as in ``core_reset``
+
+The first three read probes of the design (``tb/case_probes.sv``) to show
+that each trial met its case, and sign-off also runs the design files' runs
+on the netlists, where the probes find nothing, so they stand outside those
+files. ``tb/handshake_rules.sv`` asserts in every run on the RTL that the
+returned data and load flag of each core side do not change while its
+acknowledge or the node's synchronized acknowledge is high (row R3). Each
+of the four runs fails on release 1.5's RTL at 870 ps and 940 ps, and the
+assertion fails there in both read-reset runs and in ``core_reset``. On
+release 1.6's RTL the held-for-credit case can no longer put a quote on its
+way at the write, since the router drops it, so that trial counts the
+merge's timing rather than an arrival.
 
 Ring timing in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2510,6 +2683,16 @@ are open:
   after the change (Design Review, rows I1 and I2).
 * the 7 spare cells inside the spine band, which stand in release 1.5's top
   as in release 1.4's.
+
+Release 1.6 adds section "Repairs of release 1.6" and lays the grade out
+again from synthesis (levels ``expiry_1150_repair`` and
+``book_1150_repair``). In run 26 every sign-off check of both levels passes,
+and every own check passes but the two listed below; the release run from a
+clean checkout is not yet made. The following are open:
+
+* 7 spine gcells one track over at the repaired top's global route.
+* 3 spare cells of the repaired top 0.090 um inside the spine band (Design
+  Review, row S4).
 
 The list hand-over and bank access rules inside the book are checked by the
 project's own runs on the RTL and on the synthesized and routed netlists of

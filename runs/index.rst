@@ -318,3 +318,16 @@ core, or the outline. The sign-off history of each level is in
      - 2 spine gcells in a fresh global route, as release 1.4's routed top
      - 0 (router, the change's 21 nets)
      - 44,893 standard cells, none added; 12 spares used
+   * - Release 1.6: four faults of the book mended in a new layout of the
+       grade
+     - both repaired levels (run 26 in the main build; run 27 from a clean
+       checkout, stopped)
+     - GDS, hand-off views and sign-off of ``expiry_1150_repair`` and
+       ``book_1150_repair``
+     - 0 (sign-off +8.0 partition, +31.8 top; flat +9.4)
+     - 0
+     - +6.1 ps top, +7.2 ps partition (sign-off); +8.9 ps flat;
+       1 hold buffer
+     - 7 spine gcells, one track
+     - 0 (router)
+     - 493 and 765 spare cells, every cluster complete

@@ -44,6 +44,21 @@ book_1150_eco,setup_slack_ns,0.01964
 book_1150_eco,synth_cells,34094
 book_1150_eco,timed_endpoints,37725
 book_1150_eco,wire_length_um,738910
+book_1150_repair,bench_tick_interval_cycles,256
+book_1150_repair,bench_tick_latency_cycles,280
+book_1150_repair,cell_area_um2,6849.77
+book_1150_repair,core_area_um2,175262
+book_1150_repair,die_area_um2,175762
+book_1150_repair,excepted_endpoints,348
+book_1150_repair,exceptions,8
+book_1150_repair,hold_slack_ns,0.006065
+book_1150_repair,max_delays_ns,0.87
+book_1150_repair,period_ns,0.87
+book_1150_repair,power_mw,225.175
+book_1150_repair,setup_slack_ns,0.031815
+book_1150_repair,synth_cells,34359
+book_1150_repair,timed_endpoints,37909
+book_1150_repair,wire_length_um,737639
 book_eco,bench_tick_interval_cycles,256
 book_eco,bench_tick_latency_cycles,280
 book_eco,cell_area_um2,6555.45
@@ -89,3 +104,18 @@ expiry_1150,setup_slack_ns,0.019591
 expiry_1150,synth_cells,22557
 expiry_1150,timed_endpoints,21098
 expiry_1150,wire_length_um,213469
+expiry_1150_repair,bench_tick_interval_cycles,256
+expiry_1150_repair,bench_tick_latency_cycles,280
+expiry_1150_repair,cell_area_um2,4129.44
+expiry_1150_repair,core_area_um2,14394.5
+expiry_1150_repair,die_area_um2,14535
+expiry_1150_repair,excepted_endpoints,1120
+expiry_1150_repair,exceptions,6
+expiry_1150_repair,hold_slack_ns,0.007168
+expiry_1150_repair,max_delays_ns,0.87
+expiry_1150_repair,period_ns,0.87
+expiry_1150_repair,power_mw,27.5612
+expiry_1150_repair,setup_slack_ns,0.007997
+expiry_1150_repair,synth_cells,23021
+expiry_1150_repair,timed_endpoints,21098
+expiry_1150_repair,wire_length_um,205407

@@ -1,0 +1,258 @@
+Release 1.6: four faults of the book mended in a new layout of the grade
+========================================================================
+
+Four faults lay in code that releases 1.0 to 1.5 share (Design Review,
+section "Faults of releases 1.0 to 1.5"): a quote held at the top for a
+credit was merged into a record written after it (R1), a ``RECORD_READ`` cut
+by a core reset left the old staging (R2), a core reset changed the returned
+data while the ring node could copy it (R3), and the ready and valid outputs
+were high in the first cycle of a core reset at their registers (I1).
+Release 1.6 mends them in the RTL (Specification, section "Repairs of
+release 1.6") and lays the speed grade out again from synthesis of the
+patched sources, as the levels ``expiry_1150_repair`` and
+``book_1150_repair``, with the grade's floorplan, pins, budgets and
+settings. Releases 1.0 to 1.5, their sources, scripts and layouts, do not
+change.
+
+Run 26 built the levels and ran their checks in the main build folder, on
+the content of commits 9d71be9 to 093b0ff. Run 27, the release run from a
+clean checkout, was stopped (section "Run 27, stopped").
+
+The repairs
+-----------
+
+The RTL patch (``eco/repair_rtl.patch``) changes seven files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``rtl/book/book.sv``
+     - marks each ``RECORD_WRITE`` frame for a partition that the top
+       samples on ``ring_in`` (a toggle and two copies of its record,
+       written in turn), and wires the regions' first reset stages to the
+       ports' ready and valid registers
+   * - ``rtl/book/quote_router.sv``
+     - synchronizes the toggle and drops the quote in its input register if
+       it is to the marked record; ``quote_ready`` is also cleared by the
+       first reset stage
+   * - ``rtl/common/ring_core_port.sv``
+     - keeps a raised acknowledge through a core reset until the node's
+       request falls, changes the returned data and load flag only while
+       acknowledge is low, and acknowledges a request pending at the reset
+       with data 0 and the load flag of the operation
+   * - ``rtl/expiry/expiry.sv``
+     - gives the core side that load flag (``request_load``, a
+       ``RECORD_READ`` to an existing lane)
+   * - ``rtl/book/reset_control.sv``
+     - brings out the west and east columns' first reset stages
+   * - ``rtl/book/tick_ingress.sv``, ``rtl/book/result_register.sv``
+     - clear ``tick_ready`` and ``result_valid`` from the first stage too
+
+The testbench patch (``eco/repair_tb.patch``) adds the runs of
+Specification, section "Verification", and the bind files
+``tb/handshake_rules.sv`` and ``tb/case_probes.sv``. On release 1.5's RTL,
+at 870 ps and 940 ps:
+
+.. code-block:: text
+
+   quote_write_order  ERROR core cycle 2781: quote held for a credit: the tick at 2379 did not price expiry 5 lane 0 address 238 from the record write alone
+   quote_write_order  ERROR core cycle 10501: quote on its way to the partition: the tick at 10099 did not price expiry 5 lane 0 address 220 from the record write alone
+   record_read_reset  ERROR core cycle 2441: RECORD_READ with core_rst_n low from 6 cycles after its frame (cut 1): STAGE0 to STAGE7 hold a5a5a5a5a5a5a5a5a5a5a5a5a5a5a5a5
+   rdata_read_reset   ERROR core cycle 10500: read of SPOT with core_rst_n low from 6 cycles after its frame (cut 3): RDATA holds 0000
+   reset_ready        ERROR core cycle 1801: idle book: tick_ready 1, quote_ready 1 and result_valid 0 in the first cycle of the core reset at their registers
+   handshake_rules    ERROR: tb/handshake_rules.sv:42: book_tb.dut.u_expiry2.u_handshake_rules.held_while_acknowledged: return_data 111700190000600650110f80112ac74 and return_load 1 became 0 and 0 while acknowledge or the node's synchronized acknowledge was high
+
+``core_reset`` fails there too, on the same first-cycle check and on the
+assertion (six ``CONFIG`` writes cut by a reset). On release 1.6's RTL every
+run passes at both periods, the twelve earlier ones included, with both
+bind files.
+
+A mutant that the partition's first sign-off left alive was in the new
+code: bit 9 of the request's data stuck at 0 in the load flag, which takes a
+``RECORD_READ`` of lane 3 (no partition has it) for lane 1, so that a
+discarded one clears the staging. ``record_read_reset`` now also cuts reads
+of lane 3 and requires the staging unchanged, and refuses that mutant at
+both periods (7 discarded trials fail).
+
+Layout
+------
+
+Both levels were laid out with the grade's flow from synthesis of the
+patched copy. Three layouts of the top were made; the partition's first
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - layout
+     - what happened
+     - change that followed
+   * - the grade's settings
+     - sign-off's timing checks pass (slack 36 of 36), but the spare check
+       finds ``u_merge_chain.g_chain[2].u_chain.sell[0]`` 30.02 um from its
+       nearest cluster (reach 30 um); the spare stage had placed every
+       register within 28.0 um after global placement, and the register
+       moved 2.02 um after it
+     - the spare lattice keeps 3 um of the reach (``SPARE_MARGIN = 3`` in
+       ``flow/book_1150_repair/config.mk``)
+   * - spare margin 3 um
+     - every register within 27.22 um of a complete cluster; sign-off's
+       electrical check fails on ``u_expiry7/scan_en``, 395 ps against the
+       pin's 172 ps, and on its driver ``rebuffer482/Y``, 373 ps against 320
+       ps. The buffer, added by timing-driven placement, drives 61 um of
+       wire from a BUFx2. The flow holds ``scan_en`` at 0 by case analysis,
+       and with it held OpenSTA reports no slew violation (0, against 2 with
+       it free), so no repair saw the net
+     - a stage on the routed top after the hold repair repairs the
+       electrical limits with ``scan_en`` and ``test_mode`` free
+       (``flow/scripts/book_1150_repair_eco.tcl``)
+   * - with the stage
+     - the hold repair adds one buffer; the electrical repair adds one
+       buffer (``load_slew12935``, BUFx5) and resizes two cells, and leaves
+       0 slew violations, setup +25.1 ps and hold +8.3 ps in the stage's own
+       timing; router DRC 0
+     - none
+
+The stage's report:
+
+.. code-block:: text
+
+   round 1: register ends under the hold margin of 8 ps at the fast corner: 1
+     u_tick_ingress.sequence_number[6]$_SDFFE_PP0P_/D             hold    5.1 ps  setup   84.7 ps
+   after: 1 buffers, worst setup 25.1 ps (slow), worst hold 8.3 ps (fast), 0 ends under the margin
+   electrical, with scan_en and test_mode free: 2 max slew violations
+     rebuffer482 BUFx2_ASAP7_75t_SL
+     rebuffer486 INVx1_ASAP7_75t_SL
+     load_slew12935 BUFx5_ASAP7_75t_R
+   electrical, after: 3 cells added or resized, 0 max slew violations, worst setup 25.1 ps (slow), worst hold 8.3 ps (fast)
+
+Run 26
+------
+
+Run 26 is the build of both levels in the main build folder with
+``THREADS=8``, and their sign-offs with ``--record`` (the partition with
+``-j 4``, then the top with ``-j 12``), which wrote the levels' rows in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS expiry_1150_repair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS book_1150_repair: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's mutants are 29 of 30 and 17 of 20 caught. Its survivor in new code, bit 9 of the request's data stuck at 0 in the load flag, is refused by the lane-3 trials of ``record_read_reset`` on a mutated copy at both periods, but that run reads the design's probes and is not in sign-off's bench. The top's are 29 of 30 and 20 of 20, and its survivor is release 1.5's (``block_count >= 3'd2`` in the tick ingress). The top's power is 225.2 mW and its static drop 0.84 %, the partition's 27.6 mW and 0.36 %.
+
+The figures against release 1.4's grade (run 23) and release 1.5's top (run
+24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 23)
+     - release 1.5 (run 24)
+     - release 1.6 (run 26)
+   * - sign-off, partition, setup (SS) and hold (FF)
+     - +19.6 / +8.3 ps
+     - as release 1.4
+     - +8.0 / +7.2 ps
+   * - sign-off, top, setup (SS) and hold (FF)
+     - +16.7 / +8.9 ps
+     - +19.6 / +8.9 ps
+     - +31.8 / +6.1 ps
+   * - flat timing, func, setup (slow) and hold (fast)
+     - +9.7 / +8.9 ps
+     - +12.1 / +8.9 ps
+     - +9.4 / +8.9 ps
+   * - flat timing, shift, setup (slow) and hold (fast)
+     - +294.7 / +8.9 ps
+     - +294.9 / +8.9 ps
+     - +203.1 / +8.9 ps
+   * - worst budget pin, slow and fast
+     - +32.8 / +14.8 ps
+     - as release 1.4
+     - +22.3 / +12.4 ps
+   * - worst budget pair, slow and fast
+     - +86.3 / +13.6 ps
+     - as release 1.4
+     - +55.9 / +14.2 ps
+   * - insertion (slow), skew
+     - 462.1 to 519.6 ps, 57.4 ps
+     - as release 1.4
+     - 465.7 to 523.0 ps, 57.3 ps
+   * - SLVT share, top and partition
+     - 15.2 %, 9.2 %
+     - as release 1.4
+     - 14.3 %, 8.6 %
+   * - spine gcells over, global route
+     - 1
+     - 2 (fresh global route)
+     - 7
+   * - spare clusters complete, worst register (partition, top)
+     - 29, 45; 18.25 um, 28.24 um
+     - 29, 43; 18.25 um, 38.83 um
+     - 29, 45; 18.63 um, 27.22 um
+   * - hold buffers on the routed top
+     - 7
+     - 7
+     - 1, and the electrical repair's 1 buffer and 2 resized cells
+   * - scan shift
+     - 9 chains, 47,389 flops
+     - 9 chains, 47,389 flops
+     - 9 chains, 47,435 flops
+
+The own checks of run 26 (``make repair-TARGET``), on the final layout:
+
+.. code-block:: text
+
+   repair-spare-list              pass
+   repair-reports                 pass
+   repair-scan-shift-expiry       pass
+   repair-scan-shift-book         pass
+   repair-reset-x                 pass
+   repair-expiry-check-floorplan  pass
+   repair-book-check-floorplan    pass
+   repair-book-spine-overflow     fail   7 gcells over capacity, by up to 1 track
+   repair-expiry-image            pass
+   repair-book-image              pass
+   repair-book-congestion-map     pass
+   repair-handoff-complete        pass
+   repair-interface-rules         pass   16 runs on the RTL
+   repair-interface-rules-netlists  pass   12 and 12 runs on the synthesized and routed netlists
+   repair-equiv-final             pass   EQUIVALENT for both levels
+   repair-pins-equal              pass
+   repair-spares-check            pass
+   repair-spares-check-band       fail   spare_c26_nor0, spare_c26_xor, spare_c34_nand0 0.090 um deep
+   repair-spares-images           pass
+
+The two failures are listed in ``signoff/pending``
+(``top_1150_repair_spine_overflow``, ``top_1150_repair_spare_band``).
+
+Run 27, stopped
+---------------
+
+Run 27 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+093b0ff, started at 11:43. It rebuilt release 1.0's synthesized netlists
+and routed DEF of both levels byte for byte as the main build, and its
+release 1.0 partition sign-off passed. At 12:25 the kernel ran out of
+memory, with a CI run and run 26's top sign-off beside it, and killed the
+sign-off of release 1.0's top. The run was stopped at 13:23, before any of
+release 1.6's steps, to give the machine to run 26's recorded sign-offs. A
+release run of release 1.6 from a clean checkout has not been made.
+
+Not run, and open
+-----------------
+
+* The release run from a clean checkout (``make signoff``), which would
+  rebuild and sign off every release with release 1.6.
+* 7 spine gcells one track over at the repaired top's global route, and 3
+  spare cells 0.090 um inside the spine band (``signoff/pending``).
+* The runs that read the design's probes and the handshake assertion run
+  on the RTL only.
+* The order of a forwarded quote and the partition's write rests on the
+  ring period of 4 ns; the margin is two core cycles at 870 ps and 940 ps
+  (Specification, section "Repairs of release 1.6"), and no bench run
+  varies the ring period.

@@ -26,11 +26,15 @@ drops indicative ticks (flag bit 0, `tick_data[56]`, set by the market-data
 decoder during auctions): a metal-only change on release 1.4's routed grade
 top, level `book_1150_eco`, that wires 12 of its spare cells into the tick
 ingress on M1 to M4 and leaves every cell, the base layers and every shape
-above M4 as they were.
+above M4 as they were. Release 1.6 mends four faults that releases 1.0 to
+1.5 share and lays the speed grade out again from synthesis of the mended
+sources, with release 1.5's function, as the levels `expiry_1150_repair`
+and `book_1150_repair` (faults and releases under "Status").
 
-<img src="doc/images/book_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns">
+<img src="doc/images/book_1150_repair_routed.png" width="520" alt="Routed book: eight partitions, the spine, the west and east columns">
 
-The routed book, 662.9 x 265.1 um (release 1.0, run 20). The partition's layout, with
+The routed top of release 1.6, 662.9 x 265.1 um (run 26). Release 1.0's top is in
+[doc/images/book_routed.png](doc/images/book_routed.png). The partition's layout, with
 its three SRAM banks, its logic and its pin strip, is in
 [doc/images/expiry_routed.png](doc/images/expiry_routed.png), the cells
 that release 1.1 added in [doc/images/book_eco_cells.png](doc/images/book_eco_cells.png),
@@ -56,13 +60,19 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 | 1.3 | 319dba8 | 20 | the testbench and model hold at both core periods, with ring-timed trials placed from the ring's edges, counted and bounded, and the `HALT` window checked at each period's bounds; the grade's top with its merge clocked early (run 19), its partition, pins and outline unchanged; every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte |
 | 1.4 | 02655a9 | 23 | the grade's spare cells, 29 clusters (493 cells) in each partition and 45 (765) at the top; the grade partition's rail-end pairs; a hold repair stage on the grade's routed top (7 buffers); every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte as run 20 |
 | 1.5 | aee2871 | 25 (the change first built and checked in run 24) | indicative ticks dropped, as a metal-only change on release 1.4's routed grade top: 12 spare cells of clusters c04 and c15 wired in, 22 nets changed on M1 to M4 and V1 to V3, no cell added, removed, moved or resized, nothing above M4 changed; the RTL and bench patches in `eco/` after release 1.1's; release 1.4's levels rebuilt byte for byte as its start |
+| 1.6 | 093b0ff | 26 (main build folder; the release run from a clean checkout is not yet made) | four faults of releases 1.0 to 1.5 mended (below); the speed grade laid out again from synthesis, levels `expiry_1150_repair` and `book_1150_repair`, with release 1.5's function, the grade's floorplan and settings and release 1.0's pins; the RTL and bench patches `eco/repair_*.patch` after release 1.5's; releases 1.0 to 1.5 rebuilt in the same run |
 
-The tags `v1.0` to `v1.5` name these commits where they were made; a clone
+The tags `v1.0` to `v1.6` name these commits where they were made; a clone
 may come without them, and this table is the record. `rtl/` holds release
 1.0's RTL, release 1.1's changes are the patches `eco/halt_*.patch`
-([runs/eco-halt.rst](runs/eco-halt.rst)), and release 1.5's are
+([runs/eco-halt.rst](runs/eco-halt.rst)), release 1.5's are
 `eco/indicative_*.patch`, applied after them
-([runs/release-1.5.rst](runs/release-1.5.rst)).
+([runs/release-1.5.rst](runs/release-1.5.rst)), and release 1.6's are
+`eco/repair_*.patch`, applied after those
+([runs/release-1.6.rst](runs/release-1.6.rst)). Release 1.5's change
+scripts (`flow/book_1150_eco`, `flow/scripts/book_1150_eco.tcl` and the
+scripts that it sources) build release 1.5 only, as at aee2871; release 1.6
+does not use them.
 
 Each release run is `make signoff` from a clean checkout with an empty
 build folder: synthesis and every layout, the hand-off views, sign-off of
@@ -71,26 +81,34 @@ time and peak memory in `build/signoff-steps.txt`. Run 23
 ([runs/release-1.4.rst](runs/release-1.4.rst)) rebuilt release 1.0's
 netlists and routed DEF, netlist and SPEF of both levels and release 1.1's
 change byte for byte as run 20, and the grade's levels byte for byte as run
-22. Every step passed but the three spine counts (below).
+22. Every step passed but the three spine counts (below). From release 1.6
+the run also builds and checks release 1.6's levels, after release 1.1's
+steps; that release run has not been made yet.
 
 ## Status
 
 Signed off: run 23, release 1.4's `make signoff` from a clean checkout of
-02655a9, gives SIGNOFF PASS for every level, the partition `expiry`,
-release 1.0's top `book`, release 1.1's top `book_eco` (with the frozen
-table against 1.0's routed top and the change's goals), and the speed
-grade's `expiry_1150` and `book_1150` with their spare cells, and every own
-check passes but the spine counts. The grade's top signs off at setup +16.7
-ps and hold +8.9 ps, and its partition at +19.6 and +8.3 ps.
+02655a9, gives SIGNOFF PASS for every level of releases 1.0 to 1.4, and
+runs 24 and 25 give it for release 1.5's top `book_1150_eco` (with the
+frozen table against release 1.4's routed top and the change's goals).
+Release 1.6's levels `expiry_1150_repair` and `book_1150_repair` give
+SIGNOFF PASS in run 26, in the main build folder: the top at setup
++31.8 ps and hold +6.1 ps, the partition at +8.0 and
++7.2 ps. Every own check of release 1.6 passes but the spine count
+and the spare band, which are listed. The release run of release 1.6 from
+a clean checkout, which would rebuild every release beside it, is not yet
+made: a first attempt was stopped before its sign-offs ended.
 
-Release 1.5, the grade's top with indicative ticks (`book_1150_eco`), is the
-change of [runs/release-1.5.rst](runs/release-1.5.rst): run 24's sign-off of the level gives SIGNOFF PASS (30 checks passed, with
-the frozen table against release 1.4's routed top and the change's goals),
-setup +19.6 ps at SS and hold +8.9 ps at FF, and every own check of the
-changed top passes but the spine count, which is listed. Run 25, the
-release run from a clean checkout of aee2871, stopped when the disk filled
-after its layouts; it rebuilt every layout of releases 1.0 to 1.4 byte for
-byte as run 23, and release 1.5's change byte for byte as run 24.
+Four faults break the requirements or the interface's rules in every
+release before 1.6 (Design Review, sections "Review of the indicative
+ticks" and "Faults of releases 1.0 to 1.5"):
+
+| fault | releases that carry it | mended in |
+|---|---|---|
+| a quote held at the top for a credit is merged into a record written after it (R1) | 1.0 to 1.5 | 1.6 |
+| a `RECORD_READ` cut by a core reset leaves the old `STAGE0` to `STAGE7` (R2) | 1.0 to 1.5 | 1.6 |
+| a core reset changes the returned data while the ring node can copy it (R3) | 1.0 to 1.5 | 1.6 |
+| `tick_ready`, `quote_ready` and `result_valid` high in the first cycle of a core reset at their registers (I1) | 1.0 to 1.5 | 1.6 |
 
 Open, and listed in `signoff/pending`:
 
@@ -115,23 +133,38 @@ Open, and listed in `signoff/pending`:
   row S4). Release 1.5's top keeps every cell of release 1.4, so the miss
   stands there too: metal cannot mend it, and it is fixed in the next
   layout of the grade's top, not in this change.
+- Release 1.6's top, laid out again with the grade's floorplan and
+  settings, leaves 7 spine gcells one track over at its global route
+  (`make repair-book-spine-overflow`), and 3 of its spare cells stand 0.090
+  um inside the spine band (`make repair-spares-check-band`): release 1.6
+  carries only the four repairs, and its spares are placed by the grade's
+  stage, which blocks bins, not rows.
 
 Weaknesses that stay, with no failing check:
 
-- In the first cycle in which a core reset reaches the tick register,
-  `tick_ready` (and `quote_ready` and `result_valid`) can still be high,
-  because they are registers that the reset clears at the end of that
-  cycle; a tick transferred then is dropped. This holds in every release,
-  no bench run lands a transfer in that cycle, and release 1.5 keeps
-  `tick_ready` as it was (Design Review, row I1).
-- One mutant of release 1.5's top survives (29 of 30 caught): bit 0 of the
+- Release 1.6 orders a quote against a record write by dropping, at the
+  top, a quote that still waits for its credit when the write's frame is
+  sampled on `ring_in`. Quotes forwarded before that reach the partition's
+  buffer two core cycles before the write can search it; the margin rests
+  on the ring period of 4 ns (Specification, section "Repairs of release
+  1.6"). The waiting quote is dropped also where the node passes the frame
+  on with acknowledge 0.
+- On release 1.6's RTL the second case of `quote_write_order` can no longer
+  put a quote on its way to the partition at the write, so it counts the
+  timing of the merge that frees the credit; the case hit quotes in flight
+  only on release 1.5's RTL.
+- The runs that read the design's probes, and the handshake assertion, run
+  on the RTL only (`make repair-interface-rules`), not in sign-off's bench
+  or on the netlists.
+- One mutant of release 1.5's and release 1.6's top survives: bit 0 of the
   constant in the tick ingress's settings hold (`block_count >= 3'd2`)
   inverted, which shortens the hold of a settings write by one cycle; the
   code is release 1.4's, and no bench run lands a write in that cycle.
 - After release 1.5's change, 92 registers of the grade's top, the tick
   ingress among them, have no complete spare cluster within 30 um (worst
   38.83 um), so a further fix there must use the free cells of clusters
-  c04 and c15 or a farther cluster (Design Review, row I2).
+  c04 and c15 or a farther cluster (Design Review, row I2). Release 1.6's
+  top, placed afresh, has every register within 27.22 um of a cluster.
 
 - The drc deck runs on draws of windows, not on the whole die: three draws
   at each level of every release (362 of 1,809 windows at the top, 36 of
@@ -150,7 +183,9 @@ Weaknesses that stay, with no failing check:
   the top in sign-off, and +1.6 ps on one ring hop against the pair of
   partition budgets. The grade: hold +8.9 ps at the top and +8.3 ps in the
   partition in sign-off, +8.9 ps in flat timing, and +13.6 ps on a ring hop
-  against the pair of partition budgets (run 23).
+  against the pair of partition budgets (run 23). Release 1.6: hold +6.1 ps
+  at the top and +7.2 ps in the partition in sign-off, +8.9 ps in flat
+  timing, and +12.4 ps on a partition pin against its budget (run 26).
 - The grade top's hold repair on the routed top pads register inputs only;
   an output port under its margin would stop the stage, and none was
   ([runs/grade-hold.rst](runs/grade-hold.rst)).
@@ -233,6 +268,33 @@ byte and the same verdicts; release 1.4's are run 23's
 | hand-off folder | complete, LEF unchanged | written with its manifest; LEF byte-equal to release 1.4's | `make grade-handoff-1150-eco` |
 | drc | clean | pass on the sign-off draw (362 of 1,809 windows), which holds 13 of the 14 windows with changed wiring; seed 2 (`make drc-seed-book_1150_eco-2`) passes and checks the 14th, at the flag's pin, so all 14 are checked; the rest of the die on two draws | sign-off; `make drc-windows-1150-eco` |
 
+### Release 1.6
+
+Every figure is run 26 (the levels built and checked in the main build
+folder, on the content of commits 9d71be9 to 093b0ff); the release run
+from a clean checkout is not yet made. Release 1.4's figures are run 23's
+([runs/release-1.6.rst](runs/release-1.6.rst)).
+
+| target | specification | release 1.6 (`expiry_1150_repair`, `book_1150_repair`) | where measured |
+|---|---|---|---|
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; setup +8.0 ps (SS), hold +7.2 ps (FF) | `signoff run signoff/expiry_1150_repair.toml` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; setup +31.8 ps (SS), hold +6.1 ps (FF) | `signoff run signoff/book_1150_repair.toml` |
+| function | the four faults mended; every earlier run passes | the 12 runs of the design files pass at 870 ps in sign-off's bench (the ports' first reset cycle checked in `core_reset`) and on the synthesized and routed netlists (gatesim); the four runs of release 1.6 and the handshake assertion pass on the RTL, and each fails on release 1.5's RTL; interval 256, latency 280 cycles | sign-off bench and gatesim; `make repair-interface-rules` |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20; partition 29 of 30 and 17 of 20 | sign-off mutants |
+| equivalence | proven | sign-off equiv and rtl pass at both levels; EQUIVALENT for both routed netlists | sign-off; `make repair-equiv-final` |
+| flat timing, func | no negative slack | +9.4 ps setup (slow), +8.9 ps hold (fast) | `make repair-reports` |
+| flat timing, shift | no negative slack | +203.1 ps setup (slow), +8.9 ps hold (fast) | as above |
+| port budgets at all eight placements | met | worst pin +22.3 ps (`u_expiry6/node_vector[12]`, slow), +12.4 ps (`u_expiry0/quote_credit`, fast hold); worst pair +55.9 ps (slow), +14.2 ps (fast, a ring hop) | as above |
+| insertion and skew | at most 595 ps and 100 ps | 465.7 to 523.0 ps, 57.3 ps (slow); 280.4 to 325.9 ps, 45.5 ps (fast) | as above |
+| SLVT share | at most 28% | 14.3% top, 8.6% partition | as above |
+| size | about 224,500 cells | 218,527 as synthesized: 8 x 23,021 partition cells and 34,359 top cells, counted as for the grade; beside them, not counted, 493 spare cells in 29 clusters per partition and 765 in 45 at the top | sign-off figures |
+| pins | release 1.0's | equal | `make repair-pins-equal` |
+| spare cells | every register within 20 um (partition) and 30 um (top) of a complete cluster | 29 and 45 clusters complete (493 and 765 cells); worst register 18.63 um and 27.22 um; 3 cells 0.090 um inside the spine band, open | `make repair-spares-check`, `repair-spares-check-band` |
+| spine global route | no overflow | 7 gcells one track over; open | `make repair-book-spine-overflow` |
+| scan shift, control outputs after reset | every chain; never unknown | 9 chains, 47,435 flops; known | `make repair-scan-shift-book`, `repair-reset-x` |
+| interface rules inside the book | hold in every run | 12 of 12 on the synthesized and routed netlists of both levels, 16 of 16 on the RTL | `make repair-interface-rules-netlists`, `repair-interface-rules` |
+| hand-off folders | complete for both levels | written, with manifests and spare lists | `make repair-handoff-complete` |
+
 Every own check has cases in `tests/cases` that it must refuse. Run 23 ran
 those of flat timing, port budgets, the interface rules, the `HALT` window
 and the pin comparison; the cases of both floorplan checks, the scan shift
@@ -292,6 +354,9 @@ equivalence run on the team's tools, which are named only in
     make grade-reports-1150-eco grade-changed-paths-1150-eco  # release 1.5: flat timing, budgets, insertion, SLVT, and the changed paths
     make grade-spares-check-eco grade-handoff-1150-eco grade-equiv-book-1150-eco  # release 1.5: spare check, hand-off folder, equivalence
     make drc-windows-1150-eco drc-seeds-1150-eco  # release 1.5: the drc windows that hold changed wiring, and further draws
+    make repair-sources  # release 1.6: the patches in eco/, release 1.5's and then its own, applied to copies in build/repair-src
+    make repair-TARGET   # release 1.6: TARGET built for expiry_1150_repair and book_1150_repair in build/repair, e.g. repair-signoff-book-run, repair-reports, repair-spares-check
+    make repair-interface-rules  # release 1.6: its sixteen runs on the RTL with the rule and handshake checkers bound
     make signoff       # everything from a clean checkout, with each step's time and memory in build/signoff-steps.txt
 
 `build/` holds every result and is not committed; one `make` target rebuilds
@@ -304,10 +369,10 @@ each result from the committed files. `THREADS` sets the thread count
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, wrappers, ring node), `expiry/`, `book/` |
 | `tb/` | the reference model, the top-level testbench and the SRAM simulation model |
-| `eco/` | release 1.1's changes (`halt_*`) and release 1.5's (`indicative_*`): the RTL patches and the testbench and model patches |
-| `design.json`, `designs/` | sign-off's design files: the top (`design.json`), the partition, the changed top and the grade's two levels |
+| `eco/` | release 1.1's changes (`halt_*`), release 1.5's (`indicative_*`) and release 1.6's (`repair_*`): the RTL patches and the testbench and model patches |
+| `design.json`, `designs/` | sign-off's design files: the top (`design.json`), the partition, the changed tops, and the grade's and release 1.6's two levels |
 | `constraints/` | SDC for both levels, both modes, both speed grades (`SPEED_GRADE`) |
-| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`), the grade's settings (`expiry_1150`, `book_1150`), its spare cluster (`flow/spares/cluster.txt`) and its top's hold repair on the routed top (`flow/scripts/book_1150_hold_eco.tcl`), and release 1.5's change (`flow/book_1150_eco`, `flow/scripts/book_1150_eco.tcl` and the scripts that route its nets with every other net held) |
+| `flow/` | flow settings and the team's Tcl hooks for both levels, the change's script (`flow/scripts/book_eco.tcl`), the grade's settings (`expiry_1150`, `book_1150`), its spare cluster (`flow/spares/cluster.txt`) and its top's hold repair on the routed top (`flow/scripts/book_1150_hold_eco.tcl`), release 1.5's change (`flow/book_1150_eco`, `flow/scripts/book_1150_eco.tcl` and the scripts that route its nets with every other net held), and release 1.6's top settings (`flow/book_1150_repair`) with its stage on the routed top (`flow/scripts/book_1150_repair_eco.tcl`) |
 | `scripts/` | the floorplan checks, the spine count and congestion map, flat timing, port budgets, the spare check, the reports and the hand-off generators |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `tests/cases/` | inputs that the project's own checks must refuse |
