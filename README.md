@@ -240,7 +240,7 @@ and the grade's after the slash.
 | control outputs after reset | never unknown | known | known | `make reset-x-book-eco`, `make grade-reset-x` |
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests, the budgets at 870 ps and the spare list `spares.csv` | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
 | spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused; 7 cells 0.090 um inside the top's spine band, open (checked after run 23) | `make grade-spares-check`, `grade-spares-check-cases`, `grade-spares-check-band` |
-| CI | passes within 20 minutes | 16 passed, 0 failed, in 15 min 2 s on a clean clone of b2c0590 with no home folder, beside run 25's steps; the three releases' source sign-offs side by side, the bench and coverage of the grade's levels and of release 1.5's top at 870 ps, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
+| CI | passes within 20 minutes | 17 passed, 0 failed, in 23 min 43 s on a clean clone of 3590d2b with no home folder, alone on the machine: over the 20 minutes (15 min 2 s on b2c0590 before release 1.6); the three releases' source sign-offs side by side, the bench and coverage of the grade's levels, of release 1.5's top and of release 1.6's levels at 870 ps, release 1.6's sixteen runs on the RTL with the handshake checker, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
 
 ### Release 1.5
 
