@@ -2281,7 +2281,13 @@ From release 1.6 the testbench is patched once more (``eco/repair_tb.patch``,
 applied after release 1.5's). The design files keep their twelve runs, since
 sign-off's design check allows no more, and ``core_reset`` also offers a
 tick, a quote and a waiting result beat in the first cycle in which a core
-reset reaches their registers. Four runs stand beside them, which ``make
+reset reaches their registers. It also cuts 12 ``RECORD_READ`` frames of
+lane 3, which no partition has, at expiry 0 by core resets that begin from
+4 cycles before the frame is sampled to 7 after, and requires ``STAGE0`` to
+``STAGE7`` as they were staged. At both periods the first eight are
+discarded before the core performs them, as the probes show in a run with
+them bound. The check reads only the ports, so it holds on the netlists
+too. Four runs stand beside them, which ``make
 repair-interface-rules`` runs on the RTL at 870 ps with the rule checkers
 bound:
 

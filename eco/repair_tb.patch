@@ -1,7 +1,7 @@
 diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 --- a/tb/book_tb.sv
 +++ b/tb/book_tb.sv
-@@ -56,6 +56,36 @@
+@@ -56,6 +56,40 @@
    // interpolation to end
    localparam int HALT_HELD_FIRST = -2, HALT_HELD_LAST = 3;
  
@@ -16,6 +16,10 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 +  localparam int RECORD_CUT_LAST = 30;
 +  localparam int RDATA_CUT_FIRST = -6;
 +  localparam int RDATA_CUT_LAST = 16;
++  // a missing lane's reads at expiry 0, of which the first eight are discarded before the core performs them at
++  // either core period
++  localparam int MISSING_LANE_CUT_FIRST = -4;
++  localparam int MISSING_LANE_CUT_LAST = 7;
 +
 +  // a lane that no partition has
 +  localparam int MISSING_LANE = 3;
@@ -38,7 +42,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    localparam int EVENT_QUOTE = 0;
    localparam int EVENT_WRITE = 1;
    localparam int EVENT_CLEAR = 2;
-@@ -205,6 +235,21 @@
+@@ -205,6 +239,21 @@
    int halt_behind_ticks [3];
    bit verbose;
  
@@ -60,7 +64,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    function automatic void fail(string text);
      errors++;
      if (errors <= 40) begin
-@@ -212,6 +257,28 @@
+@@ -212,6 +261,28 @@
      end
    endfunction
  
@@ -89,7 +93,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    // the bench keeps its own generator so that every simulator draws the same stream
    function automatic int unsigned random_word();
      random_state ^= random_state << 13;
-@@ -947,6 +1014,19 @@
+@@ -947,6 +1018,19 @@
        end
      endfunction
  
@@ -109,7 +113,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
      // record writes that a partition may, or must, perform while a tick is in flight
      function void write_bounds(longint transfer, output int low, output int high);
        int partition_low [EXPIRIES];
-@@ -967,7 +1047,8 @@
+@@ -967,7 +1051,8 @@
            // a merge in the last reads of the previous sweep, after sweep_ready rose, delays this sweep's start
            if (e.start <= transfer + 330 && !merged_before(e, transfer - 8)) begin
              partition_high[e.expiry]++;
@@ -119,7 +123,17 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
                int key;
                key = word_index(e.expiry, e.lane, e.address);
                if (!counted.exists(key)) begin
-@@ -2744,6 +2825,10 @@
+@@ -2720,6 +2805,9 @@
+                        cut, (CONFIG_CUT_LAST - CONFIG_CUT_FIRST) / 3 + 1));
+       end
+       stop_ticks();
++
++      // RECORD_READ of a missing lane at expiry 0 cut by a core reset
++      missing_lane_reads(1, MISSING_LANE_CUT_FIRST, MISSING_LANE_CUT_LAST);
+       write_settings(1000000, 4, 1);
+       wait_ring_idle();
+       configure();
+@@ -2744,6 +2832,10 @@
  
        halt_around_core_reset();
        indicative_around_core_reset();
@@ -130,7 +144,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
      endtask
  
      // an indicative tick transferred just before a core reset reaches the logic, and one offered from the first cycle
-@@ -3796,6 +3881,513 @@
+@@ -3796,6 +3888,519 @@
        wait_results();
      endtask
  
@@ -427,20 +441,20 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 +    endfunction
 +
 +    // Interface, "Partition registers": a RECORD_READ of a lane that the partition lacks is taken and leaves STAGE0
-+    // to STAGE7 as they were, also where a core reset discards it. lane 1 holds a record at the same address, which
-+    // shows a partition that drops the upper lane bit
-+    task automatic missing_lane_reads();
++    // to STAGE7 as they were, also where a core reset discards it. without the case probes cut_read cannot tell how
++    // the reset met each read, so only the staging is checked
++    task automatic missing_lane_reads(int hop, int first, int last);
 +      ring_operation op;
 +      int counts [6];
 +      int planned;
 +
 +      // no reset
-+      stage_word(3, 8, {8{16'ha5a5}});
-+      op = read_record(2, MISSING_LANE, 59);
++      stage_word(hop, 8, {8{16'ha5a5}});
++      op = read_record(hop - 1, MISSING_LANE, 59);
 +      wait_operation(op);
 +      if (op.key.returned[31] !== 1'b1 || op.word !== {8{16'ha5a5}}) begin
-+        fail($sformatf("RECORD_READ of lane %0d %s, and STAGE0 to STAGE7 hold %032h after it, expected them unchanged",
-+                       MISSING_LANE, (op.key.returned[31] === 1'b1) ? "taken" : "passed on", op.word));
++        fail($sformatf("RECORD_READ of lane %0d at expiry %0d %s, and STAGE0 to STAGE7 hold %032h after it, expected them unchanged",
++                       MISSING_LANE, hop - 1, (op.key.returned[31] === 1'b1) ? "taken" : "passed on", op.word));
 +      end
 +
 +      // stepped core resets
@@ -448,30 +462,33 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 +        counts[i] = 0;
 +      end
 +      planned = 0;
-+      for (int offset = RECORD_CUT_FIRST; offset <= RECORD_CUT_LAST; offset++) begin
++      for (int offset = first; offset <= last; offset++) begin
 +        logic [127:0] staged;
 +        int outcome;
 +        bit on_plan;
-+        stage_word(3, 8, {8{16'ha5a5}});
-+        cut_read(3, 0, ADDRESS_RECORD_READ, 16'((MISSING_LANE << 8) | 59), offset, outcome, on_plan);
-+        read_ring_registers(3, 0, 8, staged);
++        stage_word(hop, 8, {8{16'ha5a5}});
++        cut_read(hop, 0, ADDRESS_RECORD_READ, 16'((MISSING_LANE << 8) | 59), offset, outcome, on_plan);
++        read_ring_registers(hop, 0, 8, staged);
 +        counts[outcome]++;
 +        planned += on_plan;
 +        if (staged !== {8{16'ha5a5}}) begin
-+          fail($sformatf("RECORD_READ of lane %0d with core_rst_n low from %0d cycles after its frame (cut %0d): STAGE0 to STAGE7 hold %032h, expected them unchanged",
-+                         MISSING_LANE, offset, outcome, staged));
++          fail($sformatf("RECORD_READ of lane %0d at expiry %0d with core_rst_n low from %0d cycles after its frame%s: STAGE0 to STAGE7 hold %032h, expected them unchanged",
++                         MISSING_LANE, hop - 1, offset, probes_bound ? $sformatf(" (cut %0d)", outcome) : "",
++                         staged));
 +        end
 +      end
-+      $display("RECORD_READ of lane %0d cut by a core reset: %0d passed on, %0d before the core took it, %0d while the core ran it, %0d acknowledged before core_rst_n fell and not yet copied, %0d acknowledged later, %0d copied",
-+               MISSING_LANE, counts[CUT_PASSED], counts[CUT_UNTAKEN], counts[CUT_RUNNING], counts[CUT_ACKNOWLEDGED],
-+               counts[CUT_LATE], counts[CUT_COPIED]);
-+      if (counts[CUT_UNTAKEN] + counts[CUT_RUNNING] == 0) begin
-+        fail($sformatf("no RECORD_READ of lane %0d was discarded by a core reset before the core performed it",
-+                       MISSING_LANE));
-+      end
-+      if (planned != RECORD_CUT_LAST - RECORD_CUT_FIRST + 1) begin
-+        fail($sformatf("%0d of %0d RECORD_READ frames of lane %0d met their core reset in the planned cycle", planned,
-+                       RECORD_CUT_LAST - RECORD_CUT_FIRST + 1, MISSING_LANE));
++      if (probes_bound) begin
++        $display("RECORD_READ of lane %0d at expiry %0d cut by a core reset: %0d passed on, %0d before the core took it, %0d while the core ran it, %0d acknowledged before core_rst_n fell and not yet copied, %0d acknowledged later, %0d copied",
++                 MISSING_LANE, hop - 1, counts[CUT_PASSED], counts[CUT_UNTAKEN], counts[CUT_RUNNING],
++                 counts[CUT_ACKNOWLEDGED], counts[CUT_LATE], counts[CUT_COPIED]);
++        if (counts[CUT_UNTAKEN] + counts[CUT_RUNNING] == 0) begin
++          fail($sformatf("no RECORD_READ of lane %0d at expiry %0d was discarded by a core reset before the core performed it",
++                         MISSING_LANE, hop - 1));
++        end
++        if (planned != last - first + 1) begin
++          fail($sformatf("%0d of %0d RECORD_READ frames of lane %0d at expiry %0d met their core reset in the planned cycle",
++                         planned, last - first + 1, MISSING_LANE, hop - 1));
++        end
 +      end
 +    endtask
 +
@@ -509,7 +526,10 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
 +        fail($sformatf("%0d of %0d RECORD_READ frames met their core reset in the planned cycle", planned,
 +                       RECORD_CUT_LAST - RECORD_CUT_FIRST + 1));
 +      end
-+      missing_lane_reads();
++
++      // lane 1 holds a record at the address of the missing lane's reads, which shows a partition that drops the
++      // upper lane bit
++      missing_lane_reads(3, RECORD_CUT_FIRST, RECORD_CUT_LAST);
 +      write_settings(1000000, 4, 1);
 +      wait_ring_idle();
 +      configure();
@@ -644,7 +664,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    endclass
  
    bench_actions actions;
-@@ -3907,6 +4499,21 @@
+@@ -3907,6 +4512,21 @@
      halt_bound_ticks = 0;
      halt_tight_ticks = 0;
      halt_behind_ticks = '{0, 0, 0};
@@ -666,7 +686,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
      verbose = $test$plusargs("verbose");
    end
  
-@@ -4105,6 +4712,12 @@
+@@ -4105,6 +4725,12 @@
      end
    end
  
@@ -679,7 +699,7 @@ diff -ruN a/tb/book_tb.sv b/tb/book_tb.sv
    function automatic bit frame_in_ring_from(longint cycle);
      foreach (in_flight[i]) begin
        if (in_flight[i].start <= cycle) begin
-@@ -4295,6 +4908,10 @@
+@@ -4295,6 +4921,10 @@
        "random": actions.test_random();
        "sorter": actions.test_sorter();
        "lanes": actions.test_lanes();
