@@ -53,39 +53,53 @@ early: expiry-views synth-book synth-eco
 # every level rebuilt from the committed files, its hand-off views, the whole sign-off of
 # each, the project's own checks of the layout, the pictures in doc/images and the hand-off
 # folders; every step runs, and the target fails if any of them did. Release 1.0's layouts
-# come first, since release 1.1 starts from its routed top and the grade's pins are held to
-# it. The grade then runs beside release 1.0's partition sign-off, which a top's sign-off
-# reads for its levels check and its power, and after that release 1.0's checks and
-# release 1.1 run beside them.
+# come first, since release 1.1 starts from its routed top and the later layouts hold their
+# pins to it. The other layouts and the three partition sign-offs then run side by side,
+# since a top's sign-off reads its partition's for its levels check and its power. A top's
+# sign-off takes about 13 GB, so the five run in three slots, and each release's checks run
+# beside the sign-offs that follow.
 SIGNOFF_LAYOUTS = synth handoff-expiry handoff-book
 SIGNOFF_PARTITION_1_0 = signoff-expiry-run
-SIGNOFF_STEPS_1_0 = signoff-book-run \
-	reports flat-timing-cases port-budgets-cases interface-rules interface-rules-cases scan-shift-expiry scan-shift-book reset-x \
-	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map pin-plan-doc handoff-complete \
-	interface-rules-netlists interface-rules-netlists-cases
-SIGNOFF_STEPS_1_1 = synth-eco book-eco signoff-book-eco-run reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow \
-	book-eco-image handoff-eco interface-rules-netlists-eco equiv-book-eco halt-window-cases
-SIGNOFF_STEPS_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare-list signoff-expiry-run signoff-book-run \
-	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
-	expiry-image book-image book-congestion-map handoff-complete interface-rules-netlists equiv-final \
-	pins-equal pins-equal-cases spares-check spares-check-band spares-images)
-# release 1.5 starts from the grade's routed top and reads its partition's sign-off, so it
-# follows the grade
-SIGNOFF_STEPS_1_5 = $(addprefix grade-,book-1150-eco synth-indicative signoff-book-1150-eco-run reports-1150-eco \
-	changed-paths-1150-eco scan-shift-book-1150-eco reset-x-book-1150-eco book-1150-routed-spine-overflow \
-	book-1150-eco-spine-overflow equiv-book-1150-eco spares-check-eco spares-check-eco-cases handoff-1150-eco book-1150-eco-image)
-# release 1.6 lays the grade out again from its own sources, with release 1.0's pins, after
-# release 1.1, so that at most three sign-offs of a top run at once
-SIGNOFF_STEPS_1_6 = $(addprefix repair-,synth handoff-expiry handoff-book spare-list signoff-expiry-run signoff-book-run \
-	reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan book-check-floorplan book-spine-overflow \
-	expiry-image book-image book-congestion-map handoff-complete interface-rules interface-rules-netlists equiv-final \
-	pins-equal spares-check spares-check-band spares-images)
-SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_STEPS_1_0) $(SIGNOFF_STEPS_1_1) $(SIGNOFF_STEPS_GRADE) \
-	$(SIGNOFF_STEPS_1_5) $(SIGNOFF_STEPS_1_6)
+SIGNOFF_TOP_1_0 = signoff-book-run
+SIGNOFF_CHECKS_1_0 = reports flat-timing-cases port-budgets-cases interface-rules interface-rules-cases scan-shift-expiry \
+	scan-shift-book reset-x book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map \
+	pin-plan-doc handoff-complete interface-rules-netlists interface-rules-netlists-cases
+SIGNOFF_LAYOUT_1_1 = synth-eco book-eco
+SIGNOFF_TOP_1_1 = signoff-book-eco-run
+SIGNOFF_CHECKS_1_1 = reports-eco scan-shift-book-eco reset-x-book-eco book-eco-spine-overflow book-eco-image handoff-eco \
+	interface-rules-netlists-eco equiv-book-eco halt-window-cases
+SIGNOFF_LAYOUT_GRADE = $(addprefix grade-,synth handoff-expiry handoff-book spare-list)
+SIGNOFF_PARTITION_GRADE = grade-signoff-expiry-run
+SIGNOFF_TOP_GRADE = grade-signoff-book-run
+SIGNOFF_CHECKS_GRADE = $(addprefix grade-,reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan \
+	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map handoff-complete \
+	interface-rules-netlists equiv-final pins-equal pins-equal-cases spares-check spares-check-band spares-images)
+# release 1.5 starts from the grade's routed top and compares its hand-off with the grade's
+SIGNOFF_LAYOUT_1_5 = $(addprefix grade-,book-1150-eco synth-indicative)
+SIGNOFF_TOP_1_5 = grade-signoff-book-1150-eco-run
+SIGNOFF_CHECKS_1_5 = $(addprefix grade-,reports-1150-eco changed-paths-1150-eco scan-shift-book-1150-eco \
+	reset-x-book-1150-eco book-1150-routed-spine-overflow book-1150-eco-spine-overflow equiv-book-1150-eco \
+	spares-check-eco spares-check-eco-cases handoff-1150-eco book-1150-eco-image)
+# release 1.6 lays the grade out again from its own sources, with release 1.0's pins
+SIGNOFF_LAYOUT_1_6 = $(addprefix repair-,synth handoff-expiry handoff-book spare-list)
+SIGNOFF_PARTITION_1_6 = repair-signoff-expiry-run
+SIGNOFF_TOP_1_6 = repair-signoff-book-run
+SIGNOFF_CHECKS_1_6 = $(addprefix repair-,reports scan-shift-expiry scan-shift-book reset-x expiry-check-floorplan \
+	book-check-floorplan book-spine-overflow expiry-image book-image book-congestion-map handoff-complete \
+	interface-rules interface-rules-netlists equiv-final pins-equal spares-check spares-check-band spares-images)
+SIGNOFF_PARTS = 1.0 1.0-partition 1.0-top 1.0-checks 1.1 1.1-top 1.1-checks grade grade-partition grade-top \
+	grade-checks 1.5 1.5-top 1.5-checks 1.6 1.6-partition 1.6-top 1.6-checks
+SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_TOP_1_0) $(SIGNOFF_CHECKS_1_0) \
+	$(SIGNOFF_LAYOUT_1_1) $(SIGNOFF_TOP_1_1) $(SIGNOFF_CHECKS_1_1) \
+	$(SIGNOFF_LAYOUT_GRADE) $(SIGNOFF_PARTITION_GRADE) $(SIGNOFF_TOP_GRADE) $(SIGNOFF_CHECKS_GRADE) \
+	$(SIGNOFF_LAYOUT_1_5) $(SIGNOFF_TOP_1_5) $(SIGNOFF_CHECKS_1_5) \
+	$(SIGNOFF_LAYOUT_1_6) $(SIGNOFF_PARTITION_1_6) $(SIGNOFF_TOP_1_6) $(SIGNOFF_CHECKS_1_6)
 SIGNOFF_JOBS ?= 4
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(BUILD)/signoff-steps.txt
+# the command that runs one step; SIGNOFF_STEP="echo" lists the schedule without running it
+SIGNOFF_STEP ?= $(MAKE) --no-print-directory
 .PHONY: signoff signoff-expiry-run signoff-book-run
 
 signoff-expiry-run:
@@ -95,31 +109,47 @@ signoff-book-run:
 	signoff run signoff/$(BOOK_LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(BOOK_LEVEL)
 
 # $(1) name of the part, $(2) its steps; each step's result, start, elapsed time and the peak
-# memory of its largest process go to the part's record, and each step's output to its log
+# memory of its largest process go to the part's record, and each step's output to its log.
+# A part that has ended leaves a mark, which the parts that need its results wait for
 define signoff_part
 	mkdir -p $(BUILD)/signoff-logs; record=$(BUILD)/signoff-steps-$(1).txt; : > $$record; \
 	for step in $(2); do \
 		start=$$(date +%H:%M:%S); \
-		/usr/bin/time -q -f '%e %M' -o $(BUILD)/.step-$(1).time $(MAKE) --no-print-directory $$step \
+		/usr/bin/time -q -f '%e %M' -o $(BUILD)/.step-$(1).time $(SIGNOFF_STEP) $$step \
 			> $(BUILD)/signoff-logs/$$step.log 2>&1 && result=pass || result=fail; \
 		read seconds kilobytes < $(BUILD)/.step-$(1).time; \
-		printf '%-32s %-6s %-6s %8s %8.0f %8d\n' $$step $(1) $$result $$start $$seconds $$((kilobytes / 1024)) >> $$record; \
-	done
+		printf '%-32s %-13s %-6s %8s %8.0f %8d\n' $$step $(1) $$result $$start $$seconds $$((kilobytes / 1024)) >> $$record; \
+	done; \
+	touch $(BUILD)/.signoff-ended-$(1)
+endef
+
+# waits until the parts $(1) have ended
+define signoff_after
+	for part in $(1); do while [ ! -f $(BUILD)/.signoff-ended-$$part ]; do sleep 20; done; done
 endef
 
 signoff:
-	@mkdir -p $(BUILD)
-	@$(call signoff_part,1.0,$(SIGNOFF_LAYOUTS)); \
-	( $(call signoff_part,grade,$(SIGNOFF_STEPS_GRADE)); $(call signoff_part,1.5,$(SIGNOFF_STEPS_1_5)) ) & \
-	( $(call signoff_part,1.0-partition,$(SIGNOFF_PARTITION_1_0)); \
-	  ( $(call signoff_part,1.0-checks,$(SIGNOFF_STEPS_1_0)) ) & \
-	  ( $(call signoff_part,1.1,$(SIGNOFF_STEPS_1_1)); $(call signoff_part,1.6,$(SIGNOFF_STEPS_1_6)) ) & \
-	  wait ) & \
+	@mkdir -p $(BUILD); rm -f $(BUILD)/.signoff-ended-*; \
+	$(call signoff_part,1.0,$(SIGNOFF_LAYOUTS)); \
+	( $(call signoff_part,1.1,$(SIGNOFF_LAYOUT_1_1)) ) & \
+	( $(call signoff_part,grade,$(SIGNOFF_LAYOUT_GRADE)); \
+	  ( $(call signoff_part,1.5,$(SIGNOFF_LAYOUT_1_5)); $(call signoff_part,1.5-checks,$(SIGNOFF_CHECKS_1_5)) ) & \
+	  $(call signoff_part,grade-partition,$(SIGNOFF_PARTITION_GRADE)); wait ) & \
+	( $(call signoff_part,1.6,$(SIGNOFF_LAYOUT_1_6)); \
+	  ( $(call signoff_part,1.6-checks,$(SIGNOFF_CHECKS_1_6)) ) & \
+	  $(call signoff_part,1.6-partition,$(SIGNOFF_PARTITION_1_6)); wait ) & \
+	$(call signoff_part,1.0-partition,$(SIGNOFF_PARTITION_1_0)); \
+	( $(call signoff_part,1.0-top,$(SIGNOFF_TOP_1_0)); \
+	  ( $(call signoff_part,1.0-checks,$(SIGNOFF_CHECKS_1_0)) ) & \
+	  $(call signoff_after,grade-partition 1.5); $(call signoff_part,1.5-top,$(SIGNOFF_TOP_1_5)); wait ) & \
+	( $(call signoff_after,1.1); $(call signoff_part,1.1-top,$(SIGNOFF_TOP_1_1)); \
+	  ( $(call signoff_part,1.1-checks,$(SIGNOFF_CHECKS_1_1)) ) & \
+	  $(call signoff_after,1.6-partition); $(call signoff_part,1.6-top,$(SIGNOFF_TOP_1_6)); wait ) & \
+	( $(call signoff_after,grade-partition); $(call signoff_part,grade-top,$(SIGNOFF_TOP_GRADE)); \
+	  $(call signoff_part,grade-checks,$(SIGNOFF_CHECKS_GRADE)) ) & \
 	wait; \
-	{ printf '%-32s %-6s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
-	  cat $(BUILD)/signoff-steps-1.0.txt $(BUILD)/signoff-steps-1.0-partition.txt $(BUILD)/signoff-steps-1.0-checks.txt \
-	    $(BUILD)/signoff-steps-1.1.txt $(BUILD)/signoff-steps-grade.txt $(BUILD)/signoff-steps-1.5.txt \
-	    $(BUILD)/signoff-steps-1.6.txt; } > $(SIGNOFF_RECORD); \
+	{ printf '%-32s %-13s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
+	  for part in $(SIGNOFF_PARTS); do cat $(BUILD)/signoff-steps-$$part.txt; done; } > $(SIGNOFF_RECORD); \
 	cat $(SIGNOFF_RECORD); \
 	failed=$$(awk 'NR > 1 && $$3 != "pass" { printf " %s", $$1 }' $(SIGNOFF_RECORD)); \
 	steps=$$(( $$(wc -l < $(SIGNOFF_RECORD)) - 1 )); \
