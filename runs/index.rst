@@ -320,8 +320,9 @@ core, or the outline. The sign-off history of each level is in
      - 44,893 standard cells, none added; 12 spares used
    * - Release 1.6: four faults of the book mended in a new layout of the
        grade
-     - both repaired levels (run 26 in the main build; run 27 from a clean
-       checkout, stopped)
+     - both repaired levels (run 26 in the main build; runs 27 and 28,
+       release runs from clean checkouts, stopped; run 29, release 1.6's
+       steps from a clean checkout)
      - GDS, hand-off views and sign-off of ``expiry_1150_repair`` and
        ``book_1150_repair``
      - 0 (sign-off +8.0 partition, +31.8 top; flat +9.4)

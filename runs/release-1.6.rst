@@ -15,8 +15,10 @@ settings. Releases 1.0 to 1.5, their sources, scripts and layouts, do not
 change.
 
 Run 26 built the levels and ran their checks in the main build folder, on
-the content of commits 9d71be9 to 093b0ff. Run 27, the release run from a
-clean checkout, was stopped (section "Run 27, stopped").
+the content of commits 9d71be9 to 093b0ff. Runs 27 and 28, release runs
+from clean checkouts, were stopped before release 1.6's steps, and run 29
+ran release 1.6's steps from a clean checkout of d89de97 (section "Release
+runs").
 
 The repairs
 -----------
@@ -76,6 +78,21 @@ code: bit 9 of the request's data stuck at 0 in the load flag, which takes a
 discarded one clears the staging. ``record_read_reset`` now also cuts reads
 of lane 3 and requires the staging unchanged, and refuses that mutant at
 both periods (7 discarded trials fail).
+
+That run reads the design's probes, so it cannot stand in sign-off's
+bench, whose twelve runs left the mutant alive in run 26. From commit
+d89de97 ``core_reset``, one of the twelve, also cuts 12 reads of lane 3 at
+expiry 0 by core resets from 4 cycles before the frame to 7 after, and
+reads the staging back at the ports. It fails on the mutant with 9 errors
+at 870 ps and at 940 ps:
+
+.. code-block:: text
+
+   ERROR core cycle 7820: RECORD_READ of lane 3 at expiry 0 with core_rst_n low from -4 cycles after its frame: STAGE0 to STAGE7 hold 00000000000000000000000000000000, expected them unchanged
+
+With the probes bound, 8 of the 12 trials at 870 ps (9 at 940 ps) are
+discarded before the core performs them. Sign-off's mutant check of the
+partition then catches the mutant in ``core_reset`` (run 29).
 
 Layout
 ------
@@ -231,8 +248,8 @@ The own checks of run 26 (``make repair-TARGET``), on the final layout:
 The two failures are listed in ``signoff/pending``
 (``top_1150_repair_spine_overflow``, ``top_1150_repair_spare_band``).
 
-Run 27, stopped
----------------
+Release runs
+------------
 
 Run 27 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 093b0ff, started at 11:43. It rebuilt release 1.0's synthesized netlists
@@ -240,14 +257,103 @@ and routed DEF of both levels byte for byte as the main build, and its
 release 1.0 partition sign-off passed. At 12:25 the kernel ran out of
 memory, with a CI run and run 26's top sign-off beside it, and killed the
 sign-off of release 1.0's top. The run was stopped at 13:23, before any of
-release 1.6's steps, to give the machine to run 26's recorded sign-offs. A
-release run of release 1.6 from a clean checkout has not been made.
+release 1.6's steps, to give the machine to run 26's recorded sign-offs.
+
+Run 28 was the same command with ``THREADS=8 SIGNOFF_JOBS=4`` from a clean
+clone of d732a88, started at 16:12, with RTL simulations of the bench
+change (16:21 to 16:33), a partial sign-off of it (17:00 to 17:20) and run
+29 (from 18:57) beside it. Releases 1.0 to 1.4 ran every step, and every
+sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS expiry: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS book: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS expiry_1150: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS book_1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Their figures, rewritten by ``--record``, left ``runs/signoff.csv``
+unchanged. Of the other steps only the listed ones failed: the three spine
+counts and the grade's spare band. The three top sign-offs ran side by side
+for 9,470 to 9,525 s each (5,050 to 5,346 s in run 23), and release 1.6's
+steps waited behind release 1.1's, and release 1.5's behind the grade's
+checks, so the run would have ended about seven hours after its start. It
+was stopped at 20:28, once releases 1.0 to 1.4 had ended. Release 1.5's
+top sign-off and its equivalence run had been stopped at 20:02 and 20:14 to
+give the machine to run 29, so release 1.5's steps do not count, and
+release 1.6's had not begun. ``make signoff`` now runs the
+layouts and the partition sign-offs side by side, the five top sign-offs in
+three slots and each release's checks beside the sign-offs that follow
+(commit 0e540e2); a whole release run has not been made with it.
+
+Run 29 ran release 1.6's 24 steps from a clean clone of d89de97, after
+release 1.0's three layout steps (release 1.6's pins are held to release
+1.0's), with ``THREADS=8`` and ``--record``. The partition's sign-off ran
+at ``-j 5`` and the own checks beside it, as ``make signoff`` now runs
+them. The top's sign-off at ``-j 5``, beside a CI run, had 28 of its 362
+drc windows done after 2,596 s and was stopped; it ran again alone at
+``-j 12``, as in run 26. The synthesized netlists and the routed DEF, netlist and SPEF of both
+levels are byte for byte run 26's, and so are the reports of flat timing,
+insertion, port budgets and cell shares. Every step passed but the two
+listed ones and the stopped first attempt at the top's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS expiry_1150_repair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS book_1150_repair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable in a clone without the locked files beside
+it; run 26 passed it at both levels. With the bench of d89de97 the
+partition's mutants are 30 of 30 and 17 of 20 caught, and the three
+survivors in control logic are release 1.0's (Specification, section
+"Verification"). The top's are 29 of 30 and 20 of 20, with release 1.0's
+survivor in the tick ingress. The other figures equal run 26's. A partial
+sign-off of d89de97 (``--only lock,design,bench,coverage,mutants``, 17:00 to
+17:20) had first given the partition's 30 of 30; the top's mutant check in
+it stopped on an error of the command itself (``prlimit: failed to
+execute ... test=clear.sh: Text file busy``), and it passed in run 29.
+
+.. code-block:: text
+
+   step                             result    start  seconds  peak_MB
+   synth                            pass   18:57:23       55      648
+   handoff-expiry                   pass   18:58:18      206     1006
+   handoff-book                     pass   19:01:44      289     1850
+   repair-synth                     pass   19:06:33       62      669
+   repair-handoff-expiry            pass   19:07:35      255     1013
+   repair-handoff-book              pass   19:11:50      365     1898
+   repair-spare-list                pass   19:17:55       15      171
+   repair-signoff-expiry-run        pass   19:18:11     2344     5365
+   repair-signoff-book-run          fail   19:57:15     2596    13173
+   repair-signoff-book-run          pass   20:40:44     3263    12838
+   repair-reports                   pass   19:18:11      431     1484
+   repair-scan-shift-expiry         pass   19:25:22        7      187
+   repair-scan-shift-book           pass   19:25:28       37      566
+   repair-reset-x                   pass   19:26:06        2      105
+   repair-expiry-check-floorplan    pass   19:26:08       11      208
+   repair-book-check-floorplan      pass   19:26:19       32      358
+   repair-book-spine-overflow       fail   19:26:51        7      180
+   repair-expiry-image              pass   19:26:58       12      235
+   repair-book-image                pass   19:27:10       20      444
+   repair-book-congestion-map       pass   19:27:29       14      297
+   repair-interface-rules           pass   19:27:44      106      647
+   repair-interface-rules-netlists  pass   19:29:30       80      562
+   repair-equiv-final               pass   19:30:50       62     1345
+   repair-pins-equal                pass   19:31:53        3      167
+   repair-spares-check              pass   19:31:56       25      171
+   repair-spares-check-band         fail   19:32:21       10      171
+   repair-spares-images             pass   19:32:31       17      434
+   repair-handoff-complete          pass   19:32:49       40      937
 
 Not run, and open
 -----------------
 
-* The release run from a clean checkout (``make signoff``), which would
-  rebuild and sign off every release with release 1.6.
+* A release run (``make signoff``) from a clean checkout to its end, with
+  the schedule of commit 0e540e2. Run 28 ran releases 1.0 to 1.4 and run 29
+  release 1.6, from clean checkouts of d732a88 and d89de97; release 1.5's
+  steps and release 1.1's last two did not run this time (run 25 ran them
+  on aee2871, whose release 1.5 sources are unchanged).
 * 7 spine gcells one track over at the repaired top's global route, and 3
   spare cells 0.090 um inside the spine band (``signoff/pending``).
 * The runs that read the design's probes and the handshake assertion run

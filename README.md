@@ -60,7 +60,7 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 | 1.3 | 319dba8 | 20 | the testbench and model hold at both core periods, with ring-timed trials placed from the ring's edges, counted and bounded, and the `HALT` window checked at each period's bounds; the grade's top with its merge clocked early (run 19), its partition, pins and outline unchanged; every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte |
 | 1.4 | 02655a9 | 23 | the grade's spare cells, 29 clusters (493 cells) in each partition and 45 (765) at the top; the grade partition's rail-end pairs; a hold repair stage on the grade's routed top (7 buffers); every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte as run 20 |
 | 1.5 | aee2871 | 25 (the change first built and checked in run 24) | indicative ticks dropped, as a metal-only change on release 1.4's routed grade top: 12 spare cells of clusters c04 and c15 wired in, 22 nets changed on M1 to M4 and V1 to V3, no cell added, removed, moved or resized, nothing above M4 changed; the RTL and bench patches in `eco/` after release 1.1's; release 1.4's levels rebuilt byte for byte as its start |
-| 1.6 | 093b0ff | 26 (main build folder; the release run from a clean checkout is not yet made) | four faults of releases 1.0 to 1.5 mended (below); the speed grade laid out again from synthesis, levels `expiry_1150_repair` and `book_1150_repair`, with release 1.5's function, the grade's floorplan and settings and release 1.0's pins; the RTL and bench patches `eco/repair_*.patch` after release 1.5's; releases 1.0 to 1.5 rebuilt in the same run |
+| 1.6 | d89de97 | 29 (release 1.6's steps from a clean checkout; first built as run 26 on 093b0ff; releases 1.0 to 1.4 rebuilt in run 28 on d732a88) | four faults of releases 1.0 to 1.5 mended (below); the speed grade laid out again from synthesis, levels `expiry_1150_repair` and `book_1150_repair`, with release 1.5's function, the grade's floorplan and settings and release 1.0's pins; the RTL and bench patches `eco/repair_*.patch` after release 1.5's; a whole release run not yet made |
 
 The tags `v1.0` to `v1.6` name these commits where they were made; a clone
 may come without them, and this table is the record. `rtl/` holds release
@@ -82,22 +82,28 @@ time and peak memory in `build/signoff-steps.txt`. Run 23
 netlists and routed DEF, netlist and SPEF of both levels and release 1.1's
 change byte for byte as run 20, and the grade's levels byte for byte as run
 22. Every step passed but the three spine counts (below). From release 1.6
-the run also builds and checks release 1.6's levels, after release 1.1's
-steps; that release run has not been made yet.
+the run also builds and checks release 1.6's levels. It runs the layouts
+and the partition sign-offs side by side, then the five top sign-offs in
+three slots (about 13 GB each), with each release's checks beside them; a
+whole run with that schedule has not been made yet. Run 28, with the
+earlier schedule, would have taken about seven hours and was stopped after
+releases 1.0 to 1.4 ([runs/release-1.6.rst](runs/release-1.6.rst)).
 
 ## Status
 
 Signed off: run 23, release 1.4's `make signoff` from a clean checkout of
 02655a9, gives SIGNOFF PASS for every level of releases 1.0 to 1.4, and
-runs 24 and 25 give it for release 1.5's top `book_1150_eco` (with the
-frozen table against release 1.4's routed top and the change's goals).
-Release 1.6's levels `expiry_1150_repair` and `book_1150_repair` give
-SIGNOFF PASS in run 26, in the main build folder: the top at setup
-+31.8 ps and hold +6.1 ps, the partition at +8.0 and
-+7.2 ps. Every own check of release 1.6 passes but the spine count
-and the spare band, which are listed. The release run of release 1.6 from
-a clean checkout, which would rebuild every release beside it, is not yet
-made: a first attempt was stopped before its sign-offs ended.
+run 28, from a clean checkout of d732a88, gives it again with the same
+figures. Runs 24 and 25 give it for release 1.5's top `book_1150_eco`
+(with the frozen table against release 1.4's routed top and the change's
+goals). Release 1.6's levels `expiry_1150_repair` and `book_1150_repair`
+give SIGNOFF PASS in run 29, its steps from a clean checkout of d89de97,
+with the layouts byte for byte those of run 26: the top at setup +31.8 ps
+and hold +6.1 ps, the partition at +8.0 and +7.2 ps. Every own check of
+release 1.6 passes but the spine count and the spare band, which are
+listed. A release run of every release to its end, with release 1.6 in it,
+is not yet made: run 28 was stopped after releases 1.0 to 1.4, since with
+the schedule of that commit it would have run about seven hours.
 
 Four faults break the requirements or the interface's rules in every
 release before 1.6 (Design Review, sections "Review of the indicative
@@ -156,10 +162,13 @@ Weaknesses that stay, with no failing check:
 - The runs that read the design's probes, and the handshake assertion, run
   on the RTL only (`make repair-interface-rules`), not in sign-off's bench
   or on the netlists.
-- One mutant of release 1.5's and release 1.6's top survives: bit 0 of the
-  constant in the tick ingress's settings hold (`block_count >= 3'd2`)
-  inverted, which shortens the hold of a settings write by one cycle; the
-  code is release 1.4's, and no bench run lands a write in that cycle.
+- One mutant of the top survives in every release: bit 0 of the constant
+  in the tick ingress's settings hold (`block_count >= 3'd2`) inverted,
+  which ends the hold of a settings write one cycle early. The tick has
+  read `SPOT`, `SPACING` and its surface rows by then, so by the
+  Specification's reasoning (section "Verification") no behaviour that the
+  interface states changes. The sixteen runs of release 1.6 on the RTL at
+  870 ps pass with the mutant and print the same lines as without it.
 - After release 1.5's change, 92 registers of the grade's top, the tick
   ingress among them, have no complete spare cluster within 30 um (worst
   38.83 um), so a further fix there must use the free cells of clusters
@@ -240,7 +249,7 @@ and the grade's after the slash.
 | control outputs after reset | never unknown | known | known | `make reset-x-book-eco`, `make grade-reset-x` |
 | hand-off folders | complete for both levels | written, with manifests: the partition's of release 1.0, the changed top's | written for both levels, with manifests, the budgets at 870 ps and the spare list `spares.csv` | `make handoff-complete`, `make handoff-eco`, `make grade-handoff-complete` |
 | spare cells | grade only: every register within 20 um (partition) and 30 um (top) of a complete cluster, inputs tied, outputs open, no spare in a chain or tree | none | 29 and 45 clusters complete; worst register 18.25 um (partition) and 28.24 um (top); 58 and 90 tie nets on M1 to M4; 4 bad cases refused; 7 cells 0.090 um inside the top's spine band, open (checked after run 23) | `make grade-spares-check`, `grade-spares-check-cases`, `grade-spares-check-band` |
-| CI | passes within 20 minutes | 17 passed, 0 failed, in 23 min 43 s on a clean clone of 3590d2b with no home folder, alone on the machine: over the 20 minutes (15 min 2 s on b2c0590 before release 1.6); the three releases' source sign-offs side by side, the bench and coverage of the grade's levels, of release 1.5's top and of release 1.6's levels at 870 ps, release 1.6's sixteen runs on the RTL with the handshake checker, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
+| CI | passes within 20 minutes | 17 passed, 0 failed, in 23 min 43 s on a clean clone of 3590d2b with no home folder, alone on the machine: over the 20 minutes (15 min 2 s on b2c0590 before release 1.6); 17 passed in 27 min on 0e540e2, beside a top's sign-off; the three releases' source sign-offs side by side, the bench and coverage of the grade's levels, of release 1.5's top and of release 1.6's levels at 870 ps, release 1.6's sixteen runs on the RTL with the handshake checker, and the grade's partition placed with its spares and the four spare cases refused | | `.ci/run` |
 
 ### Release 1.5
 
@@ -270,17 +279,18 @@ byte and the same verdicts; release 1.4's are run 23's
 
 ### Release 1.6
 
-Every figure is run 26 (the levels built and checked in the main build
-folder, on the content of commits 9d71be9 to 093b0ff); the release run
-from a clean checkout is not yet made. Release 1.4's figures are run 23's
+Every figure is run 29 (release 1.6's steps from a clean checkout of
+d89de97), whose layouts, reports and sign-off figures equal those of run 26
+(the levels first built in the main build folder, on the content of commits
+9d71be9 to 093b0ff). Release 1.4's figures are run 23's
 ([runs/release-1.6.rst](runs/release-1.6.rst)).
 
 | target | specification | release 1.6 (`expiry_1150_repair`, `book_1150_repair`) | where measured |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; setup +8.0 ps (SS), hold +7.2 ps (FF) | `signoff run signoff/expiry_1150_repair.toml` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; setup +31.8 ps (SS), hold +6.1 ps (FF) | `signoff run signoff/book_1150_repair.toml` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed and the lock not applicable in the clone (28 with the lock in run 26); setup +8.0 ps (SS), hold +7.2 ps (FF) | `signoff run signoff/expiry_1150_repair.toml` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed and the lock not applicable in the clone (29 with the lock in run 26); setup +31.8 ps (SS), hold +6.1 ps (FF) | `signoff run signoff/book_1150_repair.toml` |
 | function | the four faults mended; every earlier run passes | the 12 runs of the design files pass at 870 ps in sign-off's bench (the ports' first reset cycle checked in `core_reset`) and on the synthesized and routed netlists (gatesim); the four runs of release 1.6 and the handshake assertion pass on the RTL, and each fails on release 1.5's RTL; interval 256, latency 280 cycles | sign-off bench and gatesim; `make repair-interface-rules` |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20; partition 29 of 30 and 17 of 20 | sign-off mutants |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20; partition 30 of 30 and 17 of 20 (29 of 30 in run 26, before `core_reset` cut reads of lane 3) | sign-off mutants |
 | equivalence | proven | sign-off equiv and rtl pass at both levels; EQUIVALENT for both routed netlists | sign-off; `make repair-equiv-final` |
 | flat timing, func | no negative slack | +9.4 ps setup (slow), +8.9 ps hold (fast) | `make repair-reports` |
 | flat timing, shift | no negative slack | +203.1 ps setup (slow), +8.9 ps hold (fast) | as above |
