@@ -605,12 +605,13 @@ Requests that meet
        its record. A quote transferred before the cycle ``y`` in which the
        record write's frame is sampled on ``ring_in`` is lost; one transferred
        more than 20 cycles after the acknowledged frame leaves ``ring_out`` is
-       applied to the new record. In between the order is free. A quote that
-       still waits for its credit in cycle ``y`` is lost even if the node
-       passes that frame on with acknowledge 0. Releases 1.0 to 1.5 break
-       this rule: a quote transferred before ``y`` that is still waiting for
-       a credit at the top can be applied after the write (Design Review,
-       row R1).
+       applied to the new record. In between the order is free. Whether or not
+       the node takes the frame, a quote to that record that is in the quote
+       input register (``quote_ready`` low since its transfer) in cycle
+       ``y + 2`` or ``y + 3`` can be lost. Releases 1.0 to 1.5 break this
+       rule: a quote transferred before ``y`` that is still waiting for a
+       credit at the top can be applied after the write (Design Review, row
+       R1).
    * - a quote and a ``CLEAR`` of its partition
      - The clear discards every quote that its partition holds when it starts
        or receives while it runs, and returns their credits. A quote

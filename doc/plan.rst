@@ -2009,10 +2009,13 @@ and ``f4`` at least ``e1 + 7T``, two cycles after the quote's arrival. The
 run ``+test=quote_write_order`` checks the outcome in both cases, with the
 quote held for a credit and with a credit returned just before the write.
 
-A quote still waiting for its credit when the frame is sampled is dropped
-also where the partition's node is busy and passes the frame on with
-acknowledge 0. The ring master then sends the write again, and the quote,
-transferred before that frame too, is lost in either case.
+The router drops a quote to the record that is in its input register in the
+cycle of the drop, whether it has waited for its credit since before the
+frame or was transferred up to three cycles after it, also where the
+partition's node passes the frame on with acknowledge 0. A waiting quote
+whose credit returns before the drop goes to the partition, and the sweep
+merges it there if the node refused the write. The ring master sends the
+write again, which replaces the quote in either case.
 
 Core operations across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

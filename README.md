@@ -153,8 +153,9 @@ Weaknesses that stay, with no failing check:
   sampled on `ring_in`. Quotes forwarded before that reach the partition's
   buffer two core cycles before the write can search it; the margin rests
   on the ring period of 4 ns (Specification, section "Repairs of release
-  1.6"). The waiting quote is dropped also where the node passes the frame
-  on with acknowledge 0.
+  1.6"). A quote still in the input register in the cycle of the drop is
+  dropped also where the node passes the frame on with acknowledge 0
+  (Interface, the row for a quote and a record write).
 - On release 1.6's RTL the second case of `quote_write_order` can no longer
   put a quote on its way to the partition at the write, so it counts the
   timing of the merge that frees the credit; the case hit quotes in flight
