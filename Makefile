@@ -95,6 +95,10 @@ SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_TOP_1_
 	$(SIGNOFF_LAYOUT_1_5) $(SIGNOFF_TOP_1_5) $(SIGNOFF_CHECKS_1_5) \
 	$(SIGNOFF_LAYOUT_1_6) $(SIGNOFF_PARTITION_1_6) $(SIGNOFF_TOP_1_6) $(SIGNOFF_CHECKS_1_6)
 SIGNOFF_JOBS ?= 4
+# a top's sign-off at -j 4 takes about 9,500 s and 13 GB (runs 28 and 30), so the first
+# three get five jobs each and the last two the cores that the first three leave
+SIGNOFF_TOP_JOBS ?= 5
+SIGNOFF_LAST_TOP_JOBS ?= 7
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(BUILD)/signoff-steps.txt
@@ -108,14 +112,15 @@ signoff-expiry-run:
 signoff-book-run:
 	signoff run signoff/$(BOOK_LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(BOOK_LEVEL)
 
-# $(1) name of the part, $(2) its steps; each step's result, start, elapsed time and the peak
-# memory of its largest process go to the part's record, and each step's output to its log.
+# $(1) name of the part, $(2) its steps, $(3) settings for its steps; each step's result,
+# start, elapsed time and the peak memory of its largest process go to the part's record,
+# and each step's output to its log.
 # A part that has ended leaves a mark, which the parts that need its results wait for
 define signoff_part
 	mkdir -p $(BUILD)/signoff-logs; record=$(BUILD)/signoff-steps-$(1).txt; : > $$record; \
 	for step in $(2); do \
 		start=$$(date +%H:%M:%S); \
-		/usr/bin/time -q -f '%e %M' -o $(BUILD)/.step-$(1).time $(SIGNOFF_STEP) $$step \
+		/usr/bin/time -q -f '%e %M' -o $(BUILD)/.step-$(1).time $(SIGNOFF_STEP) $$step $(3) \
 			> $(BUILD)/signoff-logs/$$step.log 2>&1 && result=pass || result=fail; \
 		read seconds kilobytes < $(BUILD)/.step-$(1).time; \
 		printf '%-32s %-13s %-6s %8s %8.0f %8d\n' $$step $(1) $$result $$start $$seconds $$((kilobytes / 1024)) >> $$record; \
@@ -139,13 +144,13 @@ signoff:
 	  ( $(call signoff_part,1.6-checks,$(SIGNOFF_CHECKS_1_6)) ) & \
 	  $(call signoff_part,1.6-partition,$(SIGNOFF_PARTITION_1_6)); wait ) & \
 	$(call signoff_part,1.0-partition,$(SIGNOFF_PARTITION_1_0)); \
-	( $(call signoff_part,1.0-top,$(SIGNOFF_TOP_1_0)); \
+	( $(call signoff_part,1.0-top,$(SIGNOFF_TOP_1_0),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)); \
 	  ( $(call signoff_part,1.0-checks,$(SIGNOFF_CHECKS_1_0)) ) & \
-	  $(call signoff_after,grade-partition 1.5); $(call signoff_part,1.5-top,$(SIGNOFF_TOP_1_5)); wait ) & \
-	( $(call signoff_after,1.1); $(call signoff_part,1.1-top,$(SIGNOFF_TOP_1_1)); \
+	  $(call signoff_after,grade-partition 1.5); $(call signoff_part,1.5-top,$(SIGNOFF_TOP_1_5),SIGNOFF_JOBS=$(SIGNOFF_LAST_TOP_JOBS)); wait ) & \
+	( $(call signoff_after,1.1); $(call signoff_part,1.1-top,$(SIGNOFF_TOP_1_1),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)); \
 	  ( $(call signoff_part,1.1-checks,$(SIGNOFF_CHECKS_1_1)) ) & \
-	  $(call signoff_after,1.6-partition); $(call signoff_part,1.6-top,$(SIGNOFF_TOP_1_6)); wait ) & \
-	( $(call signoff_after,grade-partition); $(call signoff_part,grade-top,$(SIGNOFF_TOP_GRADE)); \
+	  $(call signoff_after,1.6-partition); $(call signoff_part,1.6-top,$(SIGNOFF_TOP_1_6),SIGNOFF_JOBS=$(SIGNOFF_LAST_TOP_JOBS)); wait ) & \
+	( $(call signoff_after,grade-partition); $(call signoff_part,grade-top,$(SIGNOFF_TOP_GRADE),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)); \
 	  $(call signoff_part,grade-checks,$(SIGNOFF_CHECKS_GRADE)) ) & \
 	wait; \
 	{ printf '%-32s %-13s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
