@@ -320,7 +320,7 @@ core, or the outline. The sign-off history of each level is in
      - 44,893 standard cells, none added; 12 spares used
    * - Release 1.6: four faults of the book mended in a new layout of the
        grade
-     - both repaired levels (run 26 in the main build; runs 27 and 28,
+     - both repaired levels (run 26 in the main build; runs 27, 28 and 30,
        release runs from clean checkouts, stopped; run 29, release 1.6's
        steps from a clean checkout)
      - GDS, hand-off views and sign-off of ``expiry_1150_repair`` and

@@ -16,9 +16,10 @@ change.
 
 Run 26 built the levels and ran their checks in the main build folder, on
 the content of commits 9d71be9 to 093b0ff. Runs 27 and 28, release runs
-from clean checkouts, were stopped before release 1.6's steps, and run 29
-ran release 1.6's steps from a clean checkout of d89de97 (section "Release
-runs").
+from clean checkouts, were stopped before release 1.6's steps, run 29
+ran release 1.6's steps from a clean checkout of d89de97, and run 30, from
+a clean checkout of f41267d, ran 94 of the 96 steps of every release and
+was stopped in the last two top sign-offs (section "Release runs").
 
 The repairs
 -----------
@@ -285,7 +286,7 @@ give the machine to run 29, so release 1.5's steps do not count, and
 release 1.6's had not begun. ``make signoff`` now runs the
 layouts and the partition sign-offs side by side, the five top sign-offs in
 three slots and each release's checks beside the sign-offs that follow
-(commit 0e540e2); a whole release run has not been made with it.
+(commit 0e540e2), which run 30 used.
 
 Run 29 ran release 1.6's 24 steps from a clean clone of d89de97, after
 release 1.0's three layout steps (release 1.6's pins are held to release
@@ -346,14 +347,67 @@ execute ... test=clear.sh: Text file busy``), and it passed in run 29.
    repair-spares-images             pass   19:32:31       17      434
    repair-handoff-complete          pass   19:32:49       40      937
 
+Run 30 was ``make signoff SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_JOBS=4`` from a clean clone of f41267d with an empty build folder,
+on the schedule of 0e540e2 and with nothing else on the machine. It started
+at 22:22:47. By 02:38:12 it had ended 94 of its 96 steps, and the six
+sign-offs among them passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS expiry: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS book: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS expiry_1150: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS book_1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS expiry_1150_repair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The figures that ``--record`` wrote left ``runs/signoff.csv`` unchanged. The
+synthesized netlists and the routed DEF, netlist and SPEF of release 1.0's
+and release 1.6's levels are byte for byte those in the main build folder,
+where release 1.6's come from run 26. Of the 94 steps only the eight that check the listed pending items
+failed: the spine counts of releases 1.0, 1.1, 1.4 and 1.6, the two of
+release 1.5, and the spare bands of releases 1.4 and 1.6.
+
+The longest steps:
+
+.. code-block:: text
+
+   step                       part            result    start  seconds  peak_MB
+   signoff-book-eco-run       1.1-top         pass   23:09:37     9540    13789
+   signoff-book-run           1.0-top         pass   23:09:37     9505    13136
+   grade-signoff-book-run     grade-top       pass   23:25:37     9400    13210
+   repair-signoff-expiry-run  1.6-partition   pass   22:39:11     2849     5371
+   grade-signoff-expiry-run   grade-partition pass   22:38:33     2821     5368
+   signoff-expiry-run         1.0-partition   pass   22:29:49     2388     5303
+   equiv-book-eco             1.1-checks      pass   01:57:41     2379     3267
+   grade-equiv-book-1150-eco  1.5-checks      pass   22:47:55     1872     3619
+
+The first three top sign-offs ran side by side at ``-j 4`` for 9,400 to
+9,540 s each, with the machine's load at about 12 of its 15 cores. The last
+two, release 1.5's (``grade-signoff-book-1150-eco-run``) and release 1.6's
+(``repair-signoff-book-run``), started at 01:48, and from 02:38 they ran
+alone, with the load at 8. By 03:15 each had passed every check but drc and
+the four that close a run (levels, goals, faults and record). At 03:50 they
+had 220 and 205 of their 362 drc windows done, about 3 windows a minute
+each in the last half hour, so they would have ended near 04:40, about six
+hours and twenty minutes after the start. The run was stopped at 03:50, and
+release 1.5's and release 1.6's top sign-offs do not count in run 30. Run
+29 gives release 1.6's top SIGNOFF PASS on the same sources, and run 25
+release 1.5's.
+
+A top's sign-off is limited by its jobs, not by the machine: at ``-j 4``
+it takes about 9,500 s, and the last two left seven cores idle. Since
+88ef7b0 ``make signoff`` gives the first three top sign-offs ``-j 5`` and
+the last two ``-j 7``. From the job-seconds of run 30 that schedule should
+take about four and a half hours; no run has been made with it.
+
 Not run, and open
 -----------------
 
-* A release run (``make signoff``) from a clean checkout to its end, with
-  the schedule of commit 0e540e2. Run 28 ran releases 1.0 to 1.4 and run 29
-  release 1.6, from clean checkouts of d732a88 and d89de97; release 1.5's
-  steps and release 1.1's last two did not run this time (run 25 ran them
-  on aee2871, whose release 1.5 sources are unchanged).
+* A release run (``make signoff``) from a clean checkout to its end. Run
+  30 ran every step but release 1.5's and release 1.6's top sign-offs, which
+  were stopped in their drc.
 * 7 spine gcells one track over at the repaired top's global route, and 3
   spare cells 0.090 um inside the spine band (``signoff/pending``).
 * The runs that read the design's probes and the handshake assertion run
