@@ -54,10 +54,10 @@ early: expiry-views synth-book synth-eco
 # each, the project's own checks of the layout, the pictures in doc/images and the hand-off
 # folders; every step runs, and the target fails if any of them did. Release 1.0's layouts
 # come first, since release 1.1 starts from its routed top and the later layouts hold their
-# pins to it. The other layouts and the three partition sign-offs then run side by side,
-# since a top's sign-off reads its partition's for its levels check and its power. A top's
-# sign-off takes about 13 GB, so the five run in three slots, and each release's checks run
-# beside the sign-offs that follow.
+# pins to it. The other layouts, each release's checks and the three partition sign-offs
+# then run side by side, since a top's sign-off reads its partition's for its levels check
+# and its power. The five top sign-offs start one at a time, in a fixed order, as the
+# signoff_top rule below allows, and the checks of one build folder run one after another.
 SIGNOFF_LAYOUTS = synth handoff-expiry handoff-book
 SIGNOFF_PARTITION_1_0 = signoff-expiry-run
 SIGNOFF_TOP_1_0 = signoff-book-run
@@ -95,10 +95,23 @@ SIGNOFF_ALL_STEPS = $(SIGNOFF_LAYOUTS) $(SIGNOFF_PARTITION_1_0) $(SIGNOFF_TOP_1_
 	$(SIGNOFF_LAYOUT_1_5) $(SIGNOFF_TOP_1_5) $(SIGNOFF_CHECKS_1_5) \
 	$(SIGNOFF_LAYOUT_1_6) $(SIGNOFF_PARTITION_1_6) $(SIGNOFF_TOP_1_6) $(SIGNOFF_CHECKS_1_6)
 SIGNOFF_JOBS ?= 4
-# a top's sign-off at -j 4 takes about 9,500 s and 13 GB (runs 28 and 30), so the first
-# three get five jobs each and the last two the cores that the first three leave
+# A top's sign-off is about 38,000 job-seconds at any -j (runs 29 and 30). Its process tree
+# is largest in its first 2,000 s: up to 17.5 GB at -j 7 in its first checks and up to
+# 23.2 GB between about 1,300 and 1,950 s (bench to lvs), then 9 GB at -j 5 and 10.5 GB at
+# -j 7 in its drc (run 31, scripts/signoff_memory.py). In run 31 three that started within
+# 17 minutes at -j 5 ran out of the machine's 47 GB, and two were killed. So a top starts
+# only when fewer than SIGNOFF_TOPS_AT_ONCE run, SIGNOFF_TOP_STAGGER seconds after the one
+# before it and with SIGNOFF_TOP_FREE_MB available: only one is then in its first 2,000 s,
+# and the others are in their drc. They start in the order release 1.0, 1.6, 1.1, the grade
+# and 1.5, so that the current release's top is in the first three; these get five jobs
+# each, the last two seven.
 SIGNOFF_TOP_JOBS ?= 5
 SIGNOFF_LAST_TOP_JOBS ?= 7
+SIGNOFF_TOPS_AT_ONCE ?= 3
+SIGNOFF_TOP_STAGGER ?= 2000
+SIGNOFF_TOP_FREE_MB ?= 25000
+# the memory of each sign-off, sampled every 15 s (scripts/signoff_memory.py)
+SIGNOFF_MEMORY = $(BUILD)/signoff-memory.txt
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(BUILD)/signoff-steps.txt
@@ -133,35 +146,58 @@ define signoff_after
 	for part in $(1); do while [ ! -f $(BUILD)/.signoff-ended-$$part ]; do sleep 20; done; done
 endef
 
+# runs the top sign-off part $(1) with steps $(3) and settings $(4) once the top sign-off
+# part $(2) (none for the first) has started, fewer than SIGNOFF_TOPS_AT_ONCE top
+# sign-offs run, SIGNOFF_TOP_STAGGER seconds have passed since the last one started and
+# SIGNOFF_TOP_FREE_MB are available; the chains wait in this order, so only one tests
+define signoff_top
+	$(if $(2),while [ ! -f $(BUILD)/.signoff-top-started-$(2) ]; do sleep 20; done;) \
+	while [ $$(ls $(BUILD)/.signoff-top-running-* 2>/dev/null | wc -l) -ge $(SIGNOFF_TOPS_AT_ONCE) ] \
+		|| [ $$(( $$(date +%s) - $$(cat $(BUILD)/.signoff-top-last 2>/dev/null || echo 0) )) -lt $(SIGNOFF_TOP_STAGGER) ] \
+		|| [ $$(awk '/^MemAvailable:/ { print int($$2 / 1024) }' /proc/meminfo) -lt $(SIGNOFF_TOP_FREE_MB) ]; do \
+		sleep 20; done; \
+	date +%s > $(BUILD)/.signoff-top-last; \
+	touch $(BUILD)/.signoff-top-running-$(1) $(BUILD)/.signoff-top-started-$(1); \
+	$(call signoff_part,$(1),$(3),$(4)); rm -f $(BUILD)/.signoff-top-running-$(1)
+endef
+
 signoff:
-	@mkdir -p $(BUILD); rm -f $(BUILD)/.signoff-ended-*; \
+	@mkdir -p $(BUILD); rm -f $(BUILD)/.signoff-ended-* $(BUILD)/.signoff-top-* $(SIGNOFF_MEMORY); \
+	python3 scripts/signoff_memory.py sample $(SIGNOFF_MEMORY) & sampler=$$!; \
 	$(call signoff_part,1.0,$(SIGNOFF_LAYOUTS)); \
-	( $(call signoff_part,1.1,$(SIGNOFF_LAYOUT_1_1)) ) & \
+	( $(call signoff_part,1.1,$(SIGNOFF_LAYOUT_1_1)); $(call signoff_part,1.0-checks,$(SIGNOFF_CHECKS_1_0)); \
+	  $(call signoff_part,1.1-checks,$(SIGNOFF_CHECKS_1_1)) ) & pids="$$pids $$!"; \
 	( $(call signoff_part,grade,$(SIGNOFF_LAYOUT_GRADE)); \
-	  ( $(call signoff_part,1.5,$(SIGNOFF_LAYOUT_1_5)); $(call signoff_part,1.5-checks,$(SIGNOFF_CHECKS_1_5)) ) & \
-	  $(call signoff_part,grade-partition,$(SIGNOFF_PARTITION_GRADE)); wait ) & \
+	  ( $(call signoff_part,1.5,$(SIGNOFF_LAYOUT_1_5)); $(call signoff_part,1.5-checks,$(SIGNOFF_CHECKS_1_5)); \
+	    $(call signoff_part,grade-checks,$(SIGNOFF_CHECKS_GRADE)) ) & \
+	  $(call signoff_part,grade-partition,$(SIGNOFF_PARTITION_GRADE)); wait ) & pids="$$pids $$!"; \
 	( $(call signoff_part,1.6,$(SIGNOFF_LAYOUT_1_6)); \
 	  ( $(call signoff_part,1.6-checks,$(SIGNOFF_CHECKS_1_6)) ) & \
-	  $(call signoff_part,1.6-partition,$(SIGNOFF_PARTITION_1_6)); wait ) & \
+	  $(call signoff_part,1.6-partition,$(SIGNOFF_PARTITION_1_6)); wait ) & pids="$$pids $$!"; \
+	( $(call signoff_after,1.0-partition); \
+	  $(call signoff_top,1.0-top,,$(SIGNOFF_TOP_1_0),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)) ) & pids="$$pids $$!"; \
+	( $(call signoff_after,1.6-partition); \
+	  $(call signoff_top,1.6-top,1.0-top,$(SIGNOFF_TOP_1_6),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)) ) & pids="$$pids $$!"; \
+	( $(call signoff_after,1.0-partition 1.1); \
+	  $(call signoff_top,1.1-top,1.6-top,$(SIGNOFF_TOP_1_1),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)) ) & pids="$$pids $$!"; \
+	( $(call signoff_after,grade-partition); \
+	  $(call signoff_top,grade-top,1.1-top,$(SIGNOFF_TOP_GRADE),SIGNOFF_JOBS=$(SIGNOFF_LAST_TOP_JOBS)) ) & pids="$$pids $$!"; \
+	( $(call signoff_after,grade-partition 1.5); \
+	  $(call signoff_top,1.5-top,grade-top,$(SIGNOFF_TOP_1_5),SIGNOFF_JOBS=$(SIGNOFF_LAST_TOP_JOBS)) ) & pids="$$pids $$!"; \
 	$(call signoff_part,1.0-partition,$(SIGNOFF_PARTITION_1_0)); \
-	( $(call signoff_part,1.0-top,$(SIGNOFF_TOP_1_0),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)); \
-	  ( $(call signoff_part,1.0-checks,$(SIGNOFF_CHECKS_1_0)) ) & \
-	  $(call signoff_after,grade-partition 1.5); $(call signoff_part,1.5-top,$(SIGNOFF_TOP_1_5),SIGNOFF_JOBS=$(SIGNOFF_LAST_TOP_JOBS)); wait ) & \
-	( $(call signoff_after,1.1); $(call signoff_part,1.1-top,$(SIGNOFF_TOP_1_1),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)); \
-	  ( $(call signoff_part,1.1-checks,$(SIGNOFF_CHECKS_1_1)) ) & \
-	  $(call signoff_after,1.6-partition); $(call signoff_part,1.6-top,$(SIGNOFF_TOP_1_6),SIGNOFF_JOBS=$(SIGNOFF_LAST_TOP_JOBS)); wait ) & \
-	( $(call signoff_after,grade-partition); $(call signoff_part,grade-top,$(SIGNOFF_TOP_GRADE),SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS)); \
-	  $(call signoff_part,grade-checks,$(SIGNOFF_CHECKS_GRADE)) ) & \
-	wait; \
+	wait $$pids; kill $$sampler; wait $$sampler 2>/dev/null; \
 	{ printf '%-32s %-13s %-6s %8s %8s %8s\n' step part result start seconds peak_MB; \
 	  for part in $(SIGNOFF_PARTS); do cat $(BUILD)/signoff-steps-$$part.txt; done; } > $(SIGNOFF_RECORD); \
 	cat $(SIGNOFF_RECORD); \
+	status=0; \
+	python3 scripts/signoff_memory.py summary $(SIGNOFF_MEMORY) > $(BUILD)/signoff-memory-peaks.txt \
+		&& cat $(BUILD)/signoff-memory-peaks.txt || { echo "signoff: no summary of the memory samples"; status=1; }; \
 	failed=$$(awk 'NR > 1 && $$3 != "pass" { printf " %s", $$1 }' $(SIGNOFF_RECORD)); \
 	steps=$$(( $$(wc -l < $(SIGNOFF_RECORD)) - 1 )); \
 	if [ $$steps -ne $(words $(SIGNOFF_ALL_STEPS)) ]; then \
-		echo "signoff: $$steps steps recorded, not $(words $(SIGNOFF_ALL_STEPS))"; exit 1; fi; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+		echo "signoff: $$steps steps recorded, not $(words $(SIGNOFF_ALL_STEPS))"; status=1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; fi; exit $$status
 
 # what every landing must pass
 .PHONY: ci
