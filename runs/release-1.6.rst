@@ -396,18 +396,90 @@ release 1.5's and release 1.6's top sign-offs do not count in run 30. Run
 29 gives release 1.6's top SIGNOFF PASS on the same sources, and run 25
 release 1.5's.
 
-A top's sign-off is limited by its jobs, not by the machine: at ``-j 4``
-it takes about 9,500 s, and the last two left seven cores idle. Since
-88ef7b0 ``make signoff`` gives the first three top sign-offs ``-j 5`` and
-the last two ``-j 7``. From the job-seconds of run 30 that schedule should
-take about four and a half hours; no run has been made with it.
+Run 31 was ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean
+clone of f1ebbe5 with an empty build folder, on the schedule of 88ef7b0
+(the first three top sign-offs at ``-j 5``, the last two at ``-j 7``), with
+nothing else on the machine. It started at 04:16:40 and ran to its end at
+09:44:44, after 5 h 28 min. The layouts and the three partition sign-offs passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS expiry: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS expiry_1150: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS expiry_1150_repair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.0's and release 1.1's top sign-offs started together at 05:08:06
+and the grade's at 05:25:06. At 05:35:36 the kernel ran out of memory and
+killed the sign-off of release 1.0's top (``signoff-book-run``, 1,652 s in,
+its main process at 10.5 GB), and at 05:52:35 the grade's
+(``grade-signoff-book-run``, 1,650 s in, 12.0 GB). Both had passed every
+check that had ended (release 1.0's up to crossings, the grade's up to
+macros). Release 1.5's top then started in release 1.0's slot at 05:35:37,
+and release 1.6's in release 1.1's at 07:48:01. The other top sign-offs
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS book_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_1150_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_1150_repair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The figures that ``--record`` wrote left ``runs/signoff.csv`` unchanged. The synthesized netlists and the routed DEF, netlist and SPEF of release 1.0's and release 1.6's levels are byte for byte those in the main build folder. Release 1.6's top gives setup +31.8 ps and hold +6.1 ps, as in run 29. Of the other steps only the eight that check listed pending items
+failed: the spine counts of releases 1.0, 1.1, 1.4 and 1.6, the two of release 1.5, and the spare bands of releases 1.4 and 1.6. The top and partition sign-offs and the longest
+checks:
+
+.. code-block:: text
+
+   step                             part          result    start  seconds  peak_MB
+   signoff-book-run                 1.0-top       fail   05:08:06     1652    12535
+   signoff-book-eco-run             1.1-top       pass   05:08:06     9596    13596
+   grade-signoff-book-run           grade-top     fail   05:25:06     1650    12604
+   grade-signoff-book-1150-eco-run  1.5-top       pass   05:35:37     6974    13814
+   repair-signoff-book-run          1.6-top       pass   07:48:01     7002    13343
+   grade-signoff-expiry-run         grade-partition pass 04:34:38     3024     5365
+   repair-signoff-expiry-run        1.6-partition pass   04:35:30     2967     5366
+   signoff-expiry-run               1.0-partition pass   04:24:47     2599     5304
+   equiv-book-eco                   1.1-checks    pass   07:59:26     2710     3180
+   grade-equiv-book-1150-eco        1.5-checks    pass   04:44:19     1916     3441
+
+The run is not a passing release run: two of its 96 steps were killed by
+the kernel, not failed by a check. Release 1.0's top sign-off was run again
+in the same build folder (``make signoff-book-run SIGNOFF_FLAGS=--record
+THREADS=8 SIGNOFF_JOBS=7``) from 07:32, beside release 1.6's: it gave SIGNOFF PASS (28 passed, the lock not applicable in the clone) in 7,024 s, with a peak of 13,074 MB in its largest process, and left ``runs/signoff.csv`` unchanged.
+The grade's top sign-off was not run again; run 30 passed it on the same
+sources.
+
+From 05:56 the memory of each sign-off was sampled every 15 s (the form of
+``scripts/signoff_memory.py`` that c56df4a adds to ``make signoff``; the
+samples before 06:26 came from an earlier copy that wrote ``avail`` for
+``available``). A top's process tree was largest in its first 2,000 s: up
+to 17.5 GB at ``-j 7`` in its first checks (release 1.6's at 07:54, with 17
+processes) and 21.0 to 23.2 GB between about 1,300 and 1,950 s, from bench
+to lvs (release 1.5's at 06:04:53, release 1.0's rerun at 07:54:36, release
+1.6's at 08:14:27, each with 5 processes). In its drc it held about 9 GB at
+``-j 5`` and 10.5 GB at ``-j 7``. The least available memory was 9.4 GB, at
+07:54:36, with release 1.0's rerun near its peak and release 1.6's top in
+its first checks. Three tops that start within 17 minutes of each other
+have their peaks together, which the machine's 47 GB does not hold.
+
+Since c56df4a ``make signoff`` starts the top sign-offs one at a time, in
+the order release 1.0, 1.6, 1.1, the grade and 1.5, at most three at once,
+2,000 s apart and only with 25 GB available, so that only one is in its
+first 2,000 s while the others are in their drc; the first three get
+``-j 5`` and the last two ``-j 7``. Each release's checks run right after
+its layouts, beside the partition sign-offs. The schedule was checked with
+every step replaced by a stub; from the figures of runs 30 and 31 a whole
+run should take about five and a quarter hours. No run has been made with
+it.
 
 Not run, and open
 -----------------
 
-* A release run (``make signoff``) from a clean checkout to its end. Run
-  30 ran every step but release 1.5's and release 1.6's top sign-offs, which
-  were stopped in their drc.
+* A passing release run (``make signoff``) from a clean checkout. Run 30
+  ran every step but release 1.5's and release 1.6's top sign-offs, which
+  were stopped in their drc; run 31 ran to its end, but the kernel killed
+  release 1.0's and the grade's top sign-offs for lack of memory. The
+  schedule of c56df4a has not been run.
 * 7 spine gcells one track over at the repaired top's global route, and 3
   spare cells 0.090 um inside the spine band (``signoff/pending``).
 * The runs that read the design's probes and the handshake assertion run
