@@ -2696,8 +2696,9 @@ are open:
 Release 1.6 adds section "Repairs of release 1.6" and lays the grade out
 again from synthesis (levels ``expiry_1150_repair`` and
 ``book_1150_repair``). In run 26 every sign-off check of both levels passes,
-and every own check passes but the two listed below; the release run from a
-clean checkout is not yet made. The following are open:
+and every own check passes but the two listed below. Run 32, the release
+run from a clean checkout, gives SIGNOFF PASS at every level of releases 1.0
+to 1.6. The following are open:
 
 * 7 spine gcells one track over at the repaired top's global route.
 * 3 spare cells of the repaired top 0.090 um inside the spine band (Design

@@ -323,7 +323,8 @@ core, or the outline. The sign-off history of each level is in
      - both repaired levels (run 26 in the main build; runs 27, 28 and 30,
        release runs from clean checkouts, stopped; run 29, release 1.6's
        steps from a clean checkout; run 31, a release run to its end with
-       two top sign-offs killed for lack of memory)
+       two top sign-offs killed for lack of memory; run 32, the release run
+       from a clean checkout, SIGNOFF PASS at every level)
      - GDS, hand-off views and sign-off of ``expiry_1150_repair`` and
        ``book_1150_repair``
      - 0 (sign-off +8.0 partition, +31.8 top; flat +9.4)

@@ -19,7 +19,11 @@ the content of commits 9d71be9 to 093b0ff. Runs 27 and 28, release runs
 from clean checkouts, were stopped before release 1.6's steps, run 29
 ran release 1.6's steps from a clean checkout of d89de97, and run 30, from
 a clean checkout of f41267d, ran 94 of the 96 steps of every release and
-was stopped in the last two top sign-offs (section "Release runs").
+was stopped in the last two top sign-offs. Run 31, from a clean checkout of
+f1ebbe5, ran to its end, but the kernel killed two of its top sign-offs for
+lack of memory. Run 32, from a clean checkout of f80027d, is the release
+run: every level of releases 1.0 to 1.6 gives SIGNOFF PASS in it (section
+"Release runs").
 
 The repairs
 -----------
@@ -469,17 +473,65 @@ first 2,000 s while the others are in their drc; the first three get
 ``-j 5`` and the last two ``-j 7``. Each release's checks run right after
 its layouts, beside the partition sign-offs. The schedule was checked with
 every step replaced by a stub; from the figures of runs 30 and 31 a whole
-run should take about five and a quarter hours. No run has been made with
-it.
+run should take about five and a quarter hours. Run 32 is the first run
+made with it.
+
+Run 32 was ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean
+clone of f80027d with an empty build folder, on the schedule of c56df4a,
+with nothing else on the machine. It started at 10:23:48 and ran to its end
+at 16:06:05, after 5 h 42 min. The layouts and the three partition sign-offs passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS expiry: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS expiry_1150: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS expiry_1150_repair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The five top sign-offs started at 11:24:45 (release 1.0), 11:58:07 (release 1.6), 12:31:28 (release 1.1), 13:51:30 (the grade) and 14:25:09 (release 1.5), and none was
+killed. Each passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS book: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_1150_repair: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS book_1150_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The figures that ``--record`` wrote left ``runs/signoff.csv`` unchanged. The synthesized netlists and the routed DEF, netlist and SPEF of
+release 1.0's and release 1.6's levels are byte for byte those in the main
+build folder. Release 1.6's top gives setup +31.8 ps and hold +6.1 ps and
+its partition +8.0 ps and +7.2 ps, as in runs 29 and 31. Of the other steps only the eight that check listed pending
+items failed: the spine counts of releases 1.0, 1.1, 1.4 and 1.6, the two of release 1.5, and the spare bands of releases 1.4 and 1.6. The top and partition sign-offs and the longest
+checks:
+
+.. code-block:: text
+
+   step                             part            result  start     seconds  peak_MB
+   signoff-book-run                 1.0-top         pass    11:24:45     8794    13015
+   repair-signoff-book-run          1.6-top         pass    11:58:07     8634    13020
+   signoff-book-eco-run             1.1-top         pass    12:31:28     9131    14642
+   grade-signoff-book-run           grade-top       pass    13:51:30     6564    13435
+   grade-signoff-book-1150-eco-run  1.5-top         pass    14:25:09     6056    14100
+   signoff-expiry-run               1.0-partition   pass    10:33:24     3070     5299
+   grade-signoff-expiry-run         grade-partition pass    10:45:19     3616     5366
+   repair-signoff-expiry-run        1.6-partition   pass    10:46:34     3544     5366
+   equiv-book-eco                   1.1-checks      pass    11:03:25     2795     3168
+   grade-equiv-book-1150-eco        1.5-checks      pass    10:58:29     2186     3463
+
+Each top's process tree peaked at 19.4 to 24.0 GB in its first 2,000 s
+(release 1.1's at 12:57:32, 1,564 s in) and each partition's at 9.2 to
+10.5 GB. The least available memory was 8.4 GB, at 12:57:32, with release
+1.1's top at its peak and releases 1.0's and 1.6's in their drc. No step
+was killed.
+
+Run 32 is the release run of release 1.6: every level of releases 1.0 to
+1.6 gives SIGNOFF PASS from one clean checkout, and the project's own checks
+fail only on the listed items.
 
 Not run, and open
 -----------------
 
-* A passing release run (``make signoff``) from a clean checkout. Run 30
-  ran every step but release 1.5's and release 1.6's top sign-offs, which
-  were stopped in their drc; run 31 ran to its end, but the kernel killed
-  release 1.0's and the grade's top sign-offs for lack of memory. The
-  schedule of c56df4a has not been run.
 * 7 spine gcells one track over at the repaired top's global route, and 3
   spare cells 0.090 um inside the spine band (``signoff/pending``).
 * The runs that read the design's probes and the handshake assertion run

@@ -60,7 +60,7 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 | 1.3 | 319dba8 | 20 | the testbench and model hold at both core periods, with ring-timed trials placed from the ring's edges, counted and bounded, and the `HALT` window checked at each period's bounds; the grade's top with its merge clocked early (run 19), its partition, pins and outline unchanged; every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte |
 | 1.4 | 02655a9 | 23 | the grade's spare cells, 29 clusters (493 cells) in each partition and 45 (765) at the top; the grade partition's rail-end pairs; a hold repair stage on the grade's routed top (7 buffers); every level signed off again, releases 1.0 and 1.1 rebuilt byte for byte as run 20 |
 | 1.5 | aee2871 | 25 (the change first built and checked in run 24) | indicative ticks dropped, as a metal-only change on release 1.4's routed grade top: 12 spare cells of clusters c04 and c15 wired in, 22 nets changed on M1 to M4 and V1 to V3, no cell added, removed, moved or resized, nothing above M4 changed; the RTL and bench patches in `eco/` after release 1.1's; release 1.4's levels rebuilt byte for byte as its start |
-| 1.6 | d89de97 | 29 (release 1.6's steps from a clean checkout; first built as run 26 on 093b0ff; releases 1.0 to 1.4 rebuilt in run 28 on d732a88; run 30 on f41267d, stopped in the last two top sign-offs; run 31 on f1ebbe5, to its end, with two top sign-offs killed for lack of memory) | four faults of releases 1.0 to 1.5 mended (below); the speed grade laid out again from synthesis, levels `expiry_1150_repair` and `book_1150_repair`, with release 1.5's function, the grade's floorplan and settings and release 1.0's pins; the RTL and bench patches `eco/repair_*.patch` after release 1.5's; a passing whole release run not yet made |
+| 1.6 | f80027d | 32 (the release run from a clean checkout; the levels first built as run 26 on 093b0ff and their steps run from a clean checkout of d89de97 as run 29) | four faults of releases 1.0 to 1.5 mended (below); the speed grade laid out again from synthesis, levels `expiry_1150_repair` and `book_1150_repair`, with release 1.5's function, the grade's floorplan and settings and release 1.0's pins; the RTL and bench patches `eco/repair_*.patch` after release 1.5's |
 
 The tags `v1.0` to `v1.6` name these commits where they were made; a clone
 may come without them, and this table is the record. `rtl/` holds release
@@ -82,47 +82,33 @@ time and peak memory in `build/signoff-steps.txt`. Run 23
 netlists and routed DEF, netlist and SPEF of both levels and release 1.1's
 change byte for byte as run 20, and the grade's levels byte for byte as run
 22. Every step passed but the three spine counts (below). From release 1.6
-the run also builds and checks release 1.6's levels. It runs each release's layouts, checks and partition sign-off side by
-side, then starts the five top sign-offs one at a time, in the order
-release 1.0, 1.6, 1.1, the grade and 1.5, at most three at once, 2,000 s
-apart and only with 25 GB of memory available, and writes the memory of
-each sign-off, sampled every 15 s, to `build/signoff-memory.txt`. Run 30,
-from a clean checkout of f41267d with the five top sign-offs in three
-slots at `-j 4`, ran 94 of the 96 steps in 4 h 15 min and was stopped in
-the drc of the last two. Run 31, from a clean checkout of f1ebbe5 with
-the first three at `-j 5` and the last two at `-j 7`, ran to its end in
-5 h 28 min, but the kernel killed two of the three top sign-offs that had
-started within 17 minutes of each other, release 1.0's and the grade's,
-when the machine's 47 GB ran out
-([runs/release-1.6.rst](runs/release-1.6.rst)). The present schedule
-(c56df4a) follows from run 31's memory samples; it should take about five
-and a quarter hours, and no run has been made with it.
+the run also builds and checks release 1.6's levels. It runs each
+release's layouts, checks and partition sign-off side by side, then starts
+the five top sign-offs one at a time, in the order release 1.0, 1.6, 1.1,
+the grade and 1.5, at most three at once, 2,000 s apart and only with 25 GB
+of memory available, so that only one top is in its first and largest
+2,000 s, and writes the memory of each sign-off, sampled every 15 s, to
+`build/signoff-memory.txt`. Run 32, from a clean checkout of f80027d,
+ran to its end in 5 h 42 min and gave SIGNOFF PASS at every level of releases
+1.0 to 1.6, with `runs/signoff.csv` unchanged; of the project's own checks
+only the eight on listed items failed. Its least available memory was
+8.4 GB, at 12:57:32. Run 30 before it was stopped in the last two top sign-offs,
+and run 31 lost two top sign-offs to the kernel's out-of-memory killer
+([runs/release-1.6.rst](runs/release-1.6.rst)).
 
 ## Status
 
-Signed off: run 23, release 1.4's `make signoff` from a clean checkout of
-02655a9, gives SIGNOFF PASS for every level of releases 1.0 to 1.4, and
-run 28, from a clean checkout of d732a88, gives it again with the same
-figures. Runs 24 and 25 give it for release 1.5's top `book_1150_eco`
-(with the frozen table against release 1.4's routed top and the change's
-goals). Release 1.6's levels `expiry_1150_repair` and `book_1150_repair`
-give SIGNOFF PASS in run 29, its steps from a clean checkout of d89de97,
-with the layouts byte for byte those of run 26: the top at setup +31.8 ps
-and hold +6.1 ps, the partition at +8.0 and +7.2 ps. Every own check of
-release 1.6 passes but the spine count and the spare band, which are
-listed. A passing release run of every release, with release 1.6 in it, is not
-yet made. Run 30, from a clean checkout of f41267d, gave SIGNOFF PASS
-again for every level of releases 1.0 to 1.4 and for
-`expiry_1150_repair`, with `runs/signoff.csv` unchanged, and failed only
-the listed items in its own checks, but it was stopped in the last two top
-sign-offs. Run 31, from a clean checkout of f1ebbe5, ran to its end and
-gave SIGNOFF PASS for `expiry`, `book_eco`, `expiry_1150`,
-`book_1150_eco`, `expiry_1150_repair` and `book_1150_repair` (setup
-+31.8 ps, hold +6.1 ps, as in run 29), with `runs/signoff.csv` unchanged
-and only the listed items failing in its own checks, but the kernel killed
-the sign-offs of release 1.0's top and the grade's top for lack of memory.
-Release 1.0's top, run again in the same build folder, gave SIGNOFF PASS;
-the grade's top was not run again (run 30 passed it on the same sources).
+Run 32, `make signoff` from a clean checkout of f80027d, gives SIGNOFF
+PASS for every level of releases 1.0 to 1.6: `expiry`,
+`book`, `book_eco`, `expiry_1150`, `book_1150`, `book_1150_eco`,
+`expiry_1150_repair` and `book_1150_repair`, with `runs/signoff.csv`
+unchanged. Release 1.6's top gives setup +31.8 ps and hold +6.1 ps, its
+partition +8.0 and +7.2 ps, as in runs 26 and 29. Every own check passes
+but the spine counts of releases 1.0, 1.1, 1.4, 1.5 and 1.6 and the spare
+bands of releases 1.4 and 1.6, which stand in `signoff/pending` (below),
+so the design is not signed off in full. Runs 23 and 28
+gave the same verdicts for releases 1.0 to 1.4, and runs 24 and 25 for
+release 1.5's top.
 
 Four faults break the requirements or the interface's rules in every
 release before 1.6 (Design Review, sections "Review of the indicative
@@ -302,7 +288,8 @@ byte and the same verdicts; release 1.4's are run 23's
 Every figure is run 29 (release 1.6's steps from a clean checkout of
 d89de97), whose layouts, reports and sign-off figures equal those of run 26
 (the levels first built in the main build folder, on the content of commits
-9d71be9 to 093b0ff). Release 1.4's figures are run 23's
+9d71be9 to 093b0ff) and of run 32 (the release run from a clean checkout of
+f80027d). Release 1.4's figures are run 23's
 ([runs/release-1.6.rst](runs/release-1.6.rst)).
 
 | target | specification | release 1.6 (`expiry_1150_repair`, `book_1150_repair`) | where measured |
